@@ -1,0 +1,248 @@
+Huanuco-IPR specification
+=========================
+
+Huanuco-IPR predicts and reconstructs luma for one pipe of a 4K60 VVC Main 10
+decoder. It takes CU headers and residuals from the inverse transform on the
+west, predicts each block by matrix-based intra prediction (MIP) or by the
+regular predictor with intra sub-partitions (ISP), adds the residual, and sends
+reconstructed 10-bit samples east to the in-loop filter. It is one flat ASAP7
+block on one clock, ``core_clk`` at 1.0 GHz, with six SRAM macros. The chip
+carries two copies, one for each pipe.
+
+Every luma CU of the pipe passes through the block in decoding order, so the
+reference store always holds the true neighbours. A CU that another unit
+predicts (regular intra without ISP, inter, IBC, palette) arrives as an
+EXTERNAL CU whose residual beats carry its reconstructed samples, and takes the
+same path with a prediction of zero. ``rec_out`` is therefore the pipe's whole
+luma reconstruction. The ports, packets and beat order are in the interface
+document (Huanuco-IPR interface).
+
+Prediction is bit-exact to H.266 luma intra prediction at 10 bits:
+
+- MIP as in H.266 section 8.4.5.2.2 (matrix-based intra sample prediction),
+  with the weights loaded as data through ``cmd_in``.
+- Planar, DC and angular prediction (H.266 sections 8.4.5.2.10 to 8.4.5.2.12)
+  with the 4-tap cubic and Gaussian filters, wide-angle mapping and PDPC
+  (section 8.4.5.2.14), for ISP sub-partitions only.
+- Reference availability and substitution as in H.266 sections 8.4.5.2.7 and
+  8.4.5.2.8, with availability taken from the CU header.
+
+Interpretations that the model and the RTL share are listed under
+`Prediction rules`_.
+
+Units
+-----
+
+==========  ====================================================================
+Unit        Function
+==========  ====================================================================
+cmd         ``cmd_in`` port, packet decode, CU queue of 4 entries, CONFIG
+            registers, weight write sequencing
+weights     four 256x64 weight macros with the skewed row mapping
+isp_seq     splits CUs into prediction blocks and reconstruction blocks, tracks
+            blocks in flight, holds a block until what it reads is written back
+refs        top line and left column flops, corner store, left-CTU corner copy,
+            ISP snapshot, above line buffer (two 256x128 macros), reference
+            bundle with substitution
+mip_bdry    boundary averaging and the input vector ``p``
+mip_mac     ``LANES`` lanes of 8 multiply-adds, offset, shift and clip; the
+            reduced block, double-buffered
+mip_ups     linear upsampling, horizontal then vertical, 8 samples a cycle
+angular     planar, DC and angular prediction with PDPC, 8 samples a cycle
+recon       ``res_in`` port, prediction plus residual, clip, write-back,
+            output FIFO and the ``rec_out`` port
+==========  ====================================================================
+
+SRAMs, clock gates and the reset register stand behind wrappers:
+``ipr_sram_256x64``, ``ipr_sram_256x128`` and ``ipr_clock_gate``.
+
+Internal channels
+~~~~~~~~~~~~~~~~~
+
+Units talk over valid/ready channels whose payload types are in ``ipr_pkg``.
+A transfer happens at an edge where valid and ready are both high.
+
+==================  ===================  ================  =====================================
+Channel             From                 To                Payload
+==================  ===================  ================  =====================================
+``cu``              cmd                  isp_seq           decoded CU header (``cu_hdr_t``)
+``pblk``            isp_seq              refs              prediction block (``pblk_t``)
+``bundle``          refs                 mip_bdry, angular ``pblk_t`` with ``ref_above``, ``ref_left``
+``rblk``            isp_seq              recon             reconstruction block (``rblk_t``)
+``mip_pred``        mip_ups              recon             predicted beat (``beat_t``)
+``ang_pred``        angular              recon             predicted beat (``beat_t``)
+``wb``              recon                refs, isp_seq     write-back beat, no ready
+``wgt_wr``          cmd                  weights           row number and row, no ready
+==================  ===================  ================  =====================================
+
+- ``pblk`` also carries one entry of kind EXTERNAL for each EXTERNAL CU, so
+  that refs sees every CU start. refs drops it without a bundle.
+- ``bundle`` has two readies, ``mip_bundle_ready`` and ``ang_bundle_ready``;
+  the unit that matches the block's kind takes it.
+- ``ref_above[k]`` is ``p[k-1][-1]`` and ``ref_left[k]`` is ``p[-1][k-1]``
+  relative to the block origin, so index 0 of both is the corner. Entries up to
+  ``ref_w`` and ``ref_h`` are substituted and valid; entries beyond are don't-care.
+- ``wb`` carries every reconstructed beat, in order, with a flag on the last beat
+  of each reconstruction block. refs and isp_seq must take one every cycle.
+- ``mip_busy`` (isp_seq to cmd) is high while a MIP block is held or in flight
+  and has not read all its weights; ``mip_weights_done`` (mip_mac to isp_seq)
+  pulses once per MIP block after its last weight read. ``pipe_idle`` (isp_seq
+  to cmd) is high when no block is held, in flight or waiting for write-back.
+- ``cfg_ctu_log2``, ``cfg_pic_width`` and ``cfg_pic_height`` go from cmd to
+  isp_seq and refs.
+
+Blocks and dependencies
+~~~~~~~~~~~~~~~~~~~~~~~
+
+isp_seq turns each CU into prediction blocks (``pblk``) and reconstruction
+blocks (``rblk``):
+
+- MIP or EXTERNAL CU: one of each, the whole CU.
+- ISP CU: one ``rblk`` per sub-partition. One ``pblk`` per sub-partition, except
+  that sub-partitions narrower than 4 share one ``pblk`` for each 4-wide group.
+- ``ref_w`` and ``ref_h`` are the reference lengths of `Prediction rules`_;
+  ``avail_above`` and ``avail_left`` are counted in samples from the block
+  origin, from the CU header for the first block and as below for the others.
+
+Sub-partitions after the first read the CU's own reconstruction. For a row
+split, a later sub-partition has its above row inside the CU (available, the
+previous sub-partition's last row), nothing available above-right, and the
+CU's left column at its rows as the header gives it. For a column split, a
+later group has its left column inside the CU (available over the CU height,
+nothing below-left) and the CU's above row from its own x onwards. The
+corner is available when the CU's left (row split) or above (column split)
+covers it.
+
+isp_seq issues a ``pblk`` only when every sample that the block reads has been
+written back. It keeps the rectangles of the blocks in flight and compares
+them with the block's reference strips. A CU that starts a new CTU waits until
+every earlier block is written back, so that refs can finish the CTU.
+
+Cycle budgets
+~~~~~~~~~~~~~
+
+The ISP turnaround is counted from edge t0, the edge that takes the last
+residual beat of a sub-partition at ``res_in``:
+
+======================================================  ======
+Step                                                    Edge
+======================================================  ======
+recon writes the beat back; refs and isp_seq sample it  t0 + 2
+refs takes the next ``pblk``                            t0 + 3
+refs sets ``bundle_valid``                              t0 + 5
+angular sets ``ang_pred_valid`` for its first beat      t0 + 9
+recon sets ``rec_out_valid`` for that beat              t0 + 12
+======================================================  ======
+
+The turnaround to the first predicted sample is therefore 9 cycles, and the
+latency from a predicted beat to ``rec_out`` is L = 3. The MIP loop of a
+sizeId 2 block has 20 cycles: refs as above, then mip_bdry, mip_mac and
+mip_ups together take 15 cycles from ``bundle_valid`` to the first
+``mip_pred_valid``.
+
+Reconstruction and write-back never wait for ``rec_out``. recon lowers
+``res_in_ready`` when its output FIFO has no room for every beat already taken.
+
+Memories
+--------
+
+Weights
+~~~~~~~
+
+Four ``fakeram_256x64`` macros hold the 768 rows. Matrix ``m`` of a set starts
+at word 0 (sizeId 0, 4 words each), 64 (sizeId 1, 4 words each) or 96
+(sizeId 2, 16 words each). Row ``j`` of a matrix whose reduced block is ``S``
+wide (``S`` = 4 or 8) lies in macro ``(j + j / S) mod 4`` at word
+``base + j / 4``. Four consecutive rows (one reduced row) and four rows ``S``
+apart (one reduced column, for transposed modes) then lie in four different
+macros, so ``LANES`` = 4 rows are read every cycle in either order. Words 192
+to 255 are not used.
+
+Above line buffer
+~~~~~~~~~~~~~~~~~
+
+Two ``fakeram_256x128`` macros hold the CTU row above: 12 samples (120 bits) a
+word, words for samples ``12w`` to ``12w + 11``, even words in macro 0 and odd
+words in macro 1, 342 words for 4096 samples. A read of both macros gives 24
+samples a cycle. When the first CU of a new CTU arrives, refs reads the new
+CTU's above-left corner sample, then writes the finished CTU's bottom row from
+the top-line flops; the two words that straddle CTU edges are read, merged and
+written.
+
+Reference store
+~~~~~~~~~~~~~~~
+
+- Top line, 128 samples: the bottom-most reconstructed sample of each column of
+  the CTU so far.
+- Left column, 128 samples: the right-most reconstructed sample of each row of
+  the CTU row so far, which at a CTU start is the left CTU's right column.
+- Corner store, one sample for each 4x4 diagonal of the CTU (63 for a 128 CTU),
+  written with the bottom-right sample of each reconstructed 4x4 unit. Decoding
+  order is monotone along a diagonal, so the last write before a CU is its
+  corner.
+- Left-CTU copy, 32 samples: the left CTU's right column at rows ``4k + 3``,
+  taken when a CTU starts, for corners on the CTU's left edge.
+- Held corner: the line buffer's sample above-left of the CTU, for corners on
+  the CTU's top edge.
+- ISP snapshot: when an ISP CU starts, the CU's left column and above row with
+  its corner, up to 129 samples each. Later sub-partitions take their outside
+  references and their corner from it, because the CU's own write-back replaces
+  those samples in the top line and left column.
+
+Prediction rules
+----------------
+
+The reference model and the RTL follow these readings of H.266.
+
+- Reference lengths: ``refW = 2 * nTbW`` and ``refH = 2 * nTbH`` for MIP and
+  for a whole CU; for an ISP sub-partition ``refW = nCbW + nTbW`` and
+  ``refH = nCbH + nTbH``. MIP reads only ``W`` above and ``H`` left.
+- ISP takes no [1 2 1] reference smoothing. The wide-angle mapping of an ISP
+  block uses the CU's width and height.
+- An angle that is a multiple of 32, including 0, copies reference samples.
+  Other angles use the 4-tap filter: Gaussian for an ISP block when the mode is
+  34 or above and ``nTbW > 8``, or below 34 and ``nTbH > 8``; cubic otherwise.
+- PDPC needs ``nTbW >= 4`` and ``nTbH >= 4``. It applies to planar, DC, modes
+  18 and 50, and angular modes with a positive angle away from 18 or 50 whose
+  scale is not negative.
+- A narrow ISP group is predicted once as a ``4 x nTbH`` block from the
+  references before its first sub-partition.
+- MIP upsampling is horizontal then vertical, with the full-resolution left and
+  top references as the outer samples.
+
+Clocking, reset and test
+------------------------
+
+``core_clk`` is the only clock. ``rst_n`` is registered once at entry into the
+internal reset ``rst``; only control state is reset. The ready and
+``rec_out_valid`` flops are also cleared from ``rst_n`` at the port, so they
+are low from the first edge that samples ``rst_n`` low.
+
+Clock gating has two levels. A unit gate stops each unit's clock in every cycle
+in which the unit has no work, and stage and lane gates below it cover the
+wide registers. A gate over a reset flop is held open while ``rst`` is high,
+because a synchronous reset cannot reach a flop whose clock is stopped.
+``scan_en`` holds every gate open. The operands of a multiplier or filter are
+held when its lane has no valid work.
+
+Every flop becomes a scan flop after the floorplan, and 16 chains are
+stitched by location after the first global placement. ASAP7 scan flops have
+only QN, so the chains invert.
+
+Loads for power
+---------------
+
+All three figures are standard-cell power from routed-design activity.
+
+- Full load: the bench's ``workload`` run, a mixed CTU stream with inputs
+  always offered and ``rec_out_ready`` always high. By samples it is about 40%
+  MIP, 30% ISP and 30% EXTERNAL, over CU sizes 8x8 to 32x32.
+- Partial load: the ``partial`` run, the ISP CUs of that stream alone, with
+  residuals offered at half the sample rate (``res_in_valid`` high every other
+  cycle).
+- Idle: the ``idle`` run, clock running, reset done, weights loaded and no
+  traffic.
+
+Partial load over full load is close to half the ratio of ISP to mixed energy
+per sample plus half the idle floor over full load, so both the idle floor and
+the energy per ISP sample are budgets.
