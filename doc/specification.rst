@@ -209,6 +209,19 @@ The reference model and the RTL follow these readings of H.266.
   references before its first sub-partition.
 - MIP upsampling is horizontal then vertical, with the full-resolution left and
   top references as the outer samples.
+- The MIP input vector for sizeId 0 and 1 starts with
+  ``p[0] = 512 - pTemp[0]``, then ``p[i] = pTemp[i] - pTemp[0]``.
+- For a negative angle, the main reference is extended by projecting the side
+  reference, ``ref[x] = p[-1][-1 + Min((x * invAngle + 256) >> 9, nTbH)]``
+  (``nTbW`` for horizontal modes). The clamp matters, for example in mode 19
+  with the Gaussian filter.
+- "Mode 34 or above" in the filter choice is the mode after wide-angle mapping,
+  and ``nTbW`` and ``nTbH`` are those of the predicted block (4 for a narrow
+  group). Negative wide-angle modes of an ISP block can therefore take the
+  Gaussian filter.
+- Beyond ``refW`` the main reference is padded with one copy of its last
+  sample; no filter tap or PDPC read of an ISP block goes further.
+- Availability of a later sub-partition is counted per sample, as H.266 does.
 
 Clocking, reset and test
 ------------------------
