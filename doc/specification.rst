@@ -142,6 +142,17 @@ mip_ups together take 15 cycles from ``bundle_valid`` to the first
 
 Reconstruction and write-back never wait for ``rec_out``. recon lowers
 ``res_in_ready`` when its output FIFO has no room for every beat already taken.
+It also keeps a residual of a predicted block at most one beat ahead of its
+prediction. Without that pacing a sub-partition's last residual could be taken
+long before its prediction, and the turnaround counted from it would grow.
+
+A CU starts a new CTU when it sits at the CTU origin. For such a CU, isp_seq
+holds its ``rblk`` until refs has taken its ``pblk`` and is ready again, and
+refs stays not ready until the line-buffer write is done, so that no
+write-back of the new CTU reaches the top line before refs has saved it.
+The line-buffer read for a block on the CTU's top edge does not depend on the
+CU ahead, so it is done before that CU's write-back ends and the MIP loop of
+20 cycles holds on the top edge too.
 
 Memories
 --------
