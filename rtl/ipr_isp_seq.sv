@@ -487,10 +487,11 @@ module ipr_isp_seq
 
   // ISSUE
   logic pblk_free;
+  logic pblk_held;
   logic table_empty_after;
   logic pblk_clk;
 
-  assign pblk_free = !pblk_valid || pblk_ready;
+  assign pblk_free = !pblk_held;
   assign table_empty_after = table_count == 4'd0 || (table_count == 4'd1 && retire);
 
   // a CU that starts a CTU waits until the CTU before it is written back
@@ -505,16 +506,23 @@ module ipr_isp_seq
     .gclk    (pblk_clk)
   );
 
+  // A block is offered in the cycle its last dependency retires, so that refs takes it at the
+  // edge that writes the retiring beat. It is held in a register only while refs is not ready.
+  pblk_t pblk_q;
+
   always_ff @(posedge pblk_clk) begin
-    pblk <= candidate;
+    pblk_q <= candidate;
   end
+
+  assign pblk_valid = go || pblk_held;
+  assign pblk = pblk_held ? pblk_q : candidate;
 
   always_ff @(posedge unit_clk) begin
     if (rst) begin
-      pblk_valid <= 1'b0;
+      pblk_held <= 1'b0;
       loop_issue <= 1'b0;
     end else begin
-      pblk_valid <= go || (pblk_valid && !pblk_ready);
+      pblk_held <= pblk_valid && !pblk_ready;
       loop_issue <= go && candidate_reads && !candidate_ctu_start && (conflict_q & entry_valid & retire_mask) != '0 && table_count == 4'd1;
     end
   end
@@ -556,7 +564,7 @@ module ipr_isp_seq
       rblk_valid <= send || (rblk_valid && !rblk_ready);
       if (go && candidate_ctu_start) begin
         ctu_wait <= 1'b1;
-        ctu_taken <= 1'b0;
+        ctu_taken <= pblk_ready;
       end else if (ctu_wait && !ctu_taken && pblk_valid && pblk_ready) begin
         ctu_taken <= 1'b1;
       end else if (ctu_wait && ctu_taken && pblk_ready) begin

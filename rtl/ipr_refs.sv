@@ -55,11 +55,10 @@ module ipr_refs
   logic   gclk;
   logic   unit_en;
   state_t state;
-  logic   wb_pending;
   logic   read_data_valid;
   logic [4:0] snapshot_pending;
 
-  assign unit_en = rst || wb_valid || wb_pending || pblk_valid || state != ST_IDLE || bundle_valid
+  assign unit_en = rst || wb_valid || pblk_valid || state != ST_IDLE || bundle_valid
                    || snapshot_pending != 5'd0 || read_data_valid;
 
   ipr_clock_gate u_gate_unit (
@@ -83,7 +82,6 @@ module ipr_refs
     .wb_valid     (wb_valid),
     .wb           (wb),
     .copy_en      (ctu_event),
-    .wb_pending   (wb_pending),
     .top_line     (top_line),
     .left_col     (left_col),
     .corner_store (corner_store),

@@ -8,44 +8,26 @@ module ipr_refs_store
   input  logic            wb_valid,
   input  wb_beat_t        wb,
   input  logic            copy_en,                // new CTU: copy the left column at rows 4k+3
-  output logic            wb_pending,
   output sample_t [127:0] top_line,               // indexed by x mod 128
   output sample_t [127:0] left_col,               // indexed by y mod 128
   output sample_t [62:0]  corner_store,           // indexed by x/4 - y/4 + 31 within 128
   output sample_t [31:0]  left_copy               // left_col[4k+3] at the CTU start
 );
 
-  // WRITE-BACK REGISTER
+  // WRITE-BACK BEAT
+  // The beat is written at the edge that takes it from recon, so that a block taken by refs at
+  // that same edge already reads it. recon's write-back register drives the decode directly.
   logic        beat_valid;
   logic [6:0]  beat_x;
   logic [6:0]  beat_y;
   logic [1:0]  beat_shape;
   beat_t       beat_samples;
-  logic        beat_clk;
 
-  ipr_clock_gate u_gate_beat (
-    .clk     (clk),
-    .en      (wb_valid),
-    .test_en (scan_en),
-    .gclk    (beat_clk)
-  );
-
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      beat_valid <= 1'b0;
-    end else begin
-      beat_valid <= wb_valid;
-    end
-  end
-
-  always_ff @(posedge beat_clk) begin
-    beat_x <= wb.x[6:0];
-    beat_y <= wb.y[6:0];
-    beat_shape <= wb.shape;
-    beat_samples <= wb.samples;
-  end
-
-  assign wb_pending = beat_valid;
+  assign beat_valid = wb_valid;
+  assign beat_x = wb.x[6:0];
+  assign beat_y = wb.y[6:0];
+  assign beat_shape = wb.shape;
+  assign beat_samples = wb.samples;
 
   // BOTTOM ROW AND RIGHT COLUMN OF THE BEAT
   // bottom[j] is the value for column j mod 8, right[j] for row j mod 8
