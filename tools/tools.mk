@@ -1,0 +1,23 @@
+# TOOL COMMANDS
+SYNTH_TOOL = gatesyn
+PNR_TOOL = laypnr
+EQUIV_TOOL = eqcheck
+SIM_TOOL = poppy
+
+# synthesis, from tools/synth.tcl
+run_synthesis = $(SYNTH_TOOL) tools/synth.tcl > $(SYNTH_DIR)/synth.log 2>&1 \
+  || { tail -30 $(SYNTH_DIR)/synth.log; exit 1; }
+
+# One layout stage: $(call run_stage,SCRIPT,LOG). The run fails on any error of the script.
+run_stage = $(PNR_TOOL) -exit -no_splash -threads $(THREADS) $(1) > $(2) 2>&1 \
+  || { tail -40 $(2); exit 1; }
+
+# Options of the layout tool's own for the clock tree: a bound on skew, which the tree would
+# else spend on timing, and buffers alone.
+export TOOL_CTS_OPTIONS = -max_skew $(CLOCK_MAX_SKEW_PS) -no_inverters
+
+# EQUIVALENCE
+run_equivalence = tools/equivalence.sh $(1)
+
+# SIMULATION
+run_simulation = $(SIM_TOOL) sim -f $(1) --top $(2) --seed $(3)
