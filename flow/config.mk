@@ -1,0 +1,76 @@
+# PLATFORM
+export PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+LIB_DIR = $(PLATFORM_DIR)/lib/NLDM
+VT_FLAVOURS = LVT RVT SLVT
+
+corner_libs = $(foreach vt,$(VT_FLAVOURS), \
+  $(LIB_DIR)/asap7sc7p5t_AO_$(vt)_$(1)_nldm_211120.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_$(1)_nldm_220122.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_OA_$(vt)_$(1)_nldm_211120.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_220123.lib)
+
+export LIBS_SS = $(strip $(call corner_libs,SS))
+export LIBS_TT = $(strip $(call corner_libs,TT))
+export LIBS_FF = $(strip $(call corner_libs,FF))
+
+MACROS = fakeram_256x64 fakeram_256x128
+export MACRO_LIBS = $(MACROS:%=$(LIB_DIR)/%.lib)
+export MACRO_LEFS = $(MACROS:%=$(PLATFORM_DIR)/lef/%.lef)
+export TECH_LEF = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
+export CELL_LEFS = $(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+export CELL_GDS = $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+export RC_SCRIPT = $(PLATFORM_DIR)/setRC.tcl
+export RCX_RULES = $(PLATFORM_DIR)/rcx_patterns.rules
+export LAYER_MAP = $(PLATFORM_DIR)/KLayout/asap7.lyt
+
+# CELLS
+# Flops and clock cells come from LVT alone. DFFHQx4 and the asynchronous flop have no scan twin.
+SEQUENTIAL_BARRED = $(foreach kind,DFF* DHL* DLL* SDF* ICG*,$(kind)_ASAP7_75t_R $(kind)_ASAP7_75t_SL)
+export DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_* DFFASRHQNx1_ASAP7_75t_* $(SEQUENTIAL_BARRED)
+export CLOCK_BUFFERS = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L
+export HOLD_BUFFER = BUFx2_ASAP7_75t_L
+export SCAN_ENABLE_BUFFER = BUFx4_ASAP7_75t_L
+export TAP_CELL = TAPCELL_ASAP7_75t_L
+export PLACE_SITE = asap7sc7p5t
+export FILL_CELLS = $(foreach vt,L R SL,FILLERxp5_ASAP7_75t_$(vt) FILLER_ASAP7_75t_$(vt) DECAPx1_ASAP7_75t_$(vt) DECAPx2_ASAP7_75t_$(vt) DECAPx4_ASAP7_75t_$(vt) DECAPx6_ASAP7_75t_$(vt) DECAPx10_ASAP7_75t_$(vt))
+export SCAN_FLOPS = DFFHQNx1_ASAP7_75t_L:SDFHx1_ASAP7_75t_L DFFHQNx2_ASAP7_75t_L:SDFHx2_ASAP7_75t_L DFFHQNx3_ASAP7_75t_L:SDFHx3_ASAP7_75t_L
+
+# SYNTHESIS
+export SYNTH_EFFORT ?= medium
+
+# FLOORPLAN
+export CORE_UTILIZATION = 0.52
+export CORE_ASPECT = 1.5
+export CORE_MARGIN_UM = 2.16
+export ENTRY_STRIP_UM = 20
+export MIP_CHANNEL_UM = 50
+export LINE_CHANNEL_UM = 25
+export RECON_STRIP_UM = 30
+export MACRO_HALO_UM = 2
+export MACRO_STACK_GAP_UM = 1.08
+export HOLD_BUFFERS_PER_PIN = 5
+export TAP_DISTANCE_UM = 25
+export PIN_LAYER_HORIZONTAL = M4
+export PIN_LAYER_VERTICAL = M5
+
+# SCAN
+export SCAN_CHAINS = 16
+
+# PLACEMENT
+export PLACE_DENSITY = 0.62
+export CHANNEL_DENSITY_LIMIT = 0.60
+export MAX_FANOUT = 24
+
+# CLOCK TREE
+export MACRO_CLOCK_PIN = clk
+export CLOCK_WIRE_LAYER = M5
+export CLOCK_MAX_SKEW_PS = 60
+export HOLD_MARGIN_PS = 10
+export SETUP_MARGIN_PS = 0
+
+# ROUTING
+# Signals stay on M1 to M7, with M1 for cell pins alone. M8 and M9 carry the supplies.
+export SIGNAL_LAYERS = M2-M7
+export CLOCK_LAYERS = M4-M7
+export ROUTE_LAYER_ADJUSTMENT = 0.25

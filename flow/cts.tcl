@@ -1,0 +1,93 @@
+source flow/setup.tcl
+
+# SRAM CLOCK PINS
+# The tree builder would give the SRAMs a tree of their own, clocked well ahead of the flops. Their
+# clock pins come off their nets before the tree is built and go onto the register tree after it.
+set macro_clocks {}
+foreach macro [flow_macros] {
+  set iterm [$macro findITerm $::env(MACRO_CLOCK_PIN)]
+  lappend macro_clocks $iterm [$iterm getNet]
+  $iterm disconnect
+}
+
+# TREE
+set_wire_rc -clock -layer $::env(CLOCK_WIRE_LAYER)
+clock_tree_synthesis -buf_list $::env(CLOCK_BUFFERS) -root_buf [lindex $::env(CLOCK_BUFFERS) end] \
+  {*}$::env(TOOL_CTS_OPTIONS)
+
+# Each SRAM takes the leaf of its own clock's tree whose driver is nearest to its clock pin.
+proc clock_leaves {net} {
+  set leaves {}
+  set nets [list $net]
+  while {[llength $nets]} {
+    set further {}
+    foreach net $nets {
+      set leaf 0
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        if {[[$inst getMaster] getName] in $::env(CLOCK_BUFFERS)} {
+          lappend further [[$inst findITerm Y] getNet]
+        } else {
+          set leaf 1
+        }
+      }
+      if {$leaf} {
+        lappend leaves $net
+      }
+    }
+    set nets $further
+  }
+  return $leaves
+}
+
+foreach {iterm net} $macro_clocks {
+  lassign [$iterm getAvgXY] found x y
+  set best $net
+  set best_distance inf
+  foreach leaf [clock_leaves $net] {
+    foreach driver [$leaf getITerms] {
+      if {![$driver isOutputSignal]} continue
+      lassign [$driver getAvgXY] found leaf_x leaf_y
+      set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+      if {$distance < $best_distance} {
+        set best $leaf
+        set best_distance $distance
+      }
+    }
+  }
+  $iterm connect $best
+  puts "Clock: [[$iterm getInst] getName] on [$best getName], [format %.1f [flow_um $best_distance]] um from its driver"
+}
+odb::dbIntProperty_create $block flow_clock_tree 1
+
+# CONSTRAINTS BEHIND THE TREE
+# Port budgets now count from the mean arrival at the registers.
+set ::clock_tree_built 1
+flow_read_sdc $sdc
+set_false_path -setup -from [get_ports scan_en]
+estimate_parasitics -placement
+
+# TIMING REPAIR
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS)
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN_PS)
+detailed_placement
+check_placement -verbose
+
+# REPORTS
+estimate_parasitics -placement
+set report $::env(LAYOUT_DIR)/$::env(STAGE).timing.rpt
+report_clock_skew -scenes ss -digits 1 > $report
+report_clock_skew -scenes ff -digits 1 >> $report
+report_clock_latency -scenes ss -digits 1 >> $report
+report_clock_latency -scenes ff -digits 1 >> $report
+report_tns -digits 1 >> $report
+report_wns -digits 1 >> $report
+report_worst_slack -min -digits 1 >> $report
+report_checks -path_delay max -group_path_count 5 -scenes ss -digits 1 >> $report
+report_checks -path_delay min -group_path_count 5 -scenes ff -digits 1 >> $report
+
+flow_check_macros
+flow_check_supplies
+flow_check_constrained
+flow_save $::env(STAGE)

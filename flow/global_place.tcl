@@ -1,0 +1,25 @@
+source flow/setup.tcl
+source flow/scan.tcl
+
+# FIRST PLACEMENT
+# A quick placement without timing gives the flops their places for the scan chains.
+global_placement -density $::env(PLACE_DENSITY)
+
+# SCAN CHAINS
+scan_stitch_chains $::env(SCAN_CHAINS)
+scan_enable_tree $::env(MAX_FANOUT) $::env(SCAN_ENABLE_BUFFER)
+global_connect
+
+# TIMING-DRIVEN PLACEMENT
+global_placement -timing_driven -incremental -density $::env(PLACE_DENSITY)
+
+# CHECKS
+estimate_parasitics -placement
+set report $::env(LAYOUT_DIR)/$::env(STAGE).timing.rpt
+report_tns -digits 1 > $report
+report_wns -digits 1 >> $report
+report_checks -path_delay max -group_path_count 5 -scenes ss -digits 1 >> $report
+flow_check_macros
+flow_check_supplies 0
+flow_check_constrained
+flow_save $::env(STAGE)

@@ -1,0 +1,138 @@
+proc flow_fail {message} {
+  puts "FLOW ERROR: $message"
+  error $message
+}
+
+proc flow_um {dbu} {
+  expr {double($dbu) / [[ord::get_db_block] getDbUnitsPerMicron]}
+}
+
+proc flow_dbu {um} {
+  expr {round($um * [[ord::get_db_block] getDbUnitsPerMicron])}
+}
+
+# CONSTRAINTS
+# Queries that match nothing stop the run, so that a constraint cannot silently lose its objects.
+proc flow_read_sdc {file} {
+  set queries {get_ports get_pins get_cells get_nets get_clocks get_lib_cells}
+  foreach query $queries {
+    rename ::$query ::flow_plain_$query
+    proc ::$query {args} [string map [list QUERY $query] {
+      set found [::flow_plain_QUERY {*}$args]
+      if {![llength $found] && "-quiet" ni $args && "-filter" ni $args && "-of_objects" ni $args} {
+        flow_fail "QUERY $args matches nothing in [info script]"
+      }
+      return $found
+    }]
+  }
+  set status [catch {read_sdc $file} message]
+  foreach query $queries {
+    rename ::$query {}
+    rename ::flow_plain_$query ::$query
+  }
+  if {$status} {
+    flow_fail "reading $file: $message"
+  }
+}
+
+# QUERIES
+proc flow_macros {{master_name *}} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] && [string match $master_name [$master getName]]} {
+      lappend found $inst
+    }
+  }
+  lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $found
+}
+
+proc flow_std_cell_area {} {
+  set area 0.0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {[$master isCore]} {
+      set area [expr {$area + [flow_um [$master getWidth]] * [flow_um [$master getHeight]]}]
+    }
+  }
+  return $area
+}
+
+# Routing settings live in the session only, so every stage that has tracks sets them again.
+proc flow_routing_layers {} {
+  set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
+  set_global_routing_layer_adjustment $::env(SIGNAL_LAYERS) $::env(ROUTE_LAYER_ADJUSTMENT)
+}
+
+# DATABASE
+proc flow_save {name} {
+  set base $::env(LAYOUT_DIR)/$name
+  write_def $base.def
+  write_verilog $base.v
+  write_db $base.odb
+}
+
+# STAGE CHECKS
+proc flow_check_macros {} {
+  set block [ord::get_db_block]
+  set core [$block getCoreArea]
+  set grid [[ord::get_db_tech] getManufacturingGrid]
+  set boxes {}
+  foreach inst [flow_macros] {
+    set name [$inst getName]
+    set box [$inst getBBox]
+    if {[$inst getPlacementStatus] ni {FIRM LOCKED COVER}} {
+      flow_fail "macro $name is not fixed"
+    }
+    if {[$inst getOrient] ni {R0 MY}} {
+      flow_fail "macro $name is turned to [$inst getOrient], where only R0 and MY keep its pins on a vertical edge"
+    }
+    if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+      flow_fail "macro $name lies outside the core"
+    }
+    lassign [$inst getLocation] x y
+    if {$x % $grid || $y % $grid} {
+      flow_fail "macro $name is off the manufacturing grid"
+    }
+    foreach {other other_box} $boxes {
+      if {[$box xMin] < [$other_box xMax] && [$other_box xMin] < [$box xMax] && [$box yMin] < [$other_box yMax] && [$other_box yMin] < [$box yMax]} {
+        flow_fail "macros $name and $other overlap"
+      }
+    }
+    lappend boxes $name $box
+  }
+}
+
+# Before legalization the cells are off their rails, so only the grid itself is traced.
+proc flow_check_supplies {{legal 1}} {
+  set block [ord::get_db_block]
+  foreach inst [$block getInsts] {
+    foreach iterm [$inst getITerms] {
+      set type [[$iterm getMTerm] getSigType]
+      if {$type ni {POWER GROUND}} continue
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] ne $type} {
+        flow_fail "supply pin [$inst getName]/[[$iterm getMTerm] getName] is not on a $type net"
+      }
+    }
+  }
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} {
+      set options [expr {$legal ? {} : {-floorplanning}}]
+      if {[catch {check_power_grid -net [$net getName] {*}$options} message]} {
+        flow_fail "supply net [$net getName] is not one connected grid: $message"
+      }
+    }
+  }
+}
+
+proc flow_check_constrained {} {
+  set report $::env(LAYOUT_DIR)/$::env(STAGE).unconstrained.rpt
+  check_setup -verbose -unconstrained_endpoints -no_clock -no_input_delay -no_output_delay -generated_clocks -loops > $report
+  set file [open $report]
+  set text [string trim [read $file]]
+  close $file
+  if {$text ne ""} {
+    flow_fail "the constraints leave gaps, see $report"
+  }
+}

@@ -1,0 +1,66 @@
+source flow/lib.tcl
+
+# LIBRARIES
+# Every corner reads the SRAM views too, which exist at the typical corner only. Views for
+# integration are written from a session of one corner.
+set corners {ss tt ff}
+if {[info exists ::env(VIEW_CORNER)]} {
+  set corners $::env(VIEW_CORNER)
+}
+define_corners {*}$corners
+foreach corner $corners {
+  foreach library [concat $::env(LIBS_[string toupper $corner]) $::env(MACRO_LIBS)] {
+    read_liberty -corner $corner $library
+  }
+}
+
+# DESIGN
+if {[file extension $::env(PREVIOUS)] eq ".odb"} {
+  read_db $::env(PREVIOUS)
+} else {
+  read_lef $::env(TECH_LEF)
+  foreach lef [concat $::env(CELL_LEFS) $::env(MACRO_LEFS)] {
+    read_lef $lef
+  }
+  read_verilog $::env(PREVIOUS)
+  link_design $::env(DESIGN)
+}
+set block [ord::get_db_block]
+
+# CONSTRAINTS
+# The flow leaves scan_en free, so that shift paths are timed and repaired too, but the views hold it
+# low as the functional mode does. Behind a clock tree the port budgets count from the tree's mean
+# arrival.
+set ::flow_scan_free [expr {![info exists ::env(VIEW_CORNER)]}]
+set sdc $::env(SDC_FUNC)
+if {[odb::dbIntProperty_find $block flow_clock_tree] ne "NULL"} {
+  set ::clock_tree_built 1
+}
+
+# The views carry no input drivers, which name the slow library; the parent sets its own.
+if {[info exists ::env(VIEW_CORNER)]} {
+  set source [open $sdc]
+  set sdc $::env(VIEWS_DIR)/func_without_drivers.sdc
+  file mkdir [file dirname $sdc]
+  set copy [open $sdc w]
+  foreach line [split [read $source] \n] {
+    if {![string match set_driving_cell* $line]} {
+      puts $copy $line
+    }
+  }
+  close $source
+  close $copy
+}
+flow_read_sdc $sdc
+
+# Sign-off holds scan_en constant in both modes, so its own paths need no setup repair here.
+if {$::flow_scan_free} {
+  set_false_path -setup -from [get_ports scan_en]
+}
+
+# WIRES
+source $::env(RC_SCRIPT)
+if {[llength [$block getTrackGrids]]} {
+  flow_routing_layers
+}
+set_dont_use $::env(DONT_USE)
