@@ -1,0 +1,46 @@
+source [file join [file dirname [info script]] kit.tcl]
+
+set load [setting_or POWER_LOAD ""]
+if {[catch {
+  set vcd_file [setting_or POWER_VCD ""]
+  if {$load eq "" || $vcd_file eq ""} {
+    error "POWER_LOAD and POWER_VCD must name the load and its VCD"
+  }
+  existing $vcd_file
+  set def_file [existing [setting_or FINAL_DEF build/final/huanuco_ipr.def]]
+  set spef_file [corner_spef TT]
+  set sdc_file [existing [setting_or SDC_FUNC constraints/func.sdc]]
+  read_kit_lefs
+  read_kit_libs TT
+  read_def $def_file
+  read_spef $spef_file
+  set ::clock_tree_built 1
+  read_sdc $sdc_file
+
+  # ACTIVITY
+  read_vcd -scope [setting_or POWER_SCOPE power_dump/bench/dut] $vcd_file
+  with_output_to_variable annotation { report_activity_annotation }
+  if {![regexp {vcd\s+(\d+)} $annotation -> annotated] || ![regexp {unannotated\s+(\d+)} $annotation -> unannotated]} {
+    error "unreadable activity report: $annotation"
+  }
+  set coverage [expr {100.0 * $annotated / max(1, $annotated + $unannotated)}]
+  if {$coverage < 95.0} {
+    error [format "the VCD gives the activity of only %.1f%% of the pins" $coverage]
+  }
+
+  # POWER
+  # The groups come in the order total, sequential, combinational, clock, macro, pad, four figures
+  # each (internal, switching, leakage, total), in watts.
+  set groups [sta::design_power [sta::cmd_scene]]
+  if {[llength $groups] != 24} {
+    error "unexpected power groups: $groups"
+  }
+  set total_mw [expr {1e3 * [lindex $groups 3]}]
+  set macro_mw [expr {1e3 * ([lindex $groups 19] + [lindex $groups 23])}]
+  set cells_mw [expr {$total_mw - $macro_mw}]
+} message]} {
+  puts "FAIL power $load: $message"
+  exit 1
+}
+
+puts [format "POWER %s %.4f mW (macros %.4f mW left out, %.1f%% of pins annotated)" $load $cells_mw $macro_mw $coverage]
