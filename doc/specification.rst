@@ -234,6 +234,84 @@ The reference model and the RTL follow these readings of H.266.
   sample; no filter tap or PDPC read of an ISP block goes further.
 - Availability of a later sub-partition is counted per sample, as H.266 does.
 
+Size and floorplan
+------------------
+
+Size
+~~~~
+
+The plan counted about 50,000 cells. The first full synthesis (run 001, RTL
+of commit 48e7559, four lanes) gave 101,730 cells and 20,833 registers,
+20,690 um2 with the macros, and trial syntheses by unit gave:
+
+============  ========  =====================================================
+Unit          Cells     Main cost
+============  ========  =====================================================
+angular       49,100    eight filter lanes with PDPC, 2,580 reference flops,
+                        window shifters and the negative-angle projection
+refs          31,500    top line, left column, corner store, ISP snapshot,
+                        2,580 bundle flops, two 128-sample rotators
+mip_mac,      21,300    four lanes of eight multiply-adds, the double-buffered
+bdry, ups               reduced block, 1,280 boundary flops
+isp_seq,      7,200     block table and rectangle compares, FIFO
+recon, cmd
+============  ========  =====================================================
+
+The plan left out the bundle registers between refs and the predictors, the
+predictors' own copies of the references (review case S1) and the ISP
+snapshot (S2), and it counted one filter lane's worth of angular logic. At two
+lanes the MIP engine is 17,896 cells, 3,400 fewer, and it misses the MIP loop
+of 20 cycles, so ``LANES`` stays at 4. The planned size is corrected to about
+100,000 cells. Registers keep their names and polarity in synthesis, which adds
+about 5%.
+
+Outline
+~~~~~~~
+
+The core holds the measured cells and the six macros (5,620 um2) at 52%
+starting utilization, 1.5 times as wide as high, in whole rows and sites:
+(15,070 + 5,620) um2 / 0.52 = 39,790 um2, which rounds up to a core of
+244.9 x 163.4 um (40,017 um2), and a die 2.16 um larger on every side,
+249.2 x 167.7 um (41,790 um2).
+
+Floorplan
+~~~~~~~~~
+
+From west to east: a 20 um entry strip for cmd and the residual port, the
+weight group (two columns of two 16.7 x 42 um macros, pins facing a 50 um
+channel that holds the four lanes), the line-buffer group (two 16.7 x 84 um
+macros facing each other across 25 um, with the reference flops between and
+below them) and a 30 um strip for recon and the output FIFO at the east edge.
+Every macro is flush with the north edge, in R0 or MY. Each macro has a 2 um
+halo and a soft blockage along its pin edge sized for five hold buffers per
+input pin. ``cmd_in`` and ``res_in`` pins are on the west edge, ``rec_out``
+on the east, clock, reset and scan on the south, each scan chain's pins below
+the strip of flops that it covers.
+
+Power grid and layers
+~~~~~~~~~~~~~~~~~~~~~
+
+Signals route on M1 to M7 (M1 only for cell pins). The grid has M1 and M2
+rails on every row, M5 straps (0.12 um every 5.4 um) crossed by M6 straps
+(0.288 um every 5.4 um), and M8 and M9 straps of 1.6 um every 20 um, with the
+block's supply pins on M9. The macros join the grid through their M4 pins and
+M5. Static IR drop is at most 3% of the supply on each rail, at the
+workload's power. In the decoder top this block's drop adds to the top grid's,
+so the top's budget is what remains of the chip's.
+
+Timing budgets
+~~~~~~~~~~~~~~
+
+At 1.0 GHz with 30 ps of setup uncertainty and 5% OCV, a register-to-register
+stage has about 900 ps of logic at the slow corner, about 20 to 22 cells. The
+weight read (218 ps clock-to-output at typical, 10% derate because the macro
+has only a typical view) goes straight into a register by each lane before
+the multipliers. Port budgets of 400 to 500 ps leave 450 to 550 ps inside, so
+every port is registered at the boundary. The clock tree has 350 ps of
+insertion and 80 ps of skew to spend: two levels of ICGx2 gates cost about
+140 ps of it at the slow corner, which leaves about 200 ps for the buffered
+tree from the south-edge clock pin across the 245 um core.
+
 Clocking, reset and test
 ------------------------
 
