@@ -90,6 +90,9 @@ Channel             From                 To                Payload
   to cmd) is high when no block is held, in flight or waiting for write-back.
 - ``cfg_ctu_log2``, ``cfg_pic_width`` and ``cfg_pic_height`` go from cmd to
   isp_seq and refs.
+- ``pblk_next`` (isp_seq to refs) flags a waiting block on the CTU's top edge,
+  the first of its CU, whose above row refs may read before the block is
+  offered.
 
 Blocks and dependencies
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -128,11 +131,17 @@ residual beat of a sub-partition at ``res_in``:
 Step                                                    Edge
 ======================================================  ======
 recon writes the beat back; refs and isp_seq sample it  t0 + 2
-refs takes the next ``pblk``                            t0 + 3
-refs sets ``bundle_valid``                              t0 + 5
+refs takes the next ``pblk`` at that same edge          t0 + 2
+refs sets ``bundle_valid``                              t0 + 4
+angular takes the bundle                                t0 + 5
 angular sets ``ang_pred_valid`` for its first beat      t0 + 9
 recon sets ``rec_out_valid`` for that beat              t0 + 12
 ======================================================  ======
+
+isp_seq offers a block combinationally in the cycle in which its last
+dependency retires on ``wb``, and the reference store writes each beat at the
+edge that takes it, so refs can take the block at the edge that writes the
+last beat it reads.
 
 The turnaround to the first predicted sample is therefore 9 cycles, and the
 latency from a predicted beat to ``rec_out`` is L = 3. The MIP loop of a
@@ -146,13 +155,15 @@ It also keeps a residual of a predicted block at most one beat ahead of its
 prediction. Without that pacing a sub-partition's last residual could be taken
 long before its prediction, and the turnaround counted from it would grow.
 
-A CU starts a new CTU when it sits at the CTU origin. For such a CU, isp_seq
+A CU starts a new CTU when it lies in a different CTU from the CU before it.
+For such a CU, isp_seq
 holds its ``rblk`` until refs has taken its ``pblk`` and is ready again, and
 refs stays not ready until the line-buffer write is done, so that no
 write-back of the new CTU reaches the top line before refs has saved it.
 The line-buffer read for a block on the CTU's top edge does not depend on the
 CU ahead, so it is done before that CU's write-back ends and the MIP loop of
-20 cycles holds on the top edge too.
+20 cycles holds on the top edge too: isp_seq flags such a waiting block on
+``pblk_next``, and refs reads its above row ahead of the take.
 
 Memories
 --------
@@ -178,7 +189,8 @@ words in macro 1, 342 words for 4096 samples. A read of both macros gives 24
 samples a cycle. When the first CU of a new CTU arrives, refs reads the new
 CTU's above-left corner sample, then writes the finished CTU's bottom row from
 the top-line flops; the two words that straddle CTU edges are read, merged and
-written.
+written. When the finished CTU is not the new CTU's left neighbour, the corner
+is read after that write instead.
 
 Reference store
 ~~~~~~~~~~~~~~~

@@ -51,6 +51,7 @@ module huanuco_ipr
   logic        pblk_valid;
   logic        pblk_ready;
   pblk_t       pblk;
+  logic        pblk_next;
 
   logic        bundle_valid;
   pblk_t       bundle_pblk;
@@ -147,6 +148,7 @@ module huanuco_ipr
     .pblk_valid       (pblk_valid),
     .pblk_ready       (pblk_ready),
     .pblk             (pblk),
+    .pblk_next        (pblk_next),
     .rblk_valid       (rblk_valid),
     .rblk_ready       (rblk_ready),
     .rblk             (rblk),
@@ -169,6 +171,7 @@ module huanuco_ipr
     .pblk_valid       (pblk_valid),
     .pblk_ready       (pblk_ready),
     .pblk             (pblk),
+    .pblk_next        (pblk_next),
     .bundle_valid     (bundle_valid),
     .bundle_pblk      (bundle_pblk),
     .ref_above        (ref_above),
@@ -312,16 +315,12 @@ module huanuco_ipr
   // which is 20 edges after the residual that completed that write-back.
   logic       mip_loop_pending;
   logic [4:0] mip_loop_edges;
-  logic       mip_loop_start;
-
-  assign mip_loop_start = loop_issue && pblk.kind == KIND_MIP && pblk.log2w >= 3'd3 && pblk.log2h >= 3'd3
-                          && !(pblk.log2w == 3'd3 && pblk.log2h == 3'd3);
 
   always_ff @(posedge core_clk) begin
     if (!rst_n || rst_seq) begin
       mip_loop_pending <= 1'b0;
       mip_loop_edges <= 5'd0;
-    end else if (mip_loop_start) begin
+    end else if (loop_issue) begin
       mip_loop_pending <= 1'b1;
       mip_loop_edges <= 5'd0;
     end else if (mip_loop_pending) begin

@@ -15,6 +15,7 @@ module ipr_isp_seq
   output logic       pblk_valid,
   input  logic       pblk_ready,
   output pblk_t      pblk,
+  output logic       pblk_next,
 
   output logic       rblk_valid,
   input  logic       rblk_ready,
@@ -59,6 +60,7 @@ module ipr_isp_seq
     logic [7:0]  ref_w;
     logic [7:0]  ref_h;
     logic        ctu_start;
+    logic        top_edge;                      // on the CTU's top edge
   } cu_plan_t;
 
   // in-flight reconstruction block
@@ -112,7 +114,14 @@ module ipr_isp_seq
   end
 
   // CU PLAN
-  cu_plan_t plan;
+  // A CU starts a CTU when it lies in another CTU than the CU before it. In a full
+  // stream that CU sits at the CTU origin, but a stream that leaves CUs out (the
+  // ISP-only load) can enter a CTU anywhere, and refs finishes the CTU before it then.
+  cu_plan_t    plan;
+  logic        last_ctu_valid;
+  logic [11:0] last_ctu_x;
+  logic [11:0] last_ctu_y;
+  logic [2:0]  last_ctu_log2;
 
   always_comb begin
     logic        isp;
@@ -143,7 +152,9 @@ module ipr_isp_seq
     plan.y_left = {1'b0, plan.y} + {5'd0, plan.left};
     plan.x_end = {1'b0, plan.x} + {5'd0, plan.width};
     plan.y_end = {1'b0, plan.y} + {5'd0, plan.height};
-    plan.ctu_start = ((plan.x | plan.y) & ctu_mask) == 12'd0;
+    plan.top_edge = (plan.y & ctu_mask) == 12'd0;
+    plan.ctu_start = !last_ctu_valid || (plan.x & ~ctu_mask) != last_ctu_x || (plan.y & ~ctu_mask) != last_ctu_y
+                     || cfg_ctu_log2 != last_ctu_log2;
 
     plan.sub_log2w = incoming.log2w;
     plan.sub_log2h = incoming.log2h;
@@ -202,14 +213,19 @@ module ipr_isp_seq
 
   always_ff @(posedge current_clk) begin
     current <= plan;
+    last_ctu_x <= plan.x & ~(12'((13'd1 << cfg_ctu_log2) - 13'd1));
+    last_ctu_y <= plan.y & ~(12'((13'd1 << cfg_ctu_log2) - 13'd1));
+    last_ctu_log2 <= cfg_ctu_log2;
   end
 
   always_ff @(posedge unit_clk) begin
     if (rst) begin
       current_valid <= 1'b0;
+      last_ctu_valid <= 1'b0;
       block_idx <= 2'd0;
     end else if (current_load) begin
       current_valid <= 1'b1;
+      last_ctu_valid <= 1'b1;
       block_idx <= 2'd0;
     end else if (candidate_load) begin
       if (block_idx == current.last_block) begin
@@ -229,6 +245,7 @@ module ipr_isp_seq
   logic [2:0]  new_rblk_count;
   logic        new_last_block;
   logic        new_ctu_start;
+  logic        new_line_read;
 
   always_comb begin
     logic        first;
@@ -286,6 +303,8 @@ module ipr_isp_seq
     new_rblk_count = current.narrow ? (3'd4 >> current.sub_log2w) : 3'd1;
     new_last_block = block_idx == current.last_block;
     new_ctu_start = first && current.ctu_start;
+    new_line_read = first && current.kind != KIND_EXT && current.top_edge && !current.ctu_start
+                    && (current.above != 8'd0 || current.avail_corner);
   end
 
   pblk_t       candidate;
@@ -295,6 +314,7 @@ module ipr_isp_seq
   logic [2:0]  candidate_rblk_count;
   logic        candidate_last_block;
   logic        candidate_ctu_start;
+  logic        candidate_line_read;                // may read the line buffer ahead of its issue
   logic        candidate_reads;
   logic        candidate_clk;
 
@@ -313,6 +333,7 @@ module ipr_isp_seq
     candidate_rblk_count <= new_rblk_count;
     candidate_last_block <= new_last_block;
     candidate_ctu_start <= new_ctu_start;
+    candidate_line_read <= new_line_read;
     candidate_reads <= current.kind != KIND_EXT;
   end
 
@@ -489,9 +510,12 @@ module ipr_isp_seq
   logic pblk_free;
   logic pblk_held;
   logic table_empty_after;
+  logic candidate_mip_big;                      // sizeId 2
   logic pblk_clk;
 
   assign pblk_free = !pblk_held;
+  assign candidate_mip_big = candidate.log2w >= 3'd3 && candidate.log2h >= 3'd3
+                             && !(candidate.log2w == 3'd3 && candidate.log2h == 3'd3);
   assign table_empty_after = table_count == 4'd0 || (table_count == 4'd1 && retire);
 
   // a CU that starts a CTU waits until the CTU before it is written back
@@ -517,13 +541,18 @@ module ipr_isp_seq
   assign pblk_valid = go || pblk_held;
   assign pblk = pblk_held ? pblk_q : candidate;
 
+  // The above row of a block on the CTU's top edge comes from the line buffer and never
+  // from a block in flight, so refs may read it while the block waits for its left side.
+  assign pblk_next = candidate_valid && !pblk_held && candidate_line_read;
+
   always_ff @(posedge unit_clk) begin
     if (rst) begin
       pblk_held <= 1'b0;
       loop_issue <= 1'b0;
     end else begin
       pblk_held <= pblk_valid && !pblk_ready;
-      loop_issue <= go && candidate_reads && !candidate_ctu_start && (conflict_q & entry_valid & retire_mask) != '0 && table_count == 4'd1;
+      loop_issue <= go && candidate.kind == KIND_MIP && candidate_mip_big && !candidate_ctu_start
+                    && (conflict_q & entry_valid & retire_mask) != '0 && table_count == 4'd1;
     end
   end
 

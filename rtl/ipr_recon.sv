@@ -466,19 +466,23 @@ module ipr_recon
   // predicted block has its prediction, so at most one residual waits.
   // Otherwise the last residual of a sub-partition could be taken long
   // before its prediction and the ISP turnaround would start early. The
-  // ready flop counts a residual as taken at this edge whenever ready is
-  // high, and a beat as leaving rec_out only from the port's ready, so that
-  // neither port input runs through the counting.
-  logic [1:0] held_next;                        // residuals held after this edge, at worst
+  // ready is worked out both for a residual taken at this edge and for none,
+  // and res_in_valid only selects between the two, so that the port input
+  // stays off the counting and an idle port keeps its ready steady.
+  logic [1:0] held_taken;                       // residuals held after this edge if one is taken
+  logic [1:0] held_none;
   logic [1:0] next_kind;
   logic       next_known;
-  logic       pace_ok;
+  logic       pace_taken;
+  logic       pace_none;
   logic [3:0] taken;                            // beats taken and not yet sent
-  logic       room_stay;
-  logic       room_pop;
-  logic       room_ok;
+  logic       room_taken;
+  logic       room_none;
+  logic       ready_taken;
+  logic       ready_none;
 
-  assign held_next = res_count + 2'(res_in_ready) - 2'(res_pop);
+  assign held_taken = res_count + 2'd1 - 2'(res_pop);
+  assign held_none = res_count - 2'(res_pop);
   assign next_known = queue_count_next != 3'd0;
 
   always_comb begin
@@ -489,24 +493,29 @@ module ipr_recon
     end
   end
 
-  always_comb begin
-    if (held_next == 2'd0) begin
-      pace_ok = 1'b1;
-    end else if (!next_known) begin
-      pace_ok = 1'b0;
-    end else begin
-      case (next_kind)
-        KIND_MIP: pace_ok = held_next <= mip_count_next;
-        KIND_ISP: pace_ok = held_next <= ang_count_next;
-        default:  pace_ok = 1'b1;
-      endcase
+  function automatic logic pace(logic [1:0] held, logic known, logic [1:0] kind, logic [1:0] mip_next, logic [1:0] ang_next);
+    if (held == 2'd0) begin
+      return 1'b1;
+    end else if (!known) begin
+      return 1'b0;
     end
-  end
+    case (kind)
+      KIND_MIP: return held <= mip_next;
+      KIND_ISP: return held <= ang_next;
+      default:  return 1'b1;
+    endcase
+  endfunction
 
+  assign pace_taken = pace(held_taken, next_known, next_kind, mip_count_next, ang_count_next);
+  assign pace_none = pace(held_none, next_known, next_kind, mip_count_next, ang_count_next);
+
+  // a beat leaves rec_out at this edge only through the port's ready
   assign taken = 4'(res_count) + 4'(wb_valid) + 4'(store_count) + 4'(rec_out_valid);
-  assign room_stay = taken + 4'(res_in_ready) < 4'(OUT_DEPTH);
-  assign room_pop = taken + 4'(res_in_ready) <= 4'(OUT_DEPTH);
-  assign room_ok = room_stay || (room_pop && rec_out_valid && rec_out_ready);
+  assign room_taken = taken + 4'd1 < 4'(OUT_DEPTH) || (taken + 4'd1 <= 4'(OUT_DEPTH) && rec_out_valid && rec_out_ready);
+  assign room_none = taken < 4'(OUT_DEPTH) || (rec_out_valid && rec_out_ready);
+
+  assign ready_taken = pace_taken && held_taken <= 2'd1 && room_taken;
+  assign ready_none = pace_none && held_none <= 2'd1 && room_none;
 
   // PORT FLOPS
   // Readies and rec_out_valid also clear from the raw reset pin, so they are
@@ -520,7 +529,7 @@ module ipr_recon
       rec_out_valid <= 1'b0;
       busy <= 1'b0;
     end else begin
-      res_in_ready <= pace_ok && held_next <= 2'd1 && room_ok;
+      res_in_ready <= res_push ? ready_taken : ready_none;
       rblk_ready <= queue_count_next <= 3'd3;
       mip_pred_ready <= mip_count_next <= 2'd1;
       ang_pred_ready <= ang_count_next <= 2'd1;
@@ -534,8 +543,12 @@ module ipr_recon
   // ISP turnaround: the last beat of a sub-partition that ends a prediction
   // block is combined at the edge after its residual arrived, and the next
   // block's first prediction beat is taken within nine more edges
-  // (ang_pred_valid set nine edges after the residual).
+  // (ang_pred_valid set nine edges after the residual). Angular may take two
+  // or more passes for a beat of a block 4 or fewer samples wide, so there the
+  // last residual can wait for its prediction, and the count starts from that
+  // prediction instead.
   logic       head_fresh;
+  logic       ang_fresh;
   logic       turn_end;
   logic       turn_wait;
   logic [3:0] turn_edges;
@@ -546,12 +559,14 @@ module ipr_recon
   always_ff @(posedge clk) begin
     if (!rst_n || rst) begin
       head_fresh <= 1'b0;
+      ang_fresh <= 1'b0;
       turn_wait <= 1'b0;
       turn_edges <= 4'd0;
     end else begin
       head_fresh <= res_head_from_port;
+      ang_fresh <= ang_push && (!ang_head_valid || (ang_pop && !ang_spare_valid));
       if (turn_end) begin
-        assert (head_fresh);
+        assert (head_fresh || (ang_fresh && head_blk.log2w <= 3'd2));
         assert (ang_count == 2'd1 && !ang_push);
         turn_wait <= 1'b1;
         turn_edges <= 4'd0;

@@ -11,6 +11,7 @@ module ipr_refs
   input  logic        pblk_valid,
   output logic        pblk_ready,
   input  pblk_t       pblk,
+  input  logic        pblk_next,
   output logic        bundle_valid,
   output pblk_t       bundle_pblk,
   output ref_line_t   ref_above,
@@ -32,9 +33,12 @@ module ipr_refs
     ST_CTU_START,
     ST_CTU_READ,
     ST_CTU_WRITE,
+    ST_CORNER_READ,
+    ST_CORNER_HOLD,
     ST_READ_PLAN,
     ST_READ,
     ST_READ_DRAIN,
+    ST_READ_WAIT,
     ST_READ_EVAL
   } state_t;
 
@@ -58,8 +62,9 @@ module ipr_refs
   logic   read_data_valid;
   logic [4:0] snapshot_pending;
 
-  assign unit_en = rst || wb_valid || pblk_valid || state != ST_IDLE || bundle_valid
-                   || snapshot_pending != 5'd0 || read_data_valid;
+  // a block that waits with its above row read only needs the clock for its take
+  assign unit_en = rst || wb_valid || pblk_valid || (pblk_next && state == ST_IDLE) || (state != ST_IDLE && state != ST_READ_WAIT)
+                   || bundle_valid || snapshot_pending != 5'd0 || read_data_valid;
 
   ipr_clock_gate u_gate_unit (
     .clk     (clk),
@@ -110,16 +115,27 @@ module ipr_refs
   logic        pblk_at_left;
   logic        pblk_at_top;
   logic        pblk_later;
+  logic        pblk_line_read;
+  logic        pblk_new_ctu;
+  logic        prefetch;                          // above row read for the next block before its take
+  logic        prefetched;
 
   assign take = pblk_valid && pblk_ready;
   assign cfg_mask = (12'd1 << cfg_ctu_log2) - 12'd1;
   assign pblk_at_left = (pblk.x & cfg_mask) == 12'd0;
   assign pblk_at_top = (pblk.y & cfg_mask) == 12'd0;
   assign pblk_later = pblk.isp && !pblk.first_of_cu;
+  assign pblk_line_read = !pblk_later && pblk_at_top && (pblk.avail_above != 8'd0 || (pblk.avail_corner && !pblk_at_left));
+  assign pblk_new_ctu = !ctu_valid || (pblk.x & ~cfg_mask) != ctu_x0 || (pblk.y & ~cfg_mask) != ctu_y0 || cfg_ctu_log2 != ctu_log2;
+
+  // The next block's line-buffer read starts while it waits for the write-back of the block
+  // ahead, so that the MIP loop holds on the CTU's top edge. The block is loaded again at its take.
+  assign prefetch = pblk_next && !pblk_valid && state == ST_IDLE && !bundle_valid && pblk.kind != KIND_EXT
+                    && pblk_line_read && !pblk_new_ctu;
 
   ipr_clock_gate u_gate_pblk (
     .clk     (gclk),
-    .en      (take),
+    .en      (take || prefetch),
     .test_en (scan_en),
     .gclk    (pblk_clk)
   );
@@ -128,7 +144,7 @@ module ipr_refs
     block <= pblk;
     block_at_left <= pblk_at_left;
     block_at_top <= pblk_at_top;
-    block_line_read <= !pblk_later && pblk_at_top && (pblk.avail_above != 8'd0 || (pblk.avail_corner && !pblk_at_left));
+    block_line_read <= pblk_line_read;
     block_above_fill_index <= pblk.x[6:2] + pblk.avail_above[6:2] - 5'd1;
     block_left_fill_index <= pblk.y[6:2] + pblk.avail_left[6:2] - 5'd1;
     block_corner_index <= {1'b0, pblk.x[6:2]} + 6'd31 - {1'b0, pblk.y[6:2]};
@@ -138,10 +154,18 @@ module ipr_refs
   always_ff @(posedge gclk) begin
     if (rst) begin
       block_new_ctu <= 1'b0;
-    end else if (take) begin
-      block_new_ctu <= !ctu_valid || (pblk.x & ~cfg_mask) != ctu_x0 || (pblk.y & ~cfg_mask) != ctu_y0 || cfg_ctu_log2 != ctu_log2;
-    end else if (ctu_event) begin
-      block_new_ctu <= 1'b0;
+      prefetched <= 1'b0;
+    end else begin
+      if (take || prefetch) begin
+        block_new_ctu <= pblk_new_ctu;
+      end else if (ctu_event) begin
+        block_new_ctu <= 1'b0;
+      end
+      if (prefetch) begin
+        prefetched <= 1'b1;
+      end else if (take) begin
+        prefetched <= 1'b0;
+      end
     end
   end
 
@@ -206,11 +230,18 @@ module ipr_refs
   logic [4:0]  first_position;                    // position of finished_x0 in its pair
   logic [7:0]  last_addr;
   logic [4:0]  last_position;                     // position of finished_last in its pair
+  logic [12:0] corner_pair;                       // pair of the new CTU's x0 - 1
+  logic [11:0] corner_x;
+  logic [7:0]  corner_addr;
+  logic [4:0]  corner_position;
+  logic        corner_read;                       // held corner read after the write
   logic        pair_clk;
 
   assign first_pair = pair_of({1'b0, finished_x0[11:3]}, finished_x0[2:0]);
   assign last_pair = pair_of({1'b0, finished_last[11:3]}, finished_last[2:0]);
   assign block_pair = pair_of({1'b0, block.x[11:3]}, block.x[2:0]);
+  assign corner_x = ctu_x0 - 12'd1;
+  assign corner_pair = pair_of({1'b0, corner_x[11:3]}, corner_x[2:0]);
 
   ipr_clock_gate u_gate_pair (
     .clk     (gclk),
@@ -224,6 +255,9 @@ module ipr_refs
     first_position <= first_pair[4:0];
     last_addr <= last_pair[12:5];
     last_position <= last_pair[4:0];
+    corner_addr <= corner_pair[12:5];
+    corner_position <= corner_pair[4:0];
+    corner_read <= !same_row && ctu_x0 != 12'd0 && ctu_y0 != 12'd0;
   end
 
   // LINE BUFFER
@@ -267,7 +301,9 @@ module ipr_refs
   // CTU WRITE-BACK SEQUENCE
   // Pairs are written from last_addr down to first_addr. The last pair is read first, which
   // also gives the new CTU's above-left sample, and the first pair is read again before its
-  // write when it straddles the CTU's left edge.
+  // write when it straddles the CTU's left edge. When the finished CTU is not the left
+  // neighbour, the above-left sample is read on its own after the write, because the
+  // finished CTU may be the one above-left whose bottom row holds it.
   logic [7:0]     pair_addr;
   logic [4:0]     above_amount;                   // rotation of the top line, units of 4
   logic [4:0]     left_amount;
@@ -280,7 +316,7 @@ module ipr_refs
   logic           write_even;
   logic           write_odd;
 
-  assign held_en = state == ST_CTU_WRITE && same_row && pair_addr == last_addr;
+  assign held_en = (state == ST_CTU_WRITE && same_row && pair_addr == last_addr) || state == ST_CORNER_HOLD;
 
   always_comb begin
     for (int p = 0; p < 24; p++) begin
@@ -304,9 +340,9 @@ module ipr_refs
     .gclk    (held_clk)
   );
 
-  // last_position is 3 mod 4
+  // x0 - 1 sits at 3 mod 4 in its pair, and is finished_last for the left neighbour
   always_ff @(posedge held_clk) begin
-    case (last_position[4:2])
+    case (corner_position[4:2])
       3'd0: held_corner <= line_pair[3];
       3'd1: held_corner <= line_pair[7];
       3'd2: held_corner <= line_pair[11];
@@ -393,6 +429,11 @@ module ipr_refs
         line_ce0 = 1'b1;
         line_ce1 = 1'b1;
         line_addr = read_addr;
+      end
+      ST_CORNER_READ: begin
+        line_ce0 = 1'b1;
+        line_ce1 = 1'b1;
+        line_addr = corner_addr;
       end
       default: begin
       end
@@ -753,7 +794,7 @@ module ipr_refs
       pblk_ready <= 1'b0;
     end else begin
       state <= next_state;
-      pblk_ready <= next_state == ST_IDLE || (next_state == ST_BUILD && !bundle_valid_next);
+      pblk_ready <= next_state == ST_IDLE || next_state == ST_READ_WAIT || (next_state == ST_BUILD && !bundle_valid_next);
     end
   end
 
@@ -761,7 +802,7 @@ module ipr_refs
     next_state = state;
     case (state)
       ST_IDLE: begin
-        if (take) begin
+        if (take || prefetch) begin
           next_state = ST_EVAL;
         end
       end
@@ -791,6 +832,8 @@ module ipr_refs
       ST_CTU_START: begin
         if (finished_valid) begin
           next_state = ST_CTU_READ;
+        end else if (corner_read) begin
+          next_state = ST_CORNER_READ;
         end else begin
           next_state = ST_EVAL;
         end
@@ -800,10 +843,16 @@ module ipr_refs
       end
       ST_CTU_WRITE: begin
         if (pair_addr == first_addr) begin
-          next_state = ST_EVAL;
+          next_state = corner_read ? ST_CORNER_READ : ST_EVAL;
         end else if (pair_addr - 8'd1 == first_addr && first_position != 5'd0) begin
           next_state = ST_CTU_READ;
         end
+      end
+      ST_CORNER_READ: begin
+        next_state = ST_CORNER_HOLD;
+      end
+      ST_CORNER_HOLD: begin
+        next_state = ST_EVAL;
       end
       ST_READ_PLAN: begin
         next_state = ST_READ;
@@ -814,7 +863,12 @@ module ipr_refs
         end
       end
       ST_READ_DRAIN: begin
-        next_state = ST_READ_EVAL;
+        next_state = prefetched ? ST_READ_WAIT : ST_READ_EVAL;
+      end
+      ST_READ_WAIT: begin
+        if (take) begin
+          next_state = ST_READ_EVAL;
+        end
       end
       ST_READ_EVAL: begin
         next_state = ST_BUILD;
@@ -829,6 +883,36 @@ module ipr_refs
   logic later_take;
 
   assign later_take = take && pblk.kind == KIND_ISP && !pblk.first_of_cu;
+
+  // no write-back reaches the top line while the finished CTU goes to the line buffer
+  property ctu_write_quiet;
+    @(posedge clk) disable iff (rst)
+      (state == ST_CTU_PLAN || state == ST_CTU_START || state == ST_CTU_READ || state == ST_CTU_WRITE) |-> !wb_valid;
+  endproperty
+
+  assert property (ctu_write_quiet);
+
+  // every write-back beat lies in the CTU in progress, so none of the finished CTU comes late
+  logic [11:0] ctu_mask;
+
+  assign ctu_mask = (12'd1 << ctu_log2) - 12'd1;
+
+  property write_back_in_ctu;
+    @(posedge clk) disable iff (rst)
+      (wb_valid && ctu_valid) |-> ((wb.x & ~ctu_mask) == ctu_x0 && (wb.y & ~ctu_mask) == ctu_y0);
+  endproperty
+
+  assert property (write_back_in_ctu);
+
+  // the block taken after a line-buffer read ahead of its take is the one that was read for
+  property prefetch_matches;
+    @(posedge clk) disable iff (rst)
+      (take && state == ST_READ_WAIT) |-> (pblk.x == block.x && pblk.y == block.y && pblk.kind == block.kind
+                                           && pblk.log2w == block.log2w && pblk.avail_above == block.avail_above
+                                           && pblk.avail_corner == block.avail_corner && !pblk_new_ctu);
+  endproperty
+
+  assert property (prefetch_matches);
 
   // later ISP blocks meet the turnaround budget: bundle set at the second edge after the take
   property later_isp_budget;
