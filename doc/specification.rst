@@ -144,7 +144,11 @@ edge that takes it, so refs can take the block at the edge that writes the
 last beat it reads.
 
 The turnaround to the first predicted sample is therefore 9 cycles, and the
-latency from a predicted beat to ``rec_out`` is L = 3. The MIP loop of a
+latency from a predicted beat to ``rec_out`` is L = 3. angular gives one beat a
+cycle in every block 8 or more wide. 4-wide blocks whose taps move one
+position a row (vertical angles 1 to 32 with PDPC, horizontal angles of 171 or
+more) give one beat every other cycle after the first; the no-gap rule does
+not cover them. The MIP loop of a
 sizeId 2 block has 20 cycles: refs as above, then mip_bdry, mip_mac and
 mip_ups together take 15 cycles from ``bundle_valid`` to the first
 ``mip_pred_valid``.

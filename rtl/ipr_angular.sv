@@ -22,6 +22,12 @@ module ipr_angular
                                     910, 819, 712, 630, 565, 512, 468, 420, 364, 321, 287, 256, 224,
                                     191, 161, 128, 96, 64, 48, 32};
 
+  // Largest window offsets of each lane over every block shape and mode (main window taps
+  // reach offset + 3, at most 16). Lane 7 of a 2x4 beat reads 19 positions past lane 0.
+  localparam int MAIN_REACH [8] = '{7, 8, 8, 12, 8, 10, 12, 14};
+  localparam int SIDE_REACH [8] = '{0, 16, 3, 17, 4, 18, 6, 19};
+  localparam int GATHER_LENGTH = 72;
+
   function automatic int floor_log2(input int value);
     int result;
     result = 0;
@@ -76,7 +82,34 @@ module ipr_angular
     return table_out;
   endfunction
 
+  // First main window position of a block, floor((du + 1) * angle / 32) for the anchor lane,
+  // entry 4 * angle index + log2(du + 1); negative angles use the negated angle
+  typedef int start_table_t [128];
+  typedef int side_table_t [32];
+
+  function automatic start_table_t main_start_table(input bit negative);
+    start_table_t table_out;
+    for (int i = 0; i < 128; i++)
+      table_out[i] = 0;
+    for (int j = 0; j < 31; j++)
+      for (int k = 0; k < 4; k++)
+        table_out[4 * j + k] = negative ? -(((ANGLE[j] << k) + 31) >> 5) : (ANGLE[j] << k) >> 5;
+    return table_out;
+  endfunction
+
+  // first side window position, ((invAngle + 256) >> 9) + 1
+  function automatic side_table_t side_start_table();
+    side_table_t table_out;
+    table_out[31] = 1;
+    for (int j = 0; j < 31; j++)
+      table_out[j] = ((INV_ANGLE[j] + 256) >> 9) + 1;
+    return table_out;
+  endfunction
+
   localparam angle_table_t SCALE_LOG2 = scale_log2_table();
+  localparam start_table_t MAIN_START_POSITIVE = main_start_table(1'b0);
+  localparam start_table_t MAIN_START_NEGATIVE = main_start_table(1'b1);
+  localparam side_table_t SIDE_START = side_start_table();
   localparam limit_table_t PROJECTION_LIMIT = projection_limit_table();
 
   // LANE GEOMETRY
@@ -100,25 +133,6 @@ module ipr_angular
     endcase
   endfunction
 
-  // Lanes that go through the datapath together when a beat takes several passes
-  function automatic int lane_group(input logic [1:0] shape, input logic [1:0] pass_log2, input int lane);
-    int key;
-    case (shape)
-      SHAPE_4X2: key = (lane & 3) << 1;
-      SHAPE_2X4: key = (lane & 1) << 2;
-      default:   key = lane;
-    endcase
-    return key >> (3 - pass_log2);
-  endfunction
-
-  function automatic int group_first(input logic [1:0] shape, input logic [1:0] pass_log2, input int pass);
-    case (shape)
-      SHAPE_4X2: return pass << (2 - pass_log2);
-      SHAPE_2X4: return pass;
-      default:   return pass << (3 - pass_log2);
-    endcase
-  endfunction
-
   // lowest main reference position for a negative angle: largest u, smallest v
   function automatic int negative_anchor(input logic [1:0] shape, input logic vertical);
     case (shape)
@@ -130,33 +144,34 @@ module ipr_angular
   endfunction
 
   // BUNDLE SETUP
-  logic              take;
-  int                mapped;
-  int                magnitude_index;
-  logic              is_planar;
-  logic              is_dc;
-  logic              is_vertical;                // main reference above, also planar and DC
-  logic              is_negative;
+  logic               take;
+  int                 mapped;
+  int                 magnitude_index;
+  logic               is_planar;
+  logic               is_dc;
+  logic               is_vertical;               // main reference above, also planar and DC
+  logic               is_negative;
   logic signed [10:0] angle;
-  logic [14:0]       inv_angle;
-  logic [1:0]        shape;
-  logic              pdpc_size;
-  int                scale_angular;
-  logic              pdpc_left;
-  logic              pdpc_top;
-  logic [1:0]        pdpc_scale;
-  logic [1:0]        main_passes;
-  logic [1:0]        side_passes;
-  logic signed [16:0] main_anchor_init;
-  logic [30:0]       tap_angle;
-  sample_t           below_left;
-  sample_t           above_right;
-  sample_t           above_pad;
-  sample_t           left_pad;
-  logic [6:0]        clamp_start;
-  sample_t           clamp_value;
-  logic              extension_negative;
-  sample_t [63:0]    extension;
+  logic [14:0]        inv_angle;
+  logic [1:0]         shape;
+  logic               pdpc_size;
+  int                 scale_angular;
+  logic               pdpc_left;
+  logic               pdpc_top;
+  logic [1:0]         pdpc_scale;
+  int                 anchor;
+  logic [2:0]         anchor_du;
+  logic [1:0]         anchor_log2;               // log2(du + 1) of the anchor lane
+  logic signed [16:0] main_init;
+  logic [30:0]        tap_angle;
+  logic [3:0]         gather;
+  sample_t            below_left;
+  sample_t            above_right;
+  sample_t            above_pad;
+  sample_t            left_pad;
+  logic [6:0]         clamp_start;
+  sample_t            clamp_value;
+  sample_t [63:0]     extension;
 
   assign take = bundle_valid && ang_bundle_ready && bundle_pblk.kind == KIND_ISP;
 
@@ -201,49 +216,37 @@ module ipr_angular
       pdpc_scale = 2'((4'(bundle_pblk.log2w) + 4'(bundle_pblk.log2h) - 4'd2) >> 2);
     else
       pdpc_scale = 2'(scale_angular);
-    inv_angle = (!is_planar && !is_dc && !is_negative && (pdpc_left || pdpc_top)) ? 15'(INV_ANGLE[magnitude_index]) : '0;
+    // side positions only matter where PDPC weights them, so invAngle need not wait for the scale
+    inv_angle = (!is_planar && !is_dc && !is_negative) ? 15'(INV_ANGLE[magnitude_index]) : '0;
 
-    // passes: lanes of one pass must reach main and side references within 8 positions
-    main_passes = 2'd0;
-    if (!is_vertical && !is_negative)
-      case (shape)
-        SHAPE_8X1: main_passes = (ANGLE[magnitude_index] <= 32) ? 2'd0 : (ANGLE[magnitude_index] <= 74) ? 2'd1
-                               : (ANGLE[magnitude_index] <= 224) ? 2'd2 : 2'd3;
-        SHAPE_4X2: main_passes = (ANGLE[magnitude_index] <= 64) ? 2'd0 : (ANGLE[magnitude_index] <= 192) ? 2'd1 : 2'd2;
-        SHAPE_2X4: main_passes = (ANGLE[magnitude_index] <= 128) ? 2'd0 : 2'd1;
-        default:   main_passes = 2'd0;
-      endcase
-    side_passes = 2'd0;
-    if (is_vertical)
-      case (shape)
-        SHAPE_4X2: side_passes = (inv_angle <= 15'd1024) ? 2'd0 : (inv_angle <= 15'd3072) ? 2'd1 : 2'd2;
-        SHAPE_2X4: side_passes = (inv_angle <= 15'd2048) ? 2'd0 : 2'd1;
-        default:   side_passes = 2'd0;
-      endcase
-    else
-      case (shape)
-        SHAPE_1X8: side_passes = (inv_angle <= 15'd512) ? 2'd0 : (inv_angle <= 15'd1194) ? 2'd1
-                               : (inv_angle <= 15'd3584) ? 2'd2 : 2'd3;
-        SHAPE_4X2: side_passes = (inv_angle <= 15'd2048) ? 2'd0 : 2'd1;
-        default:   side_passes = 2'd0;
-      endcase
-
-    // anchor of the first pass: lane 0, or the lane with the largest u for negative angles
-    // (du + 1) * angle with du of 0, 1, 3 or 7 for the lane of a negative angle
-    main_anchor_init = 17'(angle);
-    if (is_negative)
-      case (lane_du(shape, is_vertical, negative_anchor(shape, is_vertical)))
-        1:       main_anchor_init = 17'(angle) <<< 1;
-        3:       main_anchor_init = 17'(angle) <<< 2;
-        7:       main_anchor_init = 17'(angle) <<< 3;
-        default: main_anchor_init = 17'(angle);
-      endcase
+    // The main window starts at the lowest lane: lane 0, or for a negative angle the lane with
+    // the largest u and v of 0. Its accumulator starts at (du + 1) * angle, du being 0, 1, 3 or 7.
+    anchor = is_negative ? negative_anchor(shape, is_vertical) : 0;
+    anchor_du = 3'(lane_du(shape, is_vertical, anchor));
+    case (anchor_du)
+      3'd1:    anchor_log2 = 2'd1;
+      3'd3:    anchor_log2 = 2'd2;
+      3'd7:    anchor_log2 = 2'd3;
+      default: anchor_log2 = 2'd0;
+    endcase
+    main_init = 17'(angle) <<< anchor_log2;
     if (is_planar || is_dc)
-      main_anchor_init = '0;
+      main_init = '0;
 
+    // Left taps that spread wider than the windows come from the row-shifted left line: PDPC
+    // left taps of vertical angles 1 to 32, and main taps of steep horizontal angles.
+    gather = '0;
+    if (shape == SHAPE_8X1) begin
+      gather[0] = is_vertical && !is_planar && !is_dc && !is_negative && magnitude_index != 0 && magnitude_index <= 16;
+      gather[2] = !is_vertical && !is_negative && ANGLE[magnitude_index] >= 73;
+    end
+    if (shape == SHAPE_4X2) begin
+      gather[1] = is_vertical && !is_planar && !is_dc && !is_negative && magnitude_index != 0 && magnitude_index <= 16
+                  && pdpc_left;
+      gather[3] = !is_vertical && !is_negative && ANGLE[magnitude_index] >= 171;
+    end
     tap_angle = '0;
-    if (is_vertical && !is_negative)
-      tap_angle[magnitude_index] = 1'b1;
+    tap_angle[magnitude_index] = 1'b1;
 
     below_left = '0;
     above_right = '0;
@@ -275,39 +278,30 @@ module ipr_angular
       end
   end
 
-  ipr_angular_project u_project (
-    .ref_above (ref_above),
-    .ref_left  (ref_left),
-    .mode      (bundle_pblk.mode),
-    .negative  (extension_negative),
-    .extension (extension)
-  );
-
   // CLOCK GATES
-  logic busy;
-  logic stall;
-  logic seq_valid;
-  logic advance;
-  logic r1_valid;
-  logic r2_valid;
-  logic r3_valid;
-  logic lf_shift;
+  logic       busy;
+  logic       stall;
+  logic       seq_valid;
+  logic       seq_gap;
+  logic       advance;
+  logic       r1_valid;
+  logic       r2_valid;
+  logic       r3_valid;
+  logic       lf_shift;
   logic [1:0] dc_phase;
-  logic blk_dc;
-  logic clk_unit;
-  logic clk_capture;
-  logic clk_extension;
-  logic clk_left;
-  logic clk_sequence;
-  logic clk_tap;
-  logic clk_filter;
-  logic clk_pdpc;
-  logic clk_out;
-  logic clk_dc;
+  logic       blk_dc;
+  logic       clk_unit;
+  logic       clk_capture;
+  logic       clk_left;
+  logic       clk_sequence;
+  logic       clk_tap;
+  logic       clk_filter;
+  logic       clk_pdpc;
+  logic       clk_out;
+  logic       clk_dc;
 
   ipr_clock_gate u_gate_unit (.clk(clk), .en(rst || busy || take || !ang_bundle_ready), .test_en(scan_en), .gclk(clk_unit));
   ipr_clock_gate u_gate_capture (.clk(clk_unit), .en(take), .test_en(scan_en), .gclk(clk_capture));
-  ipr_clock_gate u_gate_extension (.clk(clk_unit), .en(take && extension_negative), .test_en(scan_en), .gclk(clk_extension));
   ipr_clock_gate u_gate_left (.clk(clk_unit), .en(take || lf_shift), .test_en(scan_en), .gclk(clk_left));
   ipr_clock_gate u_gate_sequence (.clk(clk_unit), .en(take || advance), .test_en(scan_en), .gclk(clk_sequence));
   ipr_clock_gate u_gate_tap (.clk(clk_unit), .en(advance), .test_en(scan_en), .gclk(clk_tap));
@@ -319,7 +313,6 @@ module ipr_angular
   // CAPTURED REFERENCES AND BLOCK CONSTANTS
   sample_t [128:0]    above;                     // p[k-1][-1]
   sample_t [128:0]    left;                      // p[-1][k-1], shifts by rows
-  sample_t [63:0]     above_extension;
   logic               blk_vertical;
   logic               blk_planar;
   logic               blk_negative;
@@ -330,19 +323,18 @@ module ipr_angular
   logic [1:0]         blk_sub;
   logic signed [10:0] blk_angle;
   logic [14:0]        blk_inv;
+  logic [2:0]         blk_anchor_du;
+  logic signed [16:0] blk_main_init;
   logic               blk_pdpc_left;
   logic               blk_pdpc_top;
   logic               blk_pdpc_corner;
   logic [1:0]         blk_pdpc_scale;
-  logic [1:0]         blk_pass_log2;
-  logic               blk_tap_on;
+  logic [3:0]         blk_gather;
+  logic               blk_half_rate;             // 4-wide block reading gathered taps
   logic [30:0]        blk_tap_angle;
-  logic [4:0]         blk_tap_height;
   sample_t            blk_corner;
   logic [7:0]         blk_main_length;
-  logic [7:0]         blk_side_length;
   sample_t            blk_main_pad;
-  sample_t            blk_side_pad;
   logic [6:0]         blk_clamp_start;
   sample_t            blk_clamp_value;
   sample_t            blk_below_left;
@@ -362,30 +354,36 @@ module ipr_angular
     blk_sub <= bundle_pblk.sub_log2w;
     blk_angle <= (is_planar || is_dc) ? 11'sd0 : angle;
     blk_inv <= inv_angle;
+    blk_anchor_du <= anchor_du;
+    blk_main_init <= main_init;
     blk_pdpc_left <= pdpc_left;
     blk_pdpc_top <= pdpc_top;
     blk_pdpc_corner <= pdpc_size && !is_planar && !is_dc && magnitude_index == 0;
     blk_pdpc_scale <= pdpc_scale;
-    blk_pass_log2 <= (main_passes > side_passes) ? main_passes : side_passes;
-    blk_tap_on <= shape == SHAPE_8X1 && is_vertical;
+    blk_gather <= gather;
+    blk_half_rate <= gather[1] || gather[3];
     blk_tap_angle <= tap_angle;
-    blk_tap_height <= 5'((7'd1 << bundle_pblk.log2h) >> 2);
     blk_corner <= ref_above[0];
     blk_main_length <= is_vertical ? bundle_pblk.ref_w : bundle_pblk.ref_h;
-    blk_side_length <= is_vertical ? bundle_pblk.ref_h : bundle_pblk.ref_w;
     blk_main_pad <= is_vertical ? above_pad : left_pad;
-    blk_side_pad <= is_vertical ? left_pad : above_pad;
     blk_clamp_start <= clamp_start;
     blk_clamp_value <= clamp_value;
     blk_below_left <= below_left;
     blk_above_right <= above_right;
   end
 
-  always_ff @(posedge clk_extension)
-    above_extension <= extension;
+  // Negative angles extend the main line by projecting the side line. The left line stays in
+  // place for them, so the projection works on the captured references.
+  ipr_angular_project u_project (
+    .above     (above[64:0]),
+    .left      (left[64:0]),
+    .vertical  (blk_vertical),
+    .angle     (blk_negative ? blk_tap_angle[16:1] : 16'd0),
+    .extension (extension)
+  );
 
-  // The left reference moves down one row whenever a row of an 8-wide vertical block
-  // leaves the tap stage, so that the PDPC left taps sit at fixed positions.
+  // The left reference moves up one position for every row that leaves the sequence stage in
+  // blocks with gathered taps, so that every lane reads its gathered taps at fixed places.
   always_ff @(posedge clk_left)
     if (take)
       left <= ref_left;
@@ -393,281 +391,227 @@ module ipr_angular
       left <= {left[128], left[128:1]};
 
   // BEAT SEQUENCE
-  // Beats run in the output order, and a beat whose lanes spread over more than eight
-  // reference positions runs as 2, 4 or 8 passes of fewer lanes.
-  logic [5:0]         seq_x;                     // lane 0 of the current pass
+  // The main accumulator follows (u + 1) * angle of the anchor lane, the side accumulator
+  // (v + 1) * invAngle + 256 of lane 0. A beat steps u and v by 0, 1, 2, 4 or 8, or
+  // starts them again at the block edge.
+  logic [5:0]         seq_x;                     // beat origin in the block
   logic [5:0]         seq_y;
-  logic [2:0]         seq_pass;
-  logic signed [16:0] seq_main_acc;              // (u + 1) * angle of the main anchor lane
-  logic [20:0]        seq_side_acc;              // (v + 1) * invAngle + 256 of the side anchor lane
-  logic signed [7:0]  seq_main_base;             // v of the main anchor, plus one for planar and DC
-  logic [7:0]         seq_side_base;             // u + 1 of the side anchor
-  logic [7:0]         seq_lane_u;                // low bits of (u + 1) * angle of lane 0
-  logic [11:0]        seq_lane_v;                // low bits of (v + 1) * invAngle + 256 of lane 0
+  logic signed [16:0] seq_main_acc;
+  logic [20:0]        seq_side_acc;
+  logic signed [11:0] seq_main_base;             // main position of the anchor lane's first tap
+  logic [7:0]         seq_above_offset;          // shifter offsets, from position -64
+  logic [7:0]         seq_left_offset;
 
-  logic signed [16:0] angle_multiple [9];
-  logic [20:0]        inv_multiple [9];
   logic [6:0]         block_width;
   logic [6:0]         block_height;
   logic [2:0]         sub_width;
   logic [3:0]         beat_rows;
-  logic               last_pass;
   logic               last_column;
+  logic               column_end;
   logic               last_beat;
+  logic               row_end;
   logic [5:0]         next_x;
   logic [5:0]         next_y;
-  logic [2:0]         next_pass;
-  int                 u0;
-  int                 v0;
-  int                 next_u0;
-  int                 next_v0;
-  int                 main_anchor;
-  int                 side_anchor;
-  int                 next_main_anchor;
-  int                 next_side_anchor;
+  logic [5:0]         step_x;
+  logic [5:0]         step_y;
+  logic               restart_x;
+  logic               restart_y;
+  logic [5:0]         step_u;
+  logic [5:0]         step_v;
+  logic               restart_u;
+  logic               restart_v;
   logic signed [16:0] main_acc_next;
   logic [20:0]        side_acc_next;
-  logic [7:0]         lane_u_next;
-  logic [11:0]        lane_v_next;
-
-  // An accumulator follows its lane by adding the step times the angle; past eight rows or
-  // columns the lane has wrapped back to the block edge, where it restarts.
-  function automatic logic signed [16:0] step_angle(input logic signed [16:0] acc, input logic [6:0] from,
-                                                    input logic [6:0] to, input logic signed [16:0] multiple [9]);
-    logic signed [7:0] delta;
-    logic signed [7:0] back;
-    delta = $signed({1'b0, to}) - $signed({1'b0, from});
-    back = -delta;
-    if (delta >= 8'sd0 && delta <= 8'sd8)
-      return acc + multiple[delta[3:0]];
-    if (delta < 8'sd0 && delta >= -8'sd8)
-      return acc - multiple[back[3:0]];
-    return multiple[(to >= 7'd7) ? 4'd8 : 4'(to + 7'd1)];
-  endfunction
-
-  function automatic logic [20:0] step_inv(input logic [20:0] acc, input logic [6:0] from, input logic [6:0] to,
-                                           input logic [20:0] multiple [9]);
-    logic signed [7:0] delta;
-    logic signed [7:0] back;
-    delta = $signed({1'b0, to}) - $signed({1'b0, from});
-    back = -delta;
-    if (delta >= 8'sd0 && delta <= 8'sd8)
-      return acc + multiple[delta[3:0]];
-    if (delta < 8'sd0 && delta >= -8'sd8)
-      return acc - multiple[back[3:0]];
-    return multiple[(to >= 7'd7) ? 4'd8 : 4'(to + 7'd1)] + 21'd256;
-  endfunction
+  logic signed [11:0] main_base_next;
+  logic [11:0]        side_base_next;
+  logic signed [11:0] main_base_init;
+  logic [11:0]        side_base_init;
+  logic [4:0]         angle_rank;                // magnitude index as an unsigned table index
 
   always_comb begin
-    for (int k = 0; k <= 8; k++) begin
-      angle_multiple[k] = 17'(blk_angle) * 17'(k);
-      inv_multiple[k] = 21'(blk_inv) * 21'(k);
-    end
     block_width = 7'd1 << blk_log2w;
     block_height = 7'd1 << blk_log2h;
     sub_width = 3'd1 << blk_sub;
     beat_rows = 4'd8 >> blk_sub;
-
-    last_pass = seq_pass == 3'((1 << blk_pass_log2) - 1);
     last_column = 7'(seq_x) + 7'd8 >= block_width;
+    column_end = 7'(seq_y) + 7'(beat_rows) >= block_height;
+
+    step_x = '0;
+    step_y = '0;
+    restart_x = 1'b0;
+    restart_y = 1'b0;
     case (blk_shape)
-      SHAPE_8X1: last_beat = last_column && 7'(seq_y) + 7'd1 >= block_height;
-      SHAPE_4X2: last_beat = 7'(seq_y) + 7'd2 >= block_height;
-      default:   last_beat = 7'(seq_y) + 7'(beat_rows) >= block_height && 4'(seq_x) + 4'(sub_width) >= 4'd4;
+      SHAPE_8X1: begin
+        last_beat = last_column && 7'(seq_y) + 7'd1 >= block_height;
+        row_end = last_column;
+        restart_x = last_column;
+        step_x = last_column ? 6'd0 : 6'd8;
+        step_y = last_column ? 6'd1 : 6'd0;
+      end
+      SHAPE_4X2: begin
+        last_beat = 7'(seq_y) + 7'd2 >= block_height;
+        row_end = 1'b1;
+        step_y = 6'd2;
+      end
+      default: begin
+        last_beat = column_end && 4'(seq_x) + 4'(sub_width) >= 4'd4;
+        row_end = 1'b0;
+        restart_y = column_end;
+        step_x = column_end ? 6'(sub_width) : 6'd0;
+        step_y = column_end ? 6'd0 : 6'(beat_rows);
+      end
     endcase
+    next_x = restart_x ? 6'd0 : seq_x + step_x;
+    next_y = restart_y ? 6'd0 : seq_y + step_y;
 
-    next_x = seq_x;
-    next_y = seq_y;
-    next_pass = seq_pass + 3'd1;
-    if (last_pass) begin
-      next_pass = '0;
-      case (blk_shape)
-        SHAPE_8X1: begin
-          if (last_column) begin
-            next_x = '0;
-            next_y = seq_y + 6'd1;
-          end else begin
-            next_x = seq_x + 6'd8;
-          end
-        end
-        SHAPE_4X2: next_y = seq_y + 6'd2;
-        default: begin
-          if (7'(seq_y) + 7'(beat_rows) >= block_height) begin
-            next_y = '0;
-            next_x = seq_x + 6'(sub_width);
-          end else begin
-            next_y = seq_y + 6'(beat_rows);
-          end
-        end
-      endcase
-    end
+    step_u = blk_vertical ? step_y : step_x;
+    step_v = blk_vertical ? step_x : step_y;
+    restart_u = blk_vertical ? restart_y : restart_x;
+    restart_v = blk_vertical ? restart_x : restart_y;
 
-    u0 = blk_vertical ? int'(seq_y) : int'(seq_x);
-    v0 = blk_vertical ? int'(seq_x) : int'(seq_y);
-    next_u0 = blk_vertical ? int'(next_y) : int'(next_x);
-    next_v0 = blk_vertical ? int'(next_x) : int'(next_y);
-    side_anchor = group_first(blk_shape, blk_pass_log2, int'(seq_pass));
-    next_side_anchor = group_first(blk_shape, blk_pass_log2, int'(next_pass));
-    main_anchor = blk_negative ? negative_anchor(blk_shape, blk_vertical) : side_anchor;
-    next_main_anchor = blk_negative ? negative_anchor(blk_shape, blk_vertical) : next_side_anchor;
+    main_acc_next = seq_main_acc;
+    for (int s = 0; s < 4; s++)
+      if (step_u == 6'(1 << s))
+        main_acc_next = seq_main_acc + (17'(blk_angle) <<< s);
+    if (restart_u)
+      main_acc_next = blk_main_init;
+    side_acc_next = seq_side_acc;
+    for (int s = 0; s < 4; s++)
+      if (step_v == 6'(1 << s))
+        side_acc_next = seq_side_acc + (21'(blk_inv) << s);
+    if (restart_v)
+      side_acc_next = 21'(blk_inv) + 21'd256;
 
-    main_acc_next = step_angle(seq_main_acc, 7'(u0 + lane_du(blk_shape, blk_vertical, main_anchor)),
-                               7'(next_u0 + lane_du(blk_shape, blk_vertical, next_main_anchor)), angle_multiple);
-    side_acc_next = step_inv(seq_side_acc, 7'(v0 + lane_dv(blk_shape, blk_vertical, side_anchor)),
-                             7'(next_v0 + lane_dv(blk_shape, blk_vertical, next_side_anchor)), inv_multiple);
-    lane_u_next = 8'(step_angle(17'(seq_lane_u), 7'(u0), 7'(next_u0), angle_multiple));
-    lane_v_next = 12'(step_inv(21'(seq_lane_v), 7'(v0), 7'(next_v0), inv_multiple));
+    // window bases are registered with the beat, so that the shifters start from flops
+    main_base_next = 12'(blk_vertical ? next_x : next_y) + 12'(main_acc_next >>> 5) + 12'(blk_planar || blk_dc);
+    side_base_next = 12'(blk_vertical ? next_y : next_x) + 12'(side_acc_next >> 9) + 12'd1;
+
+    // first positions from tables, which keeps the path from the bundle short
+    angle_rank = 5'(magnitude_index);
+    main_base_init = 12'(MAIN_START_POSITIVE[{angle_rank, anchor_log2}]) + 12'(is_planar || is_dc);
+    if (is_negative)
+      main_base_init = 12'(MAIN_START_NEGATIVE[{angle_rank, anchor_log2}]);
+    side_base_init = (inv_angle != '0) ? 12'(SIDE_START[angle_rank]) : 12'd1;
   end
 
-  assign advance = seq_valid && !stall;
-
   always_ff @(posedge clk_unit)
-    if (rst)
+    if (rst) begin
       seq_valid <= 1'b0;
-    else if (take)
-      seq_valid <= 1'b1;
-    else if (advance && last_pass && last_beat)
-      seq_valid <= 1'b0;
+      seq_gap <= 1'b0;
+    end else begin
+      if (take)
+        seq_valid <= 1'b1;
+      else if (advance && last_beat)
+        seq_valid <= 1'b0;
+      if (take)
+        seq_gap <= 1'b0;
+      else if (!stall)
+        seq_gap <= advance && blk_half_rate;
+    end
 
   always_ff @(posedge clk_sequence)
     if (take) begin
       seq_x <= '0;
       seq_y <= '0;
-      seq_pass <= '0;
-      seq_main_acc <= main_anchor_init;
+      seq_main_acc <= main_init;
       seq_side_acc <= 21'(inv_angle) + 21'd256;
-      seq_main_base <= (is_planar || is_dc) ? 8'sd1 : 8'sd0;
-      seq_side_base <= 8'd1;
-      seq_lane_u <= (is_planar || is_dc) ? 8'd0 : 8'(angle);
-      seq_lane_v <= 12'(inv_angle) + 12'd256;
+      seq_main_base <= main_base_init;
+      seq_above_offset <= 8'((is_vertical ? main_base_init : side_base_init) + 12'd64);
+      seq_left_offset <= 8'((is_vertical ? side_base_init : main_base_init) + 12'd64);
     end else begin
       seq_x <= next_x;
       seq_y <= next_y;
-      seq_pass <= next_pass;
       seq_main_acc <= main_acc_next;
       seq_side_acc <= side_acc_next;
-      seq_main_base <= 8'(next_v0 + lane_dv(blk_shape, blk_vertical, next_main_anchor) + int'(blk_planar || blk_dc));
-      seq_side_base <= 8'(next_u0 + lane_du(blk_shape, blk_vertical, next_side_anchor) + 1);
-      seq_lane_u <= lane_u_next;
-      seq_lane_v <= lane_v_next;
+      seq_main_base <= main_base_next;
+      seq_above_offset <= 8'((blk_vertical ? main_base_next : side_base_next) + 12'd64);
+      seq_left_offset <= 8'((blk_vertical ? side_base_next : main_base_next) + 12'd64);
     end
 
   // TAP WINDOWS
   // Both lines run from position -64 (projected extension) to 130. The main reference is
   // above for vertical modes, planar and DC, and left for horizontal modes.
-  logic signed [11:0] main_base;
-  logic [11:0]        side_base;
   sample_t [194:0]    above_line;
   sample_t [194:0]    left_line;
   sample_t [10:0]     above_window;
-  sample_t [10:0]     left_window;
-  sample_t [10:0]     main_window;
-  sample_t [7:0]      side_window;
-  logic [7:0]         main_offset;
-  logic [7:0]         side_offset;
+  sample_t [19:0]     left_window;
+  sample_t [16:0]     main_window;
+  sample_t [19:0]     side_window;
   logic signed [11:0] main_past_end;
   logic signed [11:0] main_clamped;
-  logic signed [11:0] side_past_end;
-  logic [7:0]         lane_u [8];
-  logic [11:0]        lane_v [8];
-  logic [2:0]         tap_main_offset [8];
-  logic [2:0]         tap_side_offset [8];
+  logic [9:0]         angle_multiple [15];       // k * angle for k of -7 to 7, low bits
+  logic [13:0]        inv_multiple [8];          // k * invAngle, low bits
+  logic [9:0]         lane_u [8];                // low bits of (u + 1) * angle of each lane
+  logic [13:0]        lane_v [8];                // low bits of (v + 1) * invAngle + 256
+  logic [3:0]         tap_main_offset [8];
+  logic [4:0]         tap_side_offset [8];
   logic [4:0]         tap_fraction [8];
-  logic [7:0]         tap_mask;
+  logic [1:0]         tap_column;
   logic [5:0]         lane_x [8];                // sample position of each lane in the block
   logic [5:0]         lane_y [8];
 
   always_comb begin
-    main_base = 12'(seq_main_base) + 12'(seq_main_acc >>> 5);
-    side_base = 12'(seq_side_base) + 12'(seq_side_acc >> 9);
-    main_offset = 8'(main_base + 12'sd64);
-    side_offset = 8'(side_base + 12'd64);
     for (int i = 0; i < 195; i++) begin
-      above_line[i] = (i < 64) ? above_extension[63 - i] : (i < 193) ? above[i - 64] : '0;
-      left_line[i] = (i < 64) ? above_extension[63 - i] : (i < 193) ? left[i - 64] : '0;
+      above_line[i] = (i < 64) ? extension[63 - i] : (i < 193) ? above[i - 64] : '0;
+      left_line[i] = (i < 64) ? extension[63 - i] : (i < 193) ? left[i - 64] : '0;
     end
 
     // Samples past the reference length repeat the last one, and projected samples past
     // nTbH or nTbW repeat the side sample there.
-    main_past_end = 12'(blk_main_length) - main_base;
-    main_clamped = -12'(blk_clamp_start) - main_base;
-    side_past_end = 12'(blk_side_length) - 12'(side_base);
-    for (int j = 0; j < 11; j++) begin
-      main_window[j] = blk_vertical ? above_window[j] : left_window[j];
+    main_past_end = 12'(blk_main_length) - seq_main_base;
+    main_clamped = -12'(blk_clamp_start) - seq_main_base;
+    for (int j = 0; j < 17; j++) begin
+      main_window[j] = blk_vertical ? ((j < 11) ? above_window[j] : '0) : left_window[j];
       if (12'sd0 + 12'(j) > main_past_end)
         main_window[j] = blk_main_pad;
       else if (blk_negative && 12'sd0 + 12'(j) <= main_clamped)
         main_window[j] = blk_clamp_value;
     end
-    for (int j = 0; j < 8; j++) begin
-      side_window[j] = blk_vertical ? left_window[j] : above_window[j];
-      if (12'sd0 + 12'(j) > side_past_end)
-        side_window[j] = blk_side_pad;
-    end
+    for (int j = 0; j < 20; j++)
+      side_window[j] = blk_vertical ? left_window[j] : ((j < 8) ? above_window[j] : '0);
 
+    for (int k = 0; k < 15; k++)
+      angle_multiple[k] = 10'(blk_angle) * 10'(k - 7);
+    for (int k = 0; k < 8; k++)
+      inv_multiple[k] = 14'(blk_inv) * 14'(k);
     for (int g = 0; g < 8; g++) begin
-      lane_u[g] = seq_lane_u + 8'(angle_multiple[lane_du(blk_shape, blk_vertical, g)]);
-      lane_v[g] = seq_lane_v + 12'(inv_multiple[lane_dv(blk_shape, blk_vertical, g)]);
-      tap_main_offset[g] = 3'(lane_dv(blk_shape, blk_vertical, g) - lane_dv(blk_shape, blk_vertical, main_anchor)
-                              + int'(lane_u[g][7:5]) - int'(seq_main_acc[7:5]));
-      tap_side_offset[g] = 3'(lane_du(blk_shape, blk_vertical, g) - lane_du(blk_shape, blk_vertical, side_anchor)
-                              + int'(lane_v[g][11:9]) - int'(seq_side_acc[11:9]));
+      lane_u[g] = seq_main_acc[9:0] + angle_multiple[lane_du(blk_shape, blk_vertical, g) + 7 - int'(blk_anchor_du)];
+      lane_v[g] = seq_side_acc[13:0] + inv_multiple[lane_dv(blk_shape, blk_vertical, g)];
+      tap_main_offset[g] = 4'(lane_u[g][9:5] - seq_main_acc[9:5] + 5'(lane_dv(blk_shape, blk_vertical, g)));
+      tap_side_offset[g] = 5'(lane_v[g][13:9] - seq_side_acc[13:9] + 5'(lane_du(blk_shape, blk_vertical, g)));
       tap_fraction[g] = lane_u[g][4:0];
-      tap_mask[g] = lane_group(blk_shape, blk_pass_log2, g) == int'(seq_pass);
       lane_x[g] = seq_x + 6'(blk_vertical ? lane_dv(blk_shape, blk_vertical, g) : lane_du(blk_shape, blk_vertical, g));
       lane_y[g] = seq_y + 6'(blk_vertical ? lane_du(blk_shape, blk_vertical, g) : lane_dv(blk_shape, blk_vertical, g));
     end
+    tap_column = {seq_x == 6'd8, seq_x == 6'd0};
   end
 
   ipr_angular_shift #(.LENGTH(195), .WIDTH(11)) u_shift_above (
     .line   (above_line),
-    .offset (blk_vertical ? main_offset : side_offset),
+    .offset (seq_above_offset),
     .window (above_window)
   );
 
-  ipr_angular_shift #(.LENGTH(195), .WIDTH(11)) u_shift_left (
+  ipr_angular_shift #(.LENGTH(195), .WIDTH(20)) u_shift_left (
     .line   (left_line),
-    .offset (blk_vertical ? side_offset : main_offset),
+    .offset (seq_left_offset),
     .window (left_window)
   );
 
-  // TAP STAGE REGISTERS
-  sample_t [10:0] r1_main_window;
-  sample_t [7:0]  r1_side_window;
-  logic [2:0]     r1_main_offset [8];
-  logic [2:0]     r1_side_offset [8];
-  logic [4:0]     r1_fraction [8];
-  logic [7:0]     r1_mask;
-  logic [5:0]     r1_lane_x [8];
-  logic [5:0]     r1_lane_y [8];
-  logic           r1_last_pass;
-  logic           r1_last_beat;
-  logic           r1_row_end;
+  // An 8-wide block moves the left line after the last beat of each row. A 4-wide block with
+  // gathered taps sends a beat every other cycle and moves the line every cycle, two rows a beat.
+  assign lf_shift = blk_gather != 4'd0 && ((advance && (row_end || blk_half_rate)) || (seq_gap && !stall));
 
-  always_ff @(posedge clk_tap) begin
-    r1_main_window <= main_window;
-    r1_side_window <= side_window;
-    r1_main_offset <= tap_main_offset;
-    r1_side_offset <= tap_side_offset;
-    r1_fraction <= tap_fraction;
-    r1_mask <= tap_mask;
-    r1_lane_x <= lane_x;
-    r1_lane_y <= lane_y;
-    r1_last_pass <= last_pass;
-    r1_last_beat <= last_pass && last_beat;
-    r1_row_end <= last_pass && last_column;
-  end
+  // TAP STAGE CONTROL
+  logic r1_last_beat;
 
-  assign lf_shift = r1_valid && !stall && r1_row_end && blk_tap_on && (blk_planar || blk_dc || blk_pdpc_left);
+  always_ff @(posedge clk_tap)
+    r1_last_beat <= last_beat;
 
   // LANES
   logic [9:0] dc_value;
   sample_t    lane_prediction [8];
-  logic [7:0] r2_mask;
-  logic       r2_last_pass;
   logic       r2_last_beat;
-  logic [7:0] r3_mask;
-  logic       r3_last_pass;
   logic       r3_last_beat;
 
   ipr_angular_dc u_dc (
@@ -681,20 +625,26 @@ module ipr_angular
   );
 
   for (genvar g = 0; g < 8; g++) begin : g_lane
-    ipr_angular_lane #(.LANE(g)) u_lane (
+    ipr_angular_lane #(
+      .LANE          (g),
+      .MAIN_REACH    (MAIN_REACH[g]),
+      .SIDE_REACH    (SIDE_REACH[g]),
+      .GATHER_LENGTH (GATHER_LENGTH)
+    ) u_lane (
+      .clk_tap     (clk_tap),
       .clk_filter  (clk_filter),
       .clk_pdpc    (clk_pdpc),
-      .main_window (r1_main_window),
-      .side_window (r1_side_window),
-      .main_offset (r1_main_offset[g]),
-      .side_offset (r1_side_offset[g]),
-      .fraction    (r1_fraction[g]),
-      .x           (r1_lane_x[g]),
-      .y           (r1_lane_y[g]),
-      .left_line   (left[71:0]),
+      .main_window (main_window),
+      .side_window (side_window),
+      .main_offset (tap_main_offset[g]),
+      .side_offset (tap_side_offset[g]),
+      .fraction    (tap_fraction[g]),
+      .x           (lane_x[g]),
+      .y           (lane_y[g]),
+      .column      (tap_column),
+      .left_line   (left[GATHER_LENGTH-1:0]),
       .tap_angle   (blk_tap_angle),
-      .tap_height  (blk_tap_height),
-      .tap_on      (blk_tap_on),
+      .gather      (blk_gather),
       .vertical    (blk_vertical),
       .planar      (blk_planar),
       .dc          (blk_dc),
@@ -713,29 +663,23 @@ module ipr_angular
     );
   end
 
-  always_ff @(posedge clk_filter) begin
-    r2_mask <= r1_mask;
-    r2_last_pass <= r1_last_pass;
+  always_ff @(posedge clk_filter)
     r2_last_beat <= r1_last_beat;
-  end
 
-  always_ff @(posedge clk_pdpc) begin
-    r3_mask <= r2_mask;
-    r3_last_pass <= r2_last_pass;
+  always_ff @(posedge clk_pdpc)
     r3_last_beat <= r2_last_beat;
-  end
 
   // OUTPUT
   logic out_last;
 
   always_ff @(posedge clk_out) begin
     for (int g = 0; g < 8; g++)
-      if (r3_mask[g])
-        ang_pred[g] <= lane_prediction[g];
+      ang_pred[g] <= lane_prediction[g];
     out_last <= r3_last_beat;
   end
 
   assign stall = ang_pred_valid && !ang_pred_ready;
+  assign advance = seq_valid && !seq_gap && !stall;
 
   // CONTROL
   always_ff @(posedge clk_unit)
@@ -754,29 +698,40 @@ module ipr_angular
         busy <= 1'b0;
       ang_bundle_ready <= !take && !(busy && !(ang_pred_valid && ang_pred_ready && out_last));
       if (!stall) begin
-        r1_valid <= seq_valid;
+        r1_valid <= advance;
         r2_valid <= r1_valid;
         r3_valid <= r2_valid;
-        if (r3_valid)
-          ang_pred_valid <= r3_last_pass;
-        else
-          ang_pred_valid <= 1'b0;
+        ang_pred_valid <= r3_valid;
       end
       dc_phase <= {dc_phase[0], take};
     end
 
   // ASSERTIONS
-  // A block whose beats take one pass sets the output flop at the fourth edge after the
-  // bundle is taken, so the flop is seen high at the fifth.
+  // The output flop is set at the fourth edge after the bundle is taken, so the flop is seen
+  // high at the fifth.
   a_first_beat: assert property (@(posedge clk) disable iff (rst)
-    $past(take && main_passes == 2'd0 && side_passes == 2'd0, 5) |-> ang_pred_valid);
+    $past(take, 5) |-> ang_pred_valid);
 
-  // 8-wide blocks in one pass per beat keep one beat a cycle while the output is taken
+  // 8-wide blocks keep one beat a cycle while the output is taken
   a_no_gap: assert property (@(posedge clk) disable iff (rst)
-    ang_pred_valid && ang_pred_ready && !out_last && blk_shape == SHAPE_8X1 && blk_pass_log2 == 2'd0
-    |=> ang_pred_valid);
+    ang_pred_valid && ang_pred_ready && !out_last && blk_shape == SHAPE_8X1 |=> ang_pred_valid);
 
   a_reference_length: assert property (@(posedge clk) disable iff (rst)
     take |-> $countones(bundle_pblk.ref_w) <= 2 && $countones(bundle_pblk.ref_h) <= 2);
+
+  // window offsets stay within the reach that the lanes decode, where the taps are used
+  function automatic logic weighted_row(input logic [5:0] k, input logic [1:0] scale);
+    return ({1'b0, k, 1'b0} >> scale) <= 8'd5;
+  endfunction
+
+  for (genvar g = 0; g < 8; g++) begin : g_reach
+    a_main_reach: assert property (@(posedge clk) disable iff (rst)
+      advance && blk_gather[3:2] == 2'd0 && !blk_dc |-> tap_main_offset[g] <= 4'(MAIN_REACH[g]));
+    a_side_reach: assert property (@(posedge clk) disable iff (rst)
+      advance && blk_gather[1:0] == 2'd0
+      && (blk_vertical ? blk_planar || (blk_pdpc_left && weighted_row(lane_x[g], blk_pdpc_scale))
+                       : blk_pdpc_top && weighted_row(lane_y[g], blk_pdpc_scale))
+      |-> tap_side_offset[g] <= 5'(SIDE_REACH[g]));
+  end
 
 endmodule

@@ -3,10 +3,10 @@
 module ipr_angular_project
   import ipr_pkg::*;
 (
-  input  ref_line_t        ref_above,
-  input  ref_line_t        ref_left,
-  input  logic [6:0]       mode,                 // intra mode before wide-angle mapping
-  output logic             negative,
+  input  sample_t [64:0]   above,                // captured references, index 0 is the corner
+  input  sample_t [64:0]   left,
+  input  logic             vertical,
+  input  logic [16:1]      angle,                // one-hot angle magnitude index, zero unless negative
   output sample_t [63:0]   extension             // entry k - 1 holds ref[-k]
 );
 
@@ -15,22 +15,10 @@ module ipr_angular_project
                                     1024, 910, 819, 712, 630, 565, 512};
   localparam int ANGLE [17] = '{0, 1, 2, 3, 4, 6, 8, 10, 12, 14, 16, 18, 20, 23, 26, 29, 32};
 
-  logic            vertical;
-  logic [4:0]      index;
-  logic [16:0]     index_onehot;
-  sample_t [128:0] side;
-  logic [64:0]     select [64];
+  sample_t [64:0] side;
+  logic [64:0]    select [64];
 
-  // Modes 19 to 49 are never remapped, so the raw mode gives the angle.
-  assign negative = mode >= 7'd19 && mode <= 7'd49;
-  assign vertical = mode >= 7'd34;
-  assign index = vertical ? 5'(7'd50 - mode) : 5'(mode - 7'd18);
-  assign side = vertical ? ref_left : ref_above;
-
-  always_comb begin
-    index_onehot = '0;
-    index_onehot[index] = negative;
-  end
+  assign side = vertical ? left : above;
 
   // PROJECTION
   // Entry k only matters up to 2 * |angle|, the deepest row or column that can reach it.
@@ -45,7 +33,7 @@ module ipr_angular_project
     assign term[0] = '0;
     for (genvar j = 1; j <= 16; j++) begin : g_angle
       if (k <= 2 * ANGLE[j]) begin : g_used
-        assign term[j] = index_onehot[j] ? 65'd1 << source(k, j) : 65'd0;
+        assign term[j] = angle[j] ? 65'd1 << source(k, j) : 65'd0;
       end else begin : g_unused
         assign term[j] = '0;
       end
