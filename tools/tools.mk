@@ -16,6 +16,9 @@ run_stage = $(PNR_TOOL) -exit -no_splash -threads $(THREADS) $(1) > $(2) 2>&1 \
 # else spend on timing, and buffers alone.
 export TOOL_CTS_OPTIONS = -max_skew $(CLOCK_MAX_SKEW_PS) -no_inverters
 
+# Settings of the layout tool's own for every repair, read by each stage after the constraints.
+export TOOL_REPAIR_SETTINGS = tools/repair.tcl
+
 # EQUIVALENCE
 run_equivalence = tools/equivalence.sh $(1)
 
