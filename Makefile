@@ -20,15 +20,33 @@ export VIEWS_DIR = $(BUILD_DIR)/views
 export EQUIV_DIR = $(BUILD_DIR)/equivalence
 
 NETLIST = $(SYNTH_DIR)/$(DESIGN).v
-FLOW_COMMON = flow/config.mk tools/tools.mk flow/setup.tcl flow/lib.tcl $(SDC_FUNC) $(SDC_SHIFT)
+FLOW_COMMON = flow/config.mk tools/tools.mk tools/repair.tcl flow/setup.tcl flow/lib.tcl $(SDC_FUNC) $(SDC_SHIFT)
 
-.PHONY: all ci-layout synth floorplan global_place place cts route final gds views equivalence check_floorplan eco clean FORCE
+.PHONY: all ci-layout early test checks signoff picture synth floorplan global_place place cts route final spef gds \
+  views equivalence check_floorplan eco clean FORCE
 .DELETE_ON_ERROR:
 
 all: gds views
 
 # The layout part of continuous integration ends at global placement.
 ci-layout: global_place check_floorplan equivalence
+
+# SIGN-OFF
+SIGNOFF_CONFIG = signoff/$(DESIGN).toml
+
+test:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants
+
+# Constraints and taps on the global placement, before the clock tree and routing.
+early: $(LAYOUT_DIR)/2_1_global_place.odb
+	signoff run $(SIGNOFF_CONFIG) --early $(LAYOUT_DIR)/2_1_global_place.def --out $(BUILD_DIR)/signoff/early
+
+# The whole sign-off reads the files of the default build folder, so it starts from a clean one.
+signoff:
+	$(MAKE) clean
+	$(MAKE) all
+	signoff run $(SIGNOFF_CONFIG) -j 4
+	$(MAKE) checks
 
 # STAMPS
 # A stage runs again when the content of its inputs changes, not their dates. Each stamp holds a
@@ -67,7 +85,7 @@ $(eval $(call layout_stage,1_2_scan,flow/scan_swap.tcl,$(LAYOUT_DIR)/1_1_floorpl
 $(eval $(call layout_stage,1_3_pdn,flow/pdn.tcl,$(LAYOUT_DIR)/1_2_scan.odb))
 $(eval $(call layout_stage,2_1_global_place,flow/global_place.tcl,$(LAYOUT_DIR)/1_3_pdn.odb,flow/scan.tcl))
 $(eval $(call layout_stage,2_2_place,flow/place.tcl,$(LAYOUT_DIR)/2_1_global_place.odb))
-$(eval $(call layout_stage,3_cts,flow/cts.tcl,$(LAYOUT_DIR)/2_2_place.odb))
+$(eval $(call layout_stage,3_cts,flow/cts.tcl,$(LAYOUT_DIR)/2_2_place.odb,flow/scan.tcl))
 $(eval $(call layout_stage,4_route,flow/route.tcl,$(LAYOUT_DIR)/3_cts.odb))
 $(eval $(call layout_stage,5_final,flow/final.tcl,$(LAYOUT_DIR)/4_route.odb))
 
@@ -76,11 +94,26 @@ global_place: $(LAYOUT_DIR)/2_1_global_place.odb
 place: $(LAYOUT_DIR)/2_2_place.odb
 cts: $(LAYOUT_DIR)/3_cts.odb
 route: $(LAYOUT_DIR)/4_route.odb
-final: $(FINAL_DIR)/$(DESIGN).def
+final: $(FINAL_DIR)/$(DESIGN).def spef
 
-$(FINAL_DIR)/$(DESIGN).def: $(LAYOUT_DIR)/5_final.odb
+# The routed and filled design gets one round of repair on its extracted wires, which becomes the
+# final layout.
+$(eval $(call layout_stage,6_eco,flow/eco.tcl,$(LAYOUT_DIR)/5_final.odb,$(ECO_EDITS)))
+
+$(FINAL_DIR)/$(DESIGN).def: $(LAYOUT_DIR)/6_eco.odb
 	@mkdir -p $(@D)
-	for kind in odb def v; do cp $(LAYOUT_DIR)/5_final.$$kind $(FINAL_DIR)/$(DESIGN).$$kind; done
+	for kind in odb def v; do cp $(LAYOUT_DIR)/6_eco.$$kind $(FINAL_DIR)/$(DESIGN).$$kind; done
+
+# PARASITICS
+# One SPEF a corner, each extracted in a session that has that corner alone.
+CORNERS = ss tt ff
+SPEF_FILES = $(CORNERS:%=$(FINAL_DIR)/spef/%.spef)
+
+spef: $(SPEF_FILES)
+
+$(FINAL_DIR)/spef/%.spef: $(FINAL_DIR)/$(DESIGN).def flow/spef.tcl
+	@mkdir -p $(@D)
+	SESSION_CORNER=$* PREVIOUS=$(FINAL_DIR)/$(DESIGN).odb $(call run_stage,flow/spef.tcl,$(FINAL_DIR)/spef/$*.log)
 
 # GDS
 gds: $(FINAL_DIR)/$(DESIGN).gds
@@ -99,22 +132,21 @@ $(FINAL_DIR)/$(DESIGN).gds: $(LAYOUT_DIR)/gds.sum
 views: $(VIEWS_DIR)/views.done
 
 $(LAYOUT_DIR)/views.sum: $(FINAL_DIR)/$(DESIGN).def FORCE
-	$(call stamp,flow/views.tcl $(FLOW_COMMON) $(LAYOUT_DIR)/5_final.odb)
+	$(call stamp,flow/views.tcl $(FLOW_COMMON) $(FINAL_DIR)/$(DESIGN).odb)
 
-$(VIEWS_DIR)/views.done: $(LAYOUT_DIR)/views.sum $(FINAL_DIR)/$(DESIGN).gds
+$(VIEWS_DIR)/views.done: $(LAYOUT_DIR)/views.sum $(FINAL_DIR)/$(DESIGN).gds $(SPEF_FILES)
 	@mkdir -p $(@D)
-	for corner in ss tt ff; do \
-	  VIEW_CORNER=$$corner PREVIOUS=$(LAYOUT_DIR)/5_final.odb \
+	for corner in $(CORNERS); do \
+	  VIEW_CORNER=$$corner SESSION_CORNER=$$corner PREVIOUS=$(FINAL_DIR)/$(DESIGN).odb \
 	    $(call run_stage,flow/views.tcl,$(VIEWS_DIR)/views_$$corner.log) || exit 1; \
 	done
 	cp $(FINAL_DIR)/$(DESIGN).gds $(VIEWS_DIR)/
 	touch $@
 
 # ECO
-# One round of edits on the final database: make eco ECO_EDITS=eco/NAME.tcl
-eco: $(LAYOUT_DIR)/6_eco.odb
-
-$(eval $(call layout_stage,6_eco,flow/eco.tcl,$(LAYOUT_DIR)/5_final.odb,$(ECO_EDITS)))
+# The round of repair on extracted wires, alone or with edits of its own:
+# make eco ECO_EDITS=eco/NAME.tcl
+eco: $(FINAL_DIR)/$(DESIGN).def
 
 # CHECKS
 # The floorplan and scan check runs on the global placement, or on CHECK_DB.
@@ -127,7 +159,32 @@ check_floorplan: $(CHECK_DB)
 equivalence: $(LAYOUT_DIR)/2_1_global_place.odb
 	$(call run_equivalence,$(LAYOUT_DIR)/2_1_global_place.v)
 
+# The project's own checks on the final layout. Every check runs, and the target fails if any did.
+export FINAL_DEF = $(FINAL_DIR)/$(DESIGN).def
+export FINAL_NETLIST = $(FINAL_DIR)/$(DESIGN).v
+export SPEF_DIR = $(FINAL_DIR)/spef
+export CHECKS_DIR = $(BUILD_DIR)/checks
+
+checks:
+	@mkdir -p $(CHECKS_DIR)
+	@failed=0; \
+	python3 scripts/vt_mix.py $(FINAL_DEF) || failed=1; \
+	openroad -exit -no_init -no_splash scripts/gating_share.tcl || failed=1; \
+	openroad -exit -no_init -no_splash scripts/clock_tree.tcl || failed=1; \
+	scripts/power_loads.sh || failed=1; \
+	scripts/scan_shift.sh || failed=1; \
+	scripts/reset_xcheck.sh || failed=1; \
+	if [ $$failed = 0 ]; then echo "PASS checks"; else echo "FAIL checks: see the lines above"; exit 1; fi
+
+# PICTURE
+# OpenROAD draws the final DEF, since it cannot read the layout tool's database.
+picture: doc/layout.png
+
+doc/layout.png: $(FINAL_DIR)/$(DESIGN).def flow/picture.tcl
+	QT_QPA_PLATFORM=offscreen PICTURE=$@ openroad -exit -no_splash flow/picture.tcl > $(BUILD_DIR)/picture.log 2>&1 \
+	  || { tail -20 $(BUILD_DIR)/picture.log; exit 1; }
+
 clean:
-	rm -rf $(SYNTH_DIR) $(LAYOUT_DIR) $(FINAL_DIR) $(VIEWS_DIR) $(EQUIV_DIR)
+	rm -rf $(SYNTH_DIR) $(LAYOUT_DIR) $(FINAL_DIR) $(VIEWS_DIR) $(EQUIV_DIR) $(CHECKS_DIR)
 
 FORCE:

@@ -136,3 +136,59 @@ proc flow_check_constrained {} {
     flow_fail "the constraints leave gaps, see $report"
   }
 }
+
+# REPAIR ON A ROUTED DESIGN
+# One round of setup and hold repair on the parasitics that the timer holds. Cells that the round
+# does not touch are locked during legalization, and nets on new, resized or moved cells are routed
+# again. An edits file, if given, changes the design by hand ahead of the repair.
+proc flow_repair_routed {drc_report {edits ""}} {
+  set block [ord::get_db_block]
+  set before {}
+  foreach inst [$block getInsts] {
+    dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+  }
+
+  remove_fillers
+  global_route -start_incremental
+  if {$edits ne ""} {
+    uplevel #0 [list source $edits]
+  }
+  repair_timing -setup -setup_margin $::env(SETUP_MARGIN_PS)
+  repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS)
+
+  set locked {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $before $name]
+        && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+
+  set touched {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} continue
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+        dict set touched [$net getName] $net
+      }
+    }
+  }
+  foreach net [dict values $touched] {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  puts "Repair: [dict size $touched] nets routed again"
+  global_route -end_incremental
+  lassign [split $::env(SIGNAL_LAYERS) -] bottom top
+  detailed_route -output_drc $drc_report -bottom_routing_layer $bottom -top_routing_layer $top
+}

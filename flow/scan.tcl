@@ -188,3 +188,124 @@ proc scan_enable_tree {fanout master_name} {
   }
   puts "Scan: scan_en tree of $buffers buffers on $level levels"
 }
+
+# ORDER BY CLOCK
+# Once the tree stands, each chain keeps its flops but takes them leaf by leaf of the tree, and the
+# leaves of one parent buffer together. Consecutive flops then share their clock buffer, so a shift
+# path needs hold buffers only where the chain passes to another leaf. Leaves and parents follow
+# the chain's old route, by the mean position of their flops on it.
+proc scan_next_flop {net} {
+  set block [ord::get_db_block]
+  set nets [list $net]
+  set passed {}
+  for {set depth 0} {$depth < 16 && [llength $nets]} {incr depth} {
+    set further {}
+    foreach net $nets {
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        if {[[$iterm getMTerm] getName] eq "SI"} {
+          return [list $inst $passed]
+        }
+        if {[string match scan_out_buffer_* [$inst getName]]} {
+          return [list {} $passed]
+        }
+        if {[regexp {^(BUF|INV)} [[$inst getMaster] getName]] && ![$inst isDoNotTouch]} {
+          lappend passed $inst
+          lappend further [[$inst findITerm Y] getNet]
+        }
+      }
+    }
+    set nets $further
+  }
+  flow_fail "a scan chain breaks after net [[lindex $nets 0] getName]"
+}
+
+proc scan_clock_parent {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set input [[$iterm getInst] findITerm A]
+      if {$input ne "NULL" && [$input getNet] ne "NULL"} {
+        return [[$input getNet] getName]
+      }
+    }
+  }
+  return [$net getName]
+}
+
+proc scan_order_by_clock {chains} {
+  set block [ord::get_db_block]
+  set jumps_before 0
+  set jumps_after 0
+  for {set chain 0} {$chain < $chains} {incr chain} {
+
+    # Old order
+    set flops {}
+    set passed {}
+    set net [scan_port_net "scan_in\[$chain\]"]
+    while {1} {
+      lassign [scan_next_flop $net] flop buffers
+      lappend passed {*}$buffers
+      if {$flop eq ""} break
+      lappend flops $flop
+      set net [[$flop findITerm QN] getNet]
+    }
+
+    # Keys by leaf and parent
+    set leaf_sum {}
+    set parent_sum {}
+    set index 0
+    foreach flop $flops {
+      set leaf [[$flop findITerm CLK] getNet]
+      set parent [scan_clock_parent $leaf]
+      dict lappend leaf_sum [$leaf getName] $index
+      dict lappend parent_sum $parent $index
+      lappend entries($chain) [list $flop [$leaf getName] $parent $index]
+      incr index
+    }
+    set keyed {}
+    set previous_leaf ""
+    foreach entry $entries($chain) {
+      lassign $entry flop leaf parent index
+      set leaf_indices [dict get $leaf_sum $leaf]
+      set parent_indices [dict get $parent_sum $parent]
+      lappend keyed [list [expr {double([tcl::mathop::+ {*}$parent_indices]) / [llength $parent_indices]}] \
+        [expr {double([tcl::mathop::+ {*}$leaf_indices]) / [llength $leaf_indices]}] $index $flop $leaf]
+      if {$leaf ne $previous_leaf} {
+        incr jumps_before
+        set previous_leaf $leaf
+      }
+    }
+    set keyed [lsort -real -index 0 [lsort -real -index 1 [lsort -integer -index 2 $keyed]]]
+
+    # New order
+    set previous [scan_port_net "scan_in\[$chain\]"]
+    set previous_leaf ""
+    foreach entry $keyed {
+      lassign $entry parent_key leaf_key index flop leaf
+      set input [$flop findITerm SI]
+      $input disconnect
+      $input connect $previous
+      set previous [[$flop findITerm QN] getNet]
+      if {$leaf ne $previous_leaf} {
+        incr jumps_after
+        set previous_leaf $leaf
+      }
+    }
+    set end [[$block findInst "scan_out_buffer_$chain"] findITerm A]
+    $end disconnect
+    $end connect $previous
+
+    # Buffers of the old route that now drive nothing go.
+    foreach buffer [lreverse $passed] {
+      set output [[$buffer findITerm Y] getNet]
+      if {$output eq "NULL" || ([llength [$output getITerms]] <= 1 && ![llength [$output getBTerms]])} {
+        odb::dbInst_destroy $buffer
+        if {$output ne "NULL" && ![llength [$output getITerms]] && ![llength [$output getBTerms]]} {
+          odb::dbNet_destroy $output
+        }
+      }
+    }
+  }
+  puts "Scan: chains pass from one clock leaf to another $jumps_after times, from $jumps_before"
+}

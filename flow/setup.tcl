@@ -1,11 +1,11 @@
 source flow/lib.tcl
 
 # LIBRARIES
-# Every corner reads the SRAM views too, which exist at the typical corner only. Views for
-# integration are written from a session of one corner.
+# Every corner reads the SRAM views too, which exist at the typical corner only. Parasitics and
+# views for integration are written from a session of one corner.
 set corners {ss tt ff}
-if {[info exists ::env(VIEW_CORNER)]} {
-  set corners $::env(VIEW_CORNER)
+if {[info exists ::env(SESSION_CORNER)]} {
+  set corners $::env(SESSION_CORNER)
 }
 define_corners {*}$corners
 foreach corner $corners {
@@ -56,6 +56,11 @@ flow_read_sdc $sdc
 # Sign-off holds scan_en constant in both modes, so its own paths need no setup repair here.
 if {$::flow_scan_free} {
   set_false_path -setup -from [get_ports scan_en]
+}
+
+# REPAIR SETTINGS
+if {[info exists ::env(TOOL_REPAIR_SETTINGS)] && $::env(TOOL_REPAIR_SETTINGS) ne ""} {
+  source $::env(TOOL_REPAIR_SETTINGS)
 }
 
 # WIRES

@@ -7,8 +7,8 @@ set views $::env(VIEWS_DIR)
 file mkdir $views
 
 # PARASITICS
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $views/$::env(DESIGN)_$corner.spef
+# The final stage extracted each corner in a session of its own.
+file copy -force $::env(FINAL_DIR)/spef/$corner.spef $views/$::env(DESIGN)_$corner.spef
 read_spef $views/$::env(DESIGN)_$corner.spef
 
 # TIMING MODEL

@@ -1,0 +1,71 @@
+Layout runs
+===========
+
+Each run that decided a change of the layout flow has a record of its own beside this list. The
+figures are those of the extracted layout, read one mode and corner at a time (setup at SS, hold
+at FF, functional mode unless noted).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 10 12 9 9 9 8 8 10 29
+
+   * - Run
+     - RTL
+     - Stage reached
+     - WNS
+     - TNS
+     - Hold
+     - Overflow
+     - DRC
+     - Area
+     - Cause and fix
+   * - `001 <001_baseline.rst>`__
+     - 4907d36
+     - final
+     - -43.6 ps
+     - -4.91 ns
+     - -28.9 ps
+     - 0
+     - 0
+     - 25,320 um2
+     - SRAMs clocked early, one slow leaf, scan order by place; baseline
+   * - `002 <002_scan_order.rst>`__
+     - 4907d36
+     - clock tree
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - Chains reordered by clock leaf: hold buffers at the tree from 12,350 to 1,874
+   * - `003 <003_clock_tree.rst>`__
+     - 4907d36
+     - clock tree
+     - -17.4 ps
+     - -0.04 ns
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - SRAMs timed onto a leaf near the mean arrival, SLVT tree, repair prices (tree-stage figures)
+   * - `004 <004_routed_repair.rst>`__
+     - 4907d36
+     - final
+     - -26.6 ps
+     - -2.86 ns
+     - +7.4 ps
+     - 0
+     - 0
+     - n/a
+     - A round of repair on extracted wires, now the stage ``6_eco``
+   * - `005 <005_full_dc1b9e0.rst>`__
+     - dc1b9e0
+     - routing
+     - 0 (tree)
+     - 0 (tree)
+     - +9.9 ps (tree)
+     - 0
+     - 62
+     - n/a
+     - Whole flow; routing crowded east of the line buffers, 43 shorts, extraction refused
