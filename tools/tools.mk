@@ -17,7 +17,9 @@ run_stage = $(PNR_TOOL) -exit -no_splash -threads $(THREADS) $(1) > $(2) 2>&1 \
 export TOOL_CTS_OPTIONS = -max_skew $(CLOCK_MAX_SKEW_PS) -no_inverters
 
 # Settings of the layout tool's own for every repair, read by each stage after the constraints.
-export TOOL_REPAIR_SETTINGS = tools/repair.tcl
+# Left empty: with tools/repair.tcl the repairs added enough buffers and upsized cells to
+# overflow global routing east of the line-buffer macros (run 006).
+export TOOL_REPAIR_SETTINGS =
 
 # EQUIVALENCE
 run_equivalence = tools/equivalence.sh $(1)
