@@ -69,3 +69,43 @@ at FF, functional mode unless noted).
      - 62
      - n/a
      - Whole flow; routing crowded east of the line buffers, 43 shorts, extraction refused
+   * - `006 <006_repair_price.rst>`__
+     - f2ecc5b
+     - global route
+     - n/a
+     - n/a
+     - n/a
+     - 21%
+     - n/a
+     - n/a
+     - Higher repair price with runs 002 and 003; global routing overflowed the north-east corner
+   * - `007 <007_full_f2ecc5b.rst>`__
+     - f2ecc5b
+     - final, sign-off
+     - +13.2 ps
+     - 0
+     - -3.3 ps
+     - 15%
+     - 0
+     - 20,710 um2
+     - Flow of 7ec0fb7; whole sign-off: hold and slew open, setup met
+   * - `008 <006_repair_price.rst>`__
+     - f2ecc5b
+     - global route
+     - n/a
+     - n/a
+     - n/a
+     - 20%
+     - n/a
+     - n/a
+     - Default repair price, tree stage of runs 002 and 003 kept; same overflow, so the tree stage was taken out
+   * - `009 <009_full_688d1c7.rst>`__
+     - f2ecc5b
+     - final, repair
+     - 0 (flow)
+     - 0 (flow)
+     - +10.4 ps (flow)
+     - 15%
+     - 0
+     - 20,710 um2
+     - Tree stage of 7ec0fb7 back, routed repair stage: routed clean, setup and hold met in the flow's own timing
