@@ -19,8 +19,7 @@ Report lines
    FAIL clock_tree SS: insertion 387.1 ps (limit 350), skew 109.8 ps (limit 80)
    FAIL clock_tree TT: insertion 298.9 ps (limit 350), skew 95.0 ps (limit 80)
    FAIL clock_tree FF: insertion 248.9 ps (limit 350), skew 86.2 ps (limit 80)
-   [INFO RSZ-0046] Found 9809 endpoints with hold violations.
-   [INFO RSZ-0032] Inserted 12350 hold buffers.
+   (layout tool lines of this run: tools/logs/run_001.txt)
 
 Causes
 ------

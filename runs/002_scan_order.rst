@@ -23,8 +23,7 @@ Report lines
 ::
 
    Scan: chains pass from one clock leaf to another 2718 times, from 15719
-   [INFO RSZ-0046] Found 883 endpoints with hold violations.
-   [INFO RSZ-0032] Inserted 1874 hold buffers.
+   (layout tool lines of this run: tools/logs/run_002.txt)
 
 Before and after
 ----------------

@@ -26,11 +26,9 @@ Report lines
 
 ::
 
-   [INFO CTS-0901]  Latency 294.3 - 317.6 ps, skew 23.3 ps, largest slew at a register 40.5 ps
+   (layout tool lines of this run: tools/logs/run_003.txt)
    Clock: u_refs.u_line0.u_ram on clknet_leaf_50__021420_, 20.7 um from its driver, 31.3 ps from the mean arrival
    Clock: u_weights.u_weight1.u_ram on clknet_leaf_0__021823_, 72.5 um from its driver, 5.2 ps from the mean arrival
-   [INFO LPN-0116] The worst path runs from rec_out_ready to u_recon.g_store\[0\].u_gate.u_icg/ENA,
-     with slack -17.438.
 
 Before and after
 ----------------

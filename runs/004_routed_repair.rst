@@ -17,11 +17,8 @@ Report lines
 
 ::
 
-   [INFO RSZ-0094] Found 417 endpoints with setup violations.
-   [INFO RSZ-0046] Found 546 endpoints with hold violations.
-   [INFO RSZ-0032] Inserted 2727 hold buffers.
+   (layout tool lines of this run: tools/logs/run_004.txt)
    Repair: 6063 nets routed again
-   [INFO DRT-0199]   Number of violations = 0.
 
 Before and after
 ----------------

@@ -18,12 +18,8 @@ Report lines
 
 ::
 
-   [INFO CTS-0901]  Latency 258.4 - 282.2 ps, skew 23.8 ps, largest slew at a register 40.3 ps
+   (layout tool lines of this run: tools/logs/run_005.txt)
    Scan: chains pass from one clock leaf to another 2391 times, from 15976
-   [WARNING GRT-9012] 16% of the die asks for more than detailed routing can fill, up to 137%
-     near (200.6, 79.8) um. With 1290 tracks over 115% ...
-   [INFO DRT-0199]   Number of violations = 62.
-   [ERROR RCX-0577] 64 faults of the layout; no parasitics are kept.
 
 Cause
 -----

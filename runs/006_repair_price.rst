@@ -10,11 +10,7 @@ Global routing stopped the routing stage:
 
 ::
 
-   [WARNING GRT-9012] 21% of the die asks for more than detailed routing can fill, up to 148%
-     near (220.0, 80.9) um. With 8567 tracks over 115% ...
-   [WARNING GRT-1285] 2674 nets must cross the edge of the area from (216.0, 90.6) to
-     (249.1, 167.9) um, but at these settings the router counts 2225 tracks across it
-   [ERROR GRT-0116] Global routing finished with congestion.
+   (layout tool lines of this run: tools/logs/run_006.txt)
 
 Cause
 -----
@@ -28,7 +24,7 @@ with buffers and larger cells, was taken out again and the whole flow rerun
 as run 008.
 
 Run 008, without the price, overflowed the same corner (20% of the die, 9,436
-tracks over 115%, GRT-0116). What both runs share against run 007 is the tree
+tracks over 115%, and global routing stopped). What both runs share against run 007 is the tree
 stage of runs 002 and 003: the scan chains reordered by clock leaf after the
 tree and the SRAM clock pins moved to leaves of their own gated trees. Both
 were taken out, and the flow rerun as run 009.

@@ -14,8 +14,7 @@ own timing). The repair stage then inserted 2,084 hold buffers, rerouted the
 
 ::
 
-   [INFO RSZ-0032] Inserted 2084 hold buffers.
-   [INFO DRT-0199]   Number of violations = 0.
+   (layout tool lines of this run: tools/logs/run_009.txt)
    ss:  tns max 0.0  wns max 0.0  worst slack min 27.4
    tt:  tns max 0.0  wns max 0.0  worst slack min 18.5
    ff:  tns max 0.0  wns max 0.0  worst slack min 10.4
