@@ -34,7 +34,7 @@ when these figures were written. [runs/runs.rst](runs/runs.rst) has the records.
 | Setup, func, SS, 5% OCV, 30 ps | >= 0 | +13.2 ps | sign-off run 007 |
 | Hold, FF, 8 ps | >= 0 | -3.3 ps in func and shift (sign-off, run 007); +10.4 ps in the flow's own timing after the routed repair stage (run 009) | sign-off run 007, run 009 |
 | Setup, shift at 100 MHz, SS | >= 0 | +6.41 ns | sign-off run 007 |
-| Slew, capacitance, fanout | no violation | 117 slew violations, 56 of them on the scan_en tree | sign-off run 007 |
+| Slew, capacitance, fanout, port buffers | no violation | 116 slew misses at SS, worst on the scan_en tree; 43 input ports without a buffer | sign-off run 007 |
 | Routing on M1 to M7, supplies M8/M9 | no violation | 0 router violations | run 007 |
 | Equivalence with the RTL | proved | placed netlist equivalent (CI); final netlist equal to synthesis (sign-off equiv) | CI and sign-off run 007 |
 | LVS, grid, placement, structure, crossings | pass | pass | sign-off run 007 |
@@ -66,8 +66,9 @@ Closed:
 
 Open (each stands in signoff/pending with its figure):
 
-- Hold at the fast corner misses by 3.3 ps, and 117 pins break the slew limit,
-  56 of them on the scan_en buffer tree.
+- Hold at the fast corner misses by 3.3 ps on two scan paths, 116 pins break
+  the slew limit at SS (worst on the scan_en buffer tree), and 43 input ports
+  reach logic with no buffer between.
 - The clock tree is over its insertion and skew limits (387 and 110 ps at SS
   in run 001); the SRAM clock pins and one slow leaf set both.
 - The layout changes of runs 002 and 003 (scan chains ordered by clock leaf,
