@@ -37,7 +37,7 @@ when these figures were written. [runs/runs.rst](runs/runs.rst) has the records.
 | Slew, capacitance, fanout, port buffers | no violation | 116 slew misses at SS, worst on the scan_en tree; 43 input ports without a buffer | sign-off run 007 |
 | Routing on M1 to M7, supplies M8/M9 | no violation | 0 router violations | run 007 |
 | Equivalence with the RTL | proved | placed netlist equivalent (CI); final netlist equal to synthesis (sign-off equiv) | CI and sign-off run 007 |
-| LVS, grid, placement, structure, crossings | pass | pass | sign-off run 007 |
+| LVS, grid, placement, structure, crossings, routing, RTL match | pass | pass | sign-off run 007 |
 | Clock tree insertion / skew | at most 350 ps / 80 ps | 387 / 110 ps at SS in run 001 | run 001, `scripts/clock_tree.tcl` |
 | SLVT share | at most 35% of cells | 16.6% after synthesis | run 001 |
 | Clock-gating share | at least 90% of flops | passed on run 001's layout | run 001, `scripts/gating_share.tcl` |
@@ -80,7 +80,7 @@ Open (each stands in signoff/pending with its figure):
   ran on stand-ins and on run 001. Full-load power from sign-off is 10.25 mW
   of standard cells.
 - The whole sign-off of run 007 had not finished its gate-level simulation,
-  RTL match, DRC, routing and clock checks when this was written; their
+  DRC, clock, constraint and goal checks when this was written; their
   verdicts are not claimed here.
 - Coverage passes (sign-off run 007) but is not yet in CI, and RTL freeze is
   not declared.
