@@ -15,7 +15,10 @@ set_wire_rc -clock -layer $::env(CLOCK_WIRE_LAYER)
 clock_tree_synthesis -buf_list $::env(CLOCK_BUFFERS) -root_buf [lindex $::env(CLOCK_BUFFERS) end] \
   {*}$::env(TOOL_CTS_OPTIONS)
 
-# Each SRAM takes the leaf of its own clock's tree whose driver is nearest to its clock pin.
+# Each SRAM tries the leaves of its own clock's tree nearest to its clock pin and keeps the one that
+# clocks it nearest to the mean arrival of the registers. The nearest leaf alone often lies on a
+# short ungated branch, which clocked an SRAM over 100 ps ahead of the gated registers, and a leaf
+# further off adds its wire.
 proc clock_leaves {net} {
   set leaves {}
   set nets [list $net]
@@ -24,7 +27,7 @@ proc clock_leaves {net} {
     foreach net $nets {
       set leaf 0
       foreach iterm [$net getITerms] {
-        if {![$iterm isInputSignal]} continue
+        if {[$iterm getIoType] ne "INPUT"} continue
         set inst [$iterm getInst]
         if {[[$inst getMaster] getName] in $::env(CLOCK_BUFFERS)} {
           lappend further [[$inst findITerm Y] getNet]
@@ -41,23 +44,56 @@ proc clock_leaves {net} {
   return $leaves
 }
 
+proc pin_arrival {iterm} {
+  estimate_parasitics -placement
+  set arrival [get_property [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] arrival_max_rise]
+  if {[string is double -strict $arrival] && abs($arrival) < 1e6} {
+    return $arrival
+  }
+  return ""
+}
+
+estimate_parasitics -placement
+set arrivals {}
+foreach pin [all_registers -clock_pins] {
+  set arrival [get_property $pin arrival_max_rise]
+  if {[string is double -strict $arrival] && abs($arrival) < 1e6} {
+    lappend arrivals $arrival
+  }
+}
+set mean_arrival [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+set leaf_choices 8
+
 foreach {iterm net} $macro_clocks {
   lassign [$iterm getAvgXY] found x y
-  set best $net
-  set best_distance inf
+  set near {}
   foreach leaf [clock_leaves $net] {
     foreach driver [$leaf getITerms] {
       if {![$driver isOutputSignal]} continue
       lassign [$driver getAvgXY] found leaf_x leaf_y
-      set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
-      if {$distance < $best_distance} {
-        set best $leaf
-        set best_distance $distance
-      }
+      lappend near [list [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}] $leaf]
     }
   }
+  set best ""
+  set best_gap inf
+  foreach entry [lrange [lsort -integer -index 0 $near] 0 [expr {$leaf_choices - 1}]] {
+    lassign $entry distance leaf
+    $iterm connect $leaf
+    set arrival [pin_arrival $iterm]
+    $iterm disconnect
+    if {$arrival eq ""} continue
+    set gap [expr {abs($arrival - $mean_arrival)}]
+    if {$gap < $best_gap} {
+      set best $leaf
+      set best_gap $gap
+      set best_distance $distance
+    }
+  }
+  if {$best eq ""} {
+    flow_fail "no leaf near [[$iterm getInst] getName] gives its clock pin an arrival"
+  }
   $iterm connect $best
-  puts "Clock: [[$iterm getInst] getName] on [$best getName], [format %.1f [flow_um $best_distance]] um from its driver"
+  puts "Clock: [[$iterm getInst] getName] on [$best getName], [format %.1f [flow_um $best_distance]] um from its driver, [format %.1f $best_gap] ps from the mean arrival"
 }
 odb::dbIntProperty_create $block flow_clock_tree 1
 

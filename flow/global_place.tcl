@@ -8,6 +8,11 @@ global_placement -density $::env(PLACE_DENSITY)
 # SCAN CHAINS
 scan_stitch_chains $::env(SCAN_CHAINS)
 scan_enable_tree $::env(MAX_FANOUT) $::env(SCAN_ENABLE_BUFFER)
+
+# PORT BUFFERS
+# Every port but the clock meets one buffer of its own, so that the integrator's driver and load
+# see a single known pin.
+buffer_ports -inputs -outputs
 global_connect
 
 # TIMING-DRIVEN PLACEMENT

@@ -138,7 +138,7 @@ proc flow_check_constrained {} {
 }
 
 # REPAIR ON A ROUTED DESIGN
-# One round of setup and hold repair on the parasitics that the timer holds. Cells that the round
+# One round of slew, setup and hold repair on the parasitics that the timer holds. Cells that the round
 # does not touch are locked during legalization, and nets on new, resized or moved cells are routed
 # again. An edits file, if given, changes the design by hand ahead of the repair.
 proc flow_repair_routed {drc_report {edits ""}} {
@@ -153,6 +153,7 @@ proc flow_repair_routed {drc_report {edits ""}} {
   if {$edits ne ""} {
     uplevel #0 [list source $edits]
   }
+  repair_design
   repair_timing -setup -setup_margin $::env(SETUP_MARGIN_PS)
   repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS)
 

@@ -129,8 +129,8 @@ proc scan_stitch_chains {chains} {
 
 # ENABLE TREE
 # scan_en reaches every flop. Its loads are grouped by place into clusters of at most the fanout
-# limit, each behind a buffer at the cluster's centre, level by level up to the port. The tree is
-# marked dont_touch, so that repairs keep its shape.
+# limit, each behind a buffer at the cluster's centre, level by level up to the port. The upper
+# levels span the die, so design repair is left free to buffer and size them for slew.
 proc scan_enable_tree {fanout master_name} {
   set block [ord::get_db_block]
   set master [[ord::get_db] findMaster $master_name]
@@ -143,7 +143,6 @@ proc scan_enable_tree {fanout master_name} {
   }
   set level 0
   set buffers 0
-  set tree {}
   while {[llength $loads] > $fanout} {
     incr level
     set groups [expr {([llength $loads] + $fanout - 1) / $fanout}]
@@ -177,14 +176,10 @@ proc scan_enable_tree {fanout master_name} {
         [$buffer findITerm A] connect $port_net
         $buffer setLocation [expr {$x / [llength $group]}] [expr {$y / [llength $group]}]
         $buffer setPlacementStatus PLACED
-        lappend tree $buffer $net
         lappend next [$buffer findITerm A]
       }
     }
     set loads $next
-  }
-  foreach object [concat $tree $port_net] {
-    $object setDoNotTouch 1
   }
   puts "Scan: scan_en tree of $buffers buffers on $level levels"
 }
