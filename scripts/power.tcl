@@ -8,14 +8,26 @@ if {[catch {
   }
   existing $vcd_file
   set def_file [existing [setting_or FINAL_DEF build/final/huanuco_ipr.def]]
-  set spef_file [corner_spef TT]
   set sdc_file [existing [setting_or SDC_FUNC constraints/func.sdc]]
   read_kit_lefs
   read_kit_libs TT
   read_def $def_file
-  read_spef $spef_file
-  set ::clock_tree_built 1
+
+  # PARASITICS
+  # A routed design reads its extracted wires. A placed one, before the clock tree, gets wires
+  # estimated from the placement and an ideal clock, so its figures are placement estimates.
+  set routed [expr {[setting_or POWER_PARASITICS extracted] ne "placement"}]
+  if {$routed} {
+    read_spef [corner_spef TT]
+    set ::clock_tree_built 1
+  } else {
+    source [existing [kit_setting RC_SCRIPT]]
+    set ::clock_tree_built 0
+  }
   read_sdc $sdc_file
+  if {!$routed} {
+    estimate_parasitics -placement
+  }
 
   # ACTIVITY
   read_vcd -scope [setting_or POWER_SCOPE power_dump/bench/dut] $vcd_file
@@ -43,4 +55,5 @@ if {[catch {
   exit 1
 }
 
-puts [format "POWER %s %.4f mW (macros %.4f mW left out, %.1f%% of pins annotated)" $load $cells_mw $macro_mw $coverage]
+set basis [expr {$routed ? "extracted wires" : "placement estimate"}]
+puts [format "POWER %s %.4f mW (%s; macros %.4f mW left out, %.1f%% of pins annotated)" $load $cells_mw $basis $macro_mw $coverage]

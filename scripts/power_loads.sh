@@ -81,13 +81,15 @@ for load in $loads; do
 done
 
 # RATIOS
-awk -v full="$workload_mw" -v idle="$idle_mw" -v partial="$partial_mw" \
+basis=extracted
+[ "${POWER_PARASITICS:-}" = placement ] && basis="placement estimate"
+awk -v basis="$basis" -v full="$workload_mw" -v idle="$idle_mw" -v partial="$partial_mw" \
     -v idle_limit=$idle_limit_pct -v partial_limit=$partial_limit_pct 'BEGIN {
   if (full <= 0) { print "FAIL power_loads: full load power is zero"; exit 1 }
   idle_pct = 100 * idle / full
   partial_pct = 100 * partial / full
   verdict = (idle_pct <= idle_limit && partial_pct <= partial_limit) ? "PASS" : "FAIL"
-  printf "%s power_loads: full %.3f mW, idle %.3f mW (%.1f%% of full, limit %d%%), partial %.3f mW (%.1f%% of full, limit %d%%)\n",
-    verdict, full, idle, idle_pct, idle_limit, partial, partial_pct, partial_limit
+  printf "%s power_loads: full %.3f mW, idle %.3f mW (%.1f%% of full, limit %d%%), partial %.3f mW (%.1f%% of full, limit %d%%), %s\n",
+    verdict, full, idle, idle_pct, idle_limit, partial, partial_pct, partial_limit, basis
   exit verdict == "PASS" ? 0 : 1
 }'
