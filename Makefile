@@ -35,7 +35,7 @@ ci-layout: global_place check_floorplan equivalence
 SIGNOFF_CONFIG = signoff/$(DESIGN).toml
 
 test:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants
 
 # Constraints and taps on the global placement, before the clock tree and routing.
 early: $(LAYOUT_DIR)/2_1_global_place.odb

@@ -100,7 +100,7 @@ Using it
 
 | Command | What it does |
 |---|---|
-| `make test` | the test command: `signoff run signoff/huanuco_ipr.toml --only lock,design,bench,mutants` |
+| `make test` | the test command: `signoff run signoff/huanuco_ipr.toml --only lock,design,bench,coverage,mutants` |
 | `make ci-layout` | synthesis through global placement, the floorplan and scan check, equivalence of the placed netlist with the RTL |
 | `make early` | `signoff run --early` on the placed design |
 | `make route`, `make final`, `make gds`, `make views` | the layout stages and the hand-off views (GDS, LEF, Liberty per corner, netlist, SPEF, SDC) under `build/` |
