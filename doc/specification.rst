@@ -284,11 +284,21 @@ about 5%.
 Outline
 ~~~~~~~
 
-The core holds the measured cells and the six macros (5,620 um2) at 52%
-starting utilization, 1.5 times as wide as high, in whole rows and sites:
-(15,070 + 5,620) um2 / 0.52 = 39,790 um2, which rounds up to a core of
-244.9 x 163.4 um (40,017 um2), and a die 2.16 um larger on every side,
-249.2 x 167.7 um (41,790 um2).
+The core holds the measured cells and the six macros (5,618 um2) at 52%
+starting utilization, 1.5 times as wide as high, in whole rows and sites. The
+floorplan counts 15,206 um2 of standard cells in the netlist of the frozen
+RTL, so the core needs (15,206 + 5,618) um2 / 0.52 = 40,046 um2, which rounds
+up to 244.78 x 163.62 um (40,051 um2). With 2.16 um of margin on every side
+the die is 249.10 x 167.94 um (41,834 um2).
+
+RTL freeze
+~~~~~~~~~~
+
+The RTL is frozen at commit f2ecc5b. Synthesis of that RTL gives 103,124
+cells and 20,710 um2 of cell area, of which 5,618 um2 are the six macros and
+15,092 um2 standard cells, with the outline above. Any later change of the
+RTL needs a reason from a report, a review finding or a failing test, and is
+recorded with that reason in the run records.
 
 Floorplan
 ~~~~~~~~~
