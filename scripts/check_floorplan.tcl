@@ -202,7 +202,7 @@ proc next_on_chain {block net chain} {
         if {[[$iterm getMTerm] getName] eq "SI"} {
           return [list $inst [[$inst findITerm QN] getNet]]
         }
-        if {[regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
+        if {[regexp {^(BUF|INV|CKINV|HB)} [[$inst getMaster] getName]]} {
           set output [[$inst findITerm Y] getNet]
           if {$output ne "NULL"} {
             lappend further $output
