@@ -709,6 +709,37 @@ module huanuco_ipr_tb;
     stream.share = '{5, 90, 5};
     stream.max_log2 = 4;
     stream.fill_picture();
+
+    // tall CUs with the steep wide angles that read gathered left taps
+    stream.configure(192, 128, 6);
+    stream.share = '{10, 75, 15};
+    stream.isp_modes = '{1, 1, 56, 58, 59, 60};
+    stream.pin(EXT, 0, 0, 8, 64);
+    stream.pin(ISP, 8, 0, 8, 64, 58, 0);
+    stream.pin(ISP, 16, 0, 16, 64, 59, 0);
+    stream.pin(ISP, 32, 0, 8, 64, 56, 0);
+    stream.pin(ISP, 40, 0, 4, 64, 54, 0);
+    stream.pin(ISP, 44, 0, 4, 64, 56, 0);
+    stream.pin(ISP, 64, 0, 8, 32, 60, 0);
+    stream.pin(ISP, 80, 0, 4, 32, 56, 0);
+    stream.pin(ISP, 128, 0, 16, 64, 58, 0);
+    stream.pin(ISP, 144, 0, 8, 64, 60, 0);
+
+    // DC on 8x8 and 16x16 sub-partitions and on sub-partitions 64 long
+    stream.pin(ISP, 48, 0, 16, 64, 1, 0);
+    stream.pin(ISP, 72, 0, 8, 32, 1, 0);
+    stream.pin(ISP, 88, 0, 8, 32, 1, 0);
+    stream.pin(ISP, 64, 32, 32, 8, 1, 1);
+    stream.pin(ISP, 64, 96, 64, 32, 1, 0);
+    stream.pin(ISP, 128, 64, 64, 64, 1, 1);
+
+    // 64-wide CUs on a CTU top edge that reach above samples 76 to 79 of the line buffer
+    stream.pin(ISP, 0, 64, 64, 64, 66, 0);
+    stream.pin(ISP, 64, 64, 64, 32, 7, 0);
+    stream.fill_picture();
+    if (stream.pins.size() != 0) fail($sformatf("%0d pinned CUs do not fit the coding tree", stream.pins.size()));
+    stream.isp_modes.delete();
+
     release_reset(4);
     end_of_run();
     for (int m = 0; m < 67; m++) if (!stream.isp_mode_seen[m]) fail($sformatf("stimulus has no ISP CU of mode %0d", m));
