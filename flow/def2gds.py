@@ -22,6 +22,12 @@ missing = [cell.name for cell in layout.each_cell()
 if missing:
     raise RuntimeError("no layout for cells: " + " ".join(sorted(missing)[:10]))
 
+# The reader draws every macro's LEF pins into its cell. A macro with no layout must stay empty,
+# or sign-off takes those pins for a drawn layout and judges the spacing between them.
+for cell in layout.each_cell():
+    if re.fullmatch(allow_empty, cell.name):
+        cell.clear_shapes()
+
 # Top cells that came with the kit's files go, so that the design is the only one.
 for cell in list(layout.top_cells()):
     if cell.cell_index() != top.cell_index():

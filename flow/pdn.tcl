@@ -23,7 +23,9 @@ add_pdn_connect -grid core -layers {M5 M6}
 # M8 runs across the M5 straps, since M6 and M8 are both horizontal. The default via arrays above
 # M6 break the cut spacing rules of the kit, so the pitches are set by hand: 0.078 um up to V7 and
 # 0.114 um on V8.
-add_pdn_connect -grid core -layers {M5 M8} -cut_pitch {0.078 0.078}
+# The stack from M5 to M8 leaves an M6 pad as tall as its via array, and M6 may be at most 0.64 um
+# across (M6.W.2). Eight rows of cuts keep the pad at 0.60 um.
+add_pdn_connect -grid core -layers {M5 M8} -cut_pitch {0.078 0.078} -max_rows 8
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 
 # SRAM GRID
