@@ -13,12 +13,22 @@ layout.read(def_file, options)
 top = layout.top_cell()
 
 # CELL LAYOUTS
-# Cells that the DEF places stand empty until the kit's GDS of the same name fills them.
+# Cells that the DEF places hold only their LEF shapes until the kit's GDS of the same name fills
+# them. The LEF shapes keep a cell from being a ghost, so the check for a missing layout compares
+# names with the cells that the GDS files hold.
+with open(def_file) as source:
+    components = re.search(r"^COMPONENTS \d+ ;(.*?)^END COMPONENTS", source.read(), re.S | re.M)
+if not components:
+    raise RuntimeError(def_file + " has no COMPONENTS section")
+placed = set(re.findall(r"^\s*-\s+\S+\s+(\S+)", components.group(1), re.M))
+drawn = set()
 for path in gds.split():
+    library = pya.Layout()
+    library.read(path)
+    drawn.update(cell.name for cell in library.each_cell())
     layout.read(path)
 
-missing = [cell.name for cell in layout.each_cell()
-           if cell.is_ghost_cell() and not re.fullmatch(allow_empty, cell.name)]
+missing = [name for name in placed - drawn if not re.fullmatch(allow_empty, name)]
 if missing:
     raise RuntimeError("no layout for cells: " + " ".join(sorted(missing)[:10]))
 
