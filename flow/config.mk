@@ -69,10 +69,11 @@ export CLOCK_MAX_SKEW_PS = 60
 export HOLD_MARGIN_PS = 10
 export SETUP_MARGIN_PS = 0
 
-# The routed repair sees the flow's own extraction, and its new buffers get their wires only after
-# it. Sign-off still found 12 pins over the slew limit at SS behind such buffers (run 010), so the
-# repair aims a fifth under the limits.
-export ROUTED_SLEW_MARGIN_PCT = 20
+# Wires after detailed routing come out longer than global routing foretells. Sign-off found 12 pins
+# over the slew limit at SS on nets that the routed repair had buffered (run 010), and with a margin
+# there the routed repair's 100 new buffers left 55 router violations (run 012). Design repair at
+# global routing aims a fifth under the limits instead, and the routed repair keeps them plain.
+export ROUTE_SLEW_MARGIN_PCT = 20
 
 # ROUTING
 # Signals stay on M1 to M7, with M1 for cell pins alone. M8 and M9 carry the supplies.

@@ -153,7 +153,7 @@ proc flow_repair_routed {drc_report {edits ""}} {
   if {$edits ne ""} {
     uplevel #0 [list source $edits]
   }
-  repair_design -slew_margin $::env(ROUTED_SLEW_MARGIN_PCT) -cap_margin $::env(ROUTED_SLEW_MARGIN_PCT)
+  repair_design
   repair_timing -setup -setup_margin $::env(SETUP_MARGIN_PS)
   repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS)
 
