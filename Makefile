@@ -165,16 +165,33 @@ export FINAL_NETLIST = $(FINAL_DIR)/$(DESIGN).v
 export SPEF_DIR = $(FINAL_DIR)/spef
 export CHECKS_DIR = $(BUILD_DIR)/checks
 
+CHECK_NAMES = vt_mix gating_share clock_tree_SS clock_tree_TT clock_tree_FF power_loads scan_shift reset_xcheck
+.PHONY: $(CHECK_NAMES:%=check-%)
+
+# The checks run side by side, since the simulations take most of an hour each.
 checks:
 	@mkdir -p $(CHECKS_DIR)
-	@failed=0; \
-	python3 scripts/vt_mix.py $(FINAL_DEF) || failed=1; \
-	openroad -exit -no_init -no_splash scripts/gating_share.tcl || failed=1; \
-	openroad -exit -no_init -no_splash scripts/clock_tree.tcl || failed=1; \
-	scripts/power_loads.sh || failed=1; \
-	scripts/scan_shift.sh || failed=1; \
-	scripts/reset_xcheck.sh || failed=1; \
-	if [ $$failed = 0 ]; then echo "PASS checks"; else echo "FAIL checks: see the lines above"; exit 1; fi
+	@$(MAKE) --no-print-directory -k -j $(words $(CHECK_NAMES)) $(CHECK_NAMES:%=check-%) \
+	  && echo "PASS checks" || { echo "FAIL checks: see the lines above"; exit 1; }
+
+check-vt_mix:
+	@mkdir -p $(CHECKS_DIR)
+	@python3 scripts/vt_mix.py $(FINAL_DEF) > $(CHECKS_DIR)/vt_mix.log 2>&1; status=$$?; cat $(CHECKS_DIR)/vt_mix.log; exit $$status
+
+check-gating_share:
+	@mkdir -p $(CHECKS_DIR)
+	@openroad -exit -no_init -no_splash scripts/gating_share.tcl > $(CHECKS_DIR)/gating_share.log 2>&1; status=$$?; \
+	  grep -E '^(PASS|FAIL|gating_share)' $(CHECKS_DIR)/gating_share.log || tail -5 $(CHECKS_DIR)/gating_share.log; exit $$status
+
+# One session a corner, so that no delay of another corner mixes in.
+check-clock_tree_SS check-clock_tree_TT check-clock_tree_FF: check-clock_tree_%:
+	@mkdir -p $(CHECKS_DIR)
+	@CLOCK_CORNER=$* openroad -exit -no_init -no_splash scripts/clock_tree.tcl > $(CHECKS_DIR)/clock_tree_$*.log 2>&1; status=$$?; \
+	  grep -E '^(PASS|FAIL|clock_tree)' $(CHECKS_DIR)/clock_tree_$*.log || tail -5 $(CHECKS_DIR)/clock_tree_$*.log; exit $$status
+
+check-power_loads check-scan_shift check-reset_xcheck: check-%:
+	@mkdir -p $(CHECKS_DIR)
+	@scripts/$*.sh > $(CHECKS_DIR)/$*.log 2>&1; status=$$?; cat $(CHECKS_DIR)/$*.log; exit $$status
 
 # PICTURE
 # OpenROAD draws the final DEF, since it cannot read the layout tool's database.
