@@ -1,21 +1,22 @@
 Design review
 =============
 
-The plan was reviewed before design work by reviewers who had only the
-requirements and the plan. Each row is a fault they showed with a failing
-case, the fix now in the specification, and the test or run that covers it.
-No requirement was eased. Rows S1 and S2 come from a second reading of the plan
-against the requirements, after the first RTL was planned.
+The plan's review found the faults below, each with a failing case. Each row
+gives the fix now in the specification, the test or run that covers it, and
+its result on the frozen RTL and the final layout. No requirement was eased.
+Rows S1 and S2 come from a second reading of the plan against the
+requirements, after the first RTL was planned.
 
 .. list-table::
    :header-rows: 1
-   :widths: 6 34 8 30 22
+   :widths: 5 28 7 24 20 16
 
    * - Id
      - Failing case
      - Severity
      - Fix
      - Test or run
+     - Result
    * - R1
      - Four 16x16 MIP CUs in z-order: each reads the one ahead, so no design
        reaches 32 cycles a CU on that stream; with weight row ``r`` in macro
@@ -27,6 +28,7 @@ against the requirements, after the first RTL was planned.
      - bench ``workload`` prints ``mip16_cycles_per_cu`` (normal and
        transposed) and ``mip16_zorder_cycles_per_cu``; ``throughput`` checks
        the loop at the ports; RTL assertion on the MIP loop.
+     - pass: 32 cycles a CU (normal and transposed), 47.87 in z-order, MIP loop 20 at the ports
    * - R2
      - Quad split of a 32x32 in a 128 CTU: the first CU's write-back destroys
        the corners of the second and third CUs.
@@ -35,12 +37,14 @@ against the requirements, after the first RTL was planned.
        fourth row; line-buffer corner held for the CTU's top edge.
      - bench ``edges`` (deep splits, ISP modes 2, 18, 34, 50, 66 on the CTU's
        left edge and inside), ``isp`` and ``workload`` against the model.
+     - pass
    * - R3
      - Reset with ``rec_out_ready`` low and headers queued: gated flops never
        see the reset, stale beats leave after it.
      - high
      - Every clock gate over a reset flop is open while reset is applied.
      - bench ``reset`` (``rec_out_ready`` low across reset, queue not empty).
+     - pass; no control output unknown after reset in the routed netlist of run 013
    * - R4
      - Readies cleared one edge after ``rst_n`` falls, so a handshake
        completes at an edge that samples ``rst_n`` low.
@@ -49,6 +53,7 @@ against the requirements, after the first RTL was planned.
        stated by edges in the interface document.
      - bench ``reset`` (offers on every port while ``rst_n`` falls and in the
        first cycle after release).
+     - pass
    * - R5
      - ``rec_out_ready`` falls inside a 16x16 ISP CU and the next
        sub-partition starts 58 cycles late.
@@ -58,6 +63,7 @@ against the requirements, after the first RTL was planned.
        the ports.
      - bench ``backpressure``; port check of ``9 + L`` in every run; RTL
        assertion of 9 cycles.
+     - pass; largest turnaround 12 at the ports
    * - R6
      - A 4x8 and an 8x8 CU at (0,0) give equal first beats with samples in
        different places.
@@ -65,6 +71,7 @@ against the requirements, after the first RTL was planned.
      - Two-bit beat shape in ``rec_out_data``.
      - The bench rebuilds the picture from ``rec_out`` fields alone in every
        run.
+     - pass
    * - R7
      - The MIP lanes in a 33 um channel reach 92% density and spill away from
        their macros.
@@ -73,6 +80,7 @@ against the requirements, after the first RTL was planned.
        of the macros.
      - Floorplan check after global placement (channel density under 60%);
        global-route overflow.
+     - pass: channel 46.0 um at 55.2% density (run 010); routed with no violation (run 013)
    * - R8
      - Partial load over 50% of full load with one level of fine gates.
      - high
@@ -80,23 +88,27 @@ against the requirements, after the first RTL was planned.
        specification; idle floor and energy per sample carried as budgets.
      - Power runs ``idle``, ``partial`` and ``workload`` on the placed, then
        the routed netlist.
+     - miss: partial load 80.5% of full on run 013 (79.1% placed, run 010), limit 50%; idle 4.6%
    * - R9
      - A regular intra CU after a MIP CU has no neighbours upstream.
      - medium
      - ``rec_out`` is the pipe's luma reconstruction stream; integration note.
      - Integration notes; bench ``external`` (MIP, then EXTERNAL, then MIP).
+     - pass
    * - R10
      - A 128x128 CU cannot be described by the header.
      - low
      - CUs over 64 arrive as 64-sample pieces in z-order.
      - bench ``external`` with 128x128, 128x64 and 64x128 CUs followed by CUs
        that read their edges.
+     - pass
    * - R11
      - A no-gap rule inside a CU contradicts the ISP turnaround.
      - low
      - No gap inside a non-ISP CU or an ISP sub-partition; the gap between
        sub-partitions is bounded by the turnaround.
      - bench ``isp`` and ``throughput`` measure every gap.
+     - pass
    * - S1
      - A 64x64 ISP CU split into rows in planar mode: write-back of each beat
        replaces the above row that later rows of the same sub-partition still
@@ -106,6 +118,7 @@ against the requirements, after the first RTL was planned.
        until its last prediction, across every sub-partition of a 4-wide group.
      - bench ``isp`` (64-wide row splits, 4xN and 8xN column splits) against
        the model.
+     - pass
    * - S2
      - An 8x8 ISP CU split into four 8x2 rows, mode 34: the corner of the second
        sub-partition, (15,17), is in no store once the first is written back.
@@ -114,3 +127,10 @@ against the requirements, after the first RTL was planned.
        sub-partitions take their corner and outside references from it.
      - bench ``isp`` and ``edges`` (heights 1 and 2 with negative angles, on
        and off the CTU's left edge).
+     - pass
+
+The results come from the bench of commit 5ce2916 in the sign-off of run 013
+and from the project's own checks on that layout. R8 stays a miss: the partial
+load carries more ISP samples a cycle than the mixed full load, and the
+angular unit spends about 1.5 times the mixed stream's energy on each, so the
+fix lies in the angular datapath, after the RTL freeze.

@@ -109,3 +109,43 @@ at FF, functional mode unless noted).
      - 0
      - 20,710 um2
      - Tree stage of 7ec0fb7 back, routed repair stage: routed clean, setup and hold met in the flow's own timing
+   * - `010 <010_ports_slew.rst>`__
+     - f2ecc5b
+     - final, sign-off (slack, electrical)
+     - +19.8 ps
+     - 0
+     - +11.1 ps
+     - none
+     - 0
+     - 20,710 um2
+     - Port buffers, scan_en tree left to repair: ports and hold pass, 12 slew misses at SS
+   * - `011 <011_make_signoff.rst>`__
+     - f2ecc5b
+     - final, views, most of sign-off
+     - +12.5 ps
+     - 0
+     - +10.5 ps
+     - none
+     - 0
+     - 20,710 um2
+     - ``make signoff`` from a clean clone with the SRAM leaf choice back; 7 slew misses at SS
+   * - `012 <012_routed_margin.rst>`__
+     - f2ecc5b
+     - routed repair
+     - n/a
+     - n/a
+     - n/a
+     - none
+     - 55
+     - 20,710 um2
+     - Slew margin in the routed repair: 100 more buffers, router stalled at 55 violations
+   * - `013 <013_full_142a698.rst>`__
+     - f2ecc5b
+     - final, views, whole sign-off
+     - +10.6 ps
+     - 0
+     - +10.8 ps
+     - none
+     - 0
+     - 20,710 um2
+     - Grid via stacks and GDS merge cured of their rule markers, slew margin at global routing
