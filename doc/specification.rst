@@ -62,18 +62,18 @@ Internal channels
 Units talk over valid/ready channels whose payload types are in ``ipr_pkg``.
 A transfer happens at an edge where valid and ready are both high.
 
-==================  ===================  ================  =====================================
-Channel             From                 To                Payload
-==================  ===================  ================  =====================================
-``cu``              cmd                  isp_seq           decoded CU header (``cu_hdr_t``)
-``pblk``            isp_seq              refs              prediction block (``pblk_t``)
-``bundle``          refs                 mip_bdry, angular ``pblk_t`` with ``ref_above``, ``ref_left``
-``rblk``            isp_seq              recon             reconstruction block (``rblk_t``)
-``mip_pred``        mip_ups              recon             predicted beat (``beat_t``)
-``ang_pred``        angular              recon             predicted beat (``beat_t``)
-``wb``              recon                refs, isp_seq     write-back beat, no ready
-``wgt_wr``          cmd                  weights           row number and row, no ready
-==================  ===================  ================  =====================================
+==================  ===================  =================  =====================================
+Channel             From                 To                 Payload
+==================  ===================  =================  =====================================
+``cu``              cmd                  isp_seq            decoded CU header (``cu_hdr_t``)
+``pblk``            isp_seq              refs               prediction block (``pblk_t``)
+``bundle``          refs                 mip_bdry, angular  ``pblk_t`` with ``ref_above``, ``ref_left``
+``rblk``            isp_seq              recon              reconstruction block (``rblk_t``)
+``mip_pred``        mip_ups              recon              predicted beat (``beat_t``)
+``ang_pred``        angular              recon              predicted beat (``beat_t``)
+``wb``              recon                refs, isp_seq      write-back beat, no ready
+``wgt_wr``          cmd                  weights            row number and row, no ready
+==================  ===================  =================  =====================================
 
 - ``pblk`` also carries one entry of kind EXTERNAL for each EXTERNAL CU, so
   that refs sees every CU start. refs drops it without a bundle.

@@ -1,5 +1,5 @@
 Run 012: slew margin in the routed repair, layout rules of the grid and GDS
-==========================================================================
+===========================================================================
 
 Run 012 carried three changes on the flow of run 011 (commit 37c9417):
 
