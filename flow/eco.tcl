@@ -10,8 +10,8 @@ report_wns -digits 1 >> $reports.timing.rpt
 report_worst_slack -min -digits 1 >> $reports.timing.rpt
 
 # REPAIR AND ROUTING
-# A file named by ECO_EDITS may edit the design by hand ahead of the repair.
-set edits [expr {[info exists ::env(ECO_EDITS)] ? $::env(ECO_EDITS) : ""}]
+# A file named by ECO_EDITS may edit the design by hand ahead of the first round.
+set edits [expr {[info exists ::env(ECO_EDITS)] && $::env(STAGE) eq "6_eco" ? $::env(ECO_EDITS) : ""}]
 flow_repair_routed $reports.drc.rpt $edits
 
 # FILL
@@ -19,4 +19,11 @@ filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement -verbose
 flow_check_supplies
+
+# The database is written before extraction, which drops the router's patches. The next round
+# reads the extraction.
 flow_save $::env(STAGE)
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $reports.spef
+read_spef $reports.spef
+report_check_types -max_slew -max_capacitance -violators > $reports.electrical.rpt
