@@ -14,7 +14,27 @@ checks ran beside it on the same layout (scripts of commit 67a5b1d).
 Sign-off
 --------
 
-SIGNOFF_LINES
+::
+
+   PASS  size, design, placement, structure, grid, crossings, equiv, lvs, parasitics,
+         slack, corners, coverage, power, rtl, macros, ir, bench, routing, exceptions,
+         constrained, clocks, sdc, drc, mutants, gatesim, goals
+   OPEN  electrical   7 of 13 items passed
+           fail slew/func/SS: 24 pins over; worst _157019_/A2 0.5816 ns (at most 0.32), _157019_/A3 0.5816 ns (at most 0.32)
+           fail slew/func/TT: 11 pins over; worst _157019_/A2 0.4852 ns (at most 0.32), _157019_/A3 0.4852 ns (at most 0.32)
+           fail slew/func/FF: 9 pins over; worst load_slew38164/A 0.462 ns (at most 0.32), _157019_/A2 0.444 ns (at most 0.32)
+   ERROR record       0 of 1 items passed
+           error run: runs/signoff.csv has no row for huanuco_ipr: run once with --record, and commit it
+   SIGNOFF FAIL huanuco_ipr (not signed off): 26 passed; failed: record; open: electrical
+
+The layout rules held on run 013: no marker outside the kit's stock rules in
+85 of the die's 425 windows (59,030 markers in stock rules), so the grid's
+via stacks and the empty fakeram cells cured M6.W.2 and M4.S.2. In sign-off's
+clock check the clock-pin slew at TT is 48.1 ps (limit 60) and the port
+registers lie within 21.6 ps of the mean arrival; the latency is 305 ps and the
+skew 71 ps at SS. Power over the workload is 18.31 mW, of which 8.16 mW are
+the macros, and static IR drop is 1.12% on VDD and 1.59% on VSS. The run took
+114 minutes with 4 jobs.
 
 Every timing item passed in both modes at every corner: setup +10.6 ps at
 SS and hold +10.8 ps at FF in the functional mode, setup +6.44 ns at SS in

@@ -148,4 +148,14 @@ at FF, functional mode unless noted).
      - none
      - 0
      - 20,710 um2
-     - Grid via stacks and GDS merge cured of their rule markers, slew margin at global routing
+     - Grid via stacks and GDS merge cured of their rule markers; whole sign-off: 26 groups pass, slew open
+   * - `014 <014_second_repair.rst>`__
+     - f2ecc5b
+     - final, views
+     - n/a
+     - 0
+     - n/a
+     - none
+     - 0
+     - 20,710 um2
+     - Second round of routed repair: 10 slew misses in the flow's extraction, not converged

@@ -45,15 +45,18 @@ testbench of commit 5ce2916. [runs/runs.rst](runs/runs.rst) has the records.
 | Port buffers | a buffer at every port | every port | sign-off run 013 |
 | Slew, capacitance, fanout | no violation | 24 pins over the slew limit at SS, 11 at TT, 9 at FF; capacitance and fanout clean | sign-off run 013 |
 | Routing on M1 to M7, supplies M8/M9 | no violation | 0 router violations | run 013 |
-| Layout rules | no marker outside the kit's stock rules | not finished when this was written | sign-off run 013 |
-| Equivalence, LVS, grid, placement, structure, crossings, RTL match, parasitics, corners | pass | pass | sign-off run 013 |
+| Layout rules | no marker outside the kit's stock rules | 0 (59,030 markers in stock rules, not judged; 85 of 425 windows) | sign-off run 013 |
+| Gate-level simulation, synthesis and final netlists | every bench run | pass | sign-off run 013 |
+| Clock tree in sign-off | clock-pin slew at TT at most 60 ps; port registers within 50 ps of the mean | 48.1 ps; port skew 21.6 ps (latency 305 ps, skew 71 ps at SS) | sign-off run 013 |
+| Constraints, exceptions, constrained endpoints | pass | pass | sign-off run 013 |
+| Equivalence, LVS, grid, placement, structure, crossings, RTL match, routing, macros, parasitics, corners, goals | pass | pass | sign-off run 013 |
 | Clock tree insertion / skew | at most 350 ps / 80 ps at each corner | SS 356.6 / 98.4 ps, TT 261.2 / 67.4 ps, FF 210.9 / 53.1 ps | run 013, `make checks` |
 | SLVT share | at most 35% of cells | 11.6% | run 013, `make checks` |
 | Clock-gating share | at least 90% of flops | 99.9% | run 013, `make checks` |
 | Scan shift through all 16 chains | every bit | 21,403 bits, 2,608 cycles, none wrong | run 013, `make checks` |
 | No control output unknown after reset | RTL and netlist | none in either | run 013, `make checks` |
 | Static IR drop | at most 3% per rail | VDD 1.12%, VSS 1.59% (fed over the M9 pins) | sign-off run 013 |
-| Power, full load (standard cells) | figure | 10.09 mW (macros 5.66 mW more) | run 013, `make checks`, `workload` window |
+| Power, full load (standard cells) | figure | 10.15 mW in sign-off (macros 8.16 mW more); 10.09 mW over the `workload` window | sign-off run 013; run 013, `make checks` |
 | Power, idle over full load | at most 15% | 0.47 mW, 4.6% | run 013, `make checks` |
 | Power, partial over full load | at most 50% | 8.12 mW, 80.5% | run 013, `make checks` |
 | Power on the placed netlist (estimate) | same ratios | full 7.14 mW, idle 3.0%, partial 79.1% | run 010 placement |
@@ -98,9 +101,15 @@ Open (each sign-off miss stands in `signoff/pending` with its figure):
 - The clock tree misses its limits at SS by 6.6 ps of insertion and 18.4 ps of
   skew; the weight SRAM `u_weight3` is clocked earliest and a reference-store
   flop latest. TT and FF pass.
-- The gate-level simulation, mutants, layout rule, routing, clock, constraint,
-  exception and goal checks of run 013's sign-off had not finished when this
-  was written; their verdicts are not claimed here.
+- The verdict of run 013's whole sign-off is SIGNOFF FAIL: 26 groups pass,
+  electrical is open (slew, above), and `record` failed because the project
+  had no `runs/signoff.csv` yet. A recording run of the main figures is the
+  fix (`signoff run --record`); see runs/runs.rst for whether it landed.
+- Run 014 adds a second round of routed repair on the first round's
+  extraction (commit 9789482, now in the flow): the flow's own extraction shows
+  10 pins over the slew limit at SS instead of 26, but the round adds 1,795
+  hold buffers and new misses of its own, and only sign-off's slack and
+  electrical checks were started on it.
 - `make signoff` ran from a clean clone through the views and most of the
   sign-off (run 011) and was stopped to free memory; the whole sign-off and the
   own checks then ran on run 013 from its own clean clone, as separate steps.
