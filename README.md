@@ -39,7 +39,7 @@ testbench of commit 5ce2916. [runs/runs.rst](runs/runs.rst) has the records.
 | Coverage, lines and branches | 90% | 99.3% of lines, 98.8% of branches | CI at commit ca22d13 |
 | Cells | about 50,000 planned; lock 100,000, synthesis at most 1.5x | 103,124 after synthesis, 135,773 placed and routed | run 013 |
 | Outline | 1.5:1, 52% starting utilization | core 244.78 x 163.62 um, die 249.10 x 167.94 um | run 013 |
-| Placed timing, func, SS, before timing repair | WNS no worse than -50 ps | -44.6 ps on run 007; -80.9 ps on run 013 (its port buffers and slew repair come before) | runs 007 and 013, detailed placement |
+| Placed timing, func, SS, before timing repair | WNS no worse than -50 ps | -44.6 ps on run 007; -80.9 ps on run 013 | runs 007 and 013, detailed placement |
 | Setup, func, SS, 5% OCV, 30 ps | >= 0 | +10.6 ps | sign-off run 013 |
 | Hold, FF, 8 ps | >= 0 | +10.8 ps in func and shift | sign-off run 013 |
 | Setup, shift at 100 MHz, SS | >= 0 | +6.44 ns | sign-off run 013 |
@@ -100,8 +100,9 @@ Open (each sign-off miss stands in `signoff/pending` with its figure):
   stream. This needs an RTL change of the angular datapath, which was not made
   (runs/013_full_142a698.rst has the split by unit). Idle is 4.6%.
 - Placed timing before repair is -80.9 ps in run 013 against the bound of
-  -50 ps, which run 007 met (-44.6 ps) before the port buffers and the slew
-  repair with a margin came in; setup after the tree and in sign-off is met.
+  -50 ps, which run 007 met (-44.6 ps). The worst paths since run 010 are in
+  the angular lanes (-114.6 ps in run 010), and setup after the tree and in
+  sign-off is met.
 - The clock tree misses its limits at SS by 6.6 ps of insertion and 18.4 ps of
   skew; the weight SRAM `u_weight3` is clocked earliest and a reference-store
   flop latest. TT and FF pass.
