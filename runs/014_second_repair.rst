@@ -28,5 +28,24 @@ rounds do not converge by themselves. The long wires lie where routing is
 crowded (the recon strip east of the second line-buffer macro), which is where
 the next change belongs.
 
-Sign-off's slack and electrical checks were started on this layout; the
-layout of run 013 stays the reference, with its whole sign-off.
+Sign-off's slack and electrical checks ran on this layout:
+
+::
+
+   OPEN  electrical   7 of 13 items passed
+           fail slew/func/SS: 8 pins over; worst _127532_/A 0.5034 ns (at most 0.32), load_slew40288/A 0.4975 ns (at most 0.32)
+           fail slew/func/TT: 6 pins over; worst load_slew40288/A 0.4395 ns (at most 0.32), _127532_/A 0.4125 ns (at most 0.32)
+           fail slew/func/FF: 5 pins over; worst load_slew40288/A 0.4115 ns (at most 0.32), _127532_/A 0.3727 ns (at most 0.32)
+   PASS  slack        36 of 36 items passed
+   figures: period_ns=1 setup_slack_ns=0.010584 hold_slack_ns=0.010778
+
+==============================  ============  ============
+Sign-off                        Run 013       Run 014
+==============================  ============  ============
+Pins over slew, SS / TT / FF    24 / 11 / 9   8 / 6 / 5
+Setup, func, SS                 +10.6 ps      +10.6 ps
+Hold, FF                        +10.8 ps      +10.8 ps
+==============================  ============  ============
+
+The other sign-off groups did not run on this layout, so the layout of run 013
+stays the reference, with its whole sign-off.

@@ -151,11 +151,11 @@ at FF, functional mode unless noted).
      - Grid via stacks and GDS merge cured of their rule markers; whole sign-off: 26 groups pass, slew open
    * - `014 <014_second_repair.rst>`__
      - f2ecc5b
-     - final, views
-     - n/a
+     - final, views, sign-off (slack, electrical)
+     - +10.6 ps
      - 0
-     - n/a
+     - +10.8 ps
      - none
      - 0
      - 20,710 um2
-     - Second round of routed repair: 10 slew misses in the flow's extraction, not converged
+     - Second round of routed repair: 8 slew misses at SS in sign-off against 24

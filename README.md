@@ -111,10 +111,10 @@ Open (each sign-off miss stands in `signoff/pending` with its figure):
   had no `runs/signoff.csv` yet. A recording run of the main figures is the
   fix (`signoff run --record`); see runs/runs.rst for whether it landed.
 - Run 014 adds a second round of routed repair on the first round's
-  extraction (commit 9789482, now in the flow): the flow's own extraction shows
-  10 pins over the slew limit at SS instead of 26, but the round adds 1,795
-  hold buffers and new misses of its own, and only sign-off's slack and
-  electrical checks were started on it.
+  extraction (commit 9789482, now in the flow). Sign-off's slack passes on it
+  and its slew misses fall to 8 pins at SS (24 in run 013), but the round adds
+  1,795 hold buffers and new misses of its own, and only sign-off's slack and
+  electrical checks ran on it.
 - `make signoff` ran from a clean clone through the views and most of the
   sign-off (run 011) and was stopped to free memory; the whole sign-off and the
   own checks then ran on run 013 from its own clean clone, as separate steps.
