@@ -35,8 +35,8 @@ testbench of commit 5ce2916. [runs/runs.rst](runs/runs.rst) has the records.
 | MIP rate, z-order 16x16 CUs | printed | 47.87 cycles a CU | bench `workload` |
 | ISP turnaround | 9 cycles inside, 9 + 3 at the ports | 12 at the ports; RTL assertion of 9 holds | bench, all runs |
 | MIP loop, dependent sizeId 2 CU | 20 inside, 20 + 3 at the ports | 20 at the ports | bench `throughput` |
-| Mutants | 26 of 30, 14 of 20 in control | 30 of 30, 18 of 20 | CI at commit ca22d13 |
-| Coverage, lines and branches | 90% | 99.3% of lines, 98.8% of branches | CI at commit ca22d13 |
+| Mutants | 26 of 30, 14 of 20 in control | 30 of 30, 18 of 20 | CI at commit b2bd119 |
+| Coverage, lines and branches | 90% | 99.3% of lines, 98.8% of branches | CI at commit b2bd119 |
 | Cells | about 50,000 planned; lock 100,000, synthesis at most 1.5x | 103,124 after synthesis, 135,773 placed and routed | run 013 |
 | Outline | 1.5:1, 52% starting utilization | core 244.78 x 163.62 um, die 249.10 x 167.94 um | run 013 |
 | Placed timing, func, SS, before timing repair | WNS no worse than -50 ps | -44.6 ps on run 007; -80.9 ps on run 013 | runs 007 and 013, detailed placement |
@@ -83,7 +83,8 @@ Closed:
 - CI (`.ci/run`): lock, design, bench, coverage, mutants, the flow through
   global placement, the floorplan and scan check, equivalence of the placed
   netlist with the RTL, and early sign-off. It passed in a fresh clone at
-  commit ca22d13 in 21 minutes.
+  commit b2bd119 in 23 minutes; later commits changed only documents, run
+  records and the open-item list.
 - Review findings R1 to R7, R9 to R11 and the second review's cases S1 and S2
   pass their tests (doc/design_review.rst).
 - The design is flat, one level with every unit and all six macros, so flat
