@@ -76,8 +76,9 @@ Closed:
 - The flow from RTL to GDS and hand-off views, driven by make, with scan (16
   chains stitched by location, scan ports on the south edge, scan_en on a
   buffer tree), the power grid to M9, a buffer at every port, the SDC read
-  again after the clock tree, hold repair at FF, and a round of repair on the
-  extracted routed design. Run 013 built it from a clean clone in 26 minutes.
+  again after the clock tree, hold repair at FF, and repair on the extracted
+  routed design (one round in run 013, two since run 014). Run 013 built it
+  from a clean clone in 26 minutes.
 - Timing: setup, hold, recovery and pulse width pass in both modes at every
   corner in sign-off (run 013).
 - CI (`.ci/run`): lock, design, bench, coverage, mutants, the flow through
@@ -94,8 +95,9 @@ Open (each sign-off miss stands in `signoff/pending` with its figure):
 
 - Slew: 24 pins over the 320 ps limit at SS on run 013 (worst 582 ps), on
   nets buffered by the routed repair and on scan_en branches at the recon
-  strip. A repair round that reads sign-off's own extraction is the next
-  step.
+  strip. The flow's own extraction shows the same pins, so the wires, routed
+  long where the recon strip is crowded, are the cause; a second repair round
+  (run 014) leaves 8.
 - Partial-load power is 80.5% of full load (limit 50%, review R8): the energy
   per ISP sample in the angular unit is about 1.5 times that of the mixed
   stream. This needs an RTL change of the angular datapath, which was not made
