@@ -111,8 +111,9 @@ Open (each sign-off miss stands in `signoff/pending` with its figure):
   flop latest. TT and FF pass.
 - The verdict of run 013's whole sign-off is SIGNOFF FAIL: 26 groups pass,
   electrical is open (slew, above), and `record` failed because the project
-  had no `runs/signoff.csv` yet. A recording run of the main figures is the
-  fix (`signoff run --record`); see runs/runs.rst for whether it landed.
+  had no `runs/signoff.csv` yet. A recording run of the main figures
+  (`signoff run --record`) was started on run 013 and stopped before its clock
+  check ended, so the file is still missing.
 - Run 014 adds a second round of routed repair on the first round's
   extraction (commit 9789482, now in the flow). Sign-off's slack passes on it
   and its slew misses fall to 8 pins at SS (24 in run 013), but the round adds
