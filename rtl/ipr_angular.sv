@@ -399,8 +399,8 @@ module ipr_angular
   logic signed [16:0] seq_main_acc;
   logic [20:0]        seq_side_acc;
   logic signed [11:0] seq_main_base;             // main position of the anchor lane's first tap
-  logic [7:0]         seq_above_offset;          // shifter offsets, from position -64
-  logic [7:0]         seq_left_offset;
+  logic [7:0]         above_offset_next;         // shifter offsets, from position -64
+  logic [7:0]         left_offset_next;
 
   logic [6:0]         block_width;
   logic [6:0]         block_height;
@@ -492,6 +492,15 @@ module ipr_angular
     if (is_negative)
       main_base_init = 12'(MAIN_START_NEGATIVE[{angle_rank, anchor_log2}]);
     side_base_init = (inv_angle != '0) ? 12'(SIDE_START[angle_rank]) : 12'd1;
+
+    // the shifters register the offsets with the sequence stage
+    if (take) begin
+      above_offset_next = 8'((is_vertical ? main_base_init : side_base_init) + 12'd64);
+      left_offset_next = 8'((is_vertical ? side_base_init : main_base_init) + 12'd64);
+    end else begin
+      above_offset_next = 8'((blk_vertical ? main_base_next : side_base_next) + 12'd64);
+      left_offset_next = 8'((blk_vertical ? side_base_next : main_base_next) + 12'd64);
+    end
   end
 
   always_ff @(posedge clk_unit)
@@ -516,16 +525,12 @@ module ipr_angular
       seq_main_acc <= main_init;
       seq_side_acc <= 21'(inv_angle) + 21'd256;
       seq_main_base <= main_base_init;
-      seq_above_offset <= 8'((is_vertical ? main_base_init : side_base_init) + 12'd64);
-      seq_left_offset <= 8'((is_vertical ? side_base_init : main_base_init) + 12'd64);
     end else begin
       seq_x <= next_x;
       seq_y <= next_y;
       seq_main_acc <= main_acc_next;
       seq_side_acc <= side_acc_next;
       seq_main_base <= main_base_next;
-      seq_above_offset <= 8'((blk_vertical ? main_base_next : side_base_next) + 12'd64);
-      seq_left_offset <= 8'((blk_vertical ? side_base_next : main_base_next) + 12'd64);
     end
 
   // TAP WINDOWS
@@ -587,15 +592,17 @@ module ipr_angular
   end
 
   ipr_angular_shift #(.LENGTH(195), .WIDTH(11)) u_shift_above (
-    .line   (above_line),
-    .offset (seq_above_offset),
-    .window (above_window)
+    .clk         (clk_sequence),
+    .line        (above_line),
+    .offset_next (above_offset_next),
+    .window      (above_window)
   );
 
   ipr_angular_shift #(.LENGTH(195), .WIDTH(20)) u_shift_left (
-    .line   (left_line),
-    .offset (seq_left_offset),
-    .window (left_window)
+    .clk         (clk_sequence),
+    .line        (left_line),
+    .offset_next (left_offset_next),
+    .window      (left_window)
   );
 
   // An 8-wide block moves the left line after the last beat of each row. A 4-wide block with

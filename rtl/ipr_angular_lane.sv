@@ -268,7 +268,8 @@ module ipr_angular_lane
   logic signed [7:0]  coefficient_q [4];
   logic [2:0]         left_exponent_q;
   logic [2:0]         top_exponent_q;
-  logic signed [19:0] product_sum;
+  logic signed [18:0] product [4];
+  logic signed [18:0] pair_sum [2];
 
   always_ff @(posedge clk_tap) begin
     operand_q <= operand;
@@ -278,21 +279,25 @@ module ipr_angular_lane
     top_exponent_q <= top_exponent;
   end
 
+  // The tap stage ends with two pair sums and the filter stage adds them, because the four
+  // products and their full sum do not fit into one cycle.
   always_comb begin
-    product_sum = '0;
     for (int t = 0; t < 4; t++)
-      product_sum += coefficient_q[t] * $signed({1'b0, operand_q[t]});
+      product[t] = coefficient_q[t] * $signed({1'b0, operand_q[t]});
+    for (int p = 0; p < 2; p++)
+      pair_sum[p] = product[2 * p] + product[2 * p + 1];
   end
 
   // FILTER STAGE
-  logic signed [19:0] product_sum_q;
+  logic signed [18:0] pair_sum_q [2];
+  logic signed [19:0] product_sum;
   sample_t            left_ref_q;
   sample_t            top_ref_q;
   logic [2:0]         left_exponent_r;
   logic [2:0]         top_exponent_r;
 
   always_ff @(posedge clk_filter) begin
-    product_sum_q <= product_sum;
+    pair_sum_q <= pair_sum;
     left_ref_q <= side_q;
     top_ref_q <= vertical ? operand_q[0] : side_q;
     left_exponent_r <= left_exponent_q;
@@ -312,12 +317,13 @@ module ipr_angular_lane
   endfunction
 
   always_comb begin
+    product_sum = 20'(pair_sum_q[0]) + 20'(pair_sum_q[1]);
     max_log2 = (log2w > log2h) ? log2w : log2h;
     if (planar) begin
-      sum = 22'(product_sum_q) + (22'sd1 <<< max_log2);
+      sum = 22'(product_sum) + (22'sd1 <<< max_log2);
       scaled = sum >>> (max_log2 + 3'd1);
     end else begin
-      sum = 22'(product_sum_q) + 22'sd32;
+      sum = 22'(product_sum) + 22'sd32;
       scaled = sum >>> 6;
     end
     if (dc)

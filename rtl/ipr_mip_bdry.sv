@@ -34,7 +34,8 @@ module ipr_mip_bdry
   // BLOCK REGISTERS
 
   logic           held;
-  logic [1:0][3:0] quad_pass;                      // one-hot pass in the quad stage, a copy for each side
+  logic [7:0][3:0] quad_pass;                      // one-hot pass in the quad stage, a copy for each quad
+  logic [7:0]     quad_bundle;                     // copies of mip_bundle_ready for each quad
   logic [3:0]     sum_pass;                        // one-hot pass in the sum stage
   logic [3:0]     last_pass;                       // one-hot
   logic           job_pending;                     // job not yet offered to mip_mac
@@ -162,6 +163,7 @@ module ipr_mip_bdry
       held <= 1'b0;
       mip_bundle_ready <= 1'b0;
       quad_pass <= '0;
+      quad_bundle <= '0;
       sum_pass <= '0;
       job_valid <= 1'b0;
       job_pending <= 1'b0;
@@ -169,7 +171,8 @@ module ipr_mip_bdry
       if (take) begin
         held <= 1'b1;
         mip_bundle_ready <= 1'b0;
-        quad_pass <= {2{(take_log2_long > 3'd4) ? 4'b0010 : 4'b0000}};
+        quad_bundle <= '0;
+        quad_pass <= {8{(take_log2_long > 3'd4) ? 4'b0010 : 4'b0000}};
         sum_pass <= 4'b0001;
         job_valid <= take_log2_long != 3'd6;
         job_pending <= take_log2_long == 3'd6;
@@ -178,11 +181,14 @@ module ipr_mip_bdry
           held <= 1'b0;
         end
         mip_bundle_ready <= !held | blk_release;
+        quad_bundle <= {8{!held | blk_release}};
         sum_pass <= quad_pass[0];
-        if ((quad_pass[0] & last_pass) != 4'd0) begin
-          quad_pass <= '0;
-        end else begin
-          quad_pass <= {quad_pass[1][2:0], 1'b0, quad_pass[0][2:0], 1'b0};
+        for (int c = 0; c < 8; c++) begin
+          if ((quad_pass[c] & last_pass) != 4'd0) begin
+            quad_pass[c] <= '0;
+          end else begin
+            quad_pass[c] <= {quad_pass[c][2:0], 1'b0};
+          end
         end
         if (job_pending) begin
           job_valid <= 1'b1;
@@ -237,9 +243,9 @@ module ipr_mip_bdry
     // quad stage
     always_comb begin
       for (int i = 0; i < 16; i++) begin
-        window[i] = side_bundle[side][i] & {10{mip_bundle_ready}};
+        window[i] = side_bundle[side][i] & {10{quad_bundle[4 * side + i / 4]}};
         for (int q = 1; q < 4; q++) begin
-          window[i] = window[i] | (side_line[side][16 * q + i] & {10{quad_pass[side][q]}});
+          window[i] = window[i] | (side_line[side][16 * q + i] & {10{quad_pass[4 * side + i / 4][q]}});
         end
       end
       for (int i = 0; i < 4; i++) begin
