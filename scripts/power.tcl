@@ -57,3 +57,15 @@ if {[catch {
 
 set basis [expr {$routed ? "extracted wires" : "placement estimate"}]
 puts [format "POWER %s %.4f mW (%s; macros %.4f mW left out, %.1f%% of pins annotated)" $load $cells_mw $basis $macro_mw $coverage]
+
+# INSTANCES
+# On request, the power of every instance, for scripts/power_split.py.
+set instances_file [setting_or POWER_INSTANCES ""]
+if {$instances_file ne ""} {
+  set scene [sta::cmd_scene]
+  set out [open $instances_file w]
+  foreach inst [get_cells *] {
+    puts $out "[get_full_name $inst] [get_property $inst ref_name] [lindex [sta::instance_power $inst $scene] 3]"
+  }
+  close $out
+}
