@@ -41,6 +41,10 @@ export SYNTH_EFFORT ?= medium
 
 # FLOORPLAN
 export CORE_UTILIZATION = 0.52
+# The outline was frozen at run 013's core, 244.78 x 163.62 um (4533 sites, 606 rows), so that later
+# RTL changes keep the floorplan that the limits and the channels were set for.
+export CORE_FROZEN = 4533 606
+export CORE_UTILIZATION_MAX = 0.55
 export CORE_ASPECT = 1.5
 export CORE_MARGIN_UM = 2.16
 export ENTRY_STRIP_UM = 20

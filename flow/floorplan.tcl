@@ -2,7 +2,9 @@ source flow/setup.tcl
 
 # CORE SIZE
 # The core holds the measured cells and the macros at the starting utilization, 1.5 times as wide
-# as high, in whole rows and sites.
+# as high, in whole rows and sites. Once the outline is frozen (CORE_FROZEN, in sites and rows), the
+# core keeps that size, and the run stops if cells and macros fill more of it than
+# CORE_UTILIZATION_MAX.
 foreach library [[ord::get_db] getLibs] {
   set site [$library findSite $::env(PLACE_SITE)]
   if {$site ne "NULL"} break
@@ -16,11 +18,21 @@ foreach macro [flow_macros] {
   set macro_area [expr {$macro_area + [flow_um [$master getWidth]] * [flow_um [$master getHeight]]}]
 }
 set cell_area [flow_std_cell_area]
-set core_area [expr {($cell_area + $macro_area) / $::env(CORE_UTILIZATION)}]
-set rows [expr {int(ceil(sqrt($core_area / $::env(CORE_ASPECT)) / $row_height))}]
-set core_height [expr {$rows * $row_height}]
-set sites [expr {int(ceil($core_area / $core_height / $site_width))}]
+if {[string trim $::env(CORE_FROZEN)] eq ""} {
+  set core_area [expr {($cell_area + $macro_area) / $::env(CORE_UTILIZATION)}]
+  set rows [expr {int(ceil(sqrt($core_area / $::env(CORE_ASPECT)) / $row_height))}]
+  set core_height [expr {$rows * $row_height}]
+  set sites [expr {int(ceil($core_area / $core_height / $site_width))}]
+} else {
+  lassign $::env(CORE_FROZEN) sites rows
+  set core_height [expr {$rows * $row_height}]
+}
 set core_width [expr {$sites * $site_width}]
+set utilization [expr {($cell_area + $macro_area) / ($core_width * $core_height)}]
+puts [format "Floorplan: utilization %.3f of the core" $utilization]
+if {$utilization > $::env(CORE_UTILIZATION_MAX)} {
+  flow_fail [format "cells and macros fill %.3f of the frozen core, over %.2f" $utilization $::env(CORE_UTILIZATION_MAX)]
+}
 puts "Floorplan: cells $cell_area um2, macros $macro_area um2, core $core_width x $core_height um"
 
 set margin $::env(CORE_MARGIN_UM)
