@@ -96,15 +96,17 @@ cts: $(LAYOUT_DIR)/3_cts.odb
 route: $(LAYOUT_DIR)/4_route.odb
 final: $(FINAL_DIR)/$(DESIGN).def spef
 
-# The routed and filled design gets two rounds of repair on its extracted wires. The wires that the
-# first round routes again come out longer than it estimated, and some broke the slew limit (24
-# pins at SS in run 013), so the second round repairs them on their own extraction.
+# The routed and filled design gets three rounds of repair on its extracted wires. The wires that
+# each round routes again come out longer than it estimated, and some broke the slew limit (24 pins
+# at SS in run 013, 8 after a second round in run 014), so each later round repairs them on their
+# own extraction.
 $(eval $(call layout_stage,6_eco,flow/eco.tcl,$(LAYOUT_DIR)/5_final.odb,$(ECO_EDITS)))
 $(eval $(call layout_stage,6_2_eco,flow/eco.tcl,$(LAYOUT_DIR)/6_eco.odb))
+$(eval $(call layout_stage,6_3_eco,flow/eco.tcl,$(LAYOUT_DIR)/6_2_eco.odb))
 
-$(FINAL_DIR)/$(DESIGN).def: $(LAYOUT_DIR)/6_2_eco.odb
+$(FINAL_DIR)/$(DESIGN).def: $(LAYOUT_DIR)/6_3_eco.odb
 	@mkdir -p $(@D)
-	for kind in odb def v; do cp $(LAYOUT_DIR)/6_2_eco.$$kind $(FINAL_DIR)/$(DESIGN).$$kind; done
+	for kind in odb def v; do cp $(LAYOUT_DIR)/6_3_eco.$$kind $(FINAL_DIR)/$(DESIGN).$$kind; done
 
 # PARASITICS
 # One SPEF a corner, each extracted in a session that has that corner alone.

@@ -15,10 +15,13 @@ set_wire_rc -clock -layer $::env(CLOCK_WIRE_LAYER)
 clock_tree_synthesis -buf_list $::env(CLOCK_BUFFERS) -root_buf [lindex $::env(CLOCK_BUFFERS) end] \
   {*}$::env(TOOL_CTS_OPTIONS)
 
-# Each SRAM tries the leaves of its own clock's tree nearest to its clock pin and keeps the one that
-# clocks it nearest to the mean arrival of the registers. The nearest leaf alone often lies on a
-# short ungated branch, which clocked an SRAM over 100 ps ahead of the gated registers, and a leaf
-# further off adds its wire.
+# Each SRAM gets a clock buffer of its own (the smallest clock buffer), placed just outside its halo
+# beside its clock pin, so that the leaf's wire to the SRAM is short and the leaf's load stays small.
+# Hung straight on a leaf, the SRAMs of run 013 were clocked from 258 to 357 ps at SS, over the
+# insertion limit and 98 ps of skew. The buffer's input tries the leaves of the SRAM's own clock's
+# tree nearest to the pin and keeps the one that clocks the SRAM nearest to the mean arrival of the
+# registers. The nearest leaf alone often lies on a short ungated branch, which clocked an SRAM over
+# 100 ps ahead of the gated registers, and a leaf further off adds its wire.
 proc clock_leaves {net} {
   set leaves {}
   set nets [list $net]
@@ -64,23 +67,50 @@ foreach pin [all_registers -clock_pins] {
 set mean_arrival [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
 set leaf_choices 8
 
+set buffer_master [[ord::get_db] findMaster [lindex $::env(CLOCK_BUFFERS) 0]]
+if {$buffer_master eq "NULL"} {
+  flow_fail "no cell [lindex $::env(CLOCK_BUFFERS) 0] for the SRAM clock buffers"
+}
+set core [$block getCoreArea]
+set row_height [[lindex [$block getRows] 0] getSite]
+set row_height [$row_height getHeight]
+set halo [flow_dbu $::env(MACRO_HALO_UM)]
+
 foreach {iterm net} $macro_clocks {
+  set macro [$iterm getInst]
+  set name [$macro getName]
   lassign [$iterm getAvgXY] found x y
+  set box [$macro getBBox]
+  if {$x < ([$box xMin] + [$box xMax]) / 2} {
+    set buffer_x [expr {[$box xMin] - $halo - [$buffer_master getWidth]}]
+  } else {
+    set buffer_x [expr {[$box xMax] + $halo}]
+  }
+  set buffer_y [expr {[$core yMin] + (($y - [$core yMin]) / $row_height) * $row_height}]
+  set buffer [odb::dbInst_create $block $buffer_master ${name}_clock_buffer]
+  $buffer setLocation $buffer_x $buffer_y
+  $buffer setPlacementStatus PLACED
+  set clock_net [odb::dbNet_create $block ${name}_clock]
+  $clock_net setSigType CLOCK
+  [$buffer findITerm Y] connect $clock_net
+  $iterm connect $clock_net
+  set input [$buffer findITerm A]
+
   set near {}
   foreach leaf [clock_leaves $net] {
     foreach driver [$leaf getITerms] {
       if {![$driver isOutputSignal]} continue
       lassign [$driver getAvgXY] found leaf_x leaf_y
-      lappend near [list [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}] $leaf]
+      lappend near [list [expr {abs($leaf_x - $buffer_x) + abs($leaf_y - $buffer_y)}] $leaf]
     }
   }
   set best ""
   set best_gap inf
   foreach entry [lrange [lsort -integer -index 0 $near] 0 [expr {$leaf_choices - 1}]] {
     lassign $entry distance leaf
-    $iterm connect $leaf
+    $input connect $leaf
     set arrival [pin_arrival $iterm]
-    $iterm disconnect
+    $input disconnect
     if {$arrival eq ""} continue
     set gap [expr {abs($arrival - $mean_arrival)}]
     if {$gap < $best_gap} {
@@ -90,11 +120,12 @@ foreach {iterm net} $macro_clocks {
     }
   }
   if {$best eq ""} {
-    flow_fail "no leaf near [[$iterm getInst] getName] gives its clock pin an arrival"
+    flow_fail "no leaf near $name gives its clock pin an arrival"
   }
-  $iterm connect $best
-  puts "Clock: [[$iterm getInst] getName] on [$best getName], [format %.1f [flow_um $best_distance]] um from its driver, [format %.1f $best_gap] ps from the mean arrival"
+  $input connect $best
+  puts "Clock: $name buffered from [$best getName], [format %.1f [flow_um $best_distance]] um from its driver, [format %.1f $best_gap] ps from the mean arrival"
 }
+global_connect
 odb::dbIntProperty_create $block flow_clock_tree 1
 
 # CONSTRAINTS BEHIND THE TREE

@@ -10,9 +10,12 @@ report_wns -digits 1 >> $reports.timing.rpt
 report_worst_slack -min -digits 1 >> $reports.timing.rpt
 
 # REPAIR AND ROUTING
-# A file named by ECO_EDITS may edit the design by hand ahead of the first round.
-set edits [expr {[info exists ::env(ECO_EDITS)] && $::env(STAGE) eq "6_eco" ? $::env(ECO_EDITS) : ""}]
-flow_repair_routed $reports.drc.rpt $edits
+# A file named by ECO_EDITS may edit the design by hand ahead of the first round. The first round
+# repairs hold to HOLD_MARGIN_PS; later rounds repair only what misses, since with the margin the
+# second round of run 014 added about 1,800 hold buffers for a few picoseconds of gain.
+set first [expr {$::env(STAGE) eq "6_eco"}]
+set edits [expr {[info exists ::env(ECO_EDITS)] && $first ? $::env(ECO_EDITS) : ""}]
+flow_repair_routed $reports.drc.rpt [expr {$first ? $::env(HOLD_MARGIN_PS) : 0}] $edits
 
 # FILL
 filler_placement $::env(FILL_CELLS)

@@ -140,8 +140,9 @@ proc flow_check_constrained {} {
 # REPAIR ON A ROUTED DESIGN
 # One round of slew, setup and hold repair on the parasitics that the timer holds. Cells that the round
 # does not touch are locked during legalization, and nets on new, resized or moved cells are routed
-# again. An edits file, if given, changes the design by hand ahead of the repair.
-proc flow_repair_routed {drc_report {edits ""}} {
+# again. An edits file, if given, changes the design by hand ahead of the repair. Hold is repaired
+# to hold_margin ps.
+proc flow_repair_routed {drc_report hold_margin {edits ""}} {
   set block [ord::get_db_block]
   set before {}
   foreach inst [$block getInsts] {
@@ -155,7 +156,7 @@ proc flow_repair_routed {drc_report {edits ""}} {
   }
   repair_design
   repair_timing -setup -setup_margin $::env(SETUP_MARGIN_PS)
-  repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS)
+  repair_timing -hold -hold_margin $hold_margin
 
   set locked {}
   foreach inst [$block getInsts] {
@@ -190,6 +191,29 @@ proc flow_repair_routed {drc_report {edits ""}} {
   }
   puts "Repair: [dict size $touched] nets routed again"
   global_route -end_incremental
+  flow_detailed_route $drc_report
+}
+
+# DETAILED ROUTING
+# The router stops after a fixed number of passes, and once stopped with 71 violations crowded at the
+# mouth of the line channel, which a further call from the routed state cleared. It is called again
+# while its report lists violations, three times at most. A missing report stops the run.
+proc flow_detailed_route {drc_report} {
   lassign [split $::env(SIGNAL_LAYERS) -] bottom top
-  detailed_route -output_drc $drc_report -bottom_routing_layer $bottom -top_routing_layer $top
+  for {set call 1} {$call <= 3} {incr call} {
+    file delete -force $drc_report
+    detailed_route -output_drc $drc_report -bottom_routing_layer $bottom -top_routing_layer $top
+    if {![file exists $drc_report]} {
+      flow_fail "detailed routing wrote no report $drc_report"
+    }
+    set file [open $drc_report]
+    set text [read $file]
+    close $file
+    set violations [regexp -all -line {^\s*violation type:} $text]
+    if {$violations == 0 && [string trim $text] ne ""} {
+      flow_fail "detailed routing report $drc_report lists no violation in a form this flow reads"
+    }
+    puts "Routing: call $call left $violations violations"
+    if {$violations == 0} break
+  }
 }

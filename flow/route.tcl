@@ -14,8 +14,7 @@ check_placement -verbose
 global_route -congestion_report_file $reports.congestion.rpt
 
 # DETAILED ROUTE
-lassign [split $::env(SIGNAL_LAYERS) -] bottom top
-detailed_route -output_drc $reports.drc.rpt -bottom_routing_layer $bottom -top_routing_layer $top
+flow_detailed_route $reports.drc.rpt
 
 # REPORTS
 estimate_parasitics -global_routing
