@@ -7,7 +7,7 @@ global_placement -density $::env(PLACE_DENSITY)
 
 # SCAN CHAINS
 scan_stitch_chains $::env(SCAN_CHAINS)
-scan_enable_tree $::env(MAX_FANOUT) $::env(SCAN_ENABLE_BUFFER)
+set scan_enable_leaves [scan_enable_tree $::env(MAX_FANOUT) $::env(SCAN_ENABLE_BUFFER)]
 
 # PORT BUFFERS
 # Every port but the clock meets one buffer of its own, so that the integrator's driver and load
@@ -17,6 +17,11 @@ global_connect
 
 # TIMING-DRIVEN PLACEMENT
 global_placement -timing_driven -incremental -density $::env(PLACE_DENSITY)
+
+# Placement keeps the scan enable's lowest nets as built; later repair may split them for slew.
+foreach net $scan_enable_leaves {
+  $net setDoNotTouch 0
+}
 
 # CHECKS
 estimate_parasitics -placement

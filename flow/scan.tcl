@@ -130,7 +130,11 @@ proc scan_stitch_chains {chains} {
 # ENABLE TREE
 # scan_en reaches every flop. Its loads are grouped by place into clusters of at most the fanout
 # limit, each behind a buffer at the cluster's centre, level by level up to the port. The upper
-# levels span the die, so design repair is left free to buffer and size them for slew.
+# levels span the die, so design repair is left free to buffer and size them for slew. The nets of
+# the lowest level come back marked don't-touch, to be released by the caller: the repair inside
+# timing-driven placement merged them into nets of up to 45 loads (run 015), past the fanout limit
+# that the tree was built for, and kept to the end they left 21 clock-gate and flop enables over
+# the slew limit that later repair could not mend (run 016).
 proc scan_enable_tree {fanout master_name} {
   set block [ord::get_db_block]
   set master [[ord::get_db] findMaster $master_name]
@@ -143,6 +147,7 @@ proc scan_enable_tree {fanout master_name} {
   }
   set level 0
   set buffers 0
+  set leaf_nets {}
   while {[llength $loads] > $fanout} {
     incr level
     set groups [expr {([llength $loads] + $fanout - 1) / $fanout}]
@@ -173,6 +178,10 @@ proc scan_enable_tree {fanout master_name} {
           $iterm connect $net
         }
         [$buffer findITerm Y] connect $net
+        if {$level == 1} {
+          $net setDoNotTouch 1
+          lappend leaf_nets $net
+        }
         [$buffer findITerm A] connect $port_net
         $buffer setLocation [expr {$x / [llength $group]}] [expr {$y / [llength $group]}]
         $buffer setPlacementStatus PLACED
@@ -182,4 +191,5 @@ proc scan_enable_tree {fanout master_name} {
     set loads $next
   }
   puts "Scan: scan_en tree of $buffers buffers on $level levels"
+  return $leaf_nets
 }
