@@ -294,11 +294,21 @@ the die is 249.10 x 167.94 um (41,834 um2).
 RTL freeze
 ~~~~~~~~~~
 
-The RTL is frozen at commit f2ecc5b. Synthesis of that RTL gives 103,124
-cells and 20,710 um2 of cell area, of which 5,618 um2 are the six macros and
-15,092 um2 standard cells, with the outline above. Any later change of the
-RTL needs a reason from a report, a review finding or a failing test, and is
-recorded with that reason in the run records.
+The RTL was first frozen at commit f2ecc5b: 103,124 cells and 20,710 um2 of
+cell area after synthesis, of which 5,618 um2 are the six macros and 15,092
+um2 standard cells. Its placement in run 013 missed the placement bound
+(-80.9 ps against -50 ps in func at SS), in the angular lanes' four-product
+sum, the reference shifters' offset fan-out and the MIP boundary's quad pass
+signals. Commit eada087 splits the sum over the tap and filter stages and
+registers the offsets and pass signals near their loads, with no change of any
+cycle count. The freeze now stands at commit eada087: 105,673 cells, 20,556 of
+them registers, and 20,956 um2 of cell area (15,338 um2 standard cells).
+
+The outline stays as frozen above (the flow's ``CORE_FROZEN``), so the new
+RTL starts at 52.6% utilization in place of 52%. The floorplan stops if cells
+and macros fill more than 55% of the core. Any later change of the RTL needs
+a reason from a report, a review finding or a failing test, and is recorded
+with that reason in the run records.
 
 Floorplan
 ~~~~~~~~~
@@ -336,7 +346,10 @@ the multipliers. Port budgets of 400 to 500 ps leave 450 to 550 ps inside, so
 every port is registered at the boundary. The clock tree has 350 ps of
 insertion and 80 ps of skew to spend: two levels of ICGx2 gates cost about
 140 ps of it at the slow corner, which leaves about 200 ps for the buffered
-tree from the south-edge clock pin across the 245 um core.
+tree from the south-edge clock pin across the 245 um core. Each SRAM is
+clocked through a buffer of its own beside its clock pin, fed from the leaf of
+the tree that clocks it nearest to the registers' mean arrival; hung straight
+on a leaf, the SRAMs set the worst insertion and skew at SS (run 013).
 
 Clocking, reset and test
 ------------------------
