@@ -88,7 +88,7 @@ requirements, after the first RTL was planned.
        specification; idle floor and energy per sample carried as budgets.
      - Power runs ``idle``, ``partial`` and ``workload`` on the placed, then
        the routed netlist.
-     - miss: partial load 80.5% of full on run 013 (79.1% placed, run 010), limit 50%; idle 4.6%
+     - miss: partial load 83.1% of full on run 017 (80.5% on run 013, 79.1% placed in run 010), limit 50%; idle 4.8%
    * - R9
      - A regular intra CU after a MIP CU has no neighbours upstream.
      - medium
@@ -129,8 +129,11 @@ requirements, after the first RTL was planned.
        and off the CTU's left edge).
      - pass
 
-The results come from the bench of commit 5ce2916 in the sign-off of run 013
-and from the project's own checks on that layout. R8 stays a miss: the partial
-load carries more ISP samples a cycle than the mixed full load, and the
-angular unit spends about 1.5 times the mixed stream's energy on each, so the
-fix lies in the angular datapath, after the RTL freeze.
+The results come from the bench in the whole sign-off of run 017 (RTL of
+commit eada087) and from the project's own checks on that layout. R8 stays a
+miss: the partial load carries 2.40 ISP samples a nanosecond against 4.40
+samples of the mixed full load, and each ISP sample costs about 1.5 times a
+mixed one. A split of run 013's routed power by register group showed that
+the partial load would stay at 58.7% of the full load even with no angular
+power at all, so the fix is a change of the ISP datapath across refs, angular
+and recon, which was not made.

@@ -159,3 +159,33 @@ at FF, functional mode unless noted).
      - 0
      - 20,710 um2
      - Second round of routed repair: 8 slew misses at SS in sign-off against 24
+   * - `015 <015_sram_clocks.rst>`__
+     - eada087
+     - final, views, sign-off (slack, electrical, clocks)
+     - +24.4 ps
+     - 0
+     - +11.0 ps
+     - none
+     - 0
+     - 20,956 um2
+     - New RTL (placed WNS -32.1 ps), a clock buffer by each SRAM, three repair rounds: no slew miss; scan enable nets merged in placement
+   * - `016 <016_scan_enable_kept.rst>`__
+     - eada087
+     - final, views
+     - 0 (flow)
+     - 0 (flow)
+     - +11.8 ps (flow)
+     - none
+     - 0
+     - 20,956 um2
+     - Scan enable's lowest nets kept to the end: 21 enables over the slew limit in the flow
+   * - `017 <017_full_5b8aac2.rst>`__
+     - eada087
+     - final, views, whole sign-off
+     - +23.6 ps
+     - 0
+     - +10.6 ps
+     - none
+     - 0
+     - 20,956 um2
+     - Scan enable nets kept only through placement; whole sign-off with the record
