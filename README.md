@@ -35,7 +35,7 @@ CI at commit 5b8aac2. [runs/runs.rst](runs/runs.rst) has the records.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Bit-exact to the model, every `rec_out` beat | all bench runs | 14 of 14 pass | sign-off bench of run 017 |
+| Bit-exact to the model, every `rec_out` beat | all bench runs | all 11 runs pass (14 of 14 items) | sign-off bench of run 017 |
 | MIP rate, independent 16x16 CUs | at most 32 cycles a CU | 32 (normal and transposed) | bench `workload` |
 | MIP rate, z-order 16x16 CUs | printed | 47.87 cycles a CU | bench `workload` |
 | ISP turnaround | 9 cycles inside, 9 + 3 at the ports | 12 at the ports; RTL assertion of 9 holds | bench, all runs |
