@@ -736,6 +736,10 @@ module huanuco_ipr_tb;
     // 64-wide CUs on a CTU top edge that reach above samples 76 to 79 of the line buffer
     stream.pin(ISP, 0, 64, 64, 64, 66, 0);
     stream.pin(ISP, 64, 64, 64, 32, 7, 0);
+
+    // 2-wide sub-partitions 64 high at angle 2, whose PDPC left taps lie 16 to 19 samples below the
+    // beat's first: the widest reach of the side window
+    stream.pin(ISP, 160, 0, 8, 64, 52, 1);
     stream.fill_picture();
     if (stream.pins.size() != 0) fail($sformatf("%0d pinned CUs do not fit the coding tree", stream.pins.size()));
     stream.isp_modes.delete();
