@@ -189,3 +189,13 @@ at FF, functional mode unless noted).
      - 0
      - 20,956 um2
      - Scan enable nets kept only through placement; whole sign-off with the record
+   * - `018 <018_rebuild_0000ea3.rst>`__
+     - eada087
+     - final, views, whole sign-off
+     - +23.6 ps
+     - 0
+     - +10.6 ps
+     - none
+     - 0
+     - 20,956 um2
+     - Rebuild from committed files on a new machine: the same layout as run 017; whole sign-off at commit 0000ea3 with the new isp case

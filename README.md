@@ -8,9 +8,9 @@ followed by reconstruction, bit-exact to H.266 at 10 bits. It is one flat
 ASAP7 block on `core_clk` at 1.0 GHz with six SRAM macros (four 256x64 weight
 memories and two 256x128 above-line memories). The chip carries two copies.
 
-![Routed layout of run 017](doc/layout.png)
+![Routed layout of runs 017 and 018 (the same layout)](doc/layout.png)
 
-**Sign-off passes on run 017 (SIGNOFF PASS), but one target is missed:**
+**Sign-off passes on run 018 at commit 0000ea3 (SIGNOFF PASS), but one target is missed:**
 partial-load power is 83.1% of full load against 50% (review R8), which the
 project's own check measures. See "Closed and open" below.
 
@@ -26,46 +26,49 @@ reason from a report, a review finding or a failing test.
 Targets and results
 -------------------
 
-Layout figures come from run 017: the RTL of commit eada087 through the flow
-of commit 5b8aac2 with 8 threads, and its whole sign-off (`signoff run
---record`) from that checkout at commit 9946c45, which changed only the
-open-item list. The project's own checks ran on the same layout with the same
-checkout. Bench, coverage and mutant figures come from that sign-off and from
-CI at commit 5b8aac2. [runs/runs.rst](runs/runs.rst) has the records.
+Layout figures come from run 018: a fresh clone of commit 9f8c936 (the RTL
+of commit eada087 through the flow of commit 5b8aac2, 8 threads) built on a
+new machine from committed files alone, and its whole sign-off (`signoff run
+--record`) at commit 0000ea3, which adds one directed case to the bench. Run
+018 repeated run 017's layout exactly (equal placed timing, cell count and
+layout picture) and wrote the same 26 figures. The project's own checks ran
+on the same layout. Bench, coverage and mutant figures come from that
+sign-off and from CI at commit 0000ea3. [runs/runs.rst](runs/runs.rst) has
+the records.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Bit-exact to the model, every `rec_out` beat | all bench runs | all 11 runs pass (14 of 14 items) | sign-off bench of run 017 |
+| Bit-exact to the model, every `rec_out` beat | all bench runs | all 11 runs pass (14 of 14 items) | sign-off bench of run 018 |
 | MIP rate, independent 16x16 CUs | at most 32 cycles a CU | 32 (normal and transposed) | bench `workload` |
 | MIP rate, z-order 16x16 CUs | printed | 47.87 cycles a CU | bench `workload` |
 | ISP turnaround | 9 cycles inside, 9 + 3 at the ports | 12 at the ports; RTL assertion of 9 holds | bench, all runs |
 | MIP loop, dependent sizeId 2 CU | 20 inside, 20 + 3 at the ports | 20 at the ports | bench `throughput` |
-| Mutants | 26 of 30, 14 of 20 in control | 29 of 30 (96.7%), 18 of 20 in control (90%) | sign-off run 017 |
-| Coverage, lines and branches | 90% | 99.3% of lines, 98.8% of branches | sign-off run 017 |
-| Cells | about 50,000 planned; lock 100,000, synthesis at most 1.5x | 105,673 after synthesis, 136,549 standard cells placed and routed | run 017 |
-| Outline | 1.5:1, 52% starting utilization | core 244.78 x 163.62 um, die 249.10 x 167.94 um; the frozen RTL starts at 52.6% | run 017 |
-| Placed timing, func, SS, before timing repair | WNS no worse than -50 ps | -33.3 ps (TNS -790.5 ps) | run 017, detailed placement |
-| Setup, func, SS, 5% OCV, 30 ps | >= 0 | +23.6 ps | sign-off run 017 |
-| Hold, FF, 8 ps | >= 0 | +10.6 ps in func and shift | sign-off run 017 |
-| Setup, shift at 100 MHz, SS | >= 0 | +6.47 ns | sign-off run 017 |
-| Port buffers | a buffer at every port | every port | sign-off run 017 |
-| Slew, capacitance, fanout | no violation | none at any corner (no fanout limit is set) | sign-off run 017 |
-| Routing on M1 to M7, supplies M8/M9 | no violation | 0 router violations | run 017 |
-| Layout rules | no marker outside the kit's stock rules | 0 (62,710 markers in 14 stock rules, not judged; 85 of 425 windows) | sign-off run 017 |
-| Gate-level simulation, synthesis and final netlists | every bench run | pass, 22 of 22 | sign-off run 017 |
-| Clock tree in sign-off | clock-pin slew at TT at most 60 ps; port registers within 50 ps of the mean | 44.0 ps; port skew 24.2 ps at SS (latency 299 ps, skew 48 ps at SS) | sign-off run 017 |
-| Constraints, exceptions, constrained endpoints | pass | pass | sign-off run 017 |
-| Equivalence, LVS, grid, placement, structure, crossings, RTL match, routing, macros, parasitics, corners, goals | pass | pass | sign-off run 017 |
-| Clock tree insertion / skew | at most 350 ps / 80 ps at each corner | SS 335.3 / 50.9 ps, TT 249.1 / 38.9 ps, FF 200.5 / 32.8 ps | run 017, `make checks` |
-| SLVT share | at most 35% of cells | 10.2% | run 017, `make checks` |
-| Clock-gating share | at least 90% of flops | 99.9% | run 017, `make checks` |
-| Scan shift through all 16 chains | every bit | 21,604 bits, 2,634 cycles, none wrong | run 017, `make checks` |
-| No control output unknown after reset | RTL and netlist | none in either | run 017, `make checks` |
-| Static IR drop | at most 3% per rail | VDD 1.21%, VSS 0.92% (fed over the M9 pins) | sign-off run 017 |
-| Power, full load (standard cells) | figure | 18.01 mW in sign-off, of which 8.18 mW are the macros; 9.90 mW of standard cells over the `workload` window | sign-off run 017; run 017, `make checks` |
-| Power, idle over full load | at most 15% | 0.48 mW, 4.8% | run 017, `make checks` |
-| Power, partial over full load | at most 50% | 8.23 mW, 83.1% | run 017, `make checks` |
-| Record of the main figures | within 2% of `runs/signoff.csv` | 26 figures written to `runs/signoff.csv` by this run, compared from the next run on | sign-off run 017 |
+| Mutants | 26 of 30, 14 of 20 in control | 30 of 30 (100%), 18 of 20 in control (90%) | sign-off run 018 |
+| Coverage, lines and branches | 90% | 99.3% of lines, 98.8% of branches | sign-off run 018 |
+| Cells | about 50,000 planned; lock 100,000, synthesis at most 1.5x | 105,673 after synthesis, 136,549 standard cells placed and routed | runs 017 and 018 |
+| Outline | 1.5:1, 52% starting utilization | core 244.78 x 163.62 um, die 249.10 x 167.94 um; the frozen RTL starts at 52.6% | runs 017 and 018 |
+| Placed timing, func, SS, before timing repair | WNS no worse than -50 ps | -33.3 ps (TNS -790.5 ps) | runs 017 and 018, detailed placement |
+| Setup, func, SS, 5% OCV, 30 ps | >= 0 | +23.6 ps | sign-off run 018 |
+| Hold, FF, 8 ps | >= 0 | +10.6 ps in func and shift | sign-off run 018 |
+| Setup, shift at 100 MHz, SS | >= 0 | +6.47 ns | sign-off run 018 |
+| Port buffers | a buffer at every port | every port | sign-off run 018 |
+| Slew, capacitance, fanout | no violation | none at any corner (no fanout limit is set) | sign-off run 018 |
+| Routing on M1 to M7, supplies M8/M9 | no violation | 0 router violations | runs 017 and 018 |
+| Layout rules | no marker outside the kit's stock rules | 0 (62,710 markers in 14 stock rules, not judged; 85 of 425 windows) | sign-off run 018 |
+| Gate-level simulation, synthesis and final netlists | every bench run | pass, 22 of 22 | sign-off run 018 |
+| Clock tree in sign-off | clock-pin slew at TT at most 60 ps; port registers within 50 ps of the mean | 44.0 ps; port skew 24.2 ps at SS (latency 299 ps, skew 48 ps at SS) | sign-off run 018 |
+| Constraints, exceptions, constrained endpoints | pass | pass | sign-off run 018 |
+| Equivalence, LVS, grid, placement, structure, crossings, RTL match, routing, macros, parasitics, corners, goals | pass | pass | sign-off run 018 |
+| Clock tree insertion / skew | at most 350 ps / 80 ps at each corner | SS 335.3 / 50.9 ps, TT 249.1 / 38.9 ps, FF 200.5 / 32.8 ps | run 018, `make checks` |
+| SLVT share | at most 35% of cells | 10.2% | run 018, `make checks` |
+| Clock-gating share | at least 90% of flops | 99.9% | run 018, `make checks` |
+| Scan shift through all 16 chains | every bit | 21,604 bits, 2,634 cycles, none wrong | run 018, `make checks` |
+| No control output unknown after reset | RTL and netlist | none in either | run 018, `make checks` |
+| Static IR drop | at most 3% per rail | VDD 1.21%, VSS 0.92% (fed over the M9 pins) | sign-off run 018 |
+| Power, full load (standard cells) | figure | 18.01 mW in sign-off, of which 8.18 mW are the macros; 9.90 mW of standard cells over the `workload` window | sign-off run 018; run 018, `make checks` |
+| Power, idle over full load | at most 15% | 0.48 mW, 4.8% | run 018, `make checks` |
+| Power, partial over full load | at most 50% | 8.23 mW, 83.1% | run 018, `make checks` |
+| Record of the main figures | within 2% of `runs/signoff.csv` | 26 figures written by run 017 and again by run 018, equal both times | sign-off runs 017 and 018 |
 | Power on the placed netlist (estimate) | same ratios | full 7.14 mW, idle 3.0%, partial 79.1% | run 010 placement (RTL of commit f2ecc5b) |
 
 Closed and open
@@ -73,7 +76,7 @@ Closed and open
 
 Closed:
 
-- Sign-off: SIGNOFF PASS on run 017 with `--record`, 27 groups passing
+- Sign-off: SIGNOFF PASS on run 018 (commit 0000ea3) with `--record`, 27 groups passing
   (size, design, placement, structure, grid, crossings, lvs, equiv,
   electrical, parasitics, slack, corners, bench, power, ir, macros, coverage,
   rtl, exceptions, constrained, clocks, sdc, routing, gatesim, drc, mutants,
@@ -81,30 +84,35 @@ Closed:
   it to compare; `make test` in the project's checkout passes it), frozen,
   antenna (no antenna rules in the kit), rebuilt, levels, faults, and record,
   whose figures this run wrote (`runs/signoff.csv`, generated by `signoff run
-  --record`).
+  --record`; equal to those of run 017, the same layout at commit 9946c45).
 - Specification, interface, integration notes and the review table
   (doc/), with the reference model (tb/ipr_model_pkg.sv) ahead of the RTL.
 - Full RTL of every unit, bit-exact against the model in every bench run, at
   the planned throughput (32 cycles a 16x16 MIP CU), ISP turnaround (9 cycles)
   and MIP loop (20 cycles). Coverage and mutants pass in CI. RTL freeze is
   declared at commit eada087.
-- Placed timing in func at SS is -33.3 ps before timing repair (run 017),
+- Mutants: 30 of 30 caught over all modules. Run 017's survivor, a bit of
+  the left reference shifter that only PDPC left taps 16 to 19 rows away
+  reach, now fails the `isp` run, which pins an 8x64 CU split into 2-wide
+  columns at angle 2 (run 018).
+- Placed timing in func at SS is -33.3 ps before timing repair (runs 017 and 018),
   within the bound of -50 ps.
 - The flow from RTL to GDS and hand-off views, driven by make, with scan (16
   chains stitched by location, scan ports on the south edge, scan_en on a
   buffer tree), the power grid to M9, a buffer at every port, a clock buffer
   beside each SRAM, the SDC read again after the clock tree, hold repair at
-  FF, and three rounds of repair on the extracted routed design. Run 017 built
-  it from a clean clone in 17 minutes.
+  FF, and three rounds of repair on the extracted routed design. Run 018 built
+  it from a fresh clone on a new machine, from committed files alone, in 16
+  minutes, and came out equal to run 017.
 - Timing: setup, hold, recovery and pulse width pass in both modes at every
-  corner in sign-off; slew, capacitance and port buffers pass (run 017).
+  corner in sign-off; slew, capacitance and port buffers pass (run 018).
 - Clock tree within 350 ps of insertion and 80 ps of skew at every corner
-  (run 017).
+  (run 018).
 - CI (`.ci/run`): lock, design, bench, coverage, mutants, the flow through
   global placement, the floorplan and scan check, equivalence of the placed
   netlist with the RTL, and early sign-off. It passed in a fresh clone of
-  commit 5b8aac2 with an empty HOME in 18 minutes; later commits changed only
-  documents, run records, tool notes and the open-item list.
+  commit 0000ea3 with an empty HOME on the new machine in 21 minutes; later
+  commits changed only documents and run records.
 - Review findings R1 to R7, R9 to R11 and the second review's cases S1 and S2
   pass their tests (doc/design_review.rst).
 - The design is flat, one level with every unit and all six macros, so flat
@@ -131,6 +139,9 @@ Open:
   the unit, which comes before any read of that row. With `cmd_in_valid` stuck
   at 1 the command unit gets edges only when it is idle, where every register
   holds its value.
+- Sign-off's RTL match passes, but notes that 2,268 of its 62,363 compare
+  points (outputs of the angular unit) rest on 20,000 random cycles and not on
+  a proof (run 018).
 - The equivalence job between the RTL and the synthesized netlist lets an X of
   the RTL take any value, because the RTL reads past array ends in a few
   places; those reads should be bounded in the RTL.
@@ -156,7 +167,7 @@ Sign-off is the `signoff` command. Beside it the project keeps a few checks of
 its own for targets that sign-off does not measure. Each was seen to fail on a
 spoiled copy of the routed layout of run 009.
 
-| Check | Script | Run 017 | Spoiled copy of run 009 that it failed on |
+| Check | Script | Run 018 | Spoiled copy of run 009 that it failed on |
 |---|---|---|---|
 | SLVT at most 35% of standard cells | `scripts/vt_mix.py` | pass, 10.2% | 30,000 RVT cells renamed to SLVT: 35.3% |
 | At least 90% of flops behind a clock gate | `scripts/gating_share.tcl` | pass, 99.9% | three angular gates bypassed: 86.4% |
@@ -164,7 +175,7 @@ spoiled copy of the routed layout of run 009.
 | Idle at most 15%, partial at most 50% of full load | `scripts/power_loads.sh` | fail, partial 83.1% | not spoiled; it failed on the real placed netlist of run 010 (79.1%), and earlier on a netlist whose cell models raced |
 | A pattern through every scan chain | `scripts/scan_shift.sh` | pass | one flop's scan enable tied low: 1,335 of 21,403 bits wrong; two links swapped: chains not traced |
 | No control output unknown after reset | `scripts/reset_xcheck.sh` | pass | the reset of `rec_out_valid`'s flop tied off: unknown after edges 0 and 1 |
-| Floorplan and scan targets on the placement | `scripts/check_floorplan.tcl` | pass on run 017's placement and in CI | a weight SRAM turned to R180: 2 failed; it also failed on run 015's real placement (scan enable nets of 46 pins) |
+| Floorplan and scan targets on the placement | `scripts/check_floorplan.tcl` | pass on run 018's placement and in CI | a weight SRAM turned to R180: 2 failed; it also failed on run 015's real placement (scan enable nets of 46 pins) |
 
 The gating share counts a flop behind any gate, and every lower gate sits
 under a unit gate, so bypassing a lower gate alone does not show. The
