@@ -88,7 +88,7 @@ requirements, after the first RTL was planned.
        specification; idle floor and energy per sample carried as budgets.
      - Power runs ``idle``, ``partial`` and ``workload`` on the placed, then
        the routed netlist.
-     - miss: partial load 83.1% of full on run 017 (80.5% on run 013, 79.1% placed in run 010), limit 50%; idle 4.8%
+     - miss: partial load 83.1% of full on runs 017 and 018 (80.5% on run 013, 79.1% placed in run 010), limit 50%; idle 4.8%
    * - R9
      - A regular intra CU after a MIP CU has no neighbours upstream.
      - medium
@@ -129,8 +129,9 @@ requirements, after the first RTL was planned.
        and off the CTU's left edge).
      - pass
 
-The results come from the bench in the whole sign-off of run 017 (RTL of
-commit eada087) and from the project's own checks on that layout. R8 stays a
+The results come from the bench in the whole sign-off of run 018 (RTL of
+commit eada087, bench of commit 0000ea3) and from the project's own checks on
+that layout, which equals run 017's. R8 stays a
 miss: the partial load carries 2.40 ISP samples a nanosecond against 4.40
 samples of the mixed full load, and each ISP sample costs about 1.5 times a
 mixed one. A split of run 013's routed power by register group showed that
