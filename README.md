@@ -139,6 +139,11 @@ Open:
   the unit, which comes before any read of that row. With `cmd_in_valid` stuck
   at 1 the command unit gets edges only when it is idle, where every register
   holds its value.
+- recon's turnaround assertion counts from the prediction, not from the last
+  residual, for blocks 4 or fewer samples wide, where angular may need two
+  passes a beat; there it accepts a late prediction. 4-wide blocks with
+  row-shifted taps give a beat every other cycle, which the specification
+  states and the no-gap rule does not cover.
 - Sign-off's RTL match passes, but notes that 2,268 of its 62,363 compare
   points (outputs of the angular unit) rest on 20,000 random cycles and not on
   a proof (run 018).
