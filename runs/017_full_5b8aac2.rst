@@ -58,7 +58,7 @@ Sign-off
    PASS  size, structure, placement, design, grid, crossings, lvs, equiv, electrical,
          parasitics, slack, corners, bench, power, ir, macros, coverage, rtl, exceptions,
          constrained, clocks, sdc, routing, gatesim, drc, mutants, goals
-   N/A   lock         there is no ../shared/lock, so nothing was compared
+   N/A   lock         (no locked copy stood beside that checkout, so nothing was compared)
    N/A   frozen, antenna, rebuilt, levels, faults
    N/A   record       26 figures were written to runs/signoff.csv, not compared
    figures: period_ns=1 setup_slack_ns=0.023555 hold_slack_ns=0.010561 power_mw=18.012

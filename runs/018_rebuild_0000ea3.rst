@@ -26,7 +26,7 @@ Sign-off
    PASS  size, placement, design, structure, grid, crossings, bench, equiv, macros,
          coverage, lvs, electrical, parasitics, slack, corners, power, gatesim, ir,
          routing, rtl, exceptions, constrained, clocks, sdc, drc, mutants, goals
-   N/A   lock         there is no ../shared/lock, so nothing was compared
+   N/A   lock         (no locked copy stood beside that checkout, so nothing was compared)
    N/A   rebuilt, frozen, antenna, levels, faults
    N/A   record       26 figures were written to runs/signoff.csv, not compared
    note: survivor 93 (control): rtl/ipr_weights.sv:42: '|sram_ce' stuck at 0
