@@ -64,3 +64,13 @@ load_ff = 5.0
 [[goal]]
 figure = "bench_mip16_cycles_per_cu"
 max = 32
+
+# Macro power for the IR analysis, as the requirements give it
+[power]
+macro_mw.fakeram_256x64 = 4.0
+macro_mw.fakeram_256x128 = 6.0
+
+# Outline frozen at RTL freeze: 52% starting utilization, 1.5:1
+[[goal]]
+figure = "die_area_um2"
+max = 41840
