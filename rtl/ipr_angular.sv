@@ -195,6 +195,10 @@ module ipr_angular
     end else begin
       magnitude_index = mapped - 50;
     end
+    // A header outside the specification's mode and size ranges can give a rank past the
+    // tables, so the rank is held at the last entry.
+    if (magnitude_index > 30)
+      magnitude_index = 30;
     is_vertical = mapped >= 34 || is_planar || is_dc;
     angle = is_negative ? -11'(ANGLE[magnitude_index]) : 11'(ANGLE[magnitude_index]);
 

@@ -242,7 +242,8 @@ module ipr_mip_mac
     end
 
     // multiply
-    assign weight = wgt_rd_data[l + LANES * work_multiply.substep];
+    // An idle stage can hold any substep, so the row index wraps inside the four macros.
+    assign weight = wgt_rd_data[2'(l + LANES * work_multiply.substep)];
 
     always_comb begin
       for (int i = 0; i < 8; i++) begin

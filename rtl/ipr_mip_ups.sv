@@ -318,14 +318,10 @@ module ipr_mip_ups
   assign red_rd_row = select_word;
   assign red_release = valid_select & advance & select_block_done;
 
-  sample_t [8:0] reduced_row;
-
-  assign reduced_row = {select_left, red_rd_data};
-
   always_ff @(posedge row_scale_clk) begin
     for (int j = 0; j < 8; j++) begin
-      row_scale_low[j] <= reduced_row[select_low[j]];
-      row_scale_high[j] <= reduced_row[select_high[j]];
+      row_scale_low[j] <= select_low[j][3] ? select_left : red_rd_data[select_low[j][2:0]];
+      row_scale_high[j] <= red_rd_data[select_high[j]];
     end
     row_scale_dx <= select_dx;
     row_scale_shift_h <= select_shift_h;

@@ -408,7 +408,7 @@ module ipr_recon
   logic       rec_out_valid_next;
 
   assign wb_out = '{shape: wb.shape, y: wb.y, x: wb.x, samples: wb.samples};
-  assign store_head = store[store_rd];
+  assign store_head = store_rd[1] ? store[2] : store[{1'b0, store_rd[0]}];
   assign out_free = !rec_out_valid || rec_out_ready;
   assign out_load = out_free && (store_count != 2'd0 || wb_valid);
   assign store_read = out_load && store_count != 2'd0;
