@@ -59,13 +59,43 @@ set basis [expr {$routed ? "extracted wires" : "placement estimate"}]
 puts [format "POWER %s %.4f mW (%s; macros %.4f mW left out, %.1f%% of pins annotated)" $load $cells_mw $basis $macro_mw $coverage]
 
 # INSTANCES
-# On request, the power of every instance, for scripts/power_split.py.
+# On request, the power of every instance for scripts/power_split.py, in watts: internal,
+# switching and leakage, then for a register the internal power of its clock pin and that pin's
+# transition density. The clock pin's share is what the register's internal power loses when the
+# pin is set still.
 set instances_file [setting_or POWER_INSTANCES ""]
 if {$instances_file ne ""} {
   set scene [sta::cmd_scene]
-  set out [open $instances_file w]
+  set clock_pins {}
   foreach inst [get_cells *] {
-    puts $out "[get_full_name $inst] [get_property $inst ref_name] [lindex [sta::instance_power $inst $scene] 3]"
+    set name [get_full_name $inst]
+    set master [get_property $inst ref_name]
+    set figures($name) [lrange [sta::instance_power $inst $scene] 0 2]
+    set masters($name) $master
+    if {[regexp {^(DFF|SDF|DHL|DLL)} $master]} {
+      foreach pin [get_pins -of_objects $inst] {
+        if {[get_property $pin lib_pin_name] eq "CLK"} {
+          set clock_pin($name) $pin
+          set clock_density($name) [lindex [get_property $pin activity] 0]
+          lappend clock_pins $pin
+        }
+      }
+    }
+  }
+
+  # Pins on the clock before any gate keep the clock's own activity whatever is set, so their
+  # registers get no still figure and are left for the split to estimate.
+  set_power_activity -pins $clock_pins -activity 0 -duty 0
+  set out [open $instances_file w]
+  foreach name [lsort [array names figures]] {
+    set line "$name $masters($name) $figures($name)"
+    if {[info exists clock_pin($name)]} {
+      set still [lindex [sta::instance_power [get_cells -of_objects $clock_pin($name)] $scene] 0]
+      set origin [lindex [get_property $clock_pin($name) activity] 2]
+      set clock_internal [expr {$origin eq "user" ? [lindex $figures($name) 0] - $still : "-"}]
+      append line " $clock_internal $clock_density($name)"
+    }
+    puts $out $line
   }
   close $out
 }
