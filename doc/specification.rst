@@ -370,6 +370,57 @@ Every flop becomes a scan flop after the floorplan, and 16 chains are
 stitched by location after the first global placement. ASAP7 scan flops have
 only QN, so the chains invert.
 
+ISP path loads
+~~~~~~~~~~~~~~
+
+An ISP sample costs about 1.5 times a sample of the mixed stream (run 019).
+The reference lines are the largest excess, because every block loaded all
+129 entries of each line in refs and again in angular, while the ISP blocks
+of both loads read 18 entries above and 17 left on average. The ISP path
+therefore loads and moves only the reference entries that a block can read.
+Entry ``k`` of a line is ``ref_above[k]`` or ``ref_left[k]``, group ``g`` is
+entries ``4g + 1`` to ``4g + 4`` and segment ``s`` is entries ``16s + 1`` to
+``16s + 16``. The corner, entry 0, loads with every block.
+
+- The bundle in refs loads the groups ``g`` with ``4g < ref_w`` above and
+  ``4g < ref_h`` left. For the first block of an ISP CU, the side that the
+  ISP snapshot takes (above for a column split, left for a row split) loads
+  up to ``2 * nCbW`` or ``2 * nCbH`` instead, since the snapshot serves every
+  later sub-partition. The left line had one gate (``u_gate_left``) and now
+  has one a group, like the above line, all at the same level under the refs
+  unit gate, with ``bundle_pblk`` on a gate of its own that opens at every
+  bundle. Groups past those lengths keep older samples, which the ``bundle``
+  channel defines as don't-care. The line-buffer read fills its groups as
+  before.
+- angular captures ``above`` and ``left`` in segments. Each segment has its
+  own gate, a sibling of ``u_gate_capture`` and ``u_gate_left`` under the
+  angular unit gate, 18 gates in place of two. A take loads the segments
+  with ``16s < ref_w`` above and ``16s < ref_h`` left. The row shift of the
+  left line for gathered taps stays a plain shift toward entry 0 of the
+  loaded segments. Stale entries then enter only at positions above the
+  reference length, and each take loads the line again. The pad past the
+  reference length comes from ``blk_main_pad`` and never from a stored
+  entry past ``ref_w`` or ``ref_h``.
+- The ISP snapshot loads its entries from 24 upward only when ``2 * nCbW``
+  (column split) or ``2 * nCbH`` (row split) is more than 24.
+
+The second cause is logic that switches on beats that do not use it. The
+side window shifter and the lanes' side operand registers move only in
+planar blocks and in blocks with PDPC, the two users of side taps, and the
+DC adder tree takes new operands only in DC blocks. The main window moves on
+every beat.
+
+No gate level is added, and no cycle count changes. The unit gates of
+isp_seq, recon and cmd stay as they are, although they are open in nearly
+every cycle of both loads: their enables would have to cover the port ready
+flops through reset, commands that wait on ``mip_busy`` or ``pipe_idle``, and
+single-cycle pulses, for about 1.3 points of the ratio.
+
+These measures reach about 74% by the estimate of run 019, not 50%. The
+partial load falls below half the full load only when an ISP sample costs no
+more than a mixed sample that is not ISP (1.75 pJ in run 019), about 55% less
+than now, because the full load carries the same ISP work.
+
 Loads for power
 ---------------
 
