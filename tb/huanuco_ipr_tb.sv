@@ -106,6 +106,8 @@ module huanuco_ipr_tb;
   int  resets_done;
   int  first_access_checks;
   bit  quiet_check;
+  bit  gate_checks_on;                          // read by the bound macro and clock gate checks
+  bit  idle_gates_closed;
   logic [114:0] quiet_outputs;
   bit  cmd_offered;
   bit  res_offered;
@@ -402,7 +404,10 @@ module huanuco_ipr_tb;
       flush();
     end else if (reset_state == 1) begin
       check_low("inside reset");
-      if (rst_sampled) reset_state = 2;
+      if (rst_sampled) begin
+        reset_state = 2;
+        gate_checks_on = 1;
+      end
     end else if (reset_state == 2) begin
       check_low("at the edge after reset ends");
       reset_state = 3;
@@ -533,6 +538,8 @@ module huanuco_ipr_tb;
     resets_done = 0;
     first_access_checks = 0;
     quiet_check = 0;
+    gate_checks_on = 0;
+    idle_gates_closed = 0;
     cmd_offered = 0;
     res_offered = 0;
     max_cycles = 60000;
@@ -963,8 +970,10 @@ module huanuco_ipr_tb;
     quiet_outputs = {cmd_in_ready, res_in_ready, rec_out_valid, rec_out_data};
     if (rec_out_valid !== 1'b0) fail("rec_out_valid is high with nothing sent");
     quiet_check = 1;
+    idle_gates_closed = 1;
     cycles(3000);
     quiet_check = 0;
+    idle_gates_closed = 0;
     print_figure("idle_from_ns", edge_ns(idle_from));
     print_figure("idle_to_ns", edge_ns(cycle));
     stream.configure(32, 32, 5);
