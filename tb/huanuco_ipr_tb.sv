@@ -104,7 +104,9 @@ module huanuco_ipr_tb;
   int  gap_checks;
   int  pictures_compared;
   int  resets_done;
-  int  first_access_checks;
+  int  first_cmd_takes;                         // transfers at edge E + 2, the first one allowed
+  int  first_res_takes;
+  logic [2:0] busy_at_reset;                    // cmd_in_valid, res_in_valid and rec_out_valid at edge R
   bit  quiet_check;
   bit  gate_checks_on;                          // read by the bound macro and clock gate checks
   bit  idle_gates_closed;
@@ -399,6 +401,7 @@ module huanuco_ipr_tb;
 
     // reset by edges
     if (reset_edge) begin
+      busy_at_reset = {cmd_in_valid, res_in_valid, rec_out_valid === 1'b1};
       reset_seen = 1;
       reset_state = 1;
       flush();
@@ -414,7 +417,8 @@ module huanuco_ipr_tb;
     end else if (reset_state == 3) begin
       if (cmd_in_ready !== 1'b1 || res_in_ready !== 1'b1)
         fail($sformatf("readies not set one cycle after reset ends: cmd_in_ready=%b res_in_ready=%b", cmd_in_ready, res_in_ready));
-      if (cmd_in_valid) first_access_checks++;
+      if (cmd_in_valid && cmd_in_ready === 1'b1) first_cmd_takes++;
+      if (res_in_valid && res_in_ready === 1'b1) first_res_takes++;
       reset_state = 0;
     end
     rst_prev = rst_sampled;
@@ -536,7 +540,9 @@ module huanuco_ipr_tb;
     gap_checks = 0;
     pictures_compared = 0;
     resets_done = 0;
-    first_access_checks = 0;
+    first_cmd_takes = 0;
+    first_res_takes = 0;
+    busy_at_reset = '0;
     quiet_check = 0;
     gate_checks_on = 0;
     idle_gates_closed = 0;
@@ -871,6 +877,7 @@ module huanuco_ipr_tb;
     if (stream.tags[res_taken].cu + 1 >= stream.cus.size() || cmd_taken <= stream.cus[stream.tags[res_taken].cu + 1].header)
       fail("no CU header was queued ahead of the residuals when reset came");
     reset_block();
+    if (!busy_at_reset[0]) fail("rec_out held no beat when the reset came");
     restart_stream(64, 64, 5);
     release_reset(3);
     @(sampled);
@@ -882,6 +889,9 @@ module huanuco_ipr_tb;
     stop = cycle + 2000;
     while (!(cmd_in_valid && res_in_valid && rec_out_valid === 1'b1) && cycle < stop) cycles(1);
     reset_block();
+    if (busy_at_reset != 3'b111)
+      fail($sformatf("not every port was busy at the reset edge: cmd_in_valid=%b res_in_valid=%b rec_out_valid=%b",
+                     busy_at_reset[2], busy_at_reset[1], busy_at_reset[0]));
     restart_stream(64, 32, 5);
     release_reset(2);
 
@@ -891,7 +901,9 @@ module huanuco_ipr_tb;
     restart_stream(128, 64, 6);
     release_reset(1);
     end_of_run();
-    if (first_access_checks < 4) fail($sformatf("only %0d resets ended with a command offered", first_access_checks));
+    if (first_cmd_takes != resets_done + 1 || first_res_takes != resets_done + 1)
+      fail($sformatf("of %0d resets, %0d ended with a command and %0d with a residual taken at the first allowed edge",
+                     resets_done + 1, first_cmd_takes, first_res_takes));
   endtask
 
   task automatic run_edges();
