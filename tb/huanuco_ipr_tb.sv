@@ -11,6 +11,13 @@ module huanuco_ipr_tb;
   localparam int STALL_LIMIT = 4000;
   localparam int MAX_ERRORS = 20;
 
+  // LOADS FOR POWER
+
+  // Half the full load's sample rate. The workload run measures the full rate, and both runs fail
+  // when their rate moves more than RATE_TOLERANCE from it.
+  localparam real PARTIAL_SAMPLES_PER_NS = 2.199;
+  localparam real RATE_TOLERANCE = 0.01;
+
   // PORTS
 
   logic         core_clk;
@@ -60,7 +67,7 @@ module huanuco_ipr_tb;
   // DRIVERS
 
   localparam int FULL = 0;
-  localparam int HALF = 1;
+  localparam int PACED = 1;                     // residuals only, at PARTIAL_SAMPLES_PER_NS
   localparam int RANDOM = 2;
 
   bit rst_request;
@@ -71,6 +78,7 @@ module huanuco_ipr_tb;
   bit out_force_low;
   int cmd_gap;
   int res_gap;
+  real res_credit;                              // residual beats that the pace allows to offer
   int out_hold;
   int drop_block;                               // block whose last residual already had its drop
   bit cmd_taken_now;
@@ -150,8 +158,7 @@ module huanuco_ipr_tb;
 
   function automatic int gap_after(int mode);
     int draw;
-    if (mode == FULL) return 0;
-    if (mode == HALF) return 1;
+    if (mode != RANDOM) return 0;
     draw = timing_rng.range(0, 99);
     if (draw < 60) return 0;
     if (draw < 95) return timing_rng.range(1, 3);
@@ -181,11 +188,15 @@ module huanuco_ipr_tb;
 
     // residuals
     if (res_taken_now) res_gap = gap_after(res_mode);
+    if (res_mode == PACED) begin
+      if (res_taken_now) res_credit -= 1.0;
+      if (rst_n && res_taken < stream.residuals.size()) res_credit += PARTIAL_SAMPLES_PER_NS * period_ns / 8.0;
+    end
     if (!(res_in_valid && !res_taken_now)) begin
       res_in_valid = 1'b0;
       if (res_gap > 0) begin
         res_gap--;
-      end else if (res_taken < stream.residuals.size()) begin
+      end else if (res_taken < stream.residuals.size() && (res_mode != PACED || res_credit >= 1.0)) begin
         res_in_valid = 1'b1;
         res_in_data = stream.residuals[res_taken];
       end
@@ -223,6 +234,7 @@ module huanuco_ipr_tb;
     cu_done.delete();
     cmd_gap = 0;
     res_gap = 0;
+    res_credit = 0.0;
     head_valid = 0;
     drop_block = -1;
     restart_offers = 1;
@@ -515,6 +527,7 @@ module huanuco_ipr_tb;
     out_force_low = 0;
     cmd_gap = 0;
     res_gap = 0;
+    res_credit = 0.0;
     out_hold = 0;
     drop_block = -1;
     cmd_taken_now = 0;
@@ -621,6 +634,12 @@ module huanuco_ipr_tb;
     int header = cmd_edge[stream.cus[cu].header];
     int residual = res_edge[stream.cus[cu].first_beat];
     return header > residual ? header : residual;
+  endfunction
+
+  function automatic void check_rate(string name, real rate, real target);
+    print_figure(name, rate);
+    if (rate < target * (1.0 - RATE_TOLERANCE) || rate > target * (1.0 + RATE_TOLERANCE))
+      fail($sformatf("%s is %0.3f samples/ns, more than %0.0f%% from %0.3f", name, rate, RATE_TOLERANCE * 100.0, target));
   endfunction
 
   function automatic real rate_over(int first, int last);
@@ -798,6 +817,9 @@ module huanuco_ipr_tb;
     real plain;
     real transposed;
     real zorder;
+    int mixed_samples;
+    real mixed_from;
+    real mixed_to;
 
     // mixed picture
     stream.configure(192, 64, 5);
@@ -808,8 +830,9 @@ module huanuco_ipr_tb;
     begin
       int samples[3] = '{0, 0, 0};
       foreach (leaves[i]) samples[leaves[i].kind] += leaves[i].w * leaves[i].h;
-      $display("bench: mixed picture by samples MIP %0d%% ISP %0d%% EXTERNAL %0d%%", samples[MIP] * 100 / (192 * 64),
-               samples[ISP] * 100 / (192 * 64), samples[EXT] * 100 / (192 * 64));
+      mixed_samples = samples[MIP] + samples[ISP] + samples[EXT];
+      $display("bench: mixed picture by samples MIP %0d%% ISP %0d%% EXTERNAL %0d%%", samples[MIP] * 100 / mixed_samples,
+               samples[ISP] * 100 / mixed_samples, samples[EXT] * 100 / mixed_samples);
     end
 
     // 16x16 MIP CUs that skip the CU ahead, plain then transposed
@@ -843,8 +866,11 @@ module huanuco_ipr_tb;
     print_figure("mip16_plain_cycles_per_cu", plain);
     print_figure("mip16_transposed_cycles_per_cu", transposed);
     print_figure("mip16_zorder_cycles_per_cu", zorder);
-    print_figure("mixed_from_ns", edge_ns(stream_start(first)));
-    print_figure("mixed_to_ns", edge_ns(cu_done[plain_first - 1]));
+    mixed_from = edge_ns(stream_start(first));
+    mixed_to = edge_ns(cu_done[plain_first - 1]);
+    print_figure("mixed_from_ns", mixed_from);
+    print_figure("mixed_to_ns", mixed_to);
+    check_rate("mixed_samples_per_ns", mixed_samples / (mixed_to - mixed_from), 2.0 * PARTIAL_SAMPLES_PER_NS);
   endtask
 
   task automatic run_backpressure();
@@ -995,10 +1021,14 @@ module huanuco_ipr_tb;
     end_of_run();
   endtask
 
+  // The rate is taken at res_in, from the first residual beat to the last, so that it shows the pace
+  // and not the pipeline's drain.
   task automatic run_partial();
     cu_spec_t leaves[$];
     int first;
-    res_mode = HALF;
+    int first_beat;
+    int last_beat;
+    res_mode = PACED;
     stream.configure(192, 64, 5);
     plan_mixed(leaves);
     first = stream.cus.size();
@@ -1007,6 +1037,10 @@ module huanuco_ipr_tb;
     end_of_run();
     print_figure("partial_from_ns", edge_ns(stream_start(first)));
     print_figure("partial_to_ns", edge_ns(out_edge[out_edge.size() - 1]));
+    first_beat = stream.cus[first].first_beat;
+    last_beat = res_taken - 1;
+    check_rate("partial_samples_per_ns", 8.0 * (last_beat - first_beat) / ((res_edge[last_beat] - res_edge[first_beat]) * period_ns),
+               PARTIAL_SAMPLES_PER_NS);
   endtask
 
   // MAIN
