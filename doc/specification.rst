@@ -366,6 +366,10 @@ because a synchronous reset cannot reach a flop whose clock is stopped.
 ``scan_en`` holds every gate open. The operands of a multiplier or filter are
 held when its lane has no valid work.
 
+A macro's clock stays on at every edge where its ``ce`` is high, so that no
+access is lost or moved to a later edge. Once the work has drained and no
+input is offered, every gate is closed.
+
 Every flop becomes a scan flop after the floorplan, and 16 chains are
 stitched by location after the first global placement. ASAP7 scan flops have
 only QN, so the chains invert.
@@ -429,11 +433,18 @@ All three figures are standard-cell power from routed-design activity.
 - Full load: the bench's ``workload`` run, a mixed CTU stream with inputs
   always offered and ``rec_out_ready`` always high. By samples it is about 40%
   MIP, 30% ISP and 30% EXTERNAL, over CU sizes 8x8 to 32x32.
-- Partial load: the ``partial`` run, the ISP CUs of that stream alone, with
-  residuals offered at half the sample rate (``res_in_valid`` high every other
-  cycle).
+- Partial load: the ``partial`` run, the ISP CUs of that stream alone with
+  the MIP engine idle, at half the full load's sample rate. A credit counter
+  offers residual beats at 2.199 samples a cycle, half of the 4.398
+  samples/ns that run 018's ``workload`` run carried (12,288 samples from
+  779.5 ns to 3573.5 ns).
 - Idle: the ``idle`` run, clock running, reset done, weights loaded and no
   traffic.
+
+The ``workload`` run fails when its rate, the mixed picture's samples over its
+power window, moves more than 1% from twice the partial rate. The ``partial``
+run fails when the rate at which ``res_in`` takes samples, from the first
+residual beat to the last, moves more than 1% from the partial rate.
 
 Partial load over full load is close to half the ratio of ISP to mixed energy
 per sample plus half the idle floor over full load, so both the idle floor and
