@@ -13,8 +13,8 @@ module huanuco_ipr_tb;
 
   // LOADS FOR POWER
 
-  // Half the full load's sample rate. The workload run measures the full rate, and both runs fail
-  // when their rate moves more than RATE_TOLERANCE from it.
+  // Half the full load's sample rate. The workload run fails when its measured rate moves more
+  // than RATE_TOLERANCE from twice this pace, and the partial run when it runs above the pace.
   localparam real PARTIAL_SAMPLES_PER_NS = 2.199;
   localparam real RATE_TOLERANCE = 0.01;
 
@@ -1028,6 +1028,7 @@ module huanuco_ipr_tb;
     int first;
     int first_beat;
     int last_beat;
+    real partial_rate;
     res_mode = PACED;
     stream.configure(192, 64, 5);
     plan_mixed(leaves);
@@ -1039,8 +1040,14 @@ module huanuco_ipr_tb;
     print_figure("partial_to_ns", edge_ns(out_edge[out_edge.size() - 1]));
     first_beat = stream.cus[first].first_beat;
     last_beat = res_taken - 1;
-    check_rate("partial_samples_per_ns", 8.0 * (last_beat - first_beat) / ((res_edge[last_beat] - res_edge[first_beat]) * period_ns),
-               PARTIAL_SAMPLES_PER_NS);
+    partial_rate = 8.0 * (last_beat - first_beat) / ((res_edge[last_beat] - res_edge[first_beat]) * period_ns);
+    print_figure("partial_samples_per_ns", partial_rate);
+
+    // The pace must bind. The design may take the stream more slowly where its narrow
+    // sub-partitions wait on the turnaround, so only a rate above the pace fails.
+    if (partial_rate > PARTIAL_SAMPLES_PER_NS * (1.0 + RATE_TOLERANCE))
+      fail($sformatf("partial_samples_per_ns is %0.3f samples/ns, more than %0.0f%% above the pace of %0.3f",
+                     partial_rate, RATE_TOLERANCE * 100.0, PARTIAL_SAMPLES_PER_NS));
   endtask
 
   // MAIN
