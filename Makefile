@@ -132,7 +132,10 @@ $(FINAL_DIR)/$(DESIGN).gds: $(LAYOUT_DIR)/gds.sum
 	  || { tail -20 $(LAYOUT_DIR)/gds.log; exit 1; }
 
 # HAND-OFF VIEWS
-# GDS, LEF, Liberty at each corner, netlist, SPEF at each corner and SDC.
+# GDS, LEF, Liberty for each mode and corner (each timed in a session of its own, from an SDC without
+# drivers), the final netlist, SPEF for each corner and the SDC of each mode.
+VIEW_MODES = func shift
+
 views: $(VIEWS_DIR)/views.done
 
 $(LAYOUT_DIR)/views.sum: $(FINAL_DIR)/$(DESIGN).def FORCE
@@ -140,10 +143,11 @@ $(LAYOUT_DIR)/views.sum: $(FINAL_DIR)/$(DESIGN).def FORCE
 
 $(VIEWS_DIR)/views.done: $(LAYOUT_DIR)/views.sum $(FINAL_DIR)/$(DESIGN).gds $(SPEF_FILES)
 	@mkdir -p $(@D)
-	for corner in $(CORNERS); do \
-	  VIEW_CORNER=$$corner SESSION_CORNER=$$corner PREVIOUS=$(FINAL_DIR)/$(DESIGN).odb \
-	    $(call run_stage,flow/views.tcl,$(VIEWS_DIR)/views_$$corner.log) || exit 1; \
-	done
+	for mode in $(VIEW_MODES); do for corner in $(CORNERS); do \
+	  VIEW_MODE=$$mode VIEW_CORNER=$$corner SESSION_CORNER=$$corner PREVIOUS=$(FINAL_DIR)/$(DESIGN).odb \
+	    $(call run_stage,flow/views.tcl,$(VIEWS_DIR)/views_$${mode}_$$corner.log) || exit 1; \
+	done; done
+	for corner in $(CORNERS); do cp $(FINAL_DIR)/spef/$$corner.spef $(VIEWS_DIR)/$(DESIGN)_$$corner.spef; done
 	cp $(FINAL_DIR)/$(DESIGN).gds $(VIEWS_DIR)/
 	touch $@
 

@@ -28,28 +28,29 @@ if {[file extension $::env(PREVIOUS)] eq ".odb"} {
 set block [ord::get_db_block]
 
 # CONSTRAINTS
-# The flow leaves scan_en free, so that shift paths are timed and repaired too, but the views hold it
-# low as the functional mode does. Behind a clock tree the port budgets count from the tree's mean
-# arrival.
-set ::flow_scan_free [expr {![info exists ::env(VIEW_CORNER)]}]
+# The flow leaves scan_en free, so that shift paths are timed and repaired too, but each view holds
+# it as its mode does. Behind a clock tree the port budgets count from the tree's mean arrival.
+set ::flow_scan_free [expr {![info exists ::env(VIEW_MODE)]}]
 set sdc $::env(SDC_FUNC)
 if {[odb::dbIntProperty_find $block flow_clock_tree] ne "NULL"} {
   set ::clock_tree_built 1
 }
 
-# The views carry no input drivers, which name the slow library; the parent sets its own.
-if {[info exists ::env(VIEW_CORNER)]} {
-  set source [open $sdc]
-  set sdc $::env(VIEWS_DIR)/func_without_drivers.sdc
-  file mkdir [file dirname $sdc]
+# A view is timed without the input drivers, which name the slow library and would count into every
+# arc of the timing model. Their lines are kept apart for the parent's copy of the constraints.
+if {[info exists ::env(VIEW_MODE)]} {
+  set view_mode $::env(VIEW_MODE)
+  set source [open $::env(SDC_[string toupper $view_mode])]
+  file mkdir $::env(LAYOUT_DIR)
+  set sdc $::env(LAYOUT_DIR)/views_${view_mode}_without_drivers.sdc
   set copy [open $sdc w]
+  set drivers [open $::env(LAYOUT_DIR)/views_${view_mode}_drivers.sdc w]
   foreach line [split [read $source] \n] {
-    if {![string match set_driving_cell* $line]} {
-      puts $copy $line
-    }
+    puts [expr {[string match set_driving_cell* $line] ? $drivers : $copy}] $line
   }
   close $source
   close $copy
+  close $drivers
 }
 flow_read_sdc $sdc
 
