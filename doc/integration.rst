@@ -3,21 +3,20 @@ Integration notes
 
 Huanuco-IPR is hardened once and placed twice in the decoder top, one copy for
 each pipe. Each copy writes and reads its own above line buffer, so a pipe must
-decode whole pictures or whole tiles.
+decode whole pictures or whole tiles. These notes give what the top owner
+needs to place, clock, supply and time the two copies. Layout figures come from
+run 018, the layout that signed off, and the views were read back in run 020.
+Figures marked "closing run" will be replaced by that run's.
 
 What the decoder top provides
 -----------------------------
 
 - ``core_clk`` from the root that also clocks the inverse transform and the
-  in-loop filter. The block's insertion delay is at most 350 ps and its skew
-  at most 80 ps, so the three blocks balance on one root.
+  in-loop filter, balanced as in `Clock`_.
 - ``rst_n`` already synchronized to ``core_clk`` by the chip's reset
   controller. It is registered once inside.
-- After every reset, a CONFIG packet for the picture and a full WEIGHTS load
-  of 768 rows before the first MIP CU. The weights are the matrices of H.266
-  section 8.4.5.2.2 in the row order of the interface document; the
-  decoder's firmware loads them from the standard's tables. The block does not
-  keep them over a reset.
+- After every reset, a full WEIGHTS load before the first MIP CU, as in
+  `Reset and weight load`_.
 - Every luma CU of the pipe in decoding order, including CUs that other units
   predict, as EXTERNAL CUs carrying their reconstructed samples. The
   reference store is only correct when no CU is left out.
@@ -37,29 +36,280 @@ What the block provides
 - ``rec_out`` leaves from an output FIFO. Backpressure on it stops ``res_in``
   but not the reconstruction of beats already taken.
 
+Clock
+-----
+
+``core_clk`` enters on M5 at the middle of the south edge (x = 124.57 um), and
+the constraints assume a ``BUFx4_ASAP7_75t_L`` driving it. Every register,
+clock gate and SRAM hangs on its tree, and there is no other clock. The
+port budgets below count from the mean clock arrival at the block's
+registers, so the transform's and the filter's port registers should be
+balanced to that arrival.
+
+================================  ==================  ==================  ==================  ==========================
+Figure                            SS                  TT                  FF                  Source
+================================  ==================  ==================  ==================  ==========================
+Insertion, latest clock pin       335.3 ps            249.1 ps            200.5 ps            run 018, ``make checks``
+Insertion, earliest clock pin     284.4 ps            210.2 ps            167.7 ps            run 018, ``make checks``
+Skew, all 20,562 clock pins       50.9 ps             38.9 ps             32.8 ps             run 018, ``make checks``
+Mean arrival at the registers     298.9 ps            221.7 ps            178.6 ps            run 018, sign-off
+Skew at the 540 port registers    24.2 ps             19.3 ps             16.2 ps             run 018, sign-off
+Clock tree path in the Liberty    246.7 to 316.2 ps   186.5 to 238.3 ps   152.9 to 194.0 ps   run 020, views
+================================  ==================  ==================  ==================  ==========================
+
+The limits are 350 ps of insertion and 80 ps of skew at every corner, and
+50 ps between a port register and the mean. ``make checks`` measures from the
+pin after its driver and without the 5% derate. Sign-off's port skew is the
+largest distance of a port register from the mean. The Liberty's clock tree
+paths, given here for a rising clock with 20 ps of transition at the pin,
+carry the derate and are there for the top's tree builder to balance
+against.
+
 Pins and budgets
 ----------------
 
-``cmd_in`` and ``res_in`` are on the west edge, facing the inverse transform;
-``rec_out`` is on the east edge, facing the filter; ``core_clk``, ``rst_n`` and
-the scan ports are on the south edge. Every port is registered at the block
-boundary. The budgets count from the mean clock arrival at the block's
-registers:
+``cmd_in`` and ``res_in`` are on the west edge, facing the inverse
+transform, and ``rec_out`` is on the east edge, facing the filter. ``core_clk``,
+``rst_n`` and the scan ports are on the south edge. Every port is registered
+at the block boundary. Minimum delays are 0 ps everywhere.
 
-==========  ==========  ===========  ======================
-Ports       Input (ps)  Output (ps)  Load and driver
-==========  ==========  ===========  ======================
-cmd_in_*    450         450          BUFx2, 5 fF
-res_in_*    400         400          BUFx2, 5 fF
-rec_out_*   500         500          BUFx2, 8 fF
-rst_n       450                      BUFx2
-scan_*      450 / 3000  450 / 3000   func / shift
-==========  ==========  ===========  ======================
+==================  =====  =====  ==================  ==========  ===========  ======================
+Ports               Edge   Layer  Pin centres (um)    Input (ps)  Output (ps)  Driver and load
+==================  =====  =====  ==================  ==========  ===========  ======================
+cmd_in_*            west   M4     y 57.8 to 119.3     450         450          BUFx2 in, 5 fF out
+res_in_*            west   M4     y 6.3 to 20.5       400         400          BUFx2 in, 5 fF out
+rec_out_*           east   M4     y 2.0 to 115.5      500         500          BUFx2 in, 8 fF out
+core_clk            south  M5     x 124.57                                     BUFx4
+rst_n               south  M5     x 122.56            450                      BUFx2
+scan_en             south  M5     x 126.54            450 / 3000               BUFx2
+scan_in, scan_out   south  M5     x 6.0 to 243.1      450 / 3000  450 / 3000   BUFx2 in, 5 fF out
+==================  =====  =====  ==================  ==========  ===========  ======================
+
+The scan budgets are given for func and shift. An input budget is the
+neighbour's share of the cycle after the mean clock arrival at the block's
+registers. The transform must have ``cmd_in`` valid within 450 ps and
+``res_in`` within 400 ps, and the block keeps the remaining 520 and 570 ps
+after 30 ps of uncertainty. An output budget is the neighbour's share for its
+wire and setup, so ``rec_out`` settles within 470 ps of the mean arrival and
+the readies within 520 and 570 ps. ``rec_out`` has the larger budget because
+the filter sits farther away. A minimum delay of 0 means that the block holds
+its inputs against a neighbour whose data changes at the mean clock arrival,
+and that the neighbour's capture registers must hold against outputs that
+change from the block's earliest clock-to-output (`Read back`_ gives these
+figures).
+
+Reset and weight load
+---------------------
+
+``rst_n`` is sampled at every rising edge. Edge R is the first edge that
+samples it low, and edge E the first that samples it high again. After
+power-up the top applies this sequence with the clock running:
+
+#. ``scan_en`` low and ``rst_n`` low. Run 018's reset simulation held it for
+   5 edges and found no control output unknown after them.
+#. ``rst_n`` high. ``cmd_in_ready`` and ``res_in_ready`` rise at edge E + 1,
+   so the first transfer can happen at edge E + 2.
+#. A CONFIG packet, unless the picture is 4096 x 2304 with 128 x 128 CTUs,
+   which is the value after reset.
+#. A WEIGHTS packet with ``first`` 0 and ``count`` 768, then 768 row beats,
+   the matrices of H.266 section 8.4.5.2.2 in the row order of the interface
+   document. A MIP CU that follows waits for the last row.
+#. CUs in decoding order. The first CU after reset must start a new CTU.
+
+The same holds after any later reset, because the weights, the line buffer
+and the reference flops are undefined after it.
+
+================  ==========================================================
+Port              In reset (from edge R)
+================  ==========================================================
+cmd_in_ready      low from edge R until edge E + 1; no command is taken
+res_in_ready      low from edge R until edge E + 1; no residual is taken
+rec_out_valid     low from edge R until a new beat is reconstructed
+rec_out_data      holds its value, which is undefined after power-up
+other inputs      ignored; a beat offered at edge R is not taken
+scan_out          the last flop of each chain, as in any cycle
+================  ==========================================================
+
+Scan
+----
+
+Every flop is a scan flop, in 16 chains stitched by location after the first
+global placement. Chain ``k`` runs from ``scan_in[k]`` to ``scan_out[k]``,
+both on the south edge below the strip of flops that the chain covers. The
+shift clock is ``core_clk`` at 100 MHz (mode ``shift``, 10 ns), with
+``scan_en`` high for the whole shift, which also holds every clock gate open.
+ASAP7 scan flops have only QN, so a chain can invert.
+
+=====  ===========  ============  =====  =======
+Chain  scan_in x    scan_out x    Flops  Inverts
+=====  ===========  ============  =====  =======
+0      5.96 um      13.64 um      1,284  no
+1      21.28 um     28.96 um      1,285  yes
+2      36.59 um     44.22 um      1,285  yes
+3      51.90 um     59.53 um      1,285  yes
+4      67.16 um     74.84 um      1,284  no
+5      82.48 um     90.11 um      1,285  yes
+6      97.79 um     105.42 um     1,285  yes
+7      113.10 um    120.73 um     1,285  yes
+8      128.36 um    136.04 um     1,284  no
+9      143.68 um    151.31 um     1,285  yes
+10     158.99 um    166.62 um     1,285  yes
+11     174.25 um    181.93 um     1,285  yes
+12     189.56 um    197.24 um     1,284  no
+13     204.88 um    212.51 um     1,285  yes
+14     220.19 um    227.82 um     1,285  yes
+15     235.45 um    243.13 um     1,285  yes
+=====  ===========  ============  =====  =======
+
+Pin positions are the centres on the south edge (run 020, LEF), and the
+lengths and inversions come from run 018's ``make checks``
+(``scripts/scan_chains.py``). The chains hold 20,556 flops, so a full load
+takes 1,285 shift cycles. Run 018's shift simulation passed a pattern through
+every chain, 21,604 bits at the outputs over 2,634 cycles, none wrong. Shift setup had 6.47 ns of slack at SS
+and hold 10.6 ps at FF in sign-off (run 018).
+
+Power and supplies
+------------------
+
+The block has one supply pair. VDD comes in over 12 and VSS over 13 straps on
+M9, 1.6 um wide every 20 um, each running from y = 2.15 um to 165.79 um (VDD
+at x = 6.56 um + 20 um n, VSS at x = 3.36 um + 20 um n). M8 carries the
+block's own straps under them and is no pin.
+
+=====================================  ==================  ======================================
+Figure                                 Value               Source
+=====================================  ==================  ======================================
+Full load, standard cells              9.90 mW             run 018, ``make checks`` (closing run)
+Idle, standard cells                   0.48 mW, 4.8%       run 018, ``make checks`` (closing run)
+Partial load, standard cells           8.23 mW, 83.1%      run 018, ``make checks`` (closing run)
+Macros beside the full load            5.66 mW, estimate   run 018, ``make checks`` (closing run)
+Whole workload run with macros, TT     18.01 mW, of which  run 018, sign-off (closing run)
+                                       8.18 mW macros
+Static IR drop, VDD                    1.21% (8.45 mV)     run 018, sign-off (closing run)
+Static IR drop, VSS                    0.92% (6.42 mV)     run 018, sign-off (closing run)
+=====================================  ==================  ======================================
+
+The three figures are standard-cell power from routed activity (extracted
+wires, TT) over the bench's ``workload``, ``idle`` and ``partial`` runs, with
+the macros taken apart. The partial load misses the specification's 50% of
+full load, and the README lists it as open. The IR drop is static, at the
+workload's power, fed over the M9 pin shapes as ideal supplies. In run 018 the
+SRAMs drew what their typical Liberty gives. The closing run takes 4 mW for
+each 256x64 and 6 mW for each 256x128 macro instead, as the specification
+gives for IR analysis, so its drop will be larger. The chip's limit is 3% per
+rail from bump to cell, and the block's own drop adds to the top's. With run
+018's figures the top grid and bumps have 1.79% left on VDD and 2.08% on VSS
+above each copy.
+
+Two instances
+-------------
+
+Both copies use the same GDS, LEF, netlist, Liberty and SPEF. Each stands in
+R0, which keeps ``cmd_in`` and ``res_in`` toward the transform on the west and
+``rec_out`` toward the filter on the east. A mirror about the vertical axis
+(MY or R180) would turn the data ports away from their neighbours. MX keeps
+the west and east sides but moves the clock, reset and scan pins to the north
+edge; it was not tried.
+
+The LEF blocks M1 to M9 over the whole die (249.10 x 167.94 um), so no top
+wire crosses a copy. The top's M9 straps must either stop at its edge or lie
+on its supply pins, which puts the copy's x on the top's 20 um strap grid. The
+die has a margin of 2.16 um around the core in which no cell stands. Each pin
+needs routing access from outside on its own layer, M4 on the west and east
+edges and M5 on the south edge, so the top keeps those tracks free beside the
+pins.
 
 Hand-off views
 --------------
 
-``make views`` writes the GDS, the LEF abstract, Liberty views for the slow,
-typical and fast corners (each written in a session of its own, from an SDC
-without ``set_driving_cell``), the final netlist, SPEF and the SDC of each
-mode.
+``make views`` writes every view into ``build/views`` from the signed-off
+layout. Each Liberty file is written in a session that has one corner and one
+mode, from that mode's constraints without ``set_driving_cell``, so that no
+other corner's delays and no driver delay enter its arcs.
+
+=================================  ====================================================
+File                               Content
+=================================  ====================================================
+``huanuco_ipr.gds``                the layout, SRAMs as empty cells (see below)
+``huanuco_ipr.lef``                the abstract: size, pins, M9 supply pins,
+                                   obstructions
+``huanuco_ipr_MODE_CORNER.lib``    timing model for ``func`` and ``shift`` at ``ss``,
+                                   ``tt`` and ``ff``, cell ``huanuco_ipr``
+``huanuco_ipr.v``                  the final netlist with the scan chains
+``huanuco_ipr_CORNER.spef``        parasitics of the final layout at each corner
+``huanuco_ipr_MODE.sdc``           the constraints of each mode as signed off, with
+                                   drivers, loads and the budgets' reference register
+=================================  ====================================================
+
+The top reads one Liberty file for each of its scenes, the file of that
+scene's mode and corner. The two modes give the same port arcs within
+0.01 ps, because ``scan_en`` selects no timing check of a flop, but the clock
+gates make their clock tree paths differ by up to 0.5 ps, and each file comes
+from its own mode's constraints. The setup and
+hold arcs of the Liberty already hold the block's 5% derate. Its
+clock-to-output arcs do not, and take the top's derate like any cell's, so
+the top derates the block's cell as its own (0.95 early, 1.05 late). Read so,
+the model matches the routed block (`Read back`_).
+
+``scan_en`` has no arc in either mode, because both modes hold it constant,
+so its tree to the scan flops and clock gates is not timed by these views.
+The constraint files name the register whose clock pin lies nearest the mean
+arrival at SS as the reference of every port budget, and they read without
+any file of the sign-off's. Read flat on the netlist with its SPEF in
+OpenROAD, the func file gives sign-off's hold within 1.2 ps and its SS setup
+6.8 ps worse (run 020). In shift, OpenROAD leaves every register behind a
+clock gate untimed, because ``scan_en`` holds the gates' test enable at 1 and
+it then passes no clock edge through an ICG cell. Flat shift timing in
+OpenROAD is therefore not a check of the block, while the shift Liberty files
+time the gated registers.
+
+Read back
+---------
+
+Run 020 read every view back as a parent does, one corner a session. The
+LEF matched the die and the pin plan. With the top's derate on the block's
+cell, each Liberty file's setup and hold at ``cmd_in`` and ``res_in`` and
+clock-to-output at ``rec_out`` matched the routed layout's own timing at the
+same corner within 0.8 ps, but for the setup of ``cmd_in_valid`` and
+``rec_out_ready``. Those also drive clock-gate enables, which OpenROAD does not
+time and the Liberty does, so the Liberty is up to 11.6 ps larger there, and
+right. The netlist read with each SPEF leaves no driver of a load
+unannotated.
+
+================  ==========================  ==========================  ==========================
+Arc (Liberty)     SS                          TT                          FF
+================  ==========================  ==========================  ==========================
+cmd_in setup      0.1 ps (valid 82.1 ps)      -24.1 ps (valid 40.7 ps)    -34.5 ps (valid 21.3 ps)
+cmd_in hold       191.1 ps                    154.0 ps                    133.0 ps
+res_in setup      193.1 ps                    113.4 ps                    70.2 ps
+res_in hold       199.6 ps                    156.9 ps                    135.6 ps
+rec_out late      671.1 ps                    480.9 ps                    373.0 ps
+rec_out early     398.5 ps                    291.6 ps                    230.1 ps
+================  ==========================  ==========================  ==========================
+
+The figures are the worst over each port group, at 20 ps of transition, the
+func SDC's loads and the parent's derate, from the clock at the block's pin
+(run 020). Hold arcs of 130 to 200 ps mean that a neighbour's data must not
+change until that long after the clock reaches this block's pin. A neighbour
+whose clock tree is balanced to the arrivals in `Clock`_ gives that by
+itself, since its registers are then clocked 179 to 299 ps after the root.
+
+Estimates and what was not checked
+----------------------------------
+
+- The SRAMs have a typical view only. Their timing at SS and FF is the
+  typical view with twice the usual derate, so every path through them and
+  the Liberty's minimum period (983.9 ps at SS, run 020) are estimates. Their
+  power (8.18 mW and 5.66 mW above) and run 018's IR drop rest on that view
+  too, and are estimates.
+- The GDS holds the SRAMs as empty cells, and the top's merge must put the
+  memories' own layout in. Placement, routing, DRC and LVS around them rest
+  on their LEF abstracts.
+- The IR drop was judged with the M9 pin shapes as ideal supplies, not with
+  the chip's bumps or the top's grid.
+- No top exists yet, so neither copy has been timed with the transform or the
+  filter, and hold between the copies' neighbours rests on the budgets and on
+  the top balancing its clock to the arrivals above.
+- The LEF carries no antenna figures (the kit has no antenna rules).
+- The shift Liberty was compared with the func Liberty, not with the routed
+  design in shift.
