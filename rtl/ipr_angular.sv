@@ -303,6 +303,10 @@ module ipr_angular
   logic       clk_pdpc;
   logic       clk_out;
   logic       clk_dc;
+  logic       clk_side;
+  logic       clk_above_shift;
+  logic       clk_left_shift;
+  logic       blk_side_used;                     // planar or PDPC, the users of side taps
 
   ipr_clock_gate u_gate_unit (.clk(clk), .en(rst || busy || take || !ang_bundle_ready), .test_en(scan_en), .gclk(clk_unit));
   ipr_clock_gate u_gate_capture (.clk(clk_unit), .en(take), .test_en(scan_en), .gclk(clk_capture));
@@ -313,6 +317,9 @@ module ipr_angular
   ipr_clock_gate u_gate_pdpc (.clk(clk_unit), .en(r2_valid && !stall), .test_en(scan_en), .gclk(clk_pdpc));
   ipr_clock_gate u_gate_out (.clk(clk_unit), .en(r3_valid && !stall), .test_en(scan_en), .gclk(clk_out));
   ipr_clock_gate u_gate_dc (.clk(clk_unit), .en(blk_dc && dc_phase != 2'd0), .test_en(scan_en), .gclk(clk_dc));
+  ipr_clock_gate u_gate_side (.clk(clk_unit), .en(advance && blk_side_used), .test_en(scan_en), .gclk(clk_side));
+  ipr_clock_gate u_gate_above_shift (.clk(clk_unit), .en(take || (advance && (blk_vertical || blk_side_used))), .test_en(scan_en), .gclk(clk_above_shift));
+  ipr_clock_gate u_gate_left_shift (.clk(clk_unit), .en(take || (advance && (!blk_vertical || blk_side_used))), .test_en(scan_en), .gclk(clk_left_shift));
 
   // CAPTURED REFERENCES AND BLOCK CONSTANTS
   sample_t [128:0]    above;                     // p[k-1][-1]
@@ -343,9 +350,27 @@ module ipr_angular
   sample_t            blk_clamp_value;
   sample_t            blk_below_left;
   sample_t            blk_above_right;
+  logic [7:0]         blk_left_segments;         // left segments loaded at the take
+
+  // SEGMENT LOADS
+  // Entries 16s + 1 to 16s + 16 form segment s. A take loads the segments that reach into the
+  // reference lengths, and the corners load with every take.
+  logic [7:0] above_segment_load;
+  logic [7:0] left_segment_load;
+  sample_t    above_corner;
+  sample_t    left_corner;
+
+  always_comb
+    for (int s = 0; s < 8; s++) begin
+      above_segment_load[s] = bundle_pblk.ref_w > 8'(16 * s);
+      left_segment_load[s] = bundle_pblk.ref_h > 8'(16 * s);
+    end
+
+  assign above[0] = above_corner;
+  assign left[0] = left_corner;
 
   always_ff @(posedge clk_capture) begin
-    above <= ref_above;
+    above_corner <= ref_above[0];
     blk_vertical <= is_vertical;
     blk_planar <= is_planar;
     blk_dc <= is_dc;
@@ -374,6 +399,8 @@ module ipr_angular
     blk_clamp_value <= clamp_value;
     blk_below_left <= below_left;
     blk_above_right <= above_right;
+    blk_side_used <= is_planar || pdpc_left || pdpc_top;
+    blk_left_segments <= left_segment_load;
   end
 
   // Negative angles extend the main line by projecting the side line. The left line stays in
@@ -388,11 +415,49 @@ module ipr_angular
 
   // The left reference moves up one position for every row that leaves the sequence stage in
   // blocks with gathered taps, so that every lane reads its gathered taps at fixed places.
+  // Only the segments loaded at the take move, so older samples enter above the reference length.
+  sample_t [128:0] left_shifted;
+
+  assign left_shifted = {left[128], left[128:1]};
+
   always_ff @(posedge clk_left)
     if (take)
-      left <= ref_left;
+      left_corner <= ref_left[0];
     else
-      left <= {left[128], left[128:1]};
+      left_corner <= left_shifted[0];
+
+  for (genvar s = 0; s < 8; s++) begin : g_segment
+    logic           above_clk;
+    logic           left_clk;
+    sample_t [15:0] above_value;
+    sample_t [15:0] left_value;
+
+    ipr_clock_gate u_gate_above (
+      .clk     (clk_unit),
+      .en      (take && above_segment_load[s]),
+      .test_en (scan_en),
+      .gclk    (above_clk)
+    );
+
+    ipr_clock_gate u_gate_left (
+      .clk     (clk_unit),
+      .en      ((take && left_segment_load[s]) || (lf_shift && blk_left_segments[s])),
+      .test_en (scan_en),
+      .gclk    (left_clk)
+    );
+
+    always_ff @(posedge above_clk)
+      above_value <= ref_above[16 * s + 16 : 16 * s + 1];
+
+    always_ff @(posedge left_clk)
+      if (take)
+        left_value <= ref_left[16 * s + 16 : 16 * s + 1];
+      else
+        left_value <= left_shifted[16 * s + 16 : 16 * s + 1];
+
+    assign above[16 * s + 16 : 16 * s + 1] = above_value;
+    assign left[16 * s + 16 : 16 * s + 1] = left_value;
+  end
 
   // BEAT SEQUENCE
   // The main accumulator follows (u + 1) * angle of the anchor lane, the side accumulator
@@ -595,15 +660,16 @@ module ipr_angular
     tap_column = {seq_x == 6'd8, seq_x == 6'd0};
   end
 
+  // The side window moves only in planar and PDPC blocks, and the main window with every beat.
   ipr_angular_shift #(.LENGTH(195), .WIDTH(11)) u_shift_above (
-    .clk         (clk_sequence),
+    .clk         (clk_above_shift),
     .line        (above_line),
     .offset_next (above_offset_next),
     .window      (above_window)
   );
 
   ipr_angular_shift #(.LENGTH(195), .WIDTH(20)) u_shift_left (
-    .clk         (clk_sequence),
+    .clk         (clk_left_shift),
     .line        (left_line),
     .offset_next (left_offset_next),
     .window      (left_window)
@@ -628,6 +694,7 @@ module ipr_angular
   ipr_angular_dc u_dc (
     .clk      (clk_dc),
     .load     (dc_phase[0]),
+    .active   (blk_dc),
     .above    (above[64:1]),
     .left     (left[64:1]),
     .log2w    (blk_log2w),
@@ -643,6 +710,7 @@ module ipr_angular
       .GATHER_LENGTH (GATHER_LENGTH)
     ) u_lane (
       .clk_tap     (clk_tap),
+      .clk_side    (clk_side),
       .clk_filter  (clk_filter),
       .clk_pdpc    (clk_pdpc),
       .main_window (main_window),

@@ -4,6 +4,7 @@ module ipr_angular_dc
 (
   input  logic            clk,                   // gated, runs for the two cycles after capture
   input  logic            load,                  // first cycle after capture
+  input  logic            active,                // DC block, else the operands are held at zero
   input  sample_t [64:1]  above,
   input  sample_t [64:1]  left,
   input  logic [2:0]      log2w,
@@ -26,7 +27,9 @@ module ipr_angular_dc
 
   always_comb
     for (int i = 0; i < 64; i++)
-      if (i >= 48 && log2w == log2h)
+      if (!active)
+        slot[i] = '0;
+      else if (i >= 48 && log2w == log2h)
         slot[i] = left[i - 47];
       else
         slot[i] = (log2h > log2w) ? left[i + 1] : above[i + 1];

@@ -8,6 +8,7 @@ module ipr_angular_lane
   parameter int GATHER_LENGTH = 72
 ) (
   input  logic                       clk_tap,    // gated, loads when the sequence stage advances
+  input  logic                       clk_side,   // clk_tap in planar and PDPC blocks only
   input  logic                       clk_filter, // gated, loads when the tap stage holds a beat
   input  logic                       clk_pdpc,   // gated, loads when the filter stage holds a beat
   // sequence stage inputs
@@ -271,9 +272,11 @@ module ipr_angular_lane
   logic signed [18:0] product [4];
   logic signed [18:0] pair_sum [2];
 
+  always_ff @(posedge clk_side)
+    side_q <= side_value;
+
   always_ff @(posedge clk_tap) begin
     operand_q <= operand;
-    side_q <= side_value;
     coefficient_q <= coefficient;
     left_exponent_q <= left_exponent;
     top_exponent_q <= top_exponent;

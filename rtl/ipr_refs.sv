@@ -463,6 +463,8 @@ module ipr_refs
   sample_t     left_fill_next;
   logic [5:0]  above_units_next;
   logic [5:0]  left_units_next;
+  logic [7:0]  above_length_next;
+  logic [7:0]  left_length_next;
   logic        stage_load;
   logic        stage_clk;
   sample_t     stage_corner;
@@ -470,6 +472,8 @@ module ipr_refs
   sample_t     stage_left_fill;
   logic [5:0]  stage_above_units;                 // leading 4-sample groups kept, ALL_UNITS for all
   logic [5:0]  stage_left_units;
+  logic [7:0]  stage_above_length;                // entries to load, groups 4g < length
+  logic [7:0]  stage_left_length;
   logic        stage_above_snapshot;
   logic        stage_above_own;
   logic        stage_left_snapshot;
@@ -549,6 +553,17 @@ module ipr_refs
     end else begin
       left_units_next = block.avail_left[7:2];
     end
+
+    // The first block of an ISP CU loads the snapshot side to twice the CU side, because the
+    // snapshot taken from its bundle serves every later sub-partition.
+    above_length_next = block.ref_w;
+    left_length_next = block.ref_h;
+    if (block.isp && block.first_of_cu && block.isp_vertical) begin
+      above_length_next = 8'd2 << block.cu_log2w;
+    end
+    if (block.isp && block.first_of_cu && !block.isp_vertical) begin
+      left_length_next = 8'd2 << block.cu_log2h;
+    end
   end
 
   assign stage_load = (state == ST_EVAL && !block_new_ctu && block.kind != KIND_EXT && !block_line_read) || state == ST_READ_EVAL;
@@ -566,6 +581,8 @@ module ipr_refs
     stage_left_fill <= left_fill_next;
     stage_above_units <= above_units_next;
     stage_left_units <= left_units_next;
+    stage_above_length <= above_length_next;
+    stage_left_length <= left_length_next;
     stage_above_snapshot <= block_column_later;
     stage_above_own <= state == ST_READ_EVAL;
     stage_left_snapshot <= block_row_later;
@@ -604,9 +621,12 @@ module ipr_refs
   // STAGE 2: BUNDLE
   // Entries 4g + 1 to 4g + 4 form group g, matching the availability units. A word pair of the
   // line buffer fills six whole groups, and a block on the CTU's top edge keeps the groups that
-  // it read there, so each group has a gate of its own and no hold path.
+  // it read there, so each group has a gate of its own and no hold path. A build loads only the
+  // groups up to the stage length, and the groups past it keep older samples.
   logic [31:0] above_keep;
   logic [31:0] left_keep;
+  logic [31:0] above_load;
+  logic [31:0] left_load;
   ref_line_t   above_next;
   ref_line_t   left_next;
   logic        left_clk;
@@ -618,6 +638,8 @@ module ipr_refs
     for (int g = 0; g < 32; g++) begin
       above_keep[g] = 6'(g) < stage_above_units;
       left_keep[g] = 6'(g) < stage_left_units;
+      above_load[g] = 8'(4 * g) < stage_above_length;
+      left_load[g] = 8'(4 * g) < stage_left_length;
     end
 
     above_next[0] = stage_corner;
@@ -663,7 +685,7 @@ module ipr_refs
     end else begin : g_samples
       sample_t [3:0] group_value;
 
-      assign group_en = (fire && !(stage_above_own && above_keep[g])) || (read_data_valid && 6'(g + 1) - read_first_group < 6'd6);
+      assign group_en = (fire && above_load[g] && !(stage_above_own && above_keep[g])) || (read_data_valid && 6'(g + 1) - read_first_group < 6'd6);
 
       always_ff @(posedge group_clk) begin
         group_value <= above_next[4 * g + 4 : 4 * g + 1];
@@ -680,6 +702,27 @@ module ipr_refs
     );
   end
 
+  for (genvar g = 0; g < 32; g++) begin : g_left
+    logic          group_clk;
+    sample_t [3:0] group_value;
+
+    ipr_clock_gate u_gate_group (
+      .clk     (gclk),
+      .en      (fire && left_load[g]),
+      .test_en (scan_en),
+      .gclk    (group_clk)
+    );
+
+    always_ff @(posedge group_clk) begin
+      group_value <= left_next[4 * g + 4 : 4 * g + 1];
+    end
+
+    assign left_bundle[4 * g + 4 : 4 * g + 1] = group_value;
+  end
+
+  // left corner and block, with every bundle
+  sample_t left_corner;
+
   ipr_clock_gate u_gate_left (
     .clk     (gclk),
     .en      (fire),
@@ -688,9 +731,11 @@ module ipr_refs
   );
 
   always_ff @(posedge left_clk) begin
-    left_bundle <= left_next;
+    left_corner <= left_next[0];
     bundle_pblk <= block;
   end
+
+  assign left_bundle[0] = left_corner;
 
   assign ref_above = above_bundle;
   assign ref_left = left_bundle;
@@ -717,12 +762,23 @@ module ipr_refs
   logic [4:0] capture_step;
   logic [4:0] later_step;
   logic       shift_by_4;
+  logic       capture_wide;
+  logic       snapshot_wide;                      // snapshot reaches past entry 24
 
   assign capture = bundle_take && bundle_pblk.isp && bundle_pblk.first_of_cu;
   assign later_fire = fire && block_later;
   assign capture_step = bundle_pblk.isp_vertical ? 5'd1 << bundle_pblk.log2w : 5'd1 << bundle_pblk.log2h;
   assign later_step = block.isp_vertical ? 5'd1 << block.log2w : 5'd1 << block.log2h;
   assign shift_by_4 = snapshot_pending >= 5'd4;
+  assign capture_wide = (bundle_pblk.isp_vertical ? bundle_pblk.cu_log2w : bundle_pblk.cu_log2h) > 3'd3;
+
+  always_ff @(posedge gclk) begin
+    if (rst) begin
+      snapshot_wide <= 1'b0;
+    end else if (capture) begin
+      snapshot_wide <= capture_wide;
+    end
+  end
 
   always_ff @(posedge gclk) begin
     if (rst) begin
@@ -739,7 +795,8 @@ module ipr_refs
   end
 
   // Steps of 1 and 2 come only from CUs 4 or 8 high, whose blocks read entries below 16,
-  // so entries from 24 up move in steps of 4 alone.
+  // so entries from 24 up move in steps of 4 alone. Those entries are read only in CUs 16 or
+  // more on the snapshot side, and their gate stays closed for smaller ones.
   ipr_clock_gate u_gate_snapshot_low (
     .clk     (gclk),
     .en      (capture || snapshot_pending != 5'd0),
@@ -749,7 +806,7 @@ module ipr_refs
 
   ipr_clock_gate u_gate_snapshot_high (
     .clk     (gclk),
-    .en      (capture || shift_by_4),
+    .en      ((capture && capture_wide) || (shift_by_4 && snapshot_wide)),
     .test_en (scan_en),
     .gclk    (snapshot_high_clk)
   );
