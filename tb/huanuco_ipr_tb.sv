@@ -772,6 +772,16 @@ module huanuco_ipr_tb;
     // 2-wide sub-partitions 64 high at angle 2, whose PDPC left taps lie 16 to 19 samples below the
     // beat's first: the widest reach of the side window
     stream.pin(ISP, 160, 0, 8, 64, 52, 1);
+
+    // Later sub-partitions that read the snapshot up to twice the CU side: a 16x8 column split at
+    // mode 66 below the CTU's top edge with 32 samples above, and a 4x16 row split at mode 57 with
+    // 32 samples left
+    stream.pin(ISP, 96, 16, 16, 8, 66, 1);
+    stream.pin(ISP, 84, 0, 4, 16, 57, 0);
+
+    // 4-wide groups of 2-wide sub-partitions whose pad lies past the last loaded group
+    stream.pin(ISP, 152, 8, 4, 8, 60, 1);
+    stream.pin(ISP, 112, 16, 8, 8, 65, 1);
     stream.fill_picture();
     if (stream.pins.size() != 0) fail($sformatf("%0d pinned CUs do not fit the coding tree", stream.pins.size()));
     stream.isp_modes.delete();
