@@ -136,8 +136,8 @@ set_false_path -setup -from [get_ports scan_en]
 estimate_parasitics -placement
 
 # TIMING REPAIR
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS)
-repair_timing -setup -setup_margin $::env(SETUP_MARGIN_PS)
+flow_repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS)
+flow_repair_timing -setup -setup_margin $::env(SETUP_MARGIN_PS)
 detailed_placement
 check_placement -verbose
 

@@ -137,6 +137,48 @@ proc flow_check_constrained {} {
   }
 }
 
+# SCAN ENABLE TREE
+# The nets of the scan enable, from its port through buffers and inverters to the enable pins.
+proc flow_scan_enable_nets {} {
+  set block [ord::get_db_block]
+  set nets [list [[$block findBTerm scan_en] getNet]]
+  set found {}
+  while {[llength $nets]} {
+    set further {}
+    foreach net $nets {
+      lappend found $net
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        if {[regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
+          set output [[$inst findITerm Y] getNet]
+          if {$output ne "NULL"} {
+            lappend further $output
+          }
+        }
+      }
+    }
+    set nets $further
+  }
+  return $found
+}
+
+# TIMING REPAIR
+# The scan enable's tree is held while timing is repaired. scan_en has no setup check in the flow,
+# yet the setup repair after the clock tree removed tree buffers and hung their loads on leaf nets,
+# which then drove up to 32 pins against the tree's 25 (run 018). Design repair still sizes and
+# splits the tree for slew.
+proc flow_repair_timing {args} {
+  set held [flow_scan_enable_nets]
+  foreach net $held {
+    $net setDoNotTouch 1
+  }
+  repair_timing {*}$args
+  foreach net $held {
+    $net setDoNotTouch 0
+  }
+}
+
 # REPAIR ON A ROUTED DESIGN
 # One round of slew, setup and hold repair on the parasitics that the timer holds. Cells that the round
 # does not touch are locked during legalization, and nets on new, resized or moved cells are routed
@@ -155,8 +197,8 @@ proc flow_repair_routed {drc_report hold_margin {edits ""}} {
     uplevel #0 [list source $edits]
   }
   repair_design
-  repair_timing -setup -setup_margin $::env(SETUP_MARGIN_PS)
-  repair_timing -hold -hold_margin $hold_margin
+  flow_repair_timing -setup -setup_margin $::env(SETUP_MARGIN_PS)
+  flow_repair_timing -hold -hold_margin $hold_margin
 
   set locked {}
   foreach inst [$block getInsts] {
