@@ -173,7 +173,8 @@ export FINAL_NETLIST = $(FINAL_DIR)/$(DESIGN).v
 export SPEF_DIR = $(FINAL_DIR)/spef
 export CHECKS_DIR = $(BUILD_DIR)/checks
 
-CHECK_NAMES = vt_mix gating_share clock_tree_SS clock_tree_TT clock_tree_FF power_loads scan_shift reset_xcheck gate_rules
+CHECK_NAMES = vt_mix gating_share clock_tree_SS clock_tree_TT clock_tree_FF power_loads scan_shift reset_xcheck gate_rules \
+  floorplan_final
 .PHONY: $(CHECK_NAMES:%=check-%)
 
 # The checks run side by side, since the simulations take most of an hour each.
@@ -197,7 +198,8 @@ check-clock_tree_SS check-clock_tree_TT check-clock_tree_FF: check-clock_tree_%:
 	@CLOCK_CORNER=$* openroad -exit -no_init -no_splash scripts/clock_tree.tcl > $(CHECKS_DIR)/clock_tree_$*.log 2>&1; status=$$?; \
 	  grep -E '^(PASS|FAIL|clock_tree)' $(CHECKS_DIR)/clock_tree_$*.log || tail -5 $(CHECKS_DIR)/clock_tree_$*.log; exit $$status
 
-check-power_loads check-scan_shift check-reset_xcheck check-gate_rules: check-%:
+CHECK_NAMES = vt_mix gating_share clock_tree_SS clock_tree_TT clock_tree_FF power_loads scan_shift reset_xcheck gate_rules \
+  floorplan_final
 	@mkdir -p $(CHECKS_DIR)
 	@scripts/$*.sh > $(CHECKS_DIR)/$*.log 2>&1; status=$$?; cat $(CHECKS_DIR)/$*.log; exit $$status
 

@@ -26,6 +26,7 @@ verdict [expr {abs($aspect - $::env(CORE_ASPECT)) < 0.02 * $::env(CORE_ASPECT)}]
 set used 0.0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
+  if {[$master isFiller]} continue
   if {[$master getType] in {CORE CORE_WELLTAP BLOCK ENDCAP_PRE ENDCAP ENDCAP_POST} || [$master isCore] || [$master isBlock]} {
     set used [expr {$used + [flow_um [$master getWidth]] * [flow_um [$master getHeight]]}]
   }
@@ -108,7 +109,7 @@ set channel_y1 [expr {min($core_y1, [tcl::mathfunc::max {*}[lmap macro $weights 
 set channel_cells 0.0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
-  if {[$master isBlock]} continue
+  if {[$master isBlock] || [$master isFiller]} continue
   lassign [box_of [$inst getBBox]] x0 y0 x1 y1
   set x [expr {($x0 + $x1) / 2}]
   set y [expr {($y0 + $y1) / 2}]
@@ -159,13 +160,15 @@ verdict [expr {![llength $high]}] "signal pins at or under M7, supply pins on M9
 lassign [split $::env(SIGNAL_LAYERS) -] low top
 verdict [expr {[[[ord::get_db_tech] findLayer $top] getRoutingLevel] <= 7}] "signal routing $::env(SIGNAL_LAYERS) stays within M1-M7"
 set wired {}
+set decoder [odb::dbWireDecoder]
 foreach net [$block getNets] {
   if {[$net getSigType] in {POWER GROUND}} continue
   set wire [$net getWire]
   if {$wire eq "NULL"} continue
-  foreach shape [$wire getShapes] {
-    if {[$shape isVia]} continue
-    if {[[$shape getTechLayer] getRoutingLevel] > 7} {
+  $decoder begin $wire
+  while {[$decoder next] != $odb::dbWireDecoder_END_DECODE} {
+    set layer [$decoder getLayer]
+    if {$layer ne "NULL" && [$layer getRoutingLevel] > 7} {
       lappend wired [$net getName]
       break
     }
@@ -244,15 +247,38 @@ verdict [expr {[dict size $visited] == [llength $scan_flops] && !$repeated}] \
   "[dict size $visited] of [llength $scan_flops] scan flops on the chains, $repeated on more than one"
 verdict [expr {[tcl::mathfunc::max {*}$lengths] - [tcl::mathfunc::min {*}$lengths] <= 1}] "chain lengths $lengths"
 
-# The scan enable reaches the flops through a buffer tree.
+# SCAN ENABLE TREE
+# The enable reaches every scan-enable pin of the flops and clock gates through a tree of buffers,
+# none of whose nets drives more than the fanout limit. Repair may have added buffers and inverters.
+set tree_nets [flow_scan_enable_nets]
+set reached 0
 set widest 0
-foreach inst $scan_flops {
-  set net [[$inst findITerm SE] getNet]
-  if {$net ne "NULL"} {
-    set widest [expr {max($widest, [llength [$net getITerms]])}]
+set over {}
+foreach net $tree_nets {
+  set enables 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "SE"} {
+      incr enables
+    }
+  }
+  if {!$enables} continue
+  incr reached $enables
+  set pins [llength [$net getITerms]]
+  set widest [expr {max($widest, $pins)}]
+  if {$pins > $::env(MAX_FANOUT) + 1} {
+    lappend over "[$net getName]:$pins"
   }
 }
-verdict [expr {$widest <= $::env(MAX_FANOUT) + 1}] "scan enable nets drive at most $widest pins"
+set enable_pins 0
+foreach inst [$block getInsts] {
+  set iterm [$inst findITerm SE]
+  if {$iterm ne "NULL"} {
+    incr enable_pins
+  }
+}
+verdict [expr {$reached == $enable_pins}] "$reached of $enable_pins scan-enable pins on the scan_en tree"
+verdict [expr {![llength $over]}] \
+  "scan enable nets drive at most $widest pins, limit [expr {$::env(MAX_FANOUT) + 1}] ([llength $over] over: [lrange $over 0 9])"
 
 puts "$failures failed"
 if {$failures} {
