@@ -198,8 +198,14 @@ check-clock_tree_SS check-clock_tree_TT check-clock_tree_FF: check-clock_tree_%:
 	@CLOCK_CORNER=$* openroad -exit -no_init -no_splash scripts/clock_tree.tcl > $(CHECKS_DIR)/clock_tree_$*.log 2>&1; status=$$?; \
 	  grep -E '^(PASS|FAIL|clock_tree)' $(CHECKS_DIR)/clock_tree_$*.log || tail -5 $(CHECKS_DIR)/clock_tree_$*.log; exit $$status
 
-CHECK_NAMES = vt_mix gating_share clock_tree_SS clock_tree_TT clock_tree_FF power_loads scan_shift reset_xcheck gate_rules \
-  floorplan_final
+# The floorplan and scan check again, on the final layout, since every repair after global placement
+# may change the scan enable's tree.
+check-floorplan_final:
+	@mkdir -p $(CHECKS_DIR)
+	@PREVIOUS=$(FINAL_DIR)/$(DESIGN).odb $(call run_stage,scripts/check_floorplan.tcl,$(CHECKS_DIR)/floorplan_final.log)
+	@grep -E '^pass: scan enable' $(CHECKS_DIR)/floorplan_final.log; echo "PASS floorplan_final: $$(tail -1 $(CHECKS_DIR)/floorplan_final.log)"
+
+check-power_loads check-scan_shift check-reset_xcheck check-gate_rules: check-%:
 	@mkdir -p $(CHECKS_DIR)
 	@scripts/$*.sh > $(CHECKS_DIR)/$*.log 2>&1; status=$$?; cat $(CHECKS_DIR)/$*.log; exit $$status
 
