@@ -130,6 +130,26 @@ other inputs      ignored; a beat offered at edge R is not taken
 scan_out          the last flop of each chain, as in any cycle
 ================  ==========================================================
 
+``rst_n`` is the only reset, and the bench's ``reset`` run tests it alone in
+mid-traffic. Every run also starts with a reset of 4 edges.
+
+===========================================  ======================================================
+Case                                         Where the bench checks it
+===========================================  ======================================================
+Reset with ``rec_out`` backed up and         first reset of ``run_reset``: fails unless a header was
+headers queued (3 edges)                     queued ahead of the residuals and ``rec_out`` held a beat
+Reset with every port busy (2 edges)         second reset: fails unless ``cmd_in_valid``,
+                                             ``res_in_valid`` and ``rec_out_valid`` were all high at
+                                             edge R
+Reset inside a weight load (1 edge)          third reset, followed by a full load again
+No transfer in reset, ``rec_out`` quiet      every edge from R to E + 1: readies and
+                                             ``rec_out_valid`` low, and no handshake at an edge that
+                                             samples ``rst_n`` low
+Access in the first allowed cycle            edge E + 2 after every reset: a command and a residual
+                                             must both be taken there, counted over all resets
+Correct output after the reset               every ``rec_out`` beat against the reference model
+===========================================  ======================================================
+
 Scan
 ----
 

@@ -199,3 +199,33 @@ at FF, functional mode unless noted).
      - 0
      - 20,956 um2
      - Rebuild from committed files on a new machine: the same layout as run 017; whole sign-off at commit 0000ea3 with the new isp case
+   * - `019 <019_power_by_unit.rst>`__
+     - eada087
+     - power analysis of run 018's layout
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 20,956 um2
+     - Power by unit, gate and register group: the partial load's clock is 4.2 of 8.2 mW; full-length reference reloads, side taps and always-on unit clocks are worth about 9 points; 50% needs 4.5 mW less ISP power
+   * - `020 <020_views_readback.rst>`__
+     - eada087
+     - views of run 018, read back
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 20,956 um2
+     - Liberty for each mode and corner within 0.8 ps of the routed design, except two clock-gate enable arcs that OpenROAD leaves untimed (+11.6 and +6.6 ps at SS)
+   * - `021 <021_scan_enable_and_grid.rst>`__
+     - eada087
+     - final, sign-off (slack, electrical)
+     - +21.8 ps
+     - 0
+     - +11.4 ps
+     - none
+     - 0
+     - 20,956 um2
+     - Scan enable's tree held through timing repair: no enable net over 25 pins at final (run 018: 8 nets of 26 to 32); IR at 28 mW of macros passes run 018's layout (VSS 2.78%), grid unchanged
