@@ -320,8 +320,10 @@ macros facing each other across 25 um, with the reference flops between and
 below them) and a 30 um strip for recon and the output FIFO at the east edge.
 Every macro is flush with the north edge, in R0 or MY. Each macro has a 2 um
 halo and a soft blockage along its pin edge sized for five hold buffers per
-input pin. ``cmd_in`` and ``res_in`` pins are on the west edge, ``rec_out``
-on the east, clock, reset and scan on the south, each scan chain's pins below
+input pin. ``cmd_in`` and ``res_in`` pins are on the west edge, ``res_in`` from
+y = 4 to 24 um and ``cmd_in`` from 56 to 120 um, and ``rec_out`` on the east
+edge from 2 to 116 um, all below y = 120 um, nearer the clock root than the
+north edge. Clock, reset and scan are on the south, each scan chain's pins below
 the strip of flops that it covers.
 
 Power grid and layers

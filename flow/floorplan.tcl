@@ -160,10 +160,12 @@ for {set chain 0} {$chain < $chains} {incr chain} {
   place_on_track "scan_out\[$chain\]" [expr {$strip_west + 0.75 * $core_width / $chains}]
 }
 
-set west_pins [get_ports {cmd_in_* res_in_*}]
-set east_pins [get_ports {rec_out_*}]
-set_io_pin_constraint -pin_names $west_pins -region left:*
-set_io_pin_constraint -pin_names $east_pins -region right:*
+# Data ports lie in the south half of their edges, near the clock root and the recon strip, with
+# the residuals lowest. Left free along the whole edge, the pins of run 022 moved north, the control
+# units followed them away from the root, and the clock tree missed 350 ps at SS.
+set_io_pin_constraint -pin_names [get_ports {res_in_*}] -region left:4-24
+set_io_pin_constraint -pin_names [get_ports {cmd_in_*}] -region left:56-120
+set_io_pin_constraint -pin_names [get_ports {rec_out_*}] -region right:2-116
 place_pins -hor_layers $::env(PIN_LAYER_HORIZONTAL) -ver_layers $::env(PIN_LAYER_VERTICAL) -corner_avoidance 2
 
 flow_check_macros
