@@ -88,7 +88,7 @@ requirements, after the first RTL was planned.
        specification; idle floor and energy per sample carried as budgets.
      - Power runs ``idle``, ``partial`` and ``workload`` on the placed, then
        the routed netlist.
-     - miss: partial load 83.1% of full on runs 017 and 018 (80.5% on run 013, 79.1% placed in run 010), limit 50%; idle 4.8%
+     - miss: partial load 68.8% of full on run 022 after the ISP path loads (83.1% on runs 017 and 018, 79.1% placed in run 010), limit 50%; idle 5.2%
    * - R9
      - A regular intra CU after a MIP CU has no neighbours upstream.
      - medium
@@ -129,12 +129,174 @@ requirements, after the first RTL was planned.
        and off the CTU's left edge).
      - pass
 
-The results come from the bench in the whole sign-off of run 018 (RTL of
-commit eada087, bench of commit 0000ea3) and from the project's own checks on
-that layout, which equals run 017's. R8 stays a
-miss: the partial load carries 2.40 ISP samples a nanosecond against 4.40
-samples of the mixed full load, and each ISP sample costs about 1.5 times a
-mixed one. A split of run 013's routed power by register group showed that
-the partial load would stay at 58.7% of the full load even with no angular
-power at all, so the fix is a change of the ISP datapath across refs, angular
-and recon, which was not made.
+Rows R1 to R11, S1 and S2 show the results of the whole sign-off of run 018
+(RTL of commit eada087, bench of commit 0000ea3) and of the project's checks
+on that layout. The bench results hold for the RTL of commit 63e9525 too
+(sign-off bench at commit 9504283). R8 stays a miss: after the ISP path loads
+(rows P1 to P9) the partial load is 68.8% of the full load on run 022, and 50%
+needs an ISP sample to cost no more than a mixed sample other than ISP (run
+019).
+
+Closure findings
+----------------
+
+A reading of the repository at commit 5fc6583 found the cases below. Rows C1
+to C6 give the fix at the cause and the run that shows it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 28 7 24 20 16
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+     - Result
+   * - C1
+     - Partial load at 83.1% of full; the split by register group behind
+       the diagnosis was run on run 013 and kept nowhere.
+     - high
+     - Power split by unit, gate and register group on the routed layout
+       (``scripts/power_split.py``, ``scripts/gate_shares.py``); the ISP path
+       loads only the reference entries that a block reads (rows P1 to P9).
+     - runs 019 and 025
+     - miss: partial load 68.8% of full on run 022 after the change (83.1% on run 018); the split is in run 019
+   * - C2
+     - The partial run offered ``res_in`` every other cycle and carried 2.40
+       samples a nanosecond, not half of the full load's 4.40.
+     - medium
+     - Credit pacing at 2.199 samples a nanosecond, half of run 018's
+       full-load rate; the ``workload`` run fails 1% off twice that pace and
+       the ``partial`` run above it.
+     - bench ``workload`` and ``partial``
+     - pass; the design takes the paced stream at 2.13 samples a nanosecond,
+       because its last 8x8 CUs split into 2-wide sub-partitions wait on the
+       turnaround
+   * - C3
+     - Equivalence of the RTL with the synthesized netlist let an RTL X take
+       any value, since four reads could pass an array end.
+     - medium
+     - The four reads (mip_mac weight index, mip_ups low select, recon FIFO
+       read, angular angle rank) are bounded; the job runs without the
+       setting.
+     - equivalence of the RTL with its synthesized netlist; bench
+     - pass: proved on commit 84e91ae; bench unchanged
+   * - C4
+     - Mutants ``|sram_ce`` stuck at 0 in the weight unit's gate enable and
+       ``cmd_in_valid`` stuck at 1 in the command unit's survive; no test
+       states the gating rules.
+     - medium
+     - The specification states that a macro's clock runs at every edge with
+       ``ce`` high and that every gate is closed once work has drained; checks
+       bound to the macro and gate cells judge both in the ``smoke``,
+       ``reset`` and ``idle`` runs.
+     - ``make checks`` (``gate_rules``)
+     - pass on the design; each mutant fails it (macro ``ce`` under a stopped
+       clock at edge 685 of ``smoke``; cmd unit gate open in the idle window
+       at edge 795). Sign-off's mutation check still counts both as
+       survivors, since its bench may not bind into the design.
+   * - C5
+     - Run 018's final layout has 8 scan enable nets of 26 to 32 pins against
+       the tree's 25, and the floorplan and scan check reads the global
+       placement only.
+     - medium
+     - Timing repair holds the scan enable's nets after the clock tree, at
+       global route and in every repair round; the check judges the whole
+       tree and also runs on the final layout.
+     - ``make checks`` (``floorplan_final``), run 021
+     - pass: at most 25 pins on the final layouts of runs 021 and 022; run 018's final layout fails the check
+   * - C6
+     - Clock-tree insertion at SS is 335.3 ps against 350, so a gate level
+       added for power would spend most of the margin.
+     - medium
+     - New gates are siblings of existing ones; every run reports insertion
+       and skew at each corner.
+     - ``make checks`` (``clock_tree_SS``, ``_TT``, ``_FF``)
+     - miss: run 022 reaches 372.9 ps at SS (TT 285.4, FF 235.1 ps); runs 023 and 024, 392.0 and 429.3 ps
+
+ISP path loads
+--------------
+
+The change of the ISP path (specification, ISP path loads) had its own review
+before its RTL was written, on the requirements and the changed
+specification alone. Rows P1 to P9 are its findings.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 28 7 24 20 16
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+     - Result
+   * - P1
+     - cmd and recon unit gates opened only on work cycles: after reset no
+       condition holds, the readies are never set, and at edge R a ready is
+       not cleared, so a beat is taken in reset.
+     - high
+     - The unit gates of cmd, recon and isp_seq are kept as they were.
+     - bench ``reset``
+     - pass
+   * - P2
+     - A WEIGHTS or CONFIG packet waiting on ``mip_busy`` or ``pipe_idle``
+       behind a closed cmd gate hangs; isp_seq can miss the single-cycle
+       ``mip_weights_done``.
+     - high
+     - As P1.
+     - bench ``mip``, ``workload``
+     - pass
+   * - P3
+     - The plan cannot reach 50%: the full load carries the same ISP work, so
+       an ISP sample must cost no more than a mixed sample that is not ISP.
+     - high
+     - The specification states the arithmetic; ``power_loads`` stays listed
+       with its figure.
+     - ``make checks`` (``power_loads``), run 025
+     - miss: 68.8% on run 022 (run 025)
+   * - P4
+     - Snapshot extent undefined: a 16x8 CU split into columns at mode 66
+       reads the CU's above entry 24 in its last sub-partition; a 4x16 CU
+       split into rows at mode 57 reads left rows 24 to 31.
+     - medium
+     - The first block of an ISP CU loads the snapshot side to twice the CU
+       side.
+     - bench ``isp`` pins both CUs
+     - pass
+   * - P5
+     - Group numbering not tied to entries: a 4x8 group at mode 60 would read
+       entry 8 and the pad at 9 from unloaded groups.
+     - medium
+     - Group ``g`` is entries ``4g + 1`` to ``4g + 4``, the corner loads with
+       every block, and the pad comes from ``blk_main_pad``.
+     - bench ``isp`` pins a 4x8 group at mode 60 and an 8x8 CU at mode 65
+     - pass
+   * - P6
+     - Raw port valids on unit gate enables break the registered-port budget.
+     - medium
+     - Moot with P1; the new enables come from ``fire``, ``take``,
+       ``advance`` and flops registered at the take.
+     - sign-off ``slack``
+     - not signed off; the flow closed setup after the clock tree on run 022
+   * - P7
+     - The left line's row shift with fewer segments was undefined.
+     - medium
+     - A plain shift toward entry 0; each take loads the line again.
+     - bench ``isp``, ``edges`` (4-wide blocks with gathered taps)
+     - pass
+   * - P8
+     - The claim that no gate level is added named neither the old gates nor
+       the new count.
+     - low
+     - 32 group gates in refs, 16 segment gates and 3 side gates in angular,
+       all siblings of existing gates.
+     - ``make checks`` (``clock_tree_*``, ``gating_share``)
+     - gating share 99.9%; insertion 372.9 ps at SS on run 022, with the tree's upper levels slower (run 024)
+   * - P9
+     - The averages of 18 and 17 entries were said of the full load.
+     - low
+     - They are the ISP blocks of both loads, which are the same blocks.
+     - run 019
+     - pass

@@ -304,6 +304,12 @@ registers the offsets and pass signals near their loads, with no change of any
 cycle count. The freeze now stands at commit eada087: 105,673 cells, 20,556 of
 them registers, and 20,956 um2 of cell area (15,338 um2 standard cells).
 
+Two later changes answer review findings: commit 84e91ae bounds four array
+reads (row C3), and commit 63e9525 loads only the reference entries that an
+ISP block reads (rows C1 and P1 to P9). Neither changes a cycle count. The
+RTL then gives 104,247 cells, 20,582 of them registers, and 20,869 um2 after
+synthesis.
+
 The outline stays as frozen above (the flow's ``CORE_FROZEN``), so the new
 RTL starts at 52.6% utilization in place of 52%. The floorplan stops if cells
 and macros fill more than 55% of the core. Any later change of the RTL needs
@@ -422,7 +428,10 @@ every cycle of both loads: their enables would have to cover the port ready
 flops through reset, commands that wait on ``mip_busy`` or ``pipe_idle``, and
 single-cycle pulses, for about 1.3 points of the ratio.
 
-These measures reach about 74% by the estimate of run 019, not 50%. The
+These measures reach about 74% by the estimate of run 019, not 50%. On the
+layout of run 022 they took 10.3% off an ISP sample, and the partial load
+came to 68.8% of the full load at the paced rate, 77.3% at the old one (run
+025). The
 partial load falls below half the full load only when an ISP sample costs no
 more than a mixed sample that is not ISP (1.75 pJ in run 019), about 55% less
 than now, because the full load carries the same ISP work.
