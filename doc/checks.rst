@@ -1,0 +1,69 @@
+The project's own checks
+========================
+
+Sign-off is the ``signoff`` command. Beside it we keep a few checks of our
+own for targets that sign-off does not measure. ``make checks`` runs them side
+by side on the final layout, and the floorplan check also runs in CI on the
+global placement. Each was seen to fail on a bad input, given in the last
+column.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 18 22 38
+
+   * - Check
+     - Script
+     - Run 022 (commit 9504283)
+     - Bad input that it failed on
+   * - SLVT at most 35% of standard cells
+     - ``scripts/vt_mix.py``
+     - pass, 10.8%
+     - run 009's layout with 30,000 RVT cells renamed to SLVT: 35.3%
+   * - At least 90% of flops behind a clock gate
+     - ``scripts/gating_share.tcl``
+     - pass, 99.9%
+     - run 009's layout with three angular gates bypassed: 86.4%
+   * - Insertion at most 350 ps, skew at most 80 ps, each corner
+     - ``scripts/clock_tree.tcl``
+     - fail at SS, 372.9 / 78.5 ps; TT and FF pass
+     - run 009's layout with 0.5 pF on one leaf net: 957.7 / 734.8 ps
+   * - Idle at most 15%, partial at most 50% of full load
+     - ``scripts/power_loads.sh``
+     - fail, partial 68.8%; idle 5.2%
+     - the real placed netlist of run 010 (79.1%), and a netlist whose cell
+       models raced
+   * - A pattern through every scan chain
+     - ``scripts/scan_shift.sh``
+     - pass, 21,642 bits
+     - one flop's scan enable tied low: 1,335 of 21,403 bits wrong; two links
+       swapped: chains not traced
+   * - No control output unknown after reset
+     - ``scripts/reset_xcheck.sh``
+     - pass
+     - the reset of ``rec_out_valid``'s flop tied off: unknown after edges 0
+       and 1
+   * - Macro enables under a running clock, every gate closed when idle
+     - ``scripts/gate_rules.sh`` with ``tb/ipr_gate_checks.sv``
+     - pass
+     - the two surviving control mutants: ``|sram_ce`` stuck at 0 in the
+       weight unit (macro ``ce`` under a stopped clock at edge 685 of
+       ``smoke``), ``cmd_in_valid`` stuck at 1 in the command unit (its gate
+       open in the idle window at edge 795)
+   * - Floorplan and scan targets, on the global placement (CI) and on the
+       final layout (``floorplan_final``)
+     - ``scripts/check_floorplan.tcl``
+     - global placement: pass (channel 56.7%); final: fail, MIP channel at
+       61.4% cell density (limit 60%), every other item passes
+     - a weight SRAM turned to R180: 2 failed; run 018's final layout: 8 scan
+       enable nets of 26 to 32 pins; a copy with one wire on M8
+
+The gating share counts a flop behind any gate, and every lower gate sits
+under a unit gate, so bypassing a lower gate alone does not show. The netlist
+simulations use cell models written from the Liberty functions, because the
+kit's own Verilog models update flops in the same region as clock gates and
+buffers, and a placed netlist failed the bench with them. The gate rules bind
+checks to the macro and clock gate cells, which sign-off's bench may not do,
+so sign-off's mutation check still counts the two mutants as survivors.
+
+The hand-off views are read back by ``scripts/views_readback.tcl`` outside
+``make checks`` (run 020).
