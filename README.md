@@ -35,7 +35,7 @@ commit. [runs/runs.rst](runs/runs.rst) has the records.
 | MIP rate, z-order 16x16 CUs | printed | 47.87 | 47.87 |
 | ISP turnaround | 9 cycles inside, 9 + 3 at the ports | 12 at the ports | 12 at the ports |
 | MIP loop, dependent sizeId 2 CU | 20 inside, 20 + 3 at the ports | 20 | 20 |
-| Mutants | 26 of 30, 14 of 20 in control | 30 of 30, 18 of 20 | not run at this commit (CI) |
+| Mutants | 26 of 30, 14 of 20 in control | 30 of 30, 18 of 20 | 29 of 30, 17 of 20 (CI at commit 9ce5b00) |
 | Coverage, lines and branches | 90% | 99.3%, 98.8% | 99.3%, 98.8% |
 | Cells after synthesis | lock 100,000, at most 1.5x | 105,673 | 104,247 |
 | Outline | die 249.10 x 167.94 um, goal 41,840 um2 | 41,834 um2 | 41,834 um2 |
@@ -112,9 +112,15 @@ Open:
 - The MIP channel holds 61.4% cell density on run 022's final layout (limit
   60%, 56.7% on its global placement), after isp_seq, refs and recon cells
   moved in.
-- Two control mutants still survive sign-off's mutation check (clock-gate
-  enables), because its bench may not bind into the design; the project's
-  gate rules catch both.
+- Four mutants survive sign-off's mutation check in CI at commit 9ce5b00,
+  none proved equivalent. The clock-gate enables ``|sram_ce`` (weights) and
+  ``cmd_in_valid`` (cmd) survive because its bench may not bind into the
+  design; the project's gate rules catch both. ``left_load[28]`` stuck at 1
+  in refs only loads a bundle group past the reference length, which the
+  channel defines as don't-care. Bit 4 of the constant 96 in angular's
+  segment 6 compare changes the load only for ``ref_h`` from 97 to 112, a
+  range that no block shape gives (``ref_h`` is 2 x nCbH, nCbH + nTbH up to
+  80, or the MIP height) and that the RTL's assertion on ``ref_h`` rules out.
 - The bundle and angular copies now leave entries past the reference lengths
   stale; nothing in the RTL asserts that no read goes past them. A bench run
   with random values loaded there passed bit-exact.
