@@ -65,9 +65,7 @@ foreach pin [all_registers -clock_pins] {
   }
 }
 set mean_arrival [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
-# Run 024 found no leaf within 100 ps of the mean among the 8 nearest to the line-buffer SRAMs, so
-# the buffer tries 24.
-set leaf_choices 24
+set leaf_choices 8
 
 set buffer_master [[ord::get_db] findMaster [lindex $::env(CLOCK_BUFFERS) 0]]
 if {$buffer_master eq "NULL"} {
