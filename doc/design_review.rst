@@ -213,7 +213,7 @@ to C6 give the fix at the cause and the run that shows it.
      - New gates are siblings of existing ones; every run reports insertion
        and skew at each corner.
      - ``make checks`` (``clock_tree_SS``, ``_TT``, ``_FF``)
-     - miss: run 022 reaches 372.9 ps at SS (TT 285.4, FF 235.1 ps); runs 023 and 024, 392.0 and 429.3 ps
+     - miss: run 022 reaches 372.9 ps at SS (TT 285.4, FF 235.1 ps); runs 023, 024 and 026, 392.0, 429.3 and 366.2 ps
 
 ISP path loads
 --------------

@@ -269,3 +269,13 @@ at FF, functional mode unless noted).
      - n/a
      - 20,869 um2
      - First design change of the ISP path, judged with all three loads: partial load 83.1% to 68.8% of full
+   * - `026 <026_column_and_leaves.rst>`__
+     - 63e9525
+     - final
+     - 0 (flow)
+     - 0 (flow)
+     - n/a
+     - none
+     - 0
+     - 20,869 um2
+     - rec_out column and 24 SRAM leaf choices: insertion 366.2 ps at SS, skew 50.8 ps, the whole tree about 30 ps late; floorplan check failed three items; both taken out

@@ -93,10 +93,12 @@ Open:
 
 - Clock tree of the current RTL: insertion at SS is 372.9 ps against 350 on
   run 022. Fixed pin ranges (run 023) and placing the output registers by
-  their pins (run 024) made it worse (392.0 and 429.3 ps). Even the earliest
-  clock pin now arrives after 294 ps (284 ps in run 018); the tree's upper
-  levels and the SRAM leaf choice are to be read on run 022's layout next.
-  The current RTL therefore has no sign-off.
+  their pins (run 024) made it worse (392.0 and 429.3 ps); the register
+  column with a wider SRAM leaf choice (run 026) gave 366.2 ps at a skew of
+  50.8 ps, but failed the floorplan check and was taken out. The earliest
+  clock pin arrives after 294 to 315 ps in these runs (284 ps in run 018), so
+  the whole tree is late; its upper levels are to be read next. The current
+  RTL therefore has no sign-off.
 - Partial-load power is 68.8% of full load (limit 50%, review R8), after one
   design change of the ISP path (run 025). An ISP sample must cost no more
   than a mixed sample other than ISP to reach 50% (run 019), and the measured
