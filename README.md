@@ -86,6 +86,9 @@ Closed:
   cycle (doc/integration.rst, Reset and weight load).
 - Hand-off views for func and shift at every corner, read back against the
   routed layout of run 018 (run 020).
+- CI (`.ci/run`) passed in a fresh clone of commit 9ce5b00 with an empty
+  HOME in 22 minutes; later commits change documents and run records, and
+  two flow settings that run 026 tried and that were taken out again.
 - The design is flat, one level, so flat timing across a hierarchy does not
   apply.
 
