@@ -13,7 +13,7 @@ column.
 
    * - Check
      - Script
-     - Run 022 (commit 9504283)
+     - Run 022 (commit e2a5a04)
      - Bad input that it failed on
    * - SLVT at most 35% of standard cells
      - ``scripts/vt_mix.py``

@@ -131,8 +131,8 @@ requirements, after the first RTL was planned.
 
 Rows R1 to R11, S1 and S2 show the results of the whole sign-off of run 018
 (RTL of commit eada087, bench of commit 0000ea3) and of the project's checks
-on that layout. The bench results hold for the RTL of commit 63e9525 too
-(sign-off bench at commit 9504283). R8 stays a miss: after the ISP path loads
+on that layout. The bench results hold for the RTL of commit 319d79a too
+(sign-off bench at commit e2a5a04). R8 stays a miss: after the ISP path loads
 (rows P1 to P9) the partial load is 68.8% of the full load on run 022, and 50%
 needs an ISP sample to cost no more than a mixed sample other than ISP (run
 019).

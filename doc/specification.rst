@@ -305,7 +305,7 @@ cycle count. The freeze now stands at commit eada087: 105,673 cells, 20,556 of
 them registers, and 20,956 um2 of cell area (15,338 um2 standard cells).
 
 Two later changes answer review findings: commit 84e91ae bounds four array
-reads (row C3), and commit 63e9525 loads only the reference entries that an
+reads (row C3), and commit 319d79a loads only the reference entries that an
 ISP block reads (rows C1 and P1 to P9). Neither changes a cycle count. The
 RTL then gives 104,247 cells, 20,582 of them registers, and 20,869 um2 after
 synthesis.

@@ -2,7 +2,7 @@ Run 023: data pins in fixed ranges
 ==================================
 
 Run 022's pin placer put the data pins north and took the control units with
-them. Commit 516b5a1 gives each port group a range of its edge, those of runs
+them. Commit fb897ee gives each port group a range of its edge, those of runs
 017 to 021: ``res_in`` at y = 4 to 24 um and ``cmd_in`` at 56 to 120 um on
 the west edge, ``rec_out`` at 2 to 116 um on the east edge. The build ran from
 synthesis in a fresh folder, with 8 threads.

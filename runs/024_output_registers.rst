@@ -2,7 +2,7 @@ Run 024: rec_out registers placed by their pins
 ===============================================
 
 Run 023 left the 113 ``rec_out`` registers spread over the north half, and
-the tree below recon's output gate set the latest clock pin. Commit f0150d7
+the tree below recon's output gate set the latest clock pin. Commit 5a0c27f
 placed each register in a column along the east edge, in the row of its pin,
 before the scan chains were stitched, fixed through timing-driven placement
 and released for legalization. The build started again from global placement.
@@ -21,13 +21,13 @@ where run 021 found leaves within 6 ps. On the final layout::
                   latest 429.3 ps at u_refs.u_line0.u_ram/clk
    FAIL clock_tree SS: insertion 429.3 ps (limit 350), skew 122.3 ps (limit 80)
 
-Commit 9ce5b00 takes the column out again. No sign-off ran on this layout.
+Commit 289dd98 takes the column out again. No sign-off ran on this layout.
 
 What runs 022 to 024 show together: the earliest clock pin at SS lies above
 300 ps in all three (284.4 ps in run 018), so the tree's upper levels are
 slower, not only the branches to the far registers. In run 023 the first
 leaf buffer of the root, ``clkbuf_leaf_0_core_clk``, drives 40.9 fF in 57.8
-ps. The RTL of commit 63e9525 adds 51 clock gates (537 in all, 486 before),
+ps. The RTL of commit 319d79a adds 51 clock gates (537 in all, 486 before),
 32 of them under refs' unit gate, and the tree builder spreads them over more
 buffers. The next step is to read the tree's upper levels and the SRAM leaf
 choice on run 022's layout, where the miss is smallest, before any further

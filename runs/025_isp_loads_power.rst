@@ -1,7 +1,7 @@
 Run 025: power of the ISP path loads, the first design change for R8
 ===================================================================
 
-The ISP path loads (specification, ISP path loads; RTL of commit 63e9525)
+The ISP path loads (specification, ISP path loads; RTL of commit 319d79a)
 address the largest excess that run 019 found in an ISP sample: every block
 loaded all 129 entries of both reference lines in refs and again in angular,
 and the side taps and the DC tree switched on beats that do not use them.

@@ -4,8 +4,8 @@ Run 026: output register column with a wider SRAM leaf choice
 Run 024 had placed the ``rec_out`` registers by their pins, which took recon's
 output gate off the latest clock path, but the line-buffer SRAMs then found
 no clock leaf within 100 ps of the registers' mean arrival among the 8
-nearest. Run 026 put the column back (commit ff133a8) and let each SRAM's
-clock buffer try the 24 nearest leaves (commit bb11a02). The build started
+nearest. Run 026 put the column back (commit 64d4d35) and let each SRAM's
+clock buffer try the 24 nearest leaves (commit b6d61b9). The build started
 again from global placement, with 8 threads.
 
 The SRAMs found good leaves::
@@ -28,7 +28,7 @@ The floorplan check on the final layout failed three items::
    pass: scan enable nets drive at most 25 pins, limit 25 (0 over: )
 
 The last item was not traced further. Placed WNS was -91.8 ps, as in run
-024, and the router left no violation. Commit 8acdc7b takes both changes out,
+024, and the router left no violation. Commit 39cb0d5 takes both changes out,
 so the flow is that of run 022 again. No sign-off ran on this layout.
 
 The earliest clock pin at SS is 315.4 ps here, against 284.4 ps in run 018:

@@ -229,8 +229,8 @@ at FF, functional mode unless noted).
      - 0
      - 20,956 um2
      - Scan enable's tree held through timing repair: no enable net over 25 pins at final (run 018: 8 nets of 26 to 32); IR at 28 mW of macros passes run 018's layout (VSS 2.78%), grid unchanged
-   * - `022 <022_full_9504283.rst>`__
-     - 63e9525
+   * - `022 <022_full_e2a5a04.rst>`__
+     - 319d79a
      - final, views, checks; sign-off stopped (memory)
      - 0 (flow)
      - 0 (flow)
@@ -240,7 +240,7 @@ at FF, functional mode unless noted).
      - 20,869 um2
      - Clean build of the ISP path loads: partial load 68.8%; clock insertion 372.9 ps at SS (limit 350) after the data pins moved north; placed WNS -60.0 ps
    * - `023 <023_pin_ranges.rst>`__
-     - 63e9525
+     - 319d79a
      - final
      - 0 (flow)
      - 0 (flow)
@@ -250,7 +250,7 @@ at FF, functional mode unless noted).
      - 20,869 um2
      - Data pins in fixed ranges: insertion 392.0 ps at SS, the rec_out registers spread over the north half
    * - `024 <024_output_registers.rst>`__
-     - 63e9525
+     - 319d79a
      - final
      - 0 (flow)
      - 0 (flow)
@@ -260,7 +260,7 @@ at FF, functional mode unless noted).
      - 20,869 um2
      - rec_out registers by their pins: line-buffer SRAM clocks 106 and 122 ps off the mean, insertion 429.3 ps; taken out again
    * - `025 <025_isp_loads_power.rst>`__
-     - 63e9525
+     - 319d79a
      - power analysis of run 022's layout
      - n/a
      - n/a
@@ -270,7 +270,7 @@ at FF, functional mode unless noted).
      - 20,869 um2
      - First design change of the ISP path, judged with all three loads: partial load 83.1% to 68.8% of full
    * - `026 <026_column_and_leaves.rst>`__
-     - 63e9525
+     - 319d79a
      - final
      - 0 (flow)
      - 0 (flow)

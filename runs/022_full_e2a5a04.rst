@@ -2,9 +2,9 @@ Run 022: clean build of the ISP path loads, clock tree over its limit
 =====================================================================
 
 The first clean build after the closure changes: the RTL with bounded array
-reads (commit 84e91ae) and the ISP path loads (commit 63e9525), the scan
-enable's tree held through timing repair (commit 86e7a7a), the views per mode
-and corner, and the new project checks. It ran at commit 9504283 with 8
+reads (commit 84e91ae) and the ISP path loads (commit 319d79a), the scan
+enable's tree held through timing repair (commit b7ca0ea), the views per mode
+and corner, and the new project checks. It ran at commit e2a5a04 with 8
 threads into an empty build folder and reached GDS and views in 23 minutes.
 
 Flow

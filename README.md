@@ -13,7 +13,7 @@ memories and two 256x128 above-line memories). The chip carries two copies.
 **Status: not signed off on the current RTL.** Sign-off passed on run 018 at
 commit 0000ea3 (RTL of commit eada087). Since then the RTL bounds four array
 reads and loads only the reference entries that an ISP block reads (commits
-84e91ae and 63e9525). Its layout (run 022, commit 9504283) misses the
+84e91ae and 319d79a). Its layout (run 022, commit e2a5a04) misses the
 clock-tree insertion limit at SS, 372.9 ps against 350, and its whole
 sign-off did not finish there (stopped for lack of memory, see run 022).
 Partial-load power fell from 83.1% to 68.8% of full load, against 50%, 5.8
@@ -24,7 +24,7 @@ Targets and results
 -------------------
 
 The signed-off column is run 018 (commit 0000ea3, RTL eada087, the sign-off
-with `--record`). The current column is run 022 (commit 9504283, RTL 63e9525),
+with `--record`). The current column is run 022 (commit e2a5a04, RTL 319d79a),
 with the project's checks on its layout and the sign-off bench at that
 commit. [runs/runs.rst](runs/runs.rst) has the records.
 
@@ -35,7 +35,7 @@ commit. [runs/runs.rst](runs/runs.rst) has the records.
 | MIP rate, z-order 16x16 CUs | printed | 47.87 | 47.87 |
 | ISP turnaround | 9 cycles inside, 9 + 3 at the ports | 12 at the ports | 12 at the ports |
 | MIP loop, dependent sizeId 2 CU | 20 inside, 20 + 3 at the ports | 20 | 20 |
-| Mutants | 26 of 30, 14 of 20 in control | 30 of 30, 18 of 20 | 29 of 30, 17 of 20 (CI at commit 9ce5b00) |
+| Mutants | 26 of 30, 14 of 20 in control | 30 of 30, 18 of 20 | 29 of 30, 17 of 20 (CI at commit 289dd98) |
 | Coverage, lines and branches | 90% | 99.3%, 98.8% | 99.3%, 98.8% |
 | Cells after synthesis | lock 100,000, at most 1.5x | 105,673 | 104,247 |
 | Outline | die 249.10 x 167.94 um, goal 41,840 um2 | 41,834 um2 | 41,834 um2 |
@@ -72,7 +72,7 @@ Closed:
   findings R1 to R7, R9 to R11, S1, S2, C2 to C5 and P1, P2, P4 to P9 pass
   their tests (doc/design_review.rst).
 - Full RTL, bit-exact in every bench run at the planned rates. The RTL was
-  frozen at eada087; commits 84e91ae (review finding C3) and 63e9525 (R8, C1)
+  frozen at eada087; commits 84e91ae (review finding C3) and 319d79a (R8, C1)
   changed it for review findings, with no cycle count changed.
 - The equivalence of the RTL with its synthesized netlist is proved without
   treating an RTL X as free (commit 84e91ae).
@@ -86,7 +86,7 @@ Closed:
   cycle (doc/integration.rst, Reset and weight load).
 - Hand-off views for func and shift at every corner, read back against the
   routed layout of run 018 (run 020).
-- CI (`.ci/run`) passed in a fresh clone of commit 9ce5b00 with an empty
+- CI (`.ci/run`) passed in a fresh clone of commit 289dd98 with an empty
   HOME in 22 minutes; later commits change documents and run records, and
   two flow settings that run 026 tried and that were taken out again.
 - The design is flat, one level, so flat timing across a hierarchy does not
@@ -117,7 +117,7 @@ Open:
 - The MIP channel holds 61.4% cell density on run 022's final layout (limit
   60%, 56.7% on its global placement), after isp_seq, refs and recon cells
   moved in.
-- Four mutants survive sign-off's mutation check in CI at commit 9ce5b00,
+- Four mutants survive sign-off's mutation check in CI at commit 289dd98,
   none proved equivalent. The clock-gate enables ``|sram_ce`` (weights) and
   ``cmd_in_valid`` (cmd) survive because its bench may not bind into the
   design; the project's gate rules catch both. ``left_load[28]`` stuck at 1
