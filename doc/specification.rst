@@ -352,9 +352,11 @@ weight read (218 ps clock-to-output at typical, 10% derate because the macro
 has only a typical view) goes straight into a register by each lane before
 the multipliers. Port budgets of 400 to 500 ps leave 450 to 550 ps inside, so
 every port is registered at the boundary. The clock tree has 350 ps of
-insertion and 80 ps of skew to spend: two levels of ICGx2 gates cost about
-140 ps of it at the slow corner, which leaves about 200 ps for the buffered
-tree from the south-edge clock pin across the 245 um core. Each SRAM is
+insertion and 80 ps of skew to spend, and a path from the south-edge clock
+pin to a register passes up to ten buffers and two or three clock gates. The
+tree's buffers and gates are therefore SLVT, which took the insertion at SS
+from 392.0 to 292.0 ps on one placement (run 027). The RTL instantiates its
+clock gates as LVT cells, and the clock tree stage swaps them. Each SRAM is
 clocked through a buffer of its own beside its clock pin, fed from the leaf of
 the tree that clocks it nearest to the registers' mean arrival; hung straight
 on a leaf, the SRAMs set the worst insertion and skew at SS (run 013).

@@ -25,10 +25,9 @@ export RCX_RULES = $(PLATFORM_DIR)/rcx_patterns.rules
 export LAYER_MAP = $(PLATFORM_DIR)/KLayout/asap7.lyt
 
 # CELLS
-# Flops and clock cells come from LVT alone. DFFHQx4 and the asynchronous flop have no scan twin.
+# Flops come from LVT alone. DFFHQx4 and the asynchronous flop have no scan twin.
 SEQUENTIAL_BARRED = $(foreach kind,DFF* DHL* DLL* SDF* ICG*,$(kind)_ASAP7_75t_R $(kind)_ASAP7_75t_SL)
 export DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_* DFFASRHQNx1_ASAP7_75t_* $(SEQUENTIAL_BARRED)
-export CLOCK_BUFFERS = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L
 export HOLD_BUFFER = BUFx2_ASAP7_75t_L
 export SCAN_ENABLE_BUFFER = BUFx4_ASAP7_75t_L
 export TAP_CELL = TAPCELL_ASAP7_75t_L
@@ -67,6 +66,10 @@ export CHANNEL_DENSITY_LIMIT = 0.60
 export MAX_FANOUT = 24
 
 # CLOCK TREE
+# The tree's buffers and clock gates are SLVT. In LVT the tree of run 027's placement reached 412 ps
+# at SS after routing, and in SLVT 307 ps (run 027).
+export CLOCK_BUFFERS = BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL
+export CLOCK_GATE_CELL = ICGx2_ASAP7_75t_L:ICGx2_ASAP7_75t_SL
 export MACRO_CLOCK_PIN = clk
 export CLOCK_WIRE_LAYER = M5
 export CLOCK_MAX_SKEW_PS = 60

@@ -10,6 +10,26 @@ foreach macro [flow_macros] {
   $iterm disconnect
 }
 
+# CLOCK GATE FLAVOR
+# The RTL instantiates its clock gates in the flops' flavor. They take the tree's faster flavor here,
+# since each gate is a level of the tree.
+lassign [split $::env(CLOCK_GATE_CELL) :] gate_from gate_to
+set gate_master [[ord::get_db] findMaster $gate_to]
+if {$gate_master eq "NULL"} {
+  flow_fail "no cell $gate_to for the clock gates"
+}
+set swapped 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq $gate_from} {
+    $inst swapMaster $gate_master
+    incr swapped
+  }
+}
+if {$swapped == 0} {
+  flow_fail "no clock gate $gate_from to swap"
+}
+puts "Clock gates: $swapped of $gate_from now $gate_to"
+
 # TREE
 set_wire_rc -clock -layer $::env(CLOCK_WIRE_LAYER)
 clock_tree_synthesis -buf_list $::env(CLOCK_BUFFERS) -root_buf [lindex $::env(CLOCK_BUFFERS) end] \

@@ -279,3 +279,13 @@ at FF, functional mode unless noted).
      - 0
      - 20,869 um2
      - rec_out column and 24 SRAM leaf choices: insertion 366.2 ps at SS, skew 50.8 ps, the whole tree about 30 ps late; floorplan check failed three items; both taken out
+   * - `027 <027_slvt_clock_tree.rst>`__
+     - 319d79a
+     - final
+     - -0.1 ps (flow)
+     - -0.2 ps (flow)
+     - +11.3 ps (flow)
+     - none
+     - 0
+     - 20,869 um2
+     - SLVT clock buffers and gates: insertion 292.0 ps at SS, skew 47.1 ps; setup closed by the routed repair
