@@ -41,11 +41,12 @@ test:
 early: $(LAYOUT_DIR)/2_1_global_place.odb
 	signoff run $(SIGNOFF_CONFIG) --early $(LAYOUT_DIR)/2_1_global_place.def --out $(BUILD_DIR)/signoff/early
 
-# The whole sign-off reads the files of the default build folder, so it starts from a clean one.
+# The whole sign-off reads the files of the default build folder, so it starts from a clean one. It
+# writes its figures to runs/signoff.csv.
 signoff:
 	$(MAKE) clean
 	$(MAKE) all
-	signoff run $(SIGNOFF_CONFIG) -j 4
+	signoff run $(SIGNOFF_CONFIG) -j 4 --record
 	$(MAKE) checks
 
 # STAMPS
