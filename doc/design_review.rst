@@ -300,3 +300,77 @@ specification alone. Rows P1 to P9 are its findings.
      - They are the ISP blocks of both loads, which are the same blocks.
      - run 019
      - pass
+
+Reference store clock
+---------------------
+
+The split of refs' unit clock (specification, Reference store clock) had its
+own review before its RTL was written, on the requirements and the changed
+specification alone. Rows B1 to B5 are its findings.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 28 7 24 20 16
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+     - Result
+   * - B1
+     - The saving split the old tree by its leaves. Two trees over the same
+       area can cost 1.4 times the wire of one, which leaves 0.17 mW in the
+       partial load, 0.24 mW in the full one and the ratio at 68.8%.
+     - low
+     - The estimate is a range. Its low end splits the tree by the minimum
+       spanning tree of each half's sinks on run 022's placement, 1.21 times
+       that of all sinks.
+     - run 022's placement and power by instance; bench ``partial`` and
+       ``workload`` for the gate shares
+     - estimate 0.23 to 0.30 mW partial, 0.34 to 0.41 mW full, ratio 68.6%
+       to 68.9%; not measured on a layout of the change
+   * - B2
+     - The store's paths into the bundle groups, the snapshot and the
+       line-buffer write data lose the common clock path below the old unit
+       gate, about 10 to 20 ps at SS, and the two trees may skew apart.
+     - medium
+     - Measured on run 022 at SS: worst setup slack from the store 149.9 ps
+       into the above groups, 172.5 ps into the left groups, 172.2 ps into the
+       line-buffer data and 689.3 ps or more into the snapshot and the copy.
+       The worst path's reconvergence credit is 17.5 ps, of which 7.6 ps stay
+       above the two gates.
+     - sign-off ``slack`` on the next layout
+     - not run; run 022 leaves about 140 ps after the lost credit
+   * - B3
+     - The idle figure was not recomputed against the lower full load.
+     - low
+     - Idle is 0.492 mW on run 022 and gains only the new gate's clock pin,
+       about 5.4% of the lower full load against the limit of 15%.
+     - ``make checks`` (``gate_rules``) holds both gates closed in the idle
+       run, and fails on a copy whose store gate opens in ``ST_IDLE``;
+       ``power_loads`` on the next layout
+     - gate rules pass; idle figure estimated
+   * - B4
+     - The unit gate's enable without ``wb_valid`` rests on the claim that
+       nothing else in refs loads on a write-back beat alone.
+     - low
+     - An assertion in refs holds that no state change, gate enable or macro
+       access of the unit clock comes while the unit gate is closed. Every
+       store gate's enable contains ``wb_valid`` or ``ctu_event``, which open
+       the store gate.
+     - every bench run; a copy of refs without ``snapshot_pending`` in the
+       enable fails bench ``smoke`` on the assertion, and one without
+       ``pblk_valid`` hangs it on the watchdog
+     - pass
+   * - B5
+     - The left-CTU copy at a CTU that starts with an EXTERNAL CU was not
+       covered by a test.
+     - low
+     - EXTERNAL blocks pass ``ST_EVAL`` with ``block_new_ctu``, so the copy
+       loads. Bench ``isp`` pins two CTUs that start with an EXTERNAL CU and
+       have an ISP CU at mode 34 on their left edge, whose corner comes from
+       the copy.
+     - bench ``isp``; a copy whose store gate opens on ``wb_valid`` alone
+       fails it
+     - pass

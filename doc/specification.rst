@@ -436,6 +436,88 @@ partial load falls below half the full load only when an ISP sample costs no
 more than a mixed sample that is not ISP (1.75 pJ in run 019), about 55% less
 than now, because the full load carries the same ISP work.
 
+Reference store clock
+~~~~~~~~~~~~~~~~~~~~~
+
+refs has two unit gates, siblings below the clock root. ``u_gate_store``
+clocks the reference store, whose 320 gates (128 top line, 128 left column,
+63 corner and the left-CTU copy) hold 3,510 flops. ``u_gate_unit`` clocks the
+rest of refs: the two line-buffer macros, 73 registers (the state machine,
+``pblk_ready``, the read counters, the rotation amounts, ``bundle_valid`` and
+the snapshot counters) and 73 gates (the block, CTU, word pair, held corner
+and stage registers, the 65 bundle groups and the ISP snapshot).
+
+The store loads only on a write-back beat and at a new CTU, and the rest of
+refs loads nothing on a write-back beat. With a single gate both halves were
+clocked whenever either had work. On run 022 that gate was open in 50.1% of
+the partial load's cycles, while write-back beats came in 26.7%.
+
+- ``u_gate_store`` opens on ``wb_valid || ctu_event``. ``wb_valid`` is
+  recon's write-back flop and ``ctu_event`` is ``state == ST_EVAL &&
+  block_new_ctu``, both registered. The store has no reset flops and needs
+  no reset term. Every store gate's own enable holds ``wb_valid`` or the
+  copy's ``ctu_event``, so none of them opens while this gate is closed.
+- ``u_gate_unit`` keeps its enable without ``wb_valid``: ``rst ||
+  pblk_valid || (pblk_next && state == ST_IDLE) || (state != ST_IDLE &&
+  state != ST_READ_WAIT) || bundle_valid || snapshot_pending != 0 ||
+  read_data_valid``. An assertion in refs holds that no state change, gate
+  enable or macro access of this half comes while the gate is closed.
+- The new gate takes ``core_clk`` and ``scan_en`` like every unit gate, at
+  the depth of ``u_gate_unit``, and the store gates stay one level below it.
+  No gate level is added.
+
+A write-back beat is still written at the edge that takes it from recon, so a
+bundle built at that edge reads it. At a new CTU both gates are open, because
+``ctu_event`` needs ``ST_EVAL``, and this holds for a CTU that starts with an
+EXTERNAL CU as well. Both gates are closed in the idle window. No register is
+added to or taken from any path, so a 16x16 MIP CU still takes 32 cycles, the
+MIP loop 20 and the ISP turnaround 9. Synthesis of this RTL gives 103,845
+cells, 20,582 of them registers, and 20,806 um2, against 104,247 cells and
+20,869 um2 before, from a different mapping of the same logic.
+
+The store's paths into the bundle groups, the snapshot and the line-buffer
+write data now start and end below different gates, so they lose the common
+clock path below ``u_gate_unit``. On run 022 at SS the worst of them had
+149.9 ps of setup slack, into an above group, with 17.5 ps of reconvergence
+credit, of which 7.6 ps lie above the two gates.
+
+The saving is estimated from run 022's power by instance and from the open
+shares of the gates in the bench's ``partial`` and ``workload`` runs on this
+RTL, which give the old gate the same shares as run 022's activity. Each half
+of the old tree is scaled by the share of its own gate. The high figure
+splits the tree by its leaves, and the low one by wire, taken as the minimum
+spanning tree of each half's sinks on run 022's placement (686 um for the
+store and 569 um for the rest, against 1,036 um for all 468 sinks), because
+the two halves overlap.
+
+=============================================  ===============  ===============
+Figure                                         Partial load     Full load
+=============================================  ===============  ===============
+Old unit gate open                             50.2%            73.9%
+Store gate open                                27.1%            55.4%
+Unit gate open                                 29.6%            23.0%
+Old tree and clock pins below the gate (mW)    0.688            1.015
+Saving (mW)                                    0.23 to 0.30     0.34 to 0.41
+=============================================  ===============  ===============
+
+The partial load would then be 68.6% to 68.9% of the full load, against
+68.8% on run 022, and idle about 5.4% of the full load. The change saves 3%
+to 5% of both loads but does not move their ratio, because the full load's
+dense write-back leaves the rest of refs idle in most of its cycles too.
+
+Two other measures were weighed and not taken.
+
+- Writing only the store entries that a block leaves behind would cut
+  top-line writes from 2,752 to 568 in the partial load, but from 11,392 to
+  1,136 in the full one. From run 022's power of the top-line flops and the
+  trees below their gates it would save about 0.14 and 0.45 mW, and the ratio
+  would rise to about 70.6%.
+- recon's unit gate is open in 99.3% of the partial load's cycles and 100% of
+  the full load's, but recon loads anything in only 64.8% and 68.4%. Closing
+  it in the others would gain about 0.3 points of the ratio and meets the
+  hazards that keep the unit gates of cmd, recon and isp_seq as they are (ISP
+  path loads).
+
 Loads for power
 ---------------
 

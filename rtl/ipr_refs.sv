@@ -55,15 +55,19 @@ module ipr_refs
     return {quotient[7:0], product[8:7], low};
   endfunction
 
-  // UNIT CLOCK
+  // UNIT CLOCKS
+  // The store loads only on write-back beats and at a new CTU, and nothing else in refs loads
+  // on a write-back beat, so the two have sibling gates.
   logic   gclk;
+  logic   store_clk;
   logic   unit_en;
   state_t state;
   logic   read_data_valid;
   logic [4:0] snapshot_pending;
+  logic   ctu_event;
 
   // a block that waits with its above row read only needs the clock for its take
-  assign unit_en = rst || wb_valid || pblk_valid || (pblk_next && state == ST_IDLE) || (state != ST_IDLE && state != ST_READ_WAIT)
+  assign unit_en = rst || pblk_valid || (pblk_next && state == ST_IDLE) || (state != ST_IDLE && state != ST_READ_WAIT)
                    || bundle_valid || snapshot_pending != 5'd0 || read_data_valid;
 
   ipr_clock_gate u_gate_unit (
@@ -73,15 +77,21 @@ module ipr_refs
     .gclk    (gclk)
   );
 
+  ipr_clock_gate u_gate_store (
+    .clk     (clk),
+    .en      (wb_valid || ctu_event),
+    .test_en (scan_en),
+    .gclk    (store_clk)
+  );
+
   // REFERENCE STORE
   sample_t [127:0] top_line;
   sample_t [127:0] left_col;
   sample_t [62:0]  corner_store;
   sample_t [31:0]  left_copy;
-  logic            ctu_event;
 
   ipr_refs_store u_store (
-    .clk          (gclk),
+    .clk          (store_clk),
     .rst          (rst),
     .scan_en      (scan_en),
     .wb_valid     (wb_valid),
@@ -1005,6 +1015,16 @@ module ipr_refs
   endproperty
 
   assert property (store_sides_aligned);
+
+  // Write-back beats open only the store's gate, so every other load in refs must come with the
+  // unit gate's enable.
+  property unit_clock_covers_loads;
+    @(posedge clk) disable iff (rst)
+      !unit_en |-> (next_state == state && !take && !prefetch && !ctu_event && !ctu_plan && !held_en && !stage_load
+                    && !fire && !read_data_valid && snapshot_pending == 5'd0 && !line_ce0 && !line_ce1);
+  endproperty
+
+  assert property (unit_clock_covers_loads);
 
   // The snapshot has finished its shift before the next sub-partition arrives, since that
   // waits for the write-back of the one before.

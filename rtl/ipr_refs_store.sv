@@ -2,7 +2,7 @@
 module ipr_refs_store
   import ipr_pkg::*;
 (
-  input  logic            clk,                    // unit clock of refs
+  input  logic            clk,                    // store clock of refs
   input  logic            rst,
   input  logic            scan_en,
   input  logic            wb_valid,

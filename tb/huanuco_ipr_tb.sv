@@ -786,6 +786,16 @@ module huanuco_ipr_tb;
     if (stream.pins.size() != 0) fail($sformatf("%0d pinned CUs do not fit the coding tree", stream.pins.size()));
     stream.isp_modes.delete();
 
+    // CTUs that start with an EXTERNAL CU, then an ISP CU on the CTU's left edge whose corner
+    // comes from the left-CTU copy
+    stream.configure(96, 64, 5);
+    stream.pin(EXT, 32, 0, 16, 16);
+    stream.pin(ISP, 32, 16, 16, 16, 34, 0);
+    stream.pin(EXT, 64, 32, 8, 8);
+    stream.pin(ISP, 64, 40, 8, 8, 34, 1);
+    stream.fill_picture();
+    if (stream.pins.size() != 0) fail($sformatf("%0d pinned CUs do not fit the coding tree", stream.pins.size()));
+
     release_reset(4);
     end_of_run();
     for (int m = 0; m < 67; m++) if (!stream.isp_mode_seen[m]) fail($sformatf("stimulus has no ISP CU of mode %0d", m));
