@@ -300,3 +300,64 @@ specification alone. Rows P1 to P9 are its findings.
      - They are the ISP blocks of both loads, which are the same blocks.
      - run 019
      - pass
+
+Angular registers by beat use
+-----------------------------
+
+The change of angular's register loads (specification, Angular registers by
+beat use) had its own review before its RTL went in, on the requirements
+and the changed specification alone. Rows A1 to A3 are its findings.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 28 7 24 20 16
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+     - Result
+   * - A1
+     - A planar CU split into rows 2 or 1 high (16x8, 8x8, 32x4) right after
+       a planar block with PDPC: were ``left_ref_q`` or ``top_ref_q`` an
+       operand of the planar sum, it would read the earlier block's values.
+     - medium
+     - The planar sum takes all four operands from ``operand_q`` at the tap
+       stage, and the two side references feed only the PDPC correction. The
+       specification says so.
+     - bench ``isp`` pins planar 16x16 and 32x16 row splits with PDPC, each
+       followed by planar 16x8, 8x8 and 32x4 row splits, and a DC 16x8 row
+       split after planar 16x2; assertion ``a_no_weight`` in every lane
+       (a block without PDPC weights no sample)
+     - pass; a lane that corrects planar blocks without PDPC from the held
+       terms fails the pinned picture alone at the first 16x2 block, and a
+       flag without ``pdpc_top`` fires the assertion in ``isp``
+   * - A2
+     - Mode 66 on an 8-wide sub-partition: a compare of the whole main
+       accumulator reloads ``coefficient_q`` on every beat although the
+       fraction stays 0, and puts up to 17 bits of compare into the
+       sequence stage.
+     - low
+     - ``seq_coefficient_new`` compares bits 4 to 0 of the accumulator only.
+     - assertion ``a_coefficient_held`` in every lane (a held coefficient
+       equals the one that the beat would load) in every bench run; bench
+       ``partial`` loads the coefficients on 226 of 456 beats
+     - pass; a compare of bits 3 to 0 fires the assertion in ``isp`` and
+       ``partial``
+   * - A3
+     - The saving's arithmetic: the stall share is 0.043 mW, the PDPC tree
+       share was counted whole although the remaining trees still span the
+       lanes, the new gates' clock pins were left out, and the window ratio
+       was inverted.
+     - low
+     - The specification gives the estimate part by part, with half of each
+       tree share, the new gates' pins and the 1,709-cycle window: 0.291 mW
+       partial, 0.149 mW full, 66.8%.
+     - run 022's split (run 025); the layout of this RTL is to be judged
+     - estimate only, not measured on a layout
+
+Two points could not be shown from the documents and are left to the first
+layout of this RTL: the unit gate's enable path from recon's
+``ang_pred_ready`` flop, which ends at a gate one level above the stage
+gates, and the zero input and bypass that each lane's PDPC stage gains.

@@ -436,6 +436,134 @@ partial load falls below half the full load only when an ISP sample costs no
 more than a mixed sample that is not ISP (1.75 pJ in run 019), about 55% less
 than now, because the full load carries the same ISP work.
 
+Angular registers by beat use
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+After the ISP path loads, angular is the largest row of the partial load:
+2.323 mW in its cells and 0.479 mW in the clock tree below its gates, of
+6.575 mW in all (run 025, on the layout of run 022). Its stage gates already
+open once a beat and no more. In the 1,709 cycles of the partial window the
+tap, filter, PDPC and output gates each ran in 456 cycles, one for each
+output beat. What is left to cut lies in registers that a beat clocks
+without using them, and in the unit clock while angular waits on recon. The
+figures below come from run 022's split by register group and from the
+bench's ``partial`` run on the RTL of commit cdef064 (86 blocks, 456 beats).
+
+- 464 of the 1,508 lane pipeline registers serve PDPC alone: the weight
+  exponents of the tap stage (``left_exponent_q``, ``top_exponent_q``), the
+  side references and exponents of the filter stage (``left_ref_q``,
+  ``top_ref_q``, ``left_exponent_r``, ``top_exponent_r``), and the correction
+  and weights of the PDPC stage (``pre_q``, ``left_weight_q``,
+  ``top_weight_q``). 368 of the 456 beats (80.7%) belong to blocks without
+  PDPC. These registers took 0.210 mW, 0.156 mW of it in their clock pins,
+  and about 0.074 mW of the tree below the tap, filter and PDPC gates.
+- The coefficient registers (``coefficient_q``, 256 flops, 0.207 mW with
+  their logic) load on every beat. Outside planar blocks a lane's four
+  coefficients depend only on the fraction bits of the main accumulator,
+  ``seq_main_acc[4:0]``, and on constants of the block. 230 of the 456
+  beats keep the fraction bits of the beat before them.
+- The angular unit gate was open in 1,271 cycles of the window (74.4%). In
+  385 of them the output register waits on recon (``ang_pred_valid`` high,
+  ``ang_pred_ready`` low) and no register of the unit changes. The full
+  load has no such cycle, since recon never waits there.
+
+Angular therefore clocks each register group only for the beats that use it.
+
+- A block flag ``blk_pdpc`` (``pdpc_left`` or ``pdpc_top`` of the block,
+  which covers planar and DC blocks that are 4 or more in both sizes) is
+  registered at the take. Three new gates load the PDPC registers of each
+  stage for beats of such blocks only: ``u_gate_tap_pdpc`` (enable
+  ``advance && blk_pdpc``), ``u_gate_filter_pdpc`` (``r1_valid && !stall &&
+  blk_pdpc``) and ``u_gate_pdpc_terms`` (``r2_valid && !stall &&
+  blk_pdpc``). In a block without PDPC these registers hold values of an
+  earlier block, so each lane passes its filtered sample on unchanged and
+  feeds zero in place of it into the correction adders, which then stay
+  still. With both weights zero the corrected sample would be
+  ``(64 * f + 32) >> 6 = f`` for the filtered sample ``f``, so the output
+  is the same.
+- The planar sum never reads these registers. Its four operands, including
+  the side tap, load into ``operand_q`` at the tap stage, and
+  ``left_ref_q`` and ``top_ref_q`` feed only the PDPC correction. Planar
+  blocks 1 or 2 high, which take no PDPC, therefore leave them alone.
+- A new gate ``u_gate_coefficient`` loads ``coefficient_q`` with enable
+  ``advance && (blk_planar || seq_coefficient_new)``. The flag
+  ``seq_coefficient_new`` moves with the sequence stage. It is set at the
+  take, and at every advance it takes ``main_acc_next[4:0] !=
+  seq_main_acc[4:0]``. The first beat of every block therefore loads its
+  coefficients, and a later beat loads them when its fraction bits differ
+  from those of the beat ahead of it. Blocks with an angle that is a
+  multiple of 32 load once. Planar coefficients depend on the sample
+  position, so planar blocks load on every beat as before.
+- The unit gate's enable becomes ``rst || take || (!ang_bundle_ready &&
+  !stall)``, where ``stall`` is ``ang_pred_valid && !ang_pred_ready``. It
+  was ``rst || busy || take || !ang_bundle_ready``, and ``busy`` implies
+  ``!ang_bundle_ready``. In a stall cycle every register on the unit clock
+  keeps its value. ``seq_valid``, ``seq_gap``, ``busy``,
+  ``ang_bundle_ready``, the stage valids and ``ang_pred_valid`` hold by
+  their own rules, and ``dc_phase`` is zero once two edges have followed
+  the take, while the first output beat comes five edges after it. Every
+  gate below
+  is closed as well, since each enable needs ``take``, ``advance``,
+  ``!stall`` or a nonzero ``dc_phase``. The registers keep their own hold
+  rules for a stall, so that their function does not rest on the gate,
+  although no clock edge now reaches them in a stall.
+
+Only one block is in angular at a time, because ``ang_bundle_ready`` stays
+low until the last beat of a block has left on ``ang_pred``. The block flags
+and ``seq_coefficient_new`` therefore never meet beats of two blocks.
+
+No gate level is added. The four new gates are siblings of ``u_gate_tap``
+under the angular unit gate, which then feeds 31 gates in place of 27.
+Their enables come from flops (``seq_valid``, ``seq_gap``, the stage valids,
+the block flags, ``seq_coefficient_new``) through a few gates, like those of
+the existing stage gates. The unit gate's enable now also depends on recon's
+``ang_pred_ready`` flop. It cannot be registered, because the gate must open
+again at the edge that takes the waiting beat. No register leaves the gated
+clocks, and no cycle count changes: the handshakes, valid flags and stages
+stay as they are, so the ISP turnaround of 9 cycles, the MIP loop of 20
+cycles and 32 cycles a 16x16 MIP CU hold. Synthesis of this RTL gives
+104,601 cells, 20,585 of them registers, and 20,886 um2, against 104,247,
+20,582 and 20,869 um2 before, and its estimate of the layout meets the clock
+with 2 ps to spare (4 ps before).
+
+The saving is estimated with the arithmetic of run 019, from the figures
+above:
+
+=========================  ===================================================  ========
+Part                       Computation                                          Partial
+=========================  ===================================================  ========
+PDPC register clock pins   0.156 mW x 0.807                                     0.126 mW
+``top_ref_q`` data         0.023 mW x 0.86 (its toggles on beats without PDPC)  0.020 mW
+PDPC share of stage trees  0.074 mW x 0.807 x 0.5 (the trees still span lanes)  0.030 mW
+Correction adders          at most 0.02 mW                                      0.010 mW
+Coefficient registers      (0.091 + 0.006) mW x 0.504 + 0.036 mW x 0.504 x 0.5  0.058 mW
+Stall cycles, tree         0.141 mW x 385 / 1,271                               0.043 mW
+Stall cycles, pins         27 gates and 10 flops on the unit clock              0.005 mW
+Clock pins of new gates    four gates on the unit clock                         -0.001 mW
+Total                                                                           0.291 mW
+=========================  ===================================================  ========
+
+A tree share goes by the number of flops below the gate (256 of the tap
+gate's 625 for the coefficients), and half of it is counted, since the
+trees that remain still span the eight lanes.
+
+The full load carries the same 456 ISP beats, spread over 2,794 / 1,709
+times the window, and it has no stall cycle. It falls by (0.291 - 0.048) x
+1,709 / 2,794 = 0.149 mW. The partial load would then be 6.284 mW of
+9.402 mW, 66.8% in place of 68.8%. The limit of 50% stays out of reach,
+since it needs about 2.6 mW out of ISP work alone.
+
+On the changed RTL the bench's ``partial`` run gives the clock counts that
+the estimate assumes: the unit clock runs in 886 cycles of the window in
+place of 1,271, the coefficients load on 226 beats, the PDPC registers on
+88, and every other gate runs as before.
+
+Three other measures were weighed and left out. The stage gates already
+follow the beats, so gating each stage by its own valid gains nothing.
+Leaving out the capture of a reference line that a block never reads
+applies to 10 of the 86 blocks. Holding the operands on DC beats and the
+unused taps of integer slopes touches 5.4% of the beats.
+
 Loads for power
 ---------------
 

@@ -306,15 +306,30 @@ module ipr_angular
   logic       clk_side;
   logic       clk_above_shift;
   logic       clk_left_shift;
+  logic       clk_coefficient;
+  logic       clk_tap_pdpc;
+  logic       clk_filter_pdpc;
+  logic       clk_pdpc_terms;
   logic       blk_side_used;                     // planar or PDPC, the users of side taps
+  logic       blk_pdpc;
+  logic       seq_coefficient_new;               // fraction moved since the beat ahead
+  logic       coefficient_load;
 
-  ipr_clock_gate u_gate_unit (.clk(clk), .en(rst || busy || take || !ang_bundle_ready), .test_en(scan_en), .gclk(clk_unit));
+  // Outside planar blocks the coefficients follow the fraction bits of the main accumulator alone.
+  assign coefficient_load = advance && (blk_planar || seq_coefficient_new);
+
+  // The unit clock stops while the output waits on recon, since every register below it holds then.
+  ipr_clock_gate u_gate_unit (.clk(clk), .en(rst || take || (!ang_bundle_ready && !stall)), .test_en(scan_en), .gclk(clk_unit));
   ipr_clock_gate u_gate_capture (.clk(clk_unit), .en(take), .test_en(scan_en), .gclk(clk_capture));
   ipr_clock_gate u_gate_left (.clk(clk_unit), .en(take || lf_shift), .test_en(scan_en), .gclk(clk_left));
   ipr_clock_gate u_gate_sequence (.clk(clk_unit), .en(take || advance), .test_en(scan_en), .gclk(clk_sequence));
   ipr_clock_gate u_gate_tap (.clk(clk_unit), .en(advance), .test_en(scan_en), .gclk(clk_tap));
   ipr_clock_gate u_gate_filter (.clk(clk_unit), .en(r1_valid && !stall), .test_en(scan_en), .gclk(clk_filter));
   ipr_clock_gate u_gate_pdpc (.clk(clk_unit), .en(r2_valid && !stall), .test_en(scan_en), .gclk(clk_pdpc));
+  ipr_clock_gate u_gate_coefficient (.clk(clk_unit), .en(coefficient_load), .test_en(scan_en), .gclk(clk_coefficient));
+  ipr_clock_gate u_gate_tap_pdpc (.clk(clk_unit), .en(advance && blk_pdpc), .test_en(scan_en), .gclk(clk_tap_pdpc));
+  ipr_clock_gate u_gate_filter_pdpc (.clk(clk_unit), .en(r1_valid && !stall && blk_pdpc), .test_en(scan_en), .gclk(clk_filter_pdpc));
+  ipr_clock_gate u_gate_pdpc_terms (.clk(clk_unit), .en(r2_valid && !stall && blk_pdpc), .test_en(scan_en), .gclk(clk_pdpc_terms));
   ipr_clock_gate u_gate_out (.clk(clk_unit), .en(r3_valid && !stall), .test_en(scan_en), .gclk(clk_out));
   ipr_clock_gate u_gate_dc (.clk(clk_unit), .en(blk_dc && dc_phase != 2'd0), .test_en(scan_en), .gclk(clk_dc));
   ipr_clock_gate u_gate_side (.clk(clk_unit), .en(advance && blk_side_used), .test_en(scan_en), .gclk(clk_side));
@@ -400,6 +415,7 @@ module ipr_angular
     blk_below_left <= below_left;
     blk_above_right <= above_right;
     blk_side_used <= is_planar || pdpc_left || pdpc_top;
+    blk_pdpc <= pdpc_left || pdpc_top;
     blk_left_segments <= left_segment_load;
   end
 
@@ -594,12 +610,14 @@ module ipr_angular
       seq_main_acc <= main_init;
       seq_side_acc <= 21'(inv_angle) + 21'd256;
       seq_main_base <= main_base_init;
+      seq_coefficient_new <= 1'b1;
     end else begin
       seq_x <= next_x;
       seq_y <= next_y;
       seq_main_acc <= main_acc_next;
       seq_side_acc <= side_acc_next;
       seq_main_base <= main_base_next;
+      seq_coefficient_new <= main_acc_next[4:0] != seq_main_acc[4:0];
     end
 
   // TAP WINDOWS
@@ -709,36 +727,42 @@ module ipr_angular
       .SIDE_REACH    (SIDE_REACH[g]),
       .GATHER_LENGTH (GATHER_LENGTH)
     ) u_lane (
-      .clk_tap     (clk_tap),
-      .clk_side    (clk_side),
-      .clk_filter  (clk_filter),
-      .clk_pdpc    (clk_pdpc),
-      .main_window (main_window),
-      .side_window (side_window),
-      .main_offset (tap_main_offset[g]),
-      .side_offset (tap_side_offset[g]),
-      .fraction    (tap_fraction[g]),
-      .x           (lane_x[g]),
-      .y           (lane_y[g]),
-      .column      (tap_column),
-      .left_line   (left[GATHER_LENGTH-1:0]),
-      .tap_angle   (blk_tap_angle),
-      .gather      (blk_gather),
-      .vertical    (blk_vertical),
-      .planar      (blk_planar),
-      .dc          (blk_dc),
-      .gauss       (blk_gauss),
-      .log2w       (blk_log2w),
-      .log2h       (blk_log2h),
-      .below_left  (blk_below_left),
-      .above_right (blk_above_right),
-      .corner      (blk_corner),
-      .dc_value    (dc_value),
-      .pdpc_left   (blk_pdpc_left),
-      .pdpc_top    (blk_pdpc_top),
-      .pdpc_corner (blk_pdpc_corner),
-      .pdpc_scale  (blk_pdpc_scale),
-      .prediction  (lane_prediction[g])
+      .clk_tap          (clk_tap),
+      .clk_side         (clk_side),
+      .clk_coefficient  (clk_coefficient),
+      .clk_tap_pdpc     (clk_tap_pdpc),
+      .clk_filter       (clk_filter),
+      .clk_filter_pdpc  (clk_filter_pdpc),
+      .clk_pdpc         (clk_pdpc),
+      .clk_pdpc_terms   (clk_pdpc_terms),
+      .coefficient_load (coefficient_load),
+      .main_window      (main_window),
+      .side_window      (side_window),
+      .main_offset      (tap_main_offset[g]),
+      .side_offset      (tap_side_offset[g]),
+      .fraction         (tap_fraction[g]),
+      .x                (lane_x[g]),
+      .y                (lane_y[g]),
+      .column           (tap_column),
+      .left_line        (left[GATHER_LENGTH-1:0]),
+      .tap_angle        (blk_tap_angle),
+      .gather           (blk_gather),
+      .vertical         (blk_vertical),
+      .planar           (blk_planar),
+      .dc               (blk_dc),
+      .gauss            (blk_gauss),
+      .log2w            (blk_log2w),
+      .log2h            (blk_log2h),
+      .below_left       (blk_below_left),
+      .above_right      (blk_above_right),
+      .corner           (blk_corner),
+      .dc_value         (dc_value),
+      .pdpc             (blk_pdpc),
+      .pdpc_left        (blk_pdpc_left),
+      .pdpc_top         (blk_pdpc_top),
+      .pdpc_corner      (blk_pdpc_corner),
+      .pdpc_scale       (blk_pdpc_scale),
+      .prediction       (lane_prediction[g])
     );
   end
 

@@ -9,8 +9,13 @@ module ipr_angular_lane
 ) (
   input  logic                       clk_tap,    // gated, loads when the sequence stage advances
   input  logic                       clk_side,   // clk_tap in planar and PDPC blocks only
+  input  logic                       clk_coefficient, // clk_tap when the coefficients can change
+  input  logic                       clk_tap_pdpc, // clk_tap in PDPC blocks only
   input  logic                       clk_filter, // gated, loads when the tap stage holds a beat
+  input  logic                       clk_filter_pdpc, // clk_filter in PDPC blocks only
   input  logic                       clk_pdpc,   // gated, loads when the filter stage holds a beat
+  input  logic                       clk_pdpc_terms, // clk_pdpc in PDPC blocks only
+  input  logic                       coefficient_load, // enable of clk_coefficient
   // sequence stage inputs
   input  sample_t [16:0]             main_window,
   input  sample_t [19:0]             side_window,
@@ -34,6 +39,7 @@ module ipr_angular_lane
   input  sample_t                    above_right, // p[nTbW][-1]
   input  sample_t                    corner,
   input  logic [9:0]                 dc_value,
+  input  logic                       pdpc,       // the block takes PDPC
   input  logic                       pdpc_left,
   input  logic                       pdpc_top,
   input  logic                       pdpc_corner, // modes 18 and 50 correct from the corner
@@ -275,9 +281,13 @@ module ipr_angular_lane
   always_ff @(posedge clk_side)
     side_q <= side_value;
 
-  always_ff @(posedge clk_tap) begin
+  always_ff @(posedge clk_tap)
     operand_q <= operand;
+
+  always_ff @(posedge clk_coefficient)
     coefficient_q <= coefficient;
+
+  always_ff @(posedge clk_tap_pdpc) begin
     left_exponent_q <= left_exponent;
     top_exponent_q <= top_exponent;
   end
@@ -299,8 +309,10 @@ module ipr_angular_lane
   logic [2:0]         left_exponent_r;
   logic [2:0]         top_exponent_r;
 
-  always_ff @(posedge clk_filter) begin
+  always_ff @(posedge clk_filter)
     pair_sum_q <= pair_sum;
+
+  always_ff @(posedge clk_filter_pdpc) begin
     left_ref_q <= side_q;
     top_ref_q <= vertical ? operand_q[0] : side_q;
     left_exponent_r <= left_exponent_q;
@@ -349,27 +361,43 @@ module ipr_angular_lane
   logic [2:0]         left_weight_q;
   logic [2:0]         top_weight_q;
 
-  always_ff @(posedge clk_pdpc) begin
+  always_ff @(posedge clk_pdpc)
     filtered_q <= filtered;
+
+  always_ff @(posedge clk_pdpc_terms) begin
     pre_q <= pre;
     left_weight_q <= pdpc_corner ? 3'd7 : left_exponent_r;
     top_weight_q <= pdpc_corner ? 3'd7 : top_exponent_r;
   end
 
+  // Without PDPC the terms hold an earlier block's values, so the filtered sample bypasses the
+  // correction, whose adders get zero and stay still. With both weights zero the correction
+  // would give the filtered sample anyway.
+  sample_t            correction_input;
   logic signed [20:0] corrected;
   logic signed [20:0] result;
 
   always_comb begin
-    corrected = (21'(filtered_q) <<< 6) + 21'(pre_q)
-              - 21'(weighted(left_weight_q, $signed({2'b0, filtered_q})))
-              - 21'(weighted(top_weight_q, $signed({2'b0, filtered_q})));
+    correction_input = pdpc ? filtered_q : '0;
+    corrected = (21'(correction_input) <<< 6) + 21'(pre_q)
+              - 21'(weighted(left_weight_q, $signed({2'b0, correction_input})))
+              - 21'(weighted(top_weight_q, $signed({2'b0, correction_input})));
     result = corrected >>> 6;
-    if (result < 0)
+    if (!pdpc)
+      prediction = filtered_q;
+    else if (result < 0)
       prediction = '0;
     else if (result > 21'sd1023)
       prediction = 10'd1023;
     else
       prediction = 10'(result);
   end
+
+  // ASSERTIONS
+  // A held coefficient is the one that the beat would load, and a block without PDPC weights nothing.
+  a_coefficient_held: assert property (@(posedge clk_tap) !coefficient_load
+    |-> {coefficient_q[0], coefficient_q[1], coefficient_q[2], coefficient_q[3]}
+        == {coefficient[0], coefficient[1], coefficient[2], coefficient[3]});
+  a_no_weight: assert property (@(posedge clk_tap) !pdpc |-> left_exponent == 3'd7 && top_exponent == 3'd7);
 
 endmodule

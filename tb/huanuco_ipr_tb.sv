@@ -786,6 +786,19 @@ module huanuco_ipr_tb;
     if (stream.pins.size() != 0) fail($sformatf("%0d pinned CUs do not fit the coding tree", stream.pins.size()));
     stream.isp_modes.delete();
 
+    // Planar sub-partitions 2 and 1 high, which take no PDPC, each right after planar ones with
+    // PDPC, and DC 2 high after planar 2 high
+    stream.configure(64, 32, 5);
+    stream.pin(ISP, 0, 0, 16, 16, 0, 0);
+    stream.pin(ISP, 16, 0, 16, 8, 0, 0);
+    stream.pin(ISP, 16, 8, 16, 8, 1, 0);
+    stream.pin(ISP, 0, 16, 16, 16, 0, 0);
+    stream.pin(ISP, 16, 16, 8, 8, 0, 0);
+    stream.pin(ISP, 32, 0, 32, 16, 0, 0);
+    stream.pin(ISP, 32, 16, 32, 4, 0, 0);
+    stream.fill_picture();
+    if (stream.pins.size() != 0) fail($sformatf("%0d pinned planar CUs do not fit the coding tree", stream.pins.size()));
+
     release_reset(4);
     end_of_run();
     for (int m = 0; m < 67; m++) if (!stream.isp_mode_seen[m]) fail($sformatf("stimulus has no ISP CU of mode %0d", m));
