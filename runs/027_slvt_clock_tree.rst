@@ -51,3 +51,18 @@ Not run on this layout: sign-off, the power loads and the bench on the final
 netlist. The run used the stage scripts with the new settings given in the
 environment rather than a build from synthesis, because the settings change no
 stage before the clock tree. A clean build of the closing RTL repeats it.
+
+Power
+-----
+
+``scripts/power_loads.sh`` on this layout, later the same day, with the
+split by unit of ``scripts/power_split.py``::
+
+   FAIL power_loads: full 9.702 mW, idle 0.578 mW (6.0% of full, limit 15%),
+        partial 6.748 mW (69.6% of full, limit 50%), extracted
+
+The faster tree costs power in every load. Its own rows come to 2.734,
+2.200 and 0.287 mW in the full, partial and idle loads, against 2.327, 1.916
+and 0.173 mW of the LVT tree of run 022 (run 025), and 0.13 mW of that is
+the SLVT leakage. The partial load's share rose from 68.8% to 69.6%. This
+layout is the reference for the second design change (run 028).

@@ -289,3 +289,13 @@ at FF, functional mode unless noted).
      - 0
      - 20,869 um2
      - SLVT clock buffers and gates: insertion 292.0 ps at SS, skew 47.1 ps; setup closed by the routed repair
+   * - `028 <028_reference_store_clock.rst>`__
+     - 7063c72
+     - final
+     - 0 (flow)
+     - 0 (flow)
+     - +10.8 ps (flow)
+     - none
+     - 0
+     - 20,806 um2
+     - Second design change for the partial load (the store's own gate): partial load 68.4% of full, from 69.6%
