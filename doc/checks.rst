@@ -55,7 +55,9 @@ column.
      - global placement: pass (channel 56.7%); final: fail, MIP channel at
        61.4% cell density (limit 60%), every other item passes
      - a weight SRAM turned to R180: 2 failed; run 018's final layout: 8 scan
-       enable nets of 26 to 32 pins; a copy with one wire on M8
+       enable nets of 26 to 32 pins; a copy with one wire on M8; run 029's
+       final layout with one clock gate's scan enable on a net of its own:
+       21,125 of 21,126 pins on the tree
 
 The gating share counts a flop behind any gate, and every lower gate sits
 under a unit gate, so bypassing a lower gate alone does not show. The netlist
