@@ -205,7 +205,7 @@ to C6 give the fix at the cause and the run that shows it.
        global route and in every repair round; the check judges the whole
        tree and also runs on the final layout.
      - ``make checks`` (``floorplan_final``), run 021
-     - pass: at most 25 pins on the final layouts of runs 021 and 022; run 018's final layout fails the check
+     - pass: at most 25 pins on the final layouts of runs 021, 022 and 029; run 018's final layout fails the check
    * - C6
      - Clock-tree insertion at SS is 335.3 ps against 350, so a gate level
        added for power would spend most of the margin.
@@ -213,7 +213,7 @@ to C6 give the fix at the cause and the run that shows it.
      - New gates are siblings of existing ones; every run reports insertion
        and skew at each corner.
      - ``make checks`` (``clock_tree_SS``, ``_TT``, ``_FF``)
-     - miss: run 022 reaches 372.9 ps at SS (TT 285.4, FF 235.1 ps); runs 023, 024 and 026, 392.0, 429.3 and 366.2 ps
+     - pass: 310.9 / 57.5 ps at SS, 238.7 / 45.0 at TT, 202.1 / 40.4 at FF on run 029, with SLVT buffers and clock gates (run 027); runs 022 to 026 missed at SS with LVT ones (366.2 to 429.3 ps)
 
 ISP path loads
 --------------
@@ -279,7 +279,7 @@ specification alone. Rows P1 to P9 are its findings.
      - Moot with P1; the new enables come from ``fire``, ``take``,
        ``advance`` and flops registered at the take.
      - sign-off ``slack``
-     - not signed off; the flow closed setup after the clock tree on run 022
+     - pass: sign-off setup +21.0 ps at SS on run 029
    * - P7
      - The left line's row shift with fewer segments was undefined.
      - medium
@@ -293,7 +293,7 @@ specification alone. Rows P1 to P9 are its findings.
      - 32 group gates in refs, 16 segment gates and 3 side gates in angular,
        all siblings of existing gates.
      - ``make checks`` (``clock_tree_*``, ``gating_share``)
-     - gating share 99.9%; insertion 372.9 ps at SS on run 022, with the tree's upper levels slower (run 024)
+     - pass: gating share 99.9%, insertion 310.9 ps at SS on run 029
    * - P9
      - The averages of 18 and 17 entries were said of the full load.
      - low
@@ -340,8 +340,8 @@ specification alone. Rows B1 to B5 are its findings.
        line-buffer data and 689.3 ps or more into the snapshot and the copy.
        The worst path's reconvergence credit is 17.5 ps, of which 7.6 ps stay
        above the two gates.
-     - sign-off ``slack`` on the next layout
-     - not run; run 022 leaves about 140 ps after the lost credit
+     - sign-off ``slack`` on the layout of the change
+     - pass: sign-off setup +21.0 ps at SS on run 029, whose worst path does not start in the store
    * - B3
      - The idle figure was not recomputed against the lower full load.
      - low

@@ -308,7 +308,11 @@ Two later changes answer review findings: commit 84e91ae bounds four array
 reads (row C3), and commit 319d79a loads only the reference entries that an
 ISP block reads (rows C1 and P1 to P9). Neither changes a cycle count. The
 RTL then gives 104,247 cells, 20,582 of them registers, and 20,869 um2 after
-synthesis.
+synthesis. Two further changes for the partial load, the reference store
+clock (commit 7063c72, rows B1 to B5) and angular's registers by beat use
+(commit de3d0b4, rows A1 to A3), change no cycle count either. The RTL of
+commit b02623d, which holds both, gives 105,441 cells, 20,584 of them
+registers, and 20,929 um2 after synthesis (run 029).
 
 The outline stays as frozen above (the flow's ``CORE_FROZEN``), so the new
 RTL starts at 52.6% utilization in place of 52%. The floorplan stops if cells
