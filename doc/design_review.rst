@@ -88,7 +88,7 @@ requirements, after the first RTL was planned.
        specification; idle floor and energy per sample carried as budgets.
      - Power runs ``idle``, ``partial`` and ``workload`` on the placed, then
        the routed netlist.
-     - miss: partial load 68.8% of full on run 022 after the ISP path loads (83.1% on runs 017 and 018, 79.1% placed in run 010), limit 50%; idle 5.2%
+     - miss: partial load 66.3% of full on run 029 after three design changes (83.1% on runs 017 and 018, 68.8% on run 022, 68.4% on run 028), limit 50%; idle 6.8%
    * - R9
      - A regular intra CU after a MIP CU has no neighbours upstream.
      - medium
@@ -132,10 +132,12 @@ requirements, after the first RTL was planned.
 Rows R1 to R11, S1 and S2 show the results of the whole sign-off of run 018
 (RTL of commit eada087, bench of commit 0000ea3) and of the project's checks
 on that layout. The bench results hold for the RTL of commit 319d79a too
-(sign-off bench at commit e2a5a04). R8 stays a miss: after the ISP path loads
-(rows P1 to P9) the partial load is 68.8% of the full load on run 022, and 50%
-needs an ISP sample to cost no more than a mixed sample other than ISP (run
-019).
+(sign-off bench at commit e2a5a04), and the whole sign-off passed again on
+run 029 (RTL of commit b02623d). R8 stays a miss after three design changes,
+the ISP path loads (rows P1 to P9), the reference store clock (rows B1 to B5)
+and angular's registers by beat use (rows A1 to A3): the partial load is
+66.3% of the full load on run 029, and 50% needs an ISP sample to cost no
+more than a mixed sample other than ISP (run 019).
 
 Closure findings
 ----------------
@@ -161,7 +163,7 @@ to C6 give the fix at the cause and the run that shows it.
        (``scripts/power_split.py``, ``scripts/gate_shares.py``); the ISP path
        loads only the reference entries that a block reads (rows P1 to P9).
      - runs 019 and 025
-     - miss: partial load 68.8% of full on run 022 after the change (83.1% on run 018); the split is in run 019
+     - miss: partial load 68.8% of full on run 022 after the change (83.1% on run 018), 66.3% on run 029 after two more changes; the split is in run 019
    * - C2
      - The partial run offered ``res_in`` every other cycle and carried 2.40
        samples a nanosecond, not half of the full load's 4.40.
@@ -254,8 +256,8 @@ specification alone. Rows P1 to P9 are its findings.
      - high
      - The specification states the arithmetic; ``power_loads`` stays listed
        with its figure.
-     - ``make checks`` (``power_loads``), run 025
-     - miss: 68.8% on run 022 (run 025)
+     - ``make checks`` (``power_loads``), runs 025, 028 and 029
+     - miss: 68.8% on run 022 (run 025), 66.3% on run 029 after two more changes
    * - P4
      - Snapshot extent undefined: a 16x8 CU split into columns at mode 66
        reads the CU's above entry 24 in its last sub-partition; a 4x16 CU
@@ -328,8 +330,8 @@ specification alone. Rows B1 to B5 are its findings.
        that of all sinks.
      - run 022's placement and power by instance; bench ``partial`` and
        ``workload`` for the gate shares
-     - estimate 0.23 to 0.30 mW partial, 0.34 to 0.41 mW full, ratio 68.6%
-       to 68.9%; not measured on a layout of the change
+     - measured on run 028: 0.44 mW partial, 0.47 mW full, ratio 69.6% to
+       68.4% (estimate 0.23 to 0.30 and 0.34 to 0.41 mW)
    * - B2
      - The store's paths into the bundle groups, the snapshot and the
        line-buffer write data lose the common clock path below the old unit
@@ -350,7 +352,7 @@ specification alone. Rows B1 to B5 are its findings.
      - ``make checks`` (``gate_rules``) holds both gates closed in the idle
        run, and fails on a copy whose store gate opens in ``ST_IDLE``;
        ``power_loads`` on the next layout
-     - gate rules pass; idle figure estimated
+     - gate rules pass; idle 7.0% of full on run 028 (6.0% on run 027), 0.053 mW of the rise in the tree above the gates
    * - B4
      - The unit gate's enable without ``wb_valid`` rests on the claim that
        nothing else in refs loads on a write-back beat alone.
@@ -428,10 +430,12 @@ and the changed specification alone. Rows A1 to A3 are its findings.
      - The specification gives the estimate part by part, with half of each
        tree share, the new gates' pins and the 1,709-cycle window: 0.291 mW
        partial, 0.149 mW full, 66.8%.
-     - run 022's split (run 025); the layout of this RTL is to be judged
-     - estimate only, not measured on a layout
+     - run 029 against run 028, with the split by unit
+     - measured: 0.268 mW partial, 0.111 mW full, ratio 68.4% to 66.3%
 
-Two points could not be shown from the documents and are left to the first
+Two points could not be shown from the documents and were left to the first
 layout of this RTL: the unit gate's enable path from recon's
 ``ang_pred_ready`` flop, which ends at a gate one level above the stage
-gates, and the zero input and bypass that each lane's PDPC stage gains.
+gates, and the zero input and bypass that each lane's PDPC stage gains. Run
+029 signed off with both, at +21.0 ps of setup at SS, its worst path in the
+MIP upsampler.

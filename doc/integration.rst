@@ -5,8 +5,8 @@ Huanuco-IPR is hardened once and placed twice in the decoder top, one copy for
 each pipe. Each copy writes and reads its own above line buffer, so a pipe must
 decode whole pictures or whole tiles. These notes give what the top owner
 needs to place, clock, supply and time the two copies. Layout figures come from
-run 018, the layout that signed off, and the views were read back in run 020.
-Figures marked "closing run" will be replaced by that run's.
+run 029, the closing layout, built by ``make signoff`` from a clean checkout,
+and its views were read back in run 030.
 
 What the decoder top provides
 -----------------------------
@@ -41,20 +41,21 @@ Clock
 
 ``core_clk`` enters on M5 at the middle of the south edge (x = 124.57 um), and
 the constraints assume a ``BUFx4_ASAP7_75t_L`` driving it. Every register,
-clock gate and SRAM hangs on its tree, and there is no other clock. The
-port budgets below count from the mean clock arrival at the block's
-registers, so the transform's and the filter's port registers should be
-balanced to that arrival.
+clock gate and SRAM hangs on its tree, and there is no other clock. The tree's
+buffers and clock gates are SLVT, for the reason given under Timing budgets in
+the specification (run 027). The port budgets below count from the mean clock
+arrival at the block's registers, so the transform's and the filter's port
+registers should be balanced to that arrival.
 
 ================================  ==================  ==================  ==================  ==========================
 Figure                            SS                  TT                  FF                  Source
 ================================  ==================  ==================  ==================  ==========================
-Insertion, latest clock pin       335.3 ps            249.1 ps            200.5 ps            run 018, ``make checks``
-Insertion, earliest clock pin     284.4 ps            210.2 ps            167.7 ps            run 018, ``make checks``
-Skew, all 20,562 clock pins       50.9 ps             38.9 ps             32.8 ps             run 018, ``make checks``
-Mean arrival at the registers     298.9 ps            221.7 ps            178.6 ps            run 018, sign-off
-Skew at the 540 port registers    24.2 ps             19.3 ps             16.2 ps             run 018, sign-off
-Clock tree path in the Liberty    246.7 to 316.2 ps   186.5 to 238.3 ps   152.9 to 194.0 ps   run 020, views
+Insertion, latest clock pin       310.9 ps            238.7 ps            202.1 ps            run 029, ``make checks``
+Insertion, earliest clock pin     253.4 ps            193.7 ps            161.8 ps            run 029, ``make checks``
+Skew, all 20,590 clock pins       57.5 ps             45.0 ps             40.4 ps             run 029, ``make checks``
+Mean arrival at the registers     275.1 ps            211.9 ps            178.1 ps            run 029, sign-off
+Skew at the 547 port registers    16.0 ps             12.7 ps             10.5 ps             run 029, sign-off
+Clock tree path in the Liberty    222.9 to 291.0 ps   174.3 to 226.9 ps   148.2 to 194.8 ps   run 030, views
 ================================  ==================  ==================  ==================  ==========================
 
 The limits are 350 ps of insertion and 80 ps of skew at every corner, and
@@ -76,27 +77,27 @@ at the block boundary. Minimum delays are 0 ps everywhere.
 ==================  =====  =====  ==================  ==========  ===========  ======================
 Ports               Edge   Layer  Pin centres (um)    Input (ps)  Output (ps)  Driver and load
 ==================  =====  =====  ==================  ==========  ===========  ======================
-cmd_in_*            west   M4     y 57.8 to 119.3     450         450          BUFx2 in, 5 fF out
-res_in_*            west   M4     y 6.3 to 20.5       400         400          BUFx2 in, 5 fF out
-rec_out_*           east   M4     y 2.0 to 115.5      500         500          BUFx2 in, 8 fF out
+cmd_in_*            west   M4     y 113.7 to 119.9    450         450          BUFx2 in, 5 fF out
+res_in_*            west   M4     y 7.6 to 23.9       400         400          BUFx2 in, 5 fF out
+rec_out_*           east   M4     y 2.0 to 116.0      500         500          BUFx2 in, 8 fF out
 core_clk            south  M5     x 124.57                                     BUFx4
 rst_n               south  M5     x 122.56            450                      BUFx2
 scan_en             south  M5     x 126.54            450 / 3000               BUFx2
 scan_in, scan_out   south  M5     x 6.0 to 243.1      450 / 3000  450 / 3000   BUFx2 in, 5 fF out
 ==================  =====  =====  ==================  ==========  ===========  ======================
 
-The scan budgets are given for func and shift. An input budget is the
-neighbour's share of the cycle after the mean clock arrival at the block's
-registers. The transform must have ``cmd_in`` valid within 450 ps and
-``res_in`` within 400 ps, and the block keeps the remaining 520 and 570 ps
-after 30 ps of uncertainty. An output budget is the neighbour's share for its
-wire and setup, so ``rec_out`` settles within 470 ps of the mean arrival and
-the readies within 520 and 570 ps. ``rec_out`` has the larger budget because
-the filter sits farther away. A minimum delay of 0 means that the block holds
-its inputs against a neighbour whose data changes at the mean clock arrival,
-and that the neighbour's capture registers must hold against outputs that
-change from the block's earliest clock-to-output (`Read back`_ gives these
-figures).
+Pin centres come from the LEF read back in run 030, and the scan budgets are
+given for func and shift. An input budget is the neighbour's share of the
+cycle after the mean clock arrival at the block's registers. The transform
+must have ``cmd_in`` valid within 450 ps and ``res_in`` within 400 ps, and the
+block keeps the remaining 520 and 570 ps after 30 ps of uncertainty. An output
+budget is the neighbour's share for its wire and setup, so ``rec_out`` settles
+within 470 ps of the mean arrival and the readies within 520 and 570 ps.
+``rec_out`` has the larger budget because the filter sits farther away. A
+minimum delay of 0 means that the block holds its inputs against a neighbour
+whose data changes at the mean clock arrival, and that the neighbour's capture
+registers must hold against outputs that change from the block's earliest
+clock-to-output (`Read back`_ gives these figures).
 
 Reset and weight load
 ---------------------
@@ -105,7 +106,7 @@ Reset and weight load
 samples it low, and edge E the first that samples it high again. After
 power-up the top applies this sequence with the clock running:
 
-#. ``scan_en`` low and ``rst_n`` low. Run 018's reset simulation held it for
+#. ``scan_en`` low and ``rst_n`` low. Run 029's reset simulation held it for
    5 edges and found no control output unknown after them.
 #. ``rst_n`` high. ``cmd_in_ready`` and ``res_in_ready`` rise at edge E + 1,
    so the first transfer can happen at edge E + 2.
@@ -163,30 +164,30 @@ ASAP7 scan flops have only QN, so a chain can invert.
 =====  ===========  ============  =====  =======
 Chain  scan_in x    scan_out x    Flops  Inverts
 =====  ===========  ============  =====  =======
-0      5.96 um      13.64 um      1,284  no
-1      21.28 um     28.96 um      1,285  yes
-2      36.59 um     44.22 um      1,285  yes
-3      51.90 um     59.53 um      1,285  yes
-4      67.16 um     74.84 um      1,284  no
-5      82.48 um     90.11 um      1,285  yes
-6      97.79 um     105.42 um     1,285  yes
-7      113.10 um    120.73 um     1,285  yes
-8      128.36 um    136.04 um     1,284  no
-9      143.68 um    151.31 um     1,285  yes
-10     158.99 um    166.62 um     1,285  yes
-11     174.25 um    181.93 um     1,285  yes
-12     189.56 um    197.24 um     1,284  no
-13     204.88 um    212.51 um     1,285  yes
-14     220.19 um    227.82 um     1,285  yes
-15     235.45 um    243.13 um     1,285  yes
+0      5.96 um      13.64 um      1,286  no
+1      21.28 um     28.96 um      1,287  yes
+2      36.59 um     44.22 um      1,286  no
+3      51.90 um     59.53 um      1,287  yes
+4      67.16 um     74.84 um      1,286  no
+5      82.48 um     90.11 um      1,287  yes
+6      97.79 um     105.42 um     1,286  no
+7      113.10 um    120.73 um     1,287  yes
+8      128.36 um    136.04 um     1,286  no
+9      143.68 um    151.31 um     1,287  yes
+10     158.99 um    166.62 um     1,286  no
+11     174.25 um    181.93 um     1,287  yes
+12     189.56 um    197.24 um     1,286  no
+13     204.88 um    212.51 um     1,287  yes
+14     220.19 um    227.82 um     1,286  no
+15     235.45 um    243.13 um     1,287  yes
 =====  ===========  ============  =====  =======
 
-Pin positions are the centres on the south edge (run 020, LEF), and the
-lengths and inversions come from run 018's ``make checks``
-(``scripts/scan_chains.py``). The chains hold 20,556 flops, so a full load
-takes 1,285 shift cycles. Run 018's shift simulation passed a pattern through
-every chain, 21,604 bits at the outputs over 2,634 cycles, none wrong. Shift setup had 6.47 ns of slack at SS
-and hold 10.6 ps at FF in sign-off (run 018).
+Pin positions are the centres on the south edge (run 030, LEF), and the
+lengths and inversions come from run 029's ``make checks``
+(``scripts/scan_chains.py``). The chains hold 20,584 flops, so a full load
+takes 1,287 shift cycles. Run 029's shift simulation passed a pattern through
+every chain, 21,640 bits at the outputs over 2,638 cycles, none wrong. Shift
+setup had 6.47 ns of slack at SS and hold 9.9 ps at FF in sign-off (run 029).
 
 Power and supplies
 ------------------
@@ -199,27 +200,26 @@ block's own straps under them and is no pin.
 =====================================  ==================  ======================================
 Figure                                 Value               Source
 =====================================  ==================  ======================================
-Full load, standard cells              9.90 mW             run 018, ``make checks`` (closing run)
-Idle, standard cells                   0.48 mW, 4.8%       run 018, ``make checks`` (closing run)
-Partial load, standard cells           8.23 mW, 83.1%      run 018, ``make checks`` (closing run)
-Macros beside the full load            5.66 mW, estimate   run 018, ``make checks`` (closing run)
-Whole workload run with macros, TT     18.01 mW, of which  run 018, sign-off (closing run)
-                                       8.18 mW macros
-Static IR drop, VDD                    1.21% (8.45 mV)     run 018, sign-off (closing run)
-Static IR drop, VSS                    0.92% (6.42 mV)     run 018, sign-off (closing run)
+Full load, standard cells              9.12 mW             run 029, ``make checks``
+Idle, standard cells                   0.62 mW, 6.8%       run 029, ``make checks``
+Partial load, standard cells           6.04 mW, 66.3%      run 029, ``make checks``
+Macros beside the full load            2.93 mW, estimate   run 029, ``make checks``
+Whole workload run with macros, TT     43.39 mW, of which  run 029, sign-off
+                                       33.74 mW macros
+Static IR drop, VDD                    1.61% (11.3 mV)     run 029, sign-off
+Static IR drop, VSS                    2.73% (19.1 mV)     run 029, sign-off
 =====================================  ==================  ======================================
 
 The three figures are standard-cell power from routed activity (extracted
 wires, TT) over the bench's ``workload``, ``idle`` and ``partial`` runs, with
 the macros taken apart. The partial load misses the specification's 50% of
-full load, and the README lists it as open. The IR drop is static, at the
-workload's power, fed over the M9 pin shapes as ideal supplies. In run 018 the
-SRAMs drew what their typical Liberty gives. The closing run takes 4 mW for
-each 256x64 and 6 mW for each 256x128 macro instead, as the specification
-gives for IR analysis, so its drop will be larger. The chip's limit is 3% per
-rail from bump to cell, and the block's own drop adds to the top's. With run
-018's figures the top grid and bumps have 1.79% left on VDD and 2.08% on VSS
-above each copy.
+full load after three design changes, and the README lists it as open. Sign-off adds the specification's figures for IR
+analysis, 4 mW for each 256x64 and 6 mW for each 256x128 macro, to the 5.74 mW
+that the SRAMs' typical Liberty gives, which makes the 33.74 mW of macros
+above. The IR drop is static, at that workload power, fed over the M9 pin
+shapes as ideal supplies. The chip's limit is 3% per rail from bump to cell,
+and the block's own drop adds to the top's. With run 029's figures the top
+grid and bumps have 1.39% left on VDD and 0.27% on VSS above each copy.
 
 Two instances
 -------------
@@ -262,66 +262,69 @@ File                               Content
 =================================  ====================================================
 
 The top reads one Liberty file for each of its scenes, the file of that
-scene's mode and corner. The two modes give the same port arcs within
-0.01 ps, because ``scan_en`` selects no timing check of a flop, but the clock
-gates make their clock tree paths differ by up to 0.5 ps, and each file comes
-from its own mode's constraints. The setup and
-hold arcs of the Liberty already hold the block's 5% derate. Its
-clock-to-output arcs do not, and take the top's derate like any cell's, so
-the top derates the block's cell as its own (0.95 early, 1.05 late). Read so,
-the model matches the routed block (`Read back`_).
+scene's mode and corner. In run 029's views the two modes give the same port
+arcs, because ``scan_en`` selects no timing check of a flop, but the clock
+gates make their clock tree paths for a falling clock differ by up to 0.3 ps,
+and each file comes from its own mode's constraints. The setup and hold arcs
+of the Liberty already hold the block's 5% derate. Its clock-to-output arcs do
+not, and take the top's derate like any cell's, so the top derates the block's
+cell as its own (0.95 early, 1.05 late). Read so, the model matches the routed
+block (`Read back`_).
 
-``scan_en`` has no arc in either mode, because both modes hold it constant,
-so its tree to the scan flops and clock gates is not timed by these views.
-The constraint files name the register whose clock pin lies nearest the mean
-arrival at SS as the reference of every port budget, and they read without
-any file of the sign-off's. Read flat on the netlist with its SPEF in
-OpenROAD, the func file gives sign-off's hold within 1.2 ps and its SS setup
-6.8 ps worse (run 020). In shift, OpenROAD leaves every register behind a
-clock gate untimed, because ``scan_en`` holds the gates' test enable at 1 and
-it then passes no clock edge through an ICG cell. Flat shift timing in
-OpenROAD is therefore not a check of the block, while the shift Liberty files
-time the gated registers.
+``scan_en`` has no arc in either mode, because both modes hold it constant, so
+its tree to the scan flops and clock gates is not timed by these views. The
+constraint files name the register whose clock pin lies nearest the mean
+arrival at SS as the reference of every port budget, and they read without any
+file of the sign-off's. Read flat on the netlist with its SPEF in OpenROAD,
+the func file gives sign-off's hold within 0.3 ps and its SS setup 6.8 ps
+worse, +14.2 against +21.0 ps (run 030). In shift, OpenROAD leaves every
+register behind a clock gate untimed, because ``scan_en`` holds the gates'
+test enable at 1 and it then passes no clock edge through an ICG cell. Flat
+shift timing in OpenROAD is therefore not a check of the block, while the
+shift Liberty files time the gated registers.
 
 Read back
 ---------
 
-Run 020 read every view back as a parent does, one corner a session. The
-LEF matched the die and the pin plan. With the top's derate on the block's
-cell, each Liberty file's setup and hold at ``cmd_in`` and ``res_in`` and
-clock-to-output at ``rec_out`` matched the routed layout's own timing at the
-same corner within 0.8 ps, but for the setup of ``cmd_in_valid`` and
-``rec_out_ready``. Those also drive clock-gate enables, which OpenROAD does not
-time and the Liberty does, so the Liberty is up to 11.6 ps larger there, and
-right. The netlist read with each SPEF leaves no driver of a load
-unannotated.
+Run 030 read every view of run 029 back as a parent does, one corner a
+session. The LEF matched the die and the pin plan. With the top's derate on
+the block's cell, each Liberty file's setup and hold at every input and
+clock-to-output at every output matched the routed layout's own timing at the
+same corner within 1.1 ps, but for two arcs. The setup of ``rst_n`` is 6.3,
+4.6 and 3.8 ps larger in the Liberty at SS, TT and FF, and the hold of
+``rec_out_ready`` 3.6 and 2.0 ps larger at SS and TT. Both make the Liberty
+the more demanding side for the top, and their cause was not traced. The
+setup gaps of up to 11.6 ps at ``cmd_in_valid`` and ``rec_out_ready`` in run
+020, which ended at clock-gate enables, are gone. The netlist read with each
+SPEF leaves no driver of a load unannotated.
 
 ================  ==========================  ==========================  ==========================
 Arc (Liberty)     SS                          TT                          FF
 ================  ==========================  ==========================  ==========================
-cmd_in setup      0.1 ps (valid 82.1 ps)      -24.1 ps (valid 40.7 ps)    -34.5 ps (valid 21.3 ps)
-cmd_in hold       191.1 ps                    154.0 ps                    133.0 ps
-res_in setup      193.1 ps                    113.4 ps                    70.2 ps
-res_in hold       199.6 ps                    156.9 ps                    135.6 ps
-rec_out late      671.1 ps                    480.9 ps                    373.0 ps
-rec_out early     398.5 ps                    291.6 ps                    230.1 ps
+cmd_in setup      98.0 ps (valid 121.9 ps)    36.4 ps (valid 81.4 ps)     2.3 ps (valid 53.2 ps)
+cmd_in hold       182.7 ps                    149.7 ps                    133.5 ps
+res_in setup      213.0 ps                    144.6 ps                    111.9 ps
+res_in hold       150.1 ps                    134.1 ps                    125.6 ps
+rec_out late      630.2 ps                    467.3 ps                    380.2 ps
+rec_out early     350.6 ps                    261.6 ps                    211.9 ps
 ================  ==========================  ==========================  ==========================
 
 The figures are the worst over each port group, at 20 ps of transition, the
 func SDC's loads and the parent's derate, from the clock at the block's pin
-(run 020). Hold arcs of 130 to 200 ps mean that a neighbour's data must not
+(run 030). Hold arcs of 125 to 185 ps mean that a neighbour's data must not
 change until that long after the clock reaches this block's pin. A neighbour
 whose clock tree is balanced to the arrivals in `Clock`_ gives that by
-itself, since its registers are then clocked 179 to 299 ps after the root.
+itself, since its registers are then clocked 178 to 275 ps after the root.
 
 Estimates and what was not checked
 ----------------------------------
 
 - The SRAMs have a typical view only. Their timing at SS and FF is the
   typical view with twice the usual derate, so every path through them and
-  the Liberty's minimum period (983.9 ps at SS, run 020) are estimates. Their
-  power (8.18 mW and 5.66 mW above) and run 018's IR drop rest on that view
-  too, and are estimates.
+  the Liberty's minimum period (986.7 ps at SS, run 030) are estimates. Their
+  power in ``make checks`` rests on that view, and sign-off's on that view and
+  the specification's figures for IR analysis, so both powers and the IR drop
+  are estimates.
 - The GDS holds the SRAMs as empty cells, and the top's merge must put the
   memories' own layout in. Placement, routing, DRC and LVS around them rest
   on their LEF abstracts.
@@ -330,6 +333,8 @@ Estimates and what was not checked
 - No top exists yet, so neither copy has been timed with the transform or the
   filter, and hold between the copies' neighbours rests on the budgets and on
   the top balancing its clock to the arrivals above.
+- The cause of the two gaps between the Liberty and the routed design in
+  `Read back`_ was not traced.
 - The LEF carries no antenna figures (the kit has no antenna rules).
 - The shift Liberty was compared with the func Liberty, not with the routed
   design in shift.

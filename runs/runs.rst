@@ -299,3 +299,23 @@ at FF, functional mode unless noted).
      - 0
      - 20,806 um2
      - Second design change for the partial load (the store's own gate): partial load 68.4% of full, from 69.6%
+   * - `029 <029_close_b02623d.rst>`__
+     - b02623d
+     - final, sign-off
+     - +21.0 ps
+     - 0
+     - +9.9 ps
+     - none
+     - 0
+     - 20,929 um2
+     - Clean-checkout ``make signoff`` with all three design changes: SIGNOFF PASS; partial load 66.3% of full, from 68.4% (third design change)
+   * - `030 <030_views_readback_029.rst>`__
+     - b02623d
+     - views of run 029
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - Views read back: LEF and SDC as planned; Liberty within 1.1 ps but for two arcs (6.3 and 3.6 ps, the Liberty larger)
