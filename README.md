@@ -51,7 +51,7 @@ records.
 | Scan shift through 16 chains | every bit | 21,640 bits |
 | No control output unknown after reset | RTL and netlist | none |
 | Gating rules (macro enables, idle gates) | pass | pass |
-| Floorplan and scan targets | pass | pass (MIP channel 59.7% on the final layout, 55.0% on the global placement) |
+| Floorplan and scan targets | pass | pass (MIP channel 59.7% on the final layout; 55.0% on the global placement, CI at commit 56175df) |
 | Static IR drop, macros at 4 and 6 mW | at most 3% per rail | VDD 1.61%, VSS 2.73% |
 | Power, full load (standard cells) | figure | 9.121 mW |
 | Power, idle over full load | at most 15% | 6.8% |
