@@ -319,3 +319,13 @@ at FF, functional mode unless noted).
      - n/a
      - n/a
      - Views read back: LEF and SDC as planned; Liberty within 1.1 ps but for two arcs (6.3 and 3.6 ps, the Liberty larger)
+   * - `031 <031_release_1_0.rst>`__
+     - b02623d
+     - release of run 029
+     - +21.0 ps
+     - 0
+     - +9.9 ps
+     - none
+     - 0
+     - 20,929 um2
+     - ``signoff run --release`` on run 029's layout: SIGNOFF PASS, 30 recorded figures equal; release 1.0, tag v1.0

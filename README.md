@@ -10,13 +10,16 @@ memories and two 256x128 above-line memories). The chip carries two copies.
 
 ![Routed layout of run 029 (commit b02623d)](doc/layout.png)
 
-**Status: not signed off, one target missed.** A clean checkout of commit
-b02623d built by `make signoff` (run 029) gives SIGNOFF PASS with the locked
-limits, and every project check passes but one: the partial-load power is
-66.3% of the full load against 50%, after three reviewed design changes (runs
-025, 028 and 029). That target stays listed in `signoff/pending` with its
-figure and cause, so the design is not signed off. Hand-off goes on from this
-layout.
+**Status: release 1.0 (tag `v1.0`), not signed off, one target missed.** A
+clean checkout of commit b02623d built by `make signoff` (run 029) gives
+SIGNOFF PASS with the locked limits, and `signoff run --release` on that
+layout passes too (run 031). Every project check passes but one: the
+partial-load power is 66.3% of the full load against 50%, after three
+reviewed design changes (runs 025, 028 and 029). That target stays listed in
+`signoff/pending` with its figure and cause, so the design is not signed off.
+Release 1.0 hands off run 029's layout; the commit tagged `v1.0` differs from
+b02623d only in documents, run records, the pending list and the floorplan
+check's trace, none of them an input of the layout.
 
 Targets and results
 -------------------
@@ -60,7 +63,7 @@ records.
 Closed and open
 ---------------
 
-Closed:
+Closed in release 1.0:
 
 - Sign-off of the RTL of commit b02623d: SIGNOFF PASS on run 029, 28 groups
   passing, lock included.
