@@ -16,6 +16,12 @@ run_stage = $(PNR_TOOL) -exit -no_splash -threads $(THREADS) $(1) > $(2) 2>&1 \
 # else spend on timing, and buffers alone.
 export TOOL_CTS_OPTIONS = -max_skew $(CLOCK_MAX_SKEW_PS) -no_inverters
 
+# An option of the layout tool's own for every hold repair: ends that meet the hold margin get no
+# further padding against coupling, which no limit asks for. Without it the first routed round of
+# run 029 put 2,003 hold buffers before 88 ends that missed the margin, most of them in front of
+# scan inputs that met it (run 032).
+export TOOL_HOLD_OPTIONS = -hold_missed_only
+
 # Settings of the layout tool's own for every repair, read by each stage after the constraints.
 # Left empty: with tools/repair.tcl the repairs added enough buffers and upsized cells to
 # overflow global routing east of the line-buffer macros (run 006).
