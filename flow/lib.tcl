@@ -138,7 +138,22 @@ proc flow_check_constrained {} {
 }
 
 # SCAN ENABLE TREE
-# The nets of the scan enable, from its port through buffers and inverters to the enable pins.
+# The nets of the scan enable, from its port to the enable pins. Repair may put buffers and inverters
+# of any kind into the tree, clock inverters among them (run 029), so it is traced through every cell
+# with a single input.
+proc flow_single_input_output {inst} {
+  set inputs 0
+  set output NULL
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal]} {
+      incr inputs
+    } elseif {[$iterm isOutputSignal]} {
+      set output [$iterm getNet]
+    }
+  }
+  return [expr {$inputs == 1 ? $output : "NULL"}]
+}
+
 proc flow_scan_enable_nets {} {
   set block [ord::get_db_block]
   set nets [list [[$block findBTerm scan_en] getNet]]
@@ -149,12 +164,9 @@ proc flow_scan_enable_nets {} {
       lappend found $net
       foreach iterm [$net getITerms] {
         if {![$iterm isInputSignal]} continue
-        set inst [$iterm getInst]
-        if {[regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
-          set output [[$inst findITerm Y] getNet]
-          if {$output ne "NULL"} {
-            lappend further $output
-          }
+        set output [flow_single_input_output [$iterm getInst]]
+        if {$output ne "NULL"} {
+          lappend further $output
         }
       }
     }
@@ -173,9 +185,18 @@ proc flow_repair_timing {args} {
   foreach net $held {
     $net setDoNotTouch 1
   }
+  if {"-hold" in $args} {
+    lappend args {*}$::env(TOOL_HOLD_OPTIONS)
+  }
   repair_timing {*}$args
   foreach net $held {
     $net setDoNotTouch 0
+  }
+  set after [flow_scan_enable_nets]
+  set changed [expr {[llength $after] != [llength $held] || [lsort $after] ne [lsort $held]}]
+  puts "Scan enable: [llength $held] nets held through timing repair, [llength $after] after it"
+  if {$changed} {
+    flow_fail "timing repair changed the scan enable's tree"
   }
 }
 

@@ -63,36 +63,118 @@ proc scan_swap_flops {} {
 }
 
 # STITCH
-# The flops are cut into equal chains by x, so each chain covers a strip of the core. A chain runs
-# up the west half of its strip and down the east half, so that it starts and ends at the south
-# edge near its ports. SDFH has only QN, so every stage inverts.
+# Shift paths between flops under different clock gates keep the derates of the clock path below the
+# gates and need hold buffers (run 032), so the chains take the flops gate by gate. Each gate's flops
+# are cut by place into groups about the size of a leaf of the clock tree, which the tree builder
+# then mostly keeps on one leaf or on leaves of the same gate. The groups are cut by the x of their
+# centre into two columns a chain of equal flop counts, and the chains run up the even columns and
+# down the odd ones. The flops inside a group are taken nearest first. SDFH has only QN, so every
+# stage inverts.
+proc scan_centre {inst} {
+  set box [$inst getBBox]
+  list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+# Halves a set of flops across its longer side until no part holds more than size.
+proc scan_split {entries size} {
+  if {[llength $entries] <= $size} {
+    return [list $entries]
+  }
+  set xs [lmap entry $entries {lindex $entry 0}]
+  set ys [lmap entry $entries {lindex $entry 1}]
+  set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
+  set sorted [lsort -integer -index $axis $entries]
+  set half [expr {[llength $sorted] / 2}]
+  concat [scan_split [lrange $sorted 0 [expr {$half - 1}]] $size] [scan_split [lrange $sorted $half end] $size]
+}
+
+proc scan_gate_order {chains group_size} {
+  set by_gate {}
+  foreach flop [scan_flops] {
+    set clock [[$flop findITerm CLK] getNet]
+    set gate [$clock getName]
+    foreach iterm [$clock getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set gate [[$iterm getInst] getName]
+      }
+    }
+    dict lappend by_gate $gate [list {*}[scan_centre $flop] $flop]
+  }
+  set groups {}
+  dict for {gate entries} $by_gate {
+    foreach group [scan_split $entries $group_size] {
+      set x [expr {[tcl::mathop::+ {*}[lmap entry $group {lindex $entry 0}]] / [llength $group]}]
+      set y [expr {[tcl::mathop::+ {*}[lmap entry $group {lindex $entry 1}]] / [llength $group]}]
+      lappend groups [list $x $y $group]
+    }
+  }
+  puts "Scan: [dict size $by_gate] clock gates, [llength $groups] groups"
+
+  # Columns of equal flop counts
+  set count [llength [scan_flops]]
+  set columns [expr {2 * $chains}]
+  set in_column [lrepeat $columns {}]
+  set sum 0
+  foreach group [lsort -integer -index 0 $groups] {
+    set size [llength [lindex $group 2]]
+    set column [expr {min($columns - 1, (2 * $sum + $size) * $columns / (2 * $count))}]
+    lset in_column $column [concat [lindex $in_column $column] [list $group]]
+    incr sum $size
+  }
+
+  # Up the even columns and down the odd ones, nearest flop first inside a group
+  set sequence {}
+  set here {0 0}
+  for {set column 0} {$column < $columns} {incr column} {
+    set direction [expr {$column % 2 ? "-decreasing" : "-increasing"}]
+    foreach group [lsort -integer $direction -index 1 [lindex $in_column $column]] {
+      set left [lindex $group 2]
+      while {[llength $left]} {
+        set best 0
+        set best_distance inf
+        set index 0
+        foreach entry $left {
+          set distance [expr {abs([lindex $entry 0] - [lindex $here 0]) + abs([lindex $entry 1] - [lindex $here 1])}]
+          if {$distance < $best_distance} {
+            set best $index
+            set best_distance $distance
+          }
+          incr index
+        }
+        set here [lindex $left $best]
+        set left [lreplace $left $best $best]
+        lappend sequence [lindex $here 2]
+      }
+    }
+  }
+  return $sequence
+}
+
 proc scan_stitch_chains {chains} {
   set block [ord::get_db_block]
-  set entries {}
-  foreach flop [scan_flops] {
-    set box [$flop getBBox]
-    lappend entries [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}] $flop]
-  }
-  set entries [lsort -integer -index 0 $entries]
-  set count [llength $entries]
+  set sequence [scan_gate_order $chains 16]
+  set count [llength $sequence]
   set buffer_master [[ord::get_db] findMaster $::env(HOLD_BUFFER)]
+  set length 0
   for {set chain 0} {$chain < $chains} {incr chain} {
     set first [expr {$chain * $count / $chains}]
     set last [expr {($chain + 1) * $count / $chains - 1}]
-    set middle [expr {($first + $last + 1) / 2}]
-    set west [lsort -integer -index 1 [lrange $entries $first [expr {$middle - 1}]]]
-    set east [lsort -integer -decreasing -index 1 [lrange $entries $middle $last]]
     set previous [scan_port_net "scan_in\[$chain\]"]
-    set length 0
-    foreach entry [concat $west $east] {
-      set flop [lindex $entry 2]
+    set step 0
+    set place {}
+    foreach flop [lrange $sequence $first $last] {
       [$flop findITerm SI] connect $previous
       set output [$flop findITerm QN]
       set previous [$output getNet]
       if {$previous eq "NULL"} {
-        set previous [odb::dbNet_create $block "scan_chain_${chain}_[incr length]"]
+        set previous [odb::dbNet_create $block "scan_chain_${chain}_[incr step]"]
         $output connect $previous
       }
+      if {[llength $place]} {
+        lassign [scan_centre $flop] x y
+        incr length [expr {abs($x - [lindex $place 0]) + abs($y - [lindex $place 1])}]
+      }
+      set place [scan_centre $flop]
     }
 
     # The tie that held the scan output low gives way to a buffer from the chain's last flop.
@@ -111,6 +193,7 @@ proc scan_stitch_chains {chains} {
     $buffer setPlacementStatus PLACED
     puts "Scan: chain $chain has [expr {$last - $first + 1}] flops"
   }
+  puts "Scan: [format %.0f [flow_um $length]] um from flop to flop"
 
   # Ties that no longer drive anything go.
   foreach inst [$block getInsts] {
@@ -193,3 +276,4 @@ proc scan_enable_tree {fanout master_name} {
   puts "Scan: scan_en tree of $buffers buffers on $level levels"
   return $leaf_nets
 }
+

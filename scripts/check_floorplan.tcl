@@ -252,34 +252,7 @@ verdict [expr {[tcl::mathfunc::max {*}$lengths] - [tcl::mathfunc::min {*}$length
 # none of whose nets drives more than the fanout limit. Repair may have added buffers and inverters
 # of any kind, clock inverters among them (run 029), so the tree is traced through every cell with a
 # single input.
-proc single_input_output {inst} {
-  set inputs 0
-  set output NULL
-  foreach iterm [$inst getITerms] {
-    if {[$iterm isInputSignal]} {
-      incr inputs
-    } elseif {[$iterm isOutputSignal]} {
-      set output [$iterm getNet]
-    }
-  }
-  return [expr {$inputs == 1 ? $output : "NULL"}]
-}
-
-proc trace_tree {net} {
-  global tree_nets
-  lappend tree_nets $net
-  foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal]} {
-      set output [single_input_output [$iterm getInst]]
-      if {$output ne "NULL"} {
-        trace_tree $output
-      }
-    }
-  }
-}
-
-set tree_nets {}
-trace_tree [[$block findBTerm scan_en] getNet]
+set tree_nets [flow_scan_enable_nets]
 set reached 0
 set widest 0
 set over {}
