@@ -21,6 +21,9 @@ export TOOL_CTS_OPTIONS = -max_skew $(CLOCK_MAX_SKEW_PS) -no_inverters
 # overflow global routing east of the line-buffer macros (run 006).
 export TOOL_REPAIR_SETTINGS =
 
+# Settings of the layout tool's own for the sessions that write the hand-off views.
+export TOOL_VIEW_SETTINGS = tools/views.tcl
+
 # EQUIVALENCE
 run_equivalence = tools/equivalence.sh $(1)
 
