@@ -140,7 +140,7 @@ VIEW_MODES = func shift
 views: $(VIEWS_DIR)/views.done
 
 $(LAYOUT_DIR)/views.sum: $(FINAL_DIR)/$(DESIGN).def FORCE
-	$(call stamp,flow/views.tcl $(FLOW_COMMON) $(FINAL_DIR)/$(DESIGN).odb)
+	$(call stamp,flow/views.tcl $(TOOL_VIEW_SETTINGS) $(FLOW_COMMON) $(FINAL_DIR)/$(DESIGN).odb)
 
 $(VIEWS_DIR)/views.done: $(LAYOUT_DIR)/views.sum $(FINAL_DIR)/$(DESIGN).gds $(SPEF_FILES)
 	@mkdir -p $(@D)

@@ -12,6 +12,11 @@ set design $::env(DESIGN)
 read_spef $::env(FINAL_DIR)/spef/$corner.spef
 report_parasitic_annotation
 
+# TIMING SETTINGS
+# The layout tool's own settings make the model time the layout as sign-off does. They are not
+# optional, so a session without them stops here.
+source $::env(TOOL_VIEW_SETTINGS)
+
 # TIMING MODEL
 set library ${design}_${mode}_$corner
 write_timing_model -scene $corner -library_name $library $views/$library.lib
