@@ -82,6 +82,19 @@ Both rails now drop about 1%, at 43.2 mW, and the worst VSS point is a weight
 macro, as on VDD before. The margin to the specification's 3% grows from 0.27
 to 1.99 points on VSS.
 
+The new stacks are the old vias at more places. ``signoff run ... --only drc
+--out /var/cache/huanuco_ipr/ir_so_2`` passed, with the deck on 85 of the
+425 windows as in run 029's sign-off::
+
+   PASS  drc          3 of 3 items passed, 997 s
+           note: the deck ran on 85 of the die's 425 windows; --seed draws others
+           note: 62721 markers lie in 13 rules that stock blocks break too, and are not judged
+
+Run 029 had 59,709 such markers in the same 13 rules, though its windows may
+not be the same ones. Most of the rise is in
+V5.M6.AUX.2 (25,155 to 26,831) and V7.M8.AUX.2 (816 to 1,226), the enclosure
+rules of the stacks' cuts, which grow with the 60% more stacks.
+
 Results
 -------
 
@@ -110,9 +123,9 @@ at 63.5% against its bound of 64% and the MIP channel at 59.6%.
 Not run
 -------
 
-Only the ``ir`` group of sign-off and the floorplan check of the final layout
-ran on this layout. Timing, DRC, LVS and the rest of sign-off, the other
-checks of ``make checks`` and the views' read-back did not run, nor did a
-clean-checkout ``make signoff``. The new stacks are the same vias as before
-at more places, but the DRC deck has not seen them. The final utilization
-is 0.5 points under the floorplan check's bound.
+Of sign-off, only the ``ir`` and ``drc`` groups ran on this layout, and the
+deck saw a fifth of the die. Timing, LVS and the rest of sign-off, the
+checks of ``make checks`` other than the floorplan check, and the views'
+read-back did not run, nor did a clean-checkout ``make signoff``. The timing
+figures above are the flow's own. The final utilization is 0.5 points under
+the floorplan check's bound.
