@@ -341,8 +341,10 @@ Power grid and layers
 
 Signals route on M1 to M7 (M1 only for cell pins). The grid has M1 and M2
 rails on every row, M5 straps (0.12 um every 5.4 um) crossed by M6 straps
-(0.288 um every 5.4 um), and M8 and M9 straps of 1.6 um every 20 um, with the
-block's supply pins on M9. The macros join the grid through their M4 pins and
+(0.288 um every 5.4 um), M8 straps of 1.6 um every 21.6 um and M9 straps of
+1.6 um every 20 um, with the block's supply pins on M9. The M8 pitch is four
+M6 pitches, so that every M8 strap of either net gets its stacks from M5 past
+the M6 straps (run 034). The macros join the grid through their M4 pins and
 M5. Static IR drop is at most 3% of the supply on each rail, at the
 workload's power. In the decoder top this block's drop adds to the top grid's,
 so the top's budget is what remains of the chip's.
@@ -385,8 +387,13 @@ access is lost or moved to a later edge. Once the work has drained and no
 input is offered, every gate is closed.
 
 Every flop becomes a scan flop after the floorplan, and 16 chains are
-stitched by location after the first global placement. ASAP7 scan flops have
-only QN, so the chains invert.
+stitched after the first global placement, ahead of timing-driven placement.
+A shift step between flops under different clock gates needs hold buffers,
+so the chains take the flops clock gate by clock gate. Each gate's flops are
+cut by place into groups of at most 16, the groups into two columns a chain
+by their centres, and each chain runs up its west column and down its east
+one, so that both of its ends lie near its pins. ASAP7 scan flops have only
+QN, so the chains invert.
 
 ISP path loads
 ~~~~~~~~~~~~~~

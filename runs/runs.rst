@@ -328,4 +328,44 @@ at FF, functional mode unless noted).
      - none
      - 0
      - 20,929 um2
-     - ``signoff run --release`` on run 029's layout: SIGNOFF PASS, 30 recorded figures equal; release 1.0, tag v1.0
+     - ``signoff run --release`` on run 029's layout: SIGNOFF PASS, 30 recorded figures equal; release 1.0, commit f2f42eb
+   * - `032 <032_hold_census.rst>`__
+     - b02623d
+     - census of run 029
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 12,700 of 15,285 hold buffers serve scan inputs alone; shift steps between clock gates keep the clock derates below the gates
+   * - `033 <033_views_readback.rst>`__
+     - b02623d
+     - views of run 029
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - Views timed one gate input at a time, as sign-off does: every Liberty arc within 1.1 ps of the routed design
+   * - `034 <034_vss_grid.rst>`__
+     - b02623d
+     - final, sign-off ir and drc
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - n/a
+     - M8 straps every 21.6 um so that every stack from M5 fits: static drop VDD 0.97%, VSS 1.01%, from 1.61% and 2.73%
+   * - `035 <035_scan_gate_order.rst>`__
+     - b02623d
+     - final
+     - 0 (flow)
+     - 0 (flow)
+     - +9.4 ps (flow)
+     - none
+     - 0
+     - 18,581 um2 (cells without fill)
+     - Chains stitched clock gate by clock gate before timing-driven placement: 2,142 hold buffers, 1,037 on scan inputs alone, from 15,285 and 12,700
