@@ -105,9 +105,15 @@ $(eval $(call layout_stage,6_eco,flow/eco.tcl,$(LAYOUT_DIR)/5_final.odb,$(ECO_ED
 $(eval $(call layout_stage,6_2_eco,flow/eco.tcl,$(LAYOUT_DIR)/6_eco.odb))
 $(eval $(call layout_stage,6_3_eco,flow/eco.tcl,$(LAYOUT_DIR)/6_2_eco.odb))
 
-$(FINAL_DIR)/$(DESIGN).def: $(LAYOUT_DIR)/6_3_eco.odb
+# Two more rounds make stronger the drivers of pins that are still over the slew limit, whose rerouted
+# wires came out far longer than their span (run 036). A round with nothing over the limit changes
+# nothing.
+$(eval $(call layout_stage,6_4_eco,flow/eco.tcl,$(LAYOUT_DIR)/6_3_eco.odb,flow/slew_edits.tcl))
+$(eval $(call layout_stage,6_5_eco,flow/eco.tcl,$(LAYOUT_DIR)/6_4_eco.odb,flow/slew_edits.tcl))
+
+$(FINAL_DIR)/$(DESIGN).def: $(LAYOUT_DIR)/6_5_eco.odb
 	@mkdir -p $(@D)
-	for kind in odb def v; do cp $(LAYOUT_DIR)/6_3_eco.$$kind $(FINAL_DIR)/$(DESIGN).$$kind; done
+	for kind in odb def v; do cp $(LAYOUT_DIR)/6_5_eco.$$kind $(FINAL_DIR)/$(DESIGN).$$kind; done
 
 # PARASITICS
 # One SPEF a corner, each extracted in a session that has that corner alone.
