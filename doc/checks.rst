@@ -71,3 +71,25 @@ so sign-off's mutation check still counts the two mutants as survivors.
 
 The hand-off views are read back by ``scripts/views_readback.tcl`` outside
 ``make checks`` (run 020).
+
+Stops in the flow
+-----------------
+
+Some stages stop the build on a fault that a later check would see only in
+part. Each was seen to stop on a bad input.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 22 48
+
+   * - Stop
+     - Script
+     - Bad input that it stopped on
+   * - The scan enable's tree is the same after each timing repair as before
+       it, traced through every cell with a single input
+     - ``flow/lib.tcl``
+     - run 036's tree stage with a stand-in repair that splits one held
+       net: 985 nets held, 986 after it
+   * - The power grid leaves out no via
+     - ``flow/pdn.tcl``
+     - run 029's M8 pitch of 20 um: 322 stacks from M5 to M8 failed (run 034)

@@ -439,3 +439,85 @@ layout of this RTL: the unit gate's enable path from recon's
 gates, and the zero input and bypass that each lane's PDPC stage gains. Run
 029 signed off with both, at +21.0 ps of setup at SS, its worst path in the
 MIP upsampler.
+
+Release 1.1 findings
+--------------------
+
+Release 1.0 left the hold buffers of the shift paths and five open items. Rows
+H1 to H6 give the fix at the cause and the run that shows it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 28 7 24 20 16
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+     - Result
+   * - H1
+     - Run 029's layout holds 15,285 hold buffers, 12,700 of them in front of
+       scan inputs alone. Chains stitched by place before the clock tree put
+       14,769 of 20,568 shift steps between flops under different clock
+       gates, and such a step keeps the derates of the clock path below the
+       gates (mean hold slack 11.5 ps at the tree against the 10 ps margin).
+       The layout tool also padded ends that met the margin, 2,003 buffers in
+       the first routed round for 88 failing ends.
+     - medium
+     - Chains stitched clock gate by clock gate, in groups of up to 16 flops
+       by place, before timing-driven placement; hold repair keeps nothing in
+       hand at ends that meet the margin. The margin stays 10 ps, which the
+       estimates' measured errors need (run 032).
+     - runs 032 and 035; ``scripts/hold_buffers.tcl`` on the release layout
+       (run 037)
+     - pass: 2,275 hold buffers, 996 in front of scan inputs alone (run 037)
+   * - H2
+     - The flow held the scan enable's tree through timing repair only down to
+       the first cell not named BUF, INV or HB; in run 029 repair had put a
+       clock inverter there, and the nets below it were not held.
+     - low
+     - The flow's trace passes every cell with a single input, and the
+       floorplan check uses the same trace. Every timing repair logs the held
+       nets and stops if the tree changed under it.
+     - the timing repair lines of each stage's log (run 037); floorplan check
+       on the final layout
+     - pass: every repair held the whole tree and found it unchanged after
+       it (run 037)
+   * - H3
+     - The Liberty read back in a parent differed from the routed design by
+       6.3 ps at ``rst_n`` setup and 3.6 ps at ``rec_out_ready`` hold (run
+       030). The layout tool times two inputs of one gate on one net as
+       switching together, and sign-off times each alone.
+     - low
+     - The view sessions time each input of a gate alone, through the layout
+       tool's view settings.
+     - ``scripts/views_readback.tcl`` (runs 030 and 033)
+     - pass: largest gap 1.1 ps, from 6.3 ps (run 033)
+   * - H4
+     - Static drop on VSS was 2.73% against 1.61% on VDD at the same power
+       (run 029). At a 20 um M8 pitch the grid stage dropped 322 stacks from
+       M5 to M8 where an M8 strap met M6 straps, and VSS had none above
+       y = 124 um.
+     - medium
+     - M8 straps every 21.6 um, four M6 pitches, at an offset that clears
+       both nets; the grid stage stops on any via that does not fit.
+     - the grid stage's report of failed vias; sign-off ``ir`` and ``drc``
+       (runs 034 and 037)
+     - pass: no via dropped; VDD 0.97%, VSS 1.01% in run 034
+   * - H5
+     - The README named release 1.0 by a tag, which a clean clone does not
+       carry.
+     - low
+     - Each release is named by its commit in the README's release table and
+       in its release record.
+     - reading of the README and runs 031 and 038
+     - pass
+   * - H6
+     - The README's table gave one run's figures where another clean build of
+       the same commit gave a different one (control mutants 17 and 18 of 20)
+       and a run time that did not hold.
+     - low
+     - The README gives each such figure with the run that gave it.
+     - reading of the README
+     - pass

@@ -114,10 +114,10 @@ Not checked here
 
 This run is not signed off and its power was not measured when this was
 written: the power grid changed after it (run 034), so the clean build of the
-release (run 036) carries both changes and gives the figures of record. The
-chains' wire is half again as long as before, and every flop's QN drives it,
-so the functional loads pay for it in switching power while they save the
-hold buffers'. The flow still times the scan enable's hold, which sign-off
-holds constant in both modes, and its tree is now held whole through timing
-repair. In the first attempt that left enable pins 3.5 ps short of hold in
-the flow's own timing, which repair may not mend; run 035 had none.
+release (runs 036 and 037) carries both changes and gives the figures of
+record. The chains' wire is half again as long as before, and every flop's QN
+drives it, so the functional loads pay for it in switching power while they
+save the hold buffers'. The flow still times the scan enable's hold, which
+sign-off holds constant in both modes, and its tree is now held whole through
+timing repair. In the first attempt that left enable pins 3.5 ps short of hold
+in the flow's own timing, which repair may not mend; run 035 had none.

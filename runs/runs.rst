@@ -369,3 +369,13 @@ at FF, functional mode unless noted).
      - 0
      - 18,581 um2 (cells without fill)
      - Chains stitched clock gate by clock gate before timing-driven placement: 2,142 hold buffers, 1,037 on scan inputs alone, from 15,285 and 12,700
+   * - `036 <036_make_signoff_3244798.rst>`__
+     - b02623d
+     - final, sign-off in part
+     - pass (sign-off)
+     - 0
+     - +10.0 ps (flow)
+     - none
+     - 0
+     - 18,436 um2 (cells without taps and fill)
+     - Clean build of commit 3244798: sign-off's electrical group failed on four pins over the slew limit behind rerouted detours; two routed rounds that make their drivers stronger
