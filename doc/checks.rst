@@ -13,11 +13,11 @@ column.
 
    * - Check
      - Script
-     - Run 029 (commit b02623d)
+     - Run 037 (commit 60b33f3)
      - Bad input that it failed on
    * - SLVT at most 35% of standard cells
      - ``scripts/vt_mix.py``
-     - pass, 12.4%
+     - pass, 14.6%
      - run 009's layout with 30,000 RVT cells renamed to SLVT: 35.3%
    * - At least 90% of flops behind a clock gate
      - ``scripts/gating_share.tcl``
@@ -25,11 +25,11 @@ column.
      - run 009's layout with three angular gates bypassed: 86.4%
    * - Insertion at most 350 ps, skew at most 80 ps, each corner
      - ``scripts/clock_tree.tcl``
-     - pass, SS 310.9 / 57.5 ps, TT 238.7 / 45.0, FF 202.1 / 40.4
+     - pass, SS 314.2 / 59.8 ps, TT 245.1 / 51.8, FF 208.2 / 47.9
      - run 009's layout with 0.5 pF on one leaf net: 957.7 / 734.8 ps
    * - Idle at most 15%, partial at most 50% of full load
      - ``scripts/power_loads.sh``
-     - fail, partial 66.3%; idle 6.8%
+     - fail, partial 66.4%; idle 7.0%
      - the real placed netlist of run 010 (79.1%), and a netlist whose cell
        models raced
    * - A pattern through every scan chain
@@ -52,10 +52,11 @@ column.
    * - Floorplan and scan targets, on the global placement (CI) and on the
        final layout (``floorplan_final``)
      - ``scripts/check_floorplan.tcl``
-     - global placement: pass (channel 55.0%, CI at commit 56175df); final:
-       pass (channel 59.7%) with the trace through any single-input cell of
-       commit 56175df; the trace of commit b02623d stopped at a clock
-       inverter and counted 2,145 scan-enable pins off the tree
+     - final: pass (channel 57.2%, utilization 60.5%); global placement:
+       pass in CI at commit 56175df (channel 55.0%), not run at commit
+       60b33f3. The trace through any single-input cell is now the flow's
+       own; the trace of commit b02623d stopped at a clock inverter and
+       counted 2,145 scan-enable pins off the tree on run 029
      - a weight SRAM turned to R180: 2 failed; run 018's final layout: 8 scan
        enable nets of 26 to 32 pins; a copy with one wire on M8; run 029's
        final layout with one clock gate's scan enable on a net of its own:

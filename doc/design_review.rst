@@ -133,7 +133,7 @@ Rows R1 to R11, S1 and S2 show the results of the whole sign-off of run 018
 (RTL of commit eada087, bench of commit 0000ea3) and of the project's checks
 on that layout. The bench results hold for the RTL of commit 319d79a too
 (sign-off bench at commit e2a5a04), and the whole sign-off passed again on
-run 029 (RTL of commit b02623d). R8 stays a miss after three design changes,
+runs 029 and 037 (RTL of commit b02623d). R8 stays a miss after three design changes,
 the ISP path loads (rows P1 to P9), the reference store clock (rows B1 to B5)
 and angular's registers by beat use (rows A1 to A3): the partial load is
 66.3% of the full load on run 029, and 50% needs an ISP sample to cost no
@@ -493,7 +493,8 @@ H1 to H6 give the fix at the cause and the run that shows it.
      - The view sessions time each input of a gate alone, through the layout
        tool's view settings.
      - ``scripts/views_readback.tcl`` (runs 030 and 033)
-     - pass: largest gap 1.1 ps, from 6.3 ps (run 033)
+     - pass: largest gap 1.1 ps, from 6.3 ps (run 033); 1.0 ps on run 037's
+       views
    * - H4
      - Static drop on VSS was 2.73% against 1.61% on VDD at the same power
        (run 029). At a 20 um M8 pitch the grid stage dropped 322 stacks from
@@ -504,7 +505,7 @@ H1 to H6 give the fix at the cause and the run that shows it.
        both nets; the grid stage stops on any via that does not fit.
      - the grid stage's report of failed vias; sign-off ``ir`` and ``drc``
        (runs 034 and 037)
-     - pass: no via dropped; VDD 0.97%, VSS 1.01% in run 034
+     - pass: no via dropped; VDD 0.96%, VSS 1.01% (run 037)
    * - H5
      - The README named release 1.0 by a tag, which a clean clone does not
        carry.

@@ -5,8 +5,8 @@ Huanuco-IPR is hardened once and placed twice in the decoder top, one copy for
 each pipe. Each copy writes and reads its own above line buffer, so a pipe must
 decode whole pictures or whole tiles. These notes give what the top owner
 needs to place, clock, supply and time the two copies. Layout figures come from
-run 029, the closing layout, built by ``make signoff`` from a clean checkout,
-and its views were read back in run 030.
+run 037, the layout of release 1.1, built from a clean checkout of commit
+60b33f3, and its views were read back in the same run.
 
 What the decoder top provides
 -----------------------------
@@ -50,12 +50,12 @@ registers should be balanced to that arrival.
 ================================  ==================  ==================  ==================  ==========================
 Figure                            SS                  TT                  FF                  Source
 ================================  ==================  ==================  ==================  ==========================
-Insertion, latest clock pin       310.9 ps            238.7 ps            202.1 ps            run 029, ``make checks``
-Insertion, earliest clock pin     253.4 ps            193.7 ps            161.8 ps            run 029, ``make checks``
-Skew, all 20,590 clock pins       57.5 ps             45.0 ps             40.4 ps             run 029, ``make checks``
-Mean arrival at the registers     275.1 ps            211.9 ps            178.1 ps            run 029, sign-off
-Skew at the 547 port registers    16.0 ps             12.7 ps             10.5 ps             run 029, sign-off
-Clock tree path in the Liberty    222.9 to 291.0 ps   174.3 to 226.9 ps   148.2 to 194.8 ps   run 030, views
+Insertion, latest clock pin       314.2 ps            245.1 ps            208.2 ps            run 037, ``make checks``
+Insertion, earliest clock pin     254.4 ps            193.4 ps            160.3 ps            run 037, ``make checks``
+Skew, all 20,590 clock pins       59.8 ps             51.8 ps             47.9 ps             run 037, ``make checks``
+Mean arrival at the registers     275.7 ps            211.3 ps            177.2 ps            run 037, sign-off
+Skew at the 547 port registers    22.7 ps             18.5 ps             17.1 ps             run 037, sign-off
+Clock tree path in the Liberty    220.1 to 291.3 ps   172.6 to 232.0 ps   147.7 to 199.8 ps   run 037, views
 ================================  ==================  ==================  ==================  ==========================
 
 The limits are 350 ps of insertion and 80 ps of skew at every corner, and
@@ -86,7 +86,7 @@ scan_en             south  M5     x 126.54            450 / 3000               B
 scan_in, scan_out   south  M5     x 6.0 to 243.1      450 / 3000  450 / 3000   BUFx2 in, 5 fF out
 ==================  =====  =====  ==================  ==========  ===========  ======================
 
-Pin centres come from the LEF read back in run 030, and the scan budgets are
+Pin centres come from the LEF read back in run 037, and the scan budgets are
 given for func and shift. An input budget is the neighbour's share of the
 cycle after the mean clock arrival at the block's registers. The transform
 must have ``cmd_in`` valid within 450 ps and ``res_in`` within 400 ps, and the
@@ -154,9 +154,10 @@ Correct output after the reset               every ``rec_out`` beat against the 
 Scan
 ----
 
-Every flop is a scan flop, in 16 chains stitched by location after the first
-global placement. Chain ``k`` runs from ``scan_in[k]`` to ``scan_out[k]``,
-both on the south edge below the strip of flops that the chain covers. The
+Every flop is a scan flop, in 16 chains stitched clock gate by clock gate
+after the first global placement. Chain ``k`` runs from ``scan_in[k]`` to
+``scan_out[k]``, both on the south edge below the two columns of flops that
+the chain covers. The
 shift clock is ``core_clk`` at 100 MHz (mode ``shift``, 10 ns), with
 ``scan_en`` high for the whole shift, which also holds every clock gate open.
 ASAP7 scan flops have only QN, so a chain can invert.
@@ -182,12 +183,12 @@ Chain  scan_in x    scan_out x    Flops  Inverts
 15     235.45 um    243.13 um     1,287  yes
 =====  ===========  ============  =====  =======
 
-Pin positions are the centres on the south edge (run 030, LEF), and the
-lengths and inversions come from run 029's ``make checks``
+Pin positions are the centres on the south edge (run 037, LEF), and the
+lengths and inversions come from run 037's ``make checks``
 (``scripts/scan_chains.py``). The chains hold 20,584 flops, so a full load
-takes 1,287 shift cycles. Run 029's shift simulation passed a pattern through
+takes 1,287 shift cycles. Run 037's shift simulation passed a pattern through
 every chain, 21,640 bits at the outputs over 2,638 cycles, none wrong. Shift
-setup had 6.47 ns of slack at SS and hold 9.9 ps at FF in sign-off (run 029).
+setup had 6.50 ns of slack at SS and hold 7.0 ps at FF in sign-off (run 037).
 
 Power and supplies
 ------------------
@@ -200,14 +201,14 @@ block's own straps under them and is no pin.
 =====================================  ==================  ======================================
 Figure                                 Value               Source
 =====================================  ==================  ======================================
-Full load, standard cells              9.12 mW             run 029, ``make checks``
-Idle, standard cells                   0.62 mW, 6.8%       run 029, ``make checks``
-Partial load, standard cells           6.04 mW, 66.3%      run 029, ``make checks``
-Macros beside the full load            2.93 mW, estimate   run 029, ``make checks``
-Whole workload run with macros, TT     43.39 mW, of which  run 029, sign-off
+Full load, standard cells              8.65 mW             run 037, ``make checks``
+Idle, standard cells                   0.60 mW, 7.0%       run 037, ``make checks``
+Partial load, standard cells           5.75 mW, 66.4%      run 037, ``make checks``
+Macros beside the full load            2.93 mW, estimate   run 037, ``make checks``
+Whole workload run with macros, TT     42.91 mW, of which  run 037, sign-off
                                        33.74 mW macros
-Static IR drop, VDD                    1.61% (11.3 mV)     run 029, sign-off
-Static IR drop, VSS                    2.73% (19.1 mV)     run 029, sign-off
+Static IR drop, VDD                    0.96% (6.7 mV)      run 037, sign-off
+Static IR drop, VSS                    1.01% (7.0 mV)      run 037, sign-off
 =====================================  ==================  ======================================
 
 The three figures are standard-cell power from routed activity (extracted
@@ -218,8 +219,8 @@ analysis, 4 mW for each 256x64 and 6 mW for each 256x128 macro, to the 5.74 mW
 that the SRAMs' typical Liberty gives, which makes the 33.74 mW of macros
 above. The IR drop is static, at that workload power, fed over the M9 pin
 shapes as ideal supplies. The chip's limit is 3% per rail from bump to cell,
-and the block's own drop adds to the top's. With run 029's figures the top
-grid and bumps have 1.39% left on VDD and 0.27% on VSS above each copy.
+and the block's own drop adds to the top's. With run 037's figures the top
+grid and bumps have 2.04% left on VDD and 1.99% on VSS above each copy.
 
 Two instances
 -------------
@@ -262,7 +263,7 @@ File                               Content
 =================================  ====================================================
 
 The top reads one Liberty file for each of its scenes, the file of that
-scene's mode and corner. In run 029's views the two modes give the same port
+scene's mode and corner. In run 037's views the two modes give the same port
 arcs, because ``scan_en`` selects no timing check of a flop, but the clock
 gates make their clock tree paths for a falling clock differ by up to 0.3 ps,
 and each file comes from its own mode's constraints. The setup and hold arcs
@@ -276,8 +277,8 @@ its tree to the scan flops and clock gates is not timed by these views. The
 constraint files name the register whose clock pin lies nearest the mean
 arrival at SS as the reference of every port budget, and they read without any
 file of the sign-off's. Read flat on the netlist with its SPEF in OpenROAD,
-the func file gives sign-off's hold within 0.3 ps and its SS setup 6.8 ps
-worse, +14.2 against +21.0 ps (run 030). In shift, OpenROAD leaves every
+the func file gives +20.9 ps of setup at SS and +10.0 ps of hold at FF, against
+sign-off's +29.2 ps and +7.0 ps (run 037). In shift, OpenROAD leaves every
 register behind a clock gate untimed, because ``scan_en`` holds the gates'
 test enable at 1 and it then passes no clock edge through an ICG cell. Flat
 shift timing in OpenROAD is therefore not a check of the block, while the
@@ -286,32 +287,30 @@ shift Liberty files time the gated registers.
 Read back
 ---------
 
-Run 030 read every view of run 029 back as a parent does, one corner a
-session. The LEF matched the die and the pin plan. With the top's derate on
-the block's cell, each Liberty file's setup and hold at every input and
-clock-to-output at every output matched the routed layout's own timing at the
-same corner within 1.1 ps, but for two arcs. The setup of ``rst_n`` is 6.3,
-4.6 and 3.8 ps larger in the Liberty at SS, TT and FF, and the hold of
-``rec_out_ready`` 3.6 and 2.0 ps larger at SS and TT. Both make the Liberty
-the more demanding side for the top, and their cause was not traced. The
-setup gaps of up to 11.6 ps at ``cmd_in_valid`` and ``rec_out_ready`` in run
-020, which ended at clock-gate enables, are gone. The netlist read with each
-SPEF leaves no driver of a load unannotated.
+Run 037 read every view back as a parent does, one corner a session. The LEF
+matched the die and the pin plan. With the top's derate on the block's cell,
+each Liberty file's setup and hold at every input and clock-to-output at every
+output matched the routed layout's own timing at the same corner within
+1.0 ps. The views are timed with each input of a gate taken alone, as sign-off
+times them; the layout tool's default, which takes two inputs on one net as
+switching together, had made ``rst_n`` setup 6.3 ps and ``rec_out_ready``
+hold 3.6 ps larger in the Liberty of release 1.0 (run 033). The netlist read
+with each SPEF gives the same timing as the DEF at every port.
 
 ================  ==========================  ==========================  ==========================
 Arc (Liberty)     SS                          TT                          FF
 ================  ==========================  ==========================  ==========================
-cmd_in setup      98.0 ps (valid 121.9 ps)    36.4 ps (valid 81.4 ps)     2.3 ps (valid 53.2 ps)
-cmd_in hold       182.7 ps                    149.7 ps                    133.5 ps
-res_in setup      213.0 ps                    144.6 ps                    111.9 ps
-res_in hold       150.1 ps                    134.1 ps                    125.6 ps
-rec_out late      630.2 ps                    467.3 ps                    380.2 ps
-rec_out early     350.6 ps                    261.6 ps                    211.9 ps
+cmd_in setup      75.1 ps (valid 101.3 ps)    18.1 ps (valid 68.5 ps)     -8.4 ps (valid 45.3 ps)
+cmd_in hold       185.7 ps                    150.8 ps                    134.5 ps
+res_in setup      189.8 ps                    133.2 ps                    108.2 ps
+res_in hold       174.2 ps                    149.8 ps                    137.1 ps
+rec_out late      615.8 ps                    443.8 ps                    347.3 ps
+rec_out early     347.7 ps                    260.8 ps                    212.6 ps
 ================  ==========================  ==========================  ==========================
 
 The figures are the worst over each port group, at 20 ps of transition, the
 func SDC's loads and the parent's derate, from the clock at the block's pin
-(run 030). Hold arcs of 125 to 185 ps mean that a neighbour's data must not
+(run 037). Hold arcs of 135 to 186 ps mean that a neighbour's data must not
 change until that long after the clock reaches this block's pin. A neighbour
 whose clock tree is balanced to the arrivals in `Clock`_ gives that by
 itself, since its registers are then clocked 178 to 275 ps after the root.
@@ -321,7 +320,7 @@ Estimates and what was not checked
 
 - The SRAMs have a typical view only. Their timing at SS and FF is the
   typical view with twice the usual derate, so every path through them and
-  the Liberty's minimum period (986.7 ps at SS, run 030) are estimates. Their
+  the Liberty's minimum period (979.2 ps at SS, run 037) are estimates. Their
   power in ``make checks`` rests on that view, and sign-off's on that view and
   the specification's figures for IR analysis, so both powers and the IR drop
   are estimates.
@@ -333,8 +332,6 @@ Estimates and what was not checked
 - No top exists yet, so neither copy has been timed with the transform or the
   filter, and hold between the copies' neighbours rests on the budgets and on
   the top balancing its clock to the arrivals above.
-- The cause of the two gaps between the Liberty and the routed design in
-  `Read back`_ was not traced.
 - The LEF carries no antenna figures (the kit has no antenna rules).
 - The shift Liberty was compared with the func Liberty, not with the routed
   design in shift.

@@ -379,3 +379,13 @@ at FF, functional mode unless noted).
      - 0
      - 18,436 um2 (cells without taps and fill)
      - Clean build of commit 3244798: sign-off's electrical group failed on four pins over the slew limit behind rerouted detours; two routed rounds that make their drivers stronger
+   * - `037 <037_make_signoff_60b33f3.rst>`__
+     - b02623d
+     - final, sign-off
+     - +29.2 ps
+     - 0
+     - +7.0 ps
+     - none
+     - 0
+     - 18,437 um2 (cells without taps and fill)
+     - Release 1.1, clean build of commit 60b33f3: SIGNOFF PASS; 2,275 hold buffers, 996 on shift paths; static drop 0.96% / 1.01%; every load's power lower; partial load 66.4%
