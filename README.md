@@ -85,9 +85,9 @@ is the same. Sign-off's mutation check proved `cmd_in_valid` stuck at 1
 equivalent in a later clean build of commit f2f42eb (18 of 20 control mutants)
 where run 029 counted it as a survivor (17 of 20). The time of `make signoff`
 also varies with the machine's other work: run 029 took about three hours with
-the checks, the later build of commit f2f42eb 85 minutes, and run 037
-about two hours of work in three parts (run 037 gives how it was
-stopped twice).
+the checks, the later build of commit f2f42eb 85 minutes, and run 037 about
+two hours, with the checks beside the sign-off (its record tells how it was
+stopped twice and resumed).
 
 Closed and open
 ---------------
@@ -97,8 +97,8 @@ Closed in release 1.1:
 - Hold buffers on shift paths: the chains are stitched clock gate by clock
   gate before timing-driven placement, and hold repair keeps nothing in hand
   at ends that meet the margin (runs 032 and 035, review row H1). The final
-  layout has 2,275 hold buffers, 996 of them on shift paths
-  alone, from 15,285 and 12,700.
+  layout has 2,275 hold buffers, 996 of them on shift paths alone, from
+  15,285 and 12,700, and 11,865 fewer cells.
 - The scan enable's tree is held whole through every timing repair, traced
   through every cell with a single input, and each repair stops if the tree
   changed under it (H2).
@@ -117,13 +117,18 @@ Closed in release 1.1:
 
 Open:
 
+- Some release 1.0 figures moved the other way, all within their limits (run
+  037): hold at FF is +7.0 ps against +9.9 ps, since the flow's extraction
+  reads about 3 ps more hold than sign-off's and the repair aims at 10 ps on
+  its own; clock skew rose by 2 to 8 ps, clock-pin slew from 48.7 to 54.8 ps,
+  port skew from 16.0 to 22.7 ps and the SLVT share from 12.4% to 14.6%.
 - Partial-load power is 66.4% of the full load against 50% (review
   R8). Three design changes were made in release 1.0, each reviewed before
   its RTL and judged on a routed layout: the ISP path loads (run 025, 83.1%
   to 68.8%), the reference store's own clock gate (run 028, 69.6% to 68.4%)
   and angular's registers by beat use (run 029, 68.4% to 66.3%). 50% needs an
   ISP sample to cost no more than a mixed sample other than ISP (1.75 pJ),
-  about 40% less than now (2.83 pJ), because the full load carries the same
+  about 40% less than in run 029 (2.83 pJ), because the full load carries the same
   ISP work.
 - The chains' wire from flop to flop is about 101 mm, half again run 029's
   65 mm, since a clock gate's flops lie far apart; every flop's QN drives it
