@@ -53,8 +53,8 @@ column.
        final layout (``floorplan_final``)
      - ``scripts/check_floorplan.tcl``
      - final: pass (channel 57.2%, utilization 60.5%); global placement:
-       pass in CI at commit 56175df (channel 55.0%), not run at commit
-       60b33f3. The trace through any single-input cell is now the flow's
+       pass in CI at commit 2aaf0ec (channel 55.2%, utilization 58.6%,
+       run 038). The trace through any single-input cell is now the flow's
        own; the trace of commit b02623d stopped at a clock inverter and
        counted 2,145 scan-enable pins off the tree on run 029
      - a weight SRAM turned to R180: 2 failed; run 018's final layout: 8 scan

@@ -389,3 +389,13 @@ at FF, functional mode unless noted).
      - 0
      - 18,437 um2 (cells without taps and fill)
      - Release 1.1, clean build of commit 60b33f3: SIGNOFF PASS; 2,275 hold buffers, 996 on shift paths; static drop 0.96% / 1.01%; every load's power lower; partial load 66.4%
+   * - `038 <038_release_1_1.rst>`__
+     - b02623d
+     - final, sign-off, release run
+     - +29.2 ps
+     - 0
+     - +7.0 ps
+     - none
+     - 0
+     - 18,437 um2 (cells without taps and fill)
+     - Release 1.1: clean build of commit 921daf2 on a new machine, the same 28 recorded figures as run 037; release run SIGNOFF PASS, 29 groups, record 30 of 30; CI passed at commit 2aaf0ec

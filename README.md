@@ -12,8 +12,11 @@ memories and two 256x128 above-line memories). The chip carries two copies.
 
 **Status: release 1.1 (commit 60b33f3), not signed off, one target missed.** A
 clean checkout of commit 60b33f3 built by `make signoff` (run 037) gives
-SIGNOFF PASS with the locked limits and bench; `signoff run --release` on that
-layout (run 038) was still running when this was written. Every project check
+SIGNOFF PASS with the locked limits and bench. A clean checkout of commit
+921daf2, whose layout inputs are those of 60b33f3, built again on a new
+machine (run 038), gave SIGNOFF PASS with the same 28 recorded figures digit
+for digit, and `signoff run --release` on that build gave
+SIGNOFF PASS, 29 groups, with all 30 items of its record check passed. Every project check
 passes but one: the partial-load power is 66.4% of the full load against 50%.
 That target stays listed in `signoff/pending` with its figure and cause, so
 the design is not signed off. Release 1.1 hands off run 037's layout; the
@@ -26,7 +29,7 @@ Releases
 | Version | Commit | Runs | What changed | Open |
 |---|---|---|---|---|
 | 1.0 | f2f42eb | 029 (`make signoff` of b02623d), 031 (release) | closing RTL with three design changes for the partial load, SLVT clock tree | partial load 66.3%; 15,285 hold buffers, 12,700 of them on shift paths; Liberty read-back gaps of 6.3 and 3.6 ps; VSS drop 2.73%; scan-enable tree held only in part |
-| 1.1 | 60b33f3 | 037 (`make signoff` of 60b33f3), 038 (release) | chains stitched by clock gate (hold buffers 2,275, 996 on shift paths), M8 straps that keep every stack (VSS drop 1.01%), views timed as sign-off times them, the scan-enable tree held whole, two routed rounds for pins over the slew limit | partial load 66.4%; hold at FF +7.0 ps against +9.9 ps in 1.0 |
+| 1.1 | 60b33f3 | 037 (`make signoff` of 60b33f3), 038 (`make signoff` of 921daf2 and the release run) | chains stitched by clock gate (hold buffers 2,275, 996 on shift paths), M8 straps that keep every stack (VSS drop 1.01%), views timed as sign-off times them, the scan-enable tree held whole, two routed rounds for pins over the slew limit | partial load 66.4%; hold at FF +7.0 ps against +9.9 ps in 1.0 |
 
 Each release is named by its commit; the repository carries no tags. A release
 is rebuilt by checking its commit out into a clean folder, pointing `build/` at
@@ -85,9 +88,10 @@ is the same. Sign-off's mutation check proved `cmd_in_valid` stuck at 1
 equivalent in a later clean build of commit f2f42eb (18 of 20 control mutants)
 where run 029 counted it as a survivor (17 of 20). The time of `make signoff`
 also varies with the machine's other work: run 029 took about three hours with
-the checks, the later build of commit f2f42eb 85 minutes, and run 037 about
+the checks, the later build of commit f2f42eb 85 minutes, run 037 about
 two hours, with the checks beside the sign-off (its record tells how it was
-stopped twice and resumed).
+stopped twice and resumed), and run 038 on a new machine 2 hours 53 minutes
+(layout and views 19 minutes, sign-off 99, checks 54).
 
 Closed and open
 ---------------
@@ -155,8 +159,10 @@ Open:
 - IR drop is judged with the M9 pins as ideal supplies.
 - The SRAM views are typical only, so paths through them, their power and
   the IR drop are estimates.
-- CI (`.ci/run`) last passed in a fresh clone of commit 56175df with an empty
-  HOME; it was not run on the release 1.1 commit.
+- CI (`.ci/run`) passed in a fresh clone of commit 2aaf0ec with an empty HOME
+  and no other environment than `PATH`, `FLOW_HOME` and `PDK_ROOT` (run 038).
+  In a clone outside the project's folder its lock check has nothing to
+  compare and is not applicable; the release runs compare the lock.
 
 The project's own checks are listed with the bad inputs that they failed on
 in [doc/checks.rst](doc/checks.rst).
@@ -171,7 +177,7 @@ Using it
 | `make early` | `signoff run --early` on the placed design |
 | `make route`, `make final`, `make gds`, `make views` | the layout stages and the hand-off views (GDS, LEF, Liberty per mode and corner, netlist, SPEF per corner, SDC of each mode) under `build/` |
 | `make checks` | the project's own checks on the final layout, side by side (not beside a sign-off run: together they ran out of memory in run 022) |
-| `make signoff` | everything from a clean build to GDS and views, then the whole sign-off with `--record` and `make checks` (85 minutes to three hours, see above) |
+| `make signoff` | everything from a clean build to GDS and views, then the whole sign-off with `--record` and `make checks` (85 minutes to three hours, see above); it exits with status 2 while `make checks` fails on the partial load |
 
 Every stage redoes only when the content of its inputs changes, and every
 result is rebuilt from committed files. `build/` is a link to a folder outside
