@@ -399,3 +399,13 @@ at FF, functional mode unless noted).
      - 0
      - 18,437 um2 (cells without taps and fill)
      - Release 1.1: clean build of commit 921daf2 on a new machine, the same 28 recorded figures as run 037; release run SIGNOFF PASS, 29 groups, record 30 of 30; CI passed at commit 2aaf0ec
+   * - `039 <039_make_signoff_49534fa.rst>`__
+     - b02623d
+     - final, sign-off, release run
+     - +29.2 ps
+     - 0
+     - +7.0 ps
+     - none
+     - 0
+     - 18,437 um2 (cells without taps and fill)
+     - Clean build of commit 49534fa on the replacement machine: the same 28 recorded figures; control mutants 18 of 20 in sign-off and 17 of 20 in the release run; release run SIGNOFF PASS, 29 groups, record 30 of 30

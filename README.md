@@ -16,7 +16,10 @@ SIGNOFF PASS with the locked limits and bench. A clean checkout of commit
 921daf2, whose layout inputs are those of 60b33f3, built again on a new
 machine (run 038), gave SIGNOFF PASS with the same 28 recorded figures digit
 for digit, and `signoff run --release` on that build gave
-SIGNOFF PASS, 29 groups, with all 30 items of its record check passed. Every project check
+SIGNOFF PASS, 29 groups, with all 30 items of its record check passed.
+Commit 49534fa, built clean on the machine that replaced that one (run 039),
+gave the same: SIGNOFF PASS with the 28 recorded figures unchanged, and
+`signoff run --release` SIGNOFF PASS, 29 groups, record 30 of 30. Every project check
 passes but one: the partial-load power is 66.4% of the full load against 50%.
 That target stays listed in `signoff/pending` with its figure and cause, so
 the design is not signed off. Release 1.1 hands off run 037's layout; the
@@ -29,7 +32,7 @@ Releases
 | Version | Commit | Runs | What changed | Open |
 |---|---|---|---|---|
 | 1.0 | f2f42eb | 029 (`make signoff` of b02623d), 031 (release) | closing RTL with three design changes for the partial load, SLVT clock tree | partial load 66.3%; 15,285 hold buffers, 12,700 of them on shift paths; Liberty read-back gaps of 6.3 and 3.6 ps; VSS drop 2.73%; scan-enable tree held only in part |
-| 1.1 | 60b33f3 | 037 (`make signoff` of 60b33f3), 038 (`make signoff` of 921daf2 and the release run) | chains stitched by clock gate (hold buffers 2,275, 996 on shift paths), M8 straps that keep every stack (VSS drop 1.01%), views timed as sign-off times them, the scan-enable tree held whole, two routed rounds for pins over the slew limit | partial load 66.4%; hold at FF +7.0 ps against +9.9 ps in 1.0 |
+| 1.1 | 60b33f3 | 037 (`make signoff` of 60b33f3), 038 (`make signoff` of 921daf2 and the release run), 039 (`make signoff` of 49534fa and the release run) | chains stitched by clock gate (hold buffers 2,275, 996 on shift paths), M8 straps that keep every stack (VSS drop 1.01%), views timed as sign-off times them, the scan-enable tree held whole, two routed rounds for pins over the slew limit | partial load 66.4%; hold at FF +7.0 ps against +9.9 ps in 1.0 |
 
 Each release is named by its commit; the repository carries no tags. A release
 is rebuilt by checking its commit out into a clean folder, pointing `build/` at
@@ -52,7 +55,7 @@ layout), unless the row names another run. Release 1.0's are run 029's.
 | MIP rate, z-order 16x16 CUs | printed | 47.87 | 47.87 |
 | ISP turnaround | 9 cycles inside, 9 + 3 at the ports | 12 at the ports | 12 at the ports |
 | MIP loop, dependent sizeId 2 CU | 20 inside, 20 + 3 at the ports | 20 | 20 |
-| Mutants | 26 of 30, 14 of 20 in control | 29 of 30, 17 of 20 (18 of 20 in a later clean build of commit f2f42eb) | 29 of 30, 17 of 20 |
+| Mutants | 26 of 30, 14 of 20 in control | 29 of 30, 17 of 20 (18 of 20 in a later clean build of commit f2f42eb) | 29 of 30, 17 of 20 (18 of 20 in run 039's sign-off, 17 in its release run) |
 | Coverage, lines and branches | 90% | 99.3%, 98.5% | 99.3%, 98.5% |
 | Cells after synthesis | lock 100,000, at most 1.5x | 105,435 | 105,435 |
 | Outline | die 249.10 x 167.94 um, goal 41,840 um2 | 41,834 um2 | 41,834 um2 |
@@ -86,12 +89,16 @@ Release 1.0's hold-buffer figures are run 032's census of its layout, release
 Some figures differ between clean builds of one commit, although the layout
 is the same. Sign-off's mutation check proved `cmd_in_valid` stuck at 1
 equivalent in a later clean build of commit f2f42eb (18 of 20 control mutants)
-where run 029 counted it as a survivor (17 of 20). The time of `make signoff`
+where run 029 counted it as a survivor (17 of 20), and again in run 039's
+clean build of commit 49534fa, where runs 037 and 038 counted it as a
+survivor; the release run on run 039's build counted it as a survivor again. The time of `make signoff`
 also varies with the machine's other work: run 029 took about three hours with
 the checks, the later build of commit f2f42eb 85 minutes, run 037 about
 two hours, with the checks beside the sign-off (its record tells how it was
-stopped twice and resumed), and run 038 on a new machine 2 hours 53 minutes
-(layout and views 19 minutes, sign-off 99, checks 54).
+stopped twice and resumed), run 038 on a new machine 2 hours 53 minutes
+(layout and views 19 minutes, sign-off 99, checks 54), and run 039 on the
+machine that replaced it 77 minutes (layout and views 10 minutes, sign-off
+36 with six checks side by side, checks 31).
 
 Closed and open
 ---------------
@@ -141,8 +148,9 @@ Open:
   both modes; since its tree is held whole, repair cannot mend a miss there.
 - The layout stages time two inputs of one gate on one net as switching
   together, which sign-off does not; the views no longer do.
-- Four mutants survive sign-off's mutation check in runs 029 and 037, none
-  proved equivalent. The clock-gate enables `|sram_ce` (weights) and `cmd_in_valid`
+- Four mutants survive sign-off's mutation check in runs 029, 037 and 038,
+  none proved equivalent; run 039 proved `cmd_in_valid` stuck at 1
+  equivalent and left three. The clock-gate enables `|sram_ce` (weights) and `cmd_in_valid`
   (cmd) survive because its bench may not bind into the design; the
   project's gate rules catch both. `left_load[28]` stuck at 1 in refs only
   loads a bundle group past the reference length, which the channel defines
