@@ -62,7 +62,8 @@ puts [format "POWER %s %.4f mW (%s; macros %.4f mW left out, %.1f%% of pins anno
 # On request, the power of every instance for scripts/power_split.py, in watts: internal,
 # switching and leakage, then for a register the internal power of its clock pin and that pin's
 # transition density. The clock pin's share is what the register's internal power loses when the
-# pin is set still.
+# pin is set still. A clock gate gives the same two figures for its gated clock output, so what
+# is left of its internal power is paid on every edge of its input clock, open or closed.
 set instances_file [setting_or POWER_INSTANCES ""]
 if {$instances_file ne ""} {
   set scene [sta::cmd_scene]
@@ -72,9 +73,10 @@ if {$instances_file ne ""} {
     set master [get_property $inst ref_name]
     set figures($name) [lrange [sta::instance_power $inst $scene] 0 2]
     set masters($name) $master
-    if {[regexp {^(DFF|SDF|DHL|DLL)} $master]} {
+    if {[regexp {^(DFF|SDF|DHL|DLL|ICG)} $master]} {
+      set still_pin [expr {[string match ICG* $master] ? "GCLK" : "CLK"}]
       foreach pin [get_pins -of_objects $inst] {
-        if {[get_property $pin lib_pin_name] eq "CLK"} {
+        if {[get_property $pin lib_pin_name] eq $still_pin} {
           set clock_pin($name) $pin
           set clock_density($name) [lindex [get_property $pin activity] 0]
           lappend clock_pins $pin

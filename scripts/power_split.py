@@ -185,7 +185,7 @@ def clock_pin_energy(loads):
     energy = collections.defaultdict(list)
     for rows in loads:
         for master, internal, _, _, clock_internal, density in rows.values():
-            if clock_internal is not None and density > 0:
+            if clock_internal is not None and density > 0 and REGISTER.match(master):
                 energy[master].append(clock_internal / density)
     return {master: statistics.median(values) for master, values in energy.items()}
 
@@ -206,7 +206,7 @@ def split(cells, rows, owners, tree_owner, tree_gate, scan_buffers, energy):
         if kind.startswith("fakeram"):
             macros[name] += internal + switching + leakage
             continue
-        if density is not None and clock_internal is None:
+        if density is not None and clock_internal is None and not kind.startswith("ICG"):
             if master not in energy:
                 sys.exit(f"power_split: no register of cell {master} gives a clock pin figure")
             clock_internal = min(internal, energy[master] * density)
