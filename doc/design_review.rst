@@ -522,3 +522,107 @@ H1 to H6 give the fix at the cause and the run that shows it.
      - The README gives each such figure with the run that gave it.
      - reading of the README
      - pass
+
+Unit clocks
+-----------
+
+Rows U1 to U6 are the failing cases of the narrowed unit enables of cmd,
+isp_seq and recon (specification, Unit clocks of cmd, isp_seq and recon).
+Each copy named below is a scratch copy of the changed RTL with one term
+taken out, run on the bench with assertions on. Before the RTL landed, the
+section was read against the RTL register by register, and the RTL against
+the old RTL. That reading found no missed load, and its two extra copies are
+in rows U4 and U5.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 28 7 24 20 16
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+     - Result
+   * - U1
+     - A load left out of an enable: a register keeps a stale value at an
+       edge that the gate does not pass, and a stream stalls or a cycle
+       count moves.
+     - high
+     - Each enable is the union of the change conditions of every register
+       on its unit clock, listed unit by unit in the specification. An
+       assertion in each unit (``unit_clock_covers_loads``) checks every
+       register's own rule and every stage gate's enable whenever the unit
+       enable is low.
+     - every bench test in Verilator and in the simulator; the ports and
+       the channels of the three units traced cycle by cycle against the
+       old RTL on all 11 tests at seeds 1, 2, 7 and 11
+     - pass; traces equal in all 44 runs
+   * - U2
+     - ``cu_ready`` in isp_seq resets low on the unit clock and must rise at
+       the first edge after reset. Without ``busy``, which reset high, no
+       load opens the gate then and the cu channel never starts.
+     - high
+     - Term ``cu_ready == incoming_valid``, high only while the flop still
+       has to rise. ``checked`` resets low and opens the gate at the same
+       edge. The other readies and ``rec_out_valid`` are on ``core_clk``.
+     - bench ``reset`` (resets in mid-traffic, a transfer in the first cycle
+       after each); a copy without the term and with ``checked`` reset high
+       fires the assertion and hangs every test on the watchdog
+     - pass
+   * - U3
+     - A CONFIG packet that waits for ``pipe_idle``, or a WEIGHTS packet
+       that waits for ``mip_busy`` low, with no other traffic: the old
+       enable opened only on ``cmd_in_valid`` or ``busy``, and a narrowed
+       one that leaves out the end of the wait holds the command forever.
+     - high
+     - Terms ``config_apply`` and ``weight_start``, at the edge at which
+       the wait ends.
+     - a copy without ``weight_start`` fires the assertion in ``smoke``,
+       ``mip`` and ``backpressure`` and hangs ``smoke`` and ``mip`` on the
+       watchdog
+     - pass
+   * - U4
+     - ``wgt_wr_valid`` (cmd) and ``wb_valid`` (recon) are one-cycle pulses.
+       Without an edge after them a weight row is written again, or a
+       write-back beat is written back twice and sent twice.
+     - high
+     - Each pulse is a term of its own. ``loop_issue``, which feeds only an
+       assertion, moves to ``core_clk``.
+     - a copy without ``wgt_wr_valid`` fires the assertion in
+       ``backpressure`` and ``idle``, and ``idle`` also finds the weights
+       unit gate open in its idle window; a copy without ``wb_valid`` fires
+       the assertion and fails every test on a wrong ``rec_out`` beat; a
+       copy without ``store_count != 0`` (stored beats waiting on
+       ``rec_out`` with the gate closed) fires it in ``backpressure``, the
+       only test that holds ``rec_out_ready`` low with beats stored
+     - pass; the other tests pass on the copy without ``wgt_wr_valid``,
+       because traffic after the last weight row opens the gate anyway
+   * - U5
+     - ``mip_busy``, ``pipe_idle`` and ``conflict_q`` follow their inputs by
+       one edge. If the gate closes with them stale, ``mip_busy`` stays high
+       after the last weights of a MIP block and a WEIGHTS packet waits for
+       ever, or a candidate is held on a retired entry.
+     - high
+     - The enable compares ``mip_busy`` and ``pipe_idle`` with their next
+       values. ``!checked`` opens the edge after a candidate load or a push,
+       and ``conflict_q & ~entry_valid`` the edge after a retire.
+     - a copy without the two compares fires the assertion in every test
+       and hangs seven of them on the watchdog; a copy without ``!checked``
+       fires it in eight tests and hangs four; a copy without
+       ``conflict_q & ~entry_valid`` fires it and fails every test
+     - pass
+   * - U6
+     - The enables now pass through the decode of cmd's input head,
+       ``go`` and ``send`` in isp_seq and ``fire`` in recon, and end at the
+       unit gates, which sit one level above the stage gates that use the
+       same signals. A path from ``rec_out_ready`` through ``out_load``
+       would add a port to recon's enable.
+     - medium
+     - ``store_count != 0`` stands in for ``out_load``, so no new port
+       reaches an enable.
+     - synthesis of the changed RTL and its estimate of the layout; sign-off
+       ``slack`` on the next layout
+     - synthesis: at least 233 ps of slack into each unit gate's enable
+       with ideal clocks; run 043's routed layout at SS: 166.5, 117.9 and
+       70.7 ps (cmd, isp_seq, recon); sign-off slack in the release run

@@ -436,10 +436,11 @@ DC adder tree takes new operands only in DC blocks. The main window moves on
 every beat.
 
 No gate level is added, and no cycle count changes. The unit gates of
-isp_seq, recon and cmd stay as they are, although they are open in nearly
+isp_seq, recon and cmd were left as they were here, although they were open in nearly
 every cycle of both loads: their enables would have to cover the port ready
 flops through reset, commands that wait on ``mip_busy`` or ``pipe_idle``, and
-single-cycle pulses, for about 1.3 points of the ratio.
+single-cycle pulses, for about 1.3 points of the ratio. Release 1.2 narrows
+them (Unit clocks of cmd, isp_seq and recon).
 
 These measures reach about 74% by the estimate of run 019, not 50%. On the
 layout of run 022 they took 10.3% off an ISP sample, and the partial load
@@ -528,8 +529,9 @@ Two other measures were weighed and not taken.
 - recon's unit gate is open in 99.3% of the partial load's cycles and 100% of
   the full load's, but recon loads anything in only 64.8% and 68.4%. Closing
   it in the others would gain about 0.3 points of the ratio and meets the
-  hazards that keep the unit gates of cmd, recon and isp_seq as they are (ISP
-  path loads).
+  hazards that kept the unit gates of cmd, recon and isp_seq as they were (ISP
+  path loads). Release 1.2 narrows all three (Unit clocks of cmd, isp_seq and
+  recon).
 
 Angular registers by beat use
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -658,6 +660,135 @@ follow the beats, so gating each stage by its own valid gains nothing.
 Leaving out the capture of a reference line that a block never reads
 applies to 10 of the 86 blocks. Holding the operands on DC beats and the
 unused taps of integer slopes touches 5.4% of the beats.
+
+Unit clocks of cmd, isp_seq and recon
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The unit gates of cmd, isp_seq and recon were open in nearly every cycle of
+both loads, while the registers below them loaded in a fifth or less of the
+cycles (cmd, isp_seq) or in two thirds (recon). Each enable held a ``busy``
+flop, which stayed high while any work was left in the unit, and the valids
+of the unit's input channels, so the gate stayed open through every wait. On
+run 040's layout the edges that reached these segments with nothing to load
+cost 0.355 mW in each load.
+
+Each of the three enables is now the union of the conditions under which a
+register on the unit clock can take a new value. A stage gate below the unit
+gate loads only when its own enable is high, and every such enable implies one
+of the terms, so no stage gate opens while the unit gate is closed. The
+``busy`` flops fed only the enables and are removed.
+
+- cmd: ``rst | in_push | in_pop | queue_pop | config_apply | weight_start |
+  wgt_wr_valid``, in place of ``rst | busy | cmd_in_valid``. The input
+  buffer moves on a push or a pop. The decode state and the weight counters
+  move on a pop (a header or a weight row) or when a wait ends. A CU enters
+  the queue only with a pop of the input buffer and leaves it on
+  ``queue_pop``. The configuration loads on ``config_apply``.
+- isp_seq: ``rst || cu_take || current_load || candidate_load || go || push
+  || retire || send || cu_ready == incoming_valid || !checked || (conflict_q
+  & ~entry_valid) != 0 || (pblk_held && pblk_ready) || (rblk_valid &&
+  rblk_ready) || (ctu_wait && pblk_ready) || mip_weights_done ||
+  mip_busy_next != mip_busy || pipe_idle_next != pipe_idle``, in place of
+  ``rst | busy | cu_valid | wb_valid | mip_weights_done``. The seven terms
+  after ``rst`` are the loads of the CU, candidate, table, push, ``pblk`` and
+  ``rblk`` registers and of the pointers and valids that move with them. A
+  write-back beat that does not end a block changes nothing in isp_seq, so
+  ``wb_valid`` alone no longer opens the gate. ``retire`` is ``wb_valid &&
+  wb.last``. The other terms are the ready, held and waiting flops, which
+  change by their own rules, and the status flops.
+- recon: ``rst | res_push | rblk_push | mip_push | ang_push | fire |
+  wb_valid | store_count != 0``, in place of ``rst | busy | res_in_valid |
+  rblk_valid | mip_pred_valid | ang_pred_valid``. ``fire`` covers the pops
+  of the residual, prediction and block queues, the beat counters and the
+  write-back register. The output register and the store load only with
+  ``wb_valid`` or a stored beat. ``store_count != 0`` stands in for
+  ``out_load`` to keep ``rec_out_ready``, a port, off the enable, so the gate
+  also stays open while stored beats wait on ``rec_out``. Neither load has
+  such a cycle.
+
+No cycle count changes. The enable is high in every cycle in which some
+register of the unit would take a value other than its own, so every register
+follows the same sequence as under a free-running unit clock. The handshakes,
+valid flags and ready flops keep their rules, and no register is added to a
+path. A 16x16 MIP CU still takes 32 cycles, the MIP loop 20 and the ISP
+turnaround 9. On every test of the bench, at four seeds, the block's ports and
+the channels between cmd, isp_seq, recon and the other units carry the same
+values in every cycle as with the old enables.
+
+Three hazards had kept these gates as they were, as the section ISP path
+loads says. Each is covered
+as follows.
+
+- Port ready flops through reset. ``cmd_in_ready``, ``res_in_ready``,
+  ``rblk_ready``, the two prediction readies and ``rec_out_valid`` run on
+  ``core_clk`` before the gates and clear from ``rst_n``, so the unit gates
+  do not reach them. ``cu_ready`` is a flop on isp_seq's unit clock. It
+  resets low and must rise at the first edge after reset, when no transfer
+  is pending. After any other edge it is the inverse of ``incoming_valid``,
+  so the term ``cu_ready == incoming_valid`` is high exactly when it still
+  has to rise. ``checked`` also resets low and opens the gate at the same
+  edge. Every enable keeps ``rst``, because a synchronous reset cannot reach
+  a flop whose clock is stopped.
+- Commands that wait. A CONFIG packet waits in cmd for an empty queue and
+  ``pipe_idle``, and a WEIGHTS packet for an empty queue and ``mip_busy``
+  low. The gate stays closed while they wait and opens on ``config_apply``
+  or ``weight_start``, at the edge at which the wait ends. Both come from
+  flops of cmd and isp_seq. In isp_seq a candidate that waits for a retire,
+  for room in the table or for refs opens the gate through ``go`` in the
+  cycle it issues, and ``go`` already counts a retire of that cycle.
+- Single-cycle pulses and flops that follow by one edge. ``wgt_wr_valid``
+  in cmd and ``wb_valid`` in recon are high for one cycle and need the next
+  edge to clear, so each is a term of its own. ``loop_issue`` in isp_seq
+  feeds only the MIP loop assertion at the top and now runs on ``core_clk``,
+  so that it needs no term. It is the one flop of the three units that is
+  now clocked in every cycle, idle included. ``mip_weights_done`` from mip_mac is a
+  one-cycle input that counts ``mip_pending`` down at its own edge. ``mip_busy`` and
+  ``pipe_idle`` are registered from the state before the edge, so the
+  enable compares each with its next value. ``conflict_q`` follows the table
+  and the candidate by one edge. A candidate load or a push clears
+  ``checked`` for that edge, and a retired entry whose conflict bit is still
+  set is caught by ``conflict_q & ~entry_valid``.
+
+Each of the three units carries an assertion (``unit_clock_covers_loads``)
+that holds, in every cycle in which the unit enable is low, that no register
+of the unit would change and no stage gate below it would open. Its terms are
+written from each register's own rule and not from the enable.
+
+The enables now depend on more logic than before: the decode of the input
+buffer head in cmd, the issue and send conditions of isp_seq and ``fire`` in
+recon, besides the readies of the neighbouring units, which are flops. These
+are the same signals that already drive the stage gates one level below, but
+the unit gate sits one level higher in the tree, so its enable has less of
+the cycle. The ports reach the enables as before, ``cmd_in_valid`` in cmd and
+``res_in_valid`` in recon, each now through an AND with its ready flop.
+Synthesis of this RTL gives 104,686 cells, 20,581 of them registers, and
+20,916 um2, against 105,441, 20,584 and 20,929 um2 before. With ideal clocks
+and before any repair, the worst paths into the unit gates' enables keep
+377 ps (cmd, from ``cmd_in_valid``), 233 ps (isp_seq) and 294 ps (recon) of
+slack, against 429, 590 and 460 ps before. On the routed layout of run 043,
+with the tree built and the flow's extraction at SS, they keep 166.5, 117.9
+and 70.7 ps.
+
+The open shares below count the rising edges of each gated unit clock in the
+bench's measured windows on RTL (1,708 cycles of ``partial``, 2,794 of
+``workload``). With the new enables each gate is open only in cycles in which
+something below it loads, apart from recon while stored beats wait on
+``rec_out``, and the shares agree with the load shares
+of run 040's gate-level activity to within 0.1 points.
+
+==================  ===============  ===============  ===============  ===============
+Unit gate           Partial, before  Partial, after   Full, before     Full, after
+==================  ===============  ===============  ===============  ===============
+``u_cmd``           95.2%            4.7%             100.0%           6.9%
+``u_isp_seq``       99.8%            20.0%            99.9%            18.0%
+``u_recon``         99.4%            64.9%            100.0%           68.4%
+==================  ===============  ===============  ===============  ===============
+
+With the rest of the clock as on run 040, closing these gates in the cycles
+without a load takes about 0.355 mW off both loads. The partial load would
+then be (5.749 - 0.355) / (8.654 - 0.355) = 65.0% of the full load, against
+66.4%, and idle is unchanged, since all three gates were already closed
+there. The limit of 50% stays out of reach by this change alone.
 
 Loads for power
 ---------------
