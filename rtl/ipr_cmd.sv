@@ -41,11 +41,18 @@ module ipr_cmd
   } state_t;
 
   // UNIT CLOCK
-  logic busy;
+  // The enable is the union of every load below the gate. A command that waits on
+  // pipe_idle or mip_busy opens it at the edge that the wait ends, and wgt_wr_valid
+  // keeps it open for the edge that clears the pulse.
+  logic in_push;
+  logic in_pop;
+  logic queue_pop;
+  logic config_apply;
+  logic weight_start;
   logic unit_en;
   logic unit_clk;
 
-  assign unit_en = rst | busy | cmd_in_valid;
+  assign unit_en = rst | in_push | in_pop | queue_pop | config_apply | weight_start | wgt_wr_valid;
 
   ipr_clock_gate u_unit_gate (
     .clk     (clk),
@@ -55,8 +62,6 @@ module ipr_cmd
   );
 
   // INPUT BUFFER
-  logic        in_push;
-  logic        in_pop;
   logic        in_head_valid;
   logic        in_spare_valid;
   logic [63:0] in_head;
@@ -122,9 +127,8 @@ module ipr_cmd
   logic        queue_push;
   logic        queue_full;
   logic        queue_empty;
-  logic        config_apply;
-  logic        weight_start;
   logic        row_write;
+  logic        config_load;
   logic [9:0]  weight_row;
   logic [10:0] weight_left;
   logic [27:0] config_word;
@@ -204,9 +208,11 @@ module ipr_cmd
   end
 
   // CONFIGURATION
+  assign config_load = state == ST_HEADER && in_head_valid && packet_kind == PACKET_CONFIG;
+
   ipr_clock_gate u_config_gate (
     .clk     (unit_clk),
-    .en      (state == ST_HEADER && in_head_valid && packet_kind == PACKET_CONFIG),
+    .en      (config_load),
     .test_en (scan_en),
     .gclk    (config_clk)
   );
@@ -257,7 +263,6 @@ module ipr_cmd
   // Entry 0 drives the cu channel, and the queue shifts down as it empties.
   cu_hdr_t     queue_entry [QUEUE_DEPTH];
   logic [QUEUE_DEPTH-1:0] queue_valid;
-  logic        queue_pop;
   logic [2:0]  queue_count;
   logic [2:0]  push_slot;
 
@@ -317,13 +322,22 @@ module ipr_cmd
     end
   end
 
-  // busy follows the state before the edge so the clock runs one more edge
-  always_ff @(posedge unit_clk) begin
-    if (rst) begin
-      busy <= 1'b1;
-    end else begin
-      busy <= in_push || in_head_valid || state != ST_HEADER || !queue_empty || wgt_wr_valid;
-    end
-  end
+  // ASSERTIONS
+  // Every register of the unit keeps its value and every gate below stays closed while the
+  // unit gate is closed. The terms are written from the registers' own rules, not from unit_en.
+  logic queue_change;
+
+  assign queue_change = queue_push || queue_pop;
+
+  property unit_clock_covers_loads;
+    @(posedge clk) disable iff (rst)
+      !unit_en |-> (!in_head_load && !in_spare_load && in_count_next == in_count && !config_load && !row_write
+                    && wgt_wr_valid == row_write && !queue_change
+                    && !(state == ST_HEADER && in_head_valid && packet_kind != PACKET_CU)
+                    && !(state == ST_CONFIG_WAIT && queue_empty && pipe_idle)
+                    && !(state == ST_WEIGHT_WAIT && queue_empty && !mip_busy));
+  endproperty
+
+  assert property (unit_clock_covers_loads);
 
 endmodule

@@ -70,11 +70,31 @@ module ipr_isp_seq
   } entry_t;
 
   // UNIT CLOCK
-  logic busy;
+  // The enable is the union of every load below the gate. cu_ready rises at the first edge
+  // after reset through the compare with incoming_valid, and the dependency check and the
+  // status flops, which follow their inputs by one edge, open it for that edge.
+  logic cu_take;
+  logic current_load;
+  logic candidate_load;
+  logic go;
+  logic push;
+  logic retire;
+  logic send;
+  logic checked;
+  logic [TABLE_DEPTH-1:0] conflict_q;
+  logic [TABLE_DEPTH-1:0] entry_valid;
+  logic pblk_held;
+  logic ctu_wait;
+  logic mip_busy_next;
+  logic pipe_idle_next;
   logic unit_en;
   logic unit_clk;
 
-  assign unit_en = rst | busy | cu_valid | wb_valid | mip_weights_done;
+  assign unit_en = rst || cu_take || current_load || candidate_load || go || push || retire || send
+                   || cu_ready == incoming_valid || !checked || (conflict_q & ~entry_valid) != '0
+                   || (pblk_held && pblk_ready) || (rblk_valid && rblk_ready)
+                   || (ctu_wait && pblk_ready) || mip_weights_done
+                   || mip_busy_next != mip_busy || pipe_idle_next != pipe_idle;
 
   ipr_clock_gate u_unit_gate (
     .clk     (clk),
@@ -84,11 +104,9 @@ module ipr_isp_seq
   );
 
   // CU INPUT
-  logic    cu_take;
   logic    incoming_valid;
   cu_hdr_t incoming;
   logic    incoming_clk;
-  logic    current_load;
 
   assign cu_take = cu_valid & cu_ready;
 
@@ -197,8 +215,6 @@ module ipr_isp_seq
   logic       current_clk;
   logic       candidate_valid;
   logic       candidate_free;
-  logic       candidate_load;
-  logic       go;
 
   assign candidate_free = !candidate_valid || go;
   assign candidate_load = candidate_free && current_valid;
@@ -349,14 +365,11 @@ module ipr_isp_seq
   // Holds every reconstruction block from issue until its last write-back
   // beat. The send pointer feeds rblk and the retire pointer follows wb.
   entry_t      table_entry [TABLE_DEPTH];
-  logic [TABLE_DEPTH-1:0] entry_valid;
   logic [3:0]  write_ptr;
   logic [3:0]  send_ptr;
   logic [3:0]  retire_ptr;
   logic [3:0]  table_count;
-  logic        retire;
   logic [TABLE_DEPTH-1:0] retire_mask;
-  logic        push;
   entry_t      push_entry;
   logic [2:0]  push_left;
   logic [11:0] push_x;
@@ -468,9 +481,7 @@ module ipr_isp_seq
   // either strip holds it. The compare is registered, so a candidate is
   // checked one cycle after it or the table last changed.
   logic [TABLE_DEPTH-1:0] conflict;
-  logic [TABLE_DEPTH-1:0] conflict_q;
   logic [TABLE_DEPTH-1:0] live_conflict;
-  logic checked;
 
   always_comb begin
     for (int i = 0; i < TABLE_DEPTH; i++) begin
@@ -508,7 +519,6 @@ module ipr_isp_seq
 
   // ISSUE
   logic pblk_free;
-  logic pblk_held;
   logic table_empty_after;
   logic candidate_mip_big;                      // sizeId 2
   logic pblk_clk;
@@ -548,9 +558,17 @@ module ipr_isp_seq
   always_ff @(posedge unit_clk) begin
     if (rst) begin
       pblk_held <= 1'b0;
-      loop_issue <= 1'b0;
     end else begin
       pblk_held <= pblk_valid && !pblk_ready;
+    end
+  end
+
+  // loop_issue feeds only the MIP loop assertion at the top, so it runs on the free clock to
+  // keep the unit gate from opening just to clear it.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      loop_issue <= 1'b0;
+    end else begin
       loop_issue <= go && candidate.kind == KIND_MIP && candidate_mip_big && !candidate_ctu_start
                     && (conflict_q & entry_valid & retire_mask) != '0 && table_count == 4'd1;
     end
@@ -560,10 +578,8 @@ module ipr_isp_seq
   // refs finishes the CTU before it on the first block of a CTU and keeps
   // pblk_ready low meanwhile. The CU's write-back, which can start a few
   // cycles after an EXTERNAL header, is held back until then.
-  logic   ctu_wait;
   logic   ctu_taken;
   entry_t send_entry;
-  logic   send;
   logic   rblk_clk;
 
   assign send_entry = table_entry[send_ptr[2:0]];
@@ -605,24 +621,24 @@ module ipr_isp_seq
 
   // STATUS
   // mip_busy and pipe_idle are computed from the state before the edge and
-  // the CU taken at it, so they can lag by a cycle but never run early. busy
-  // resets high so that the unit clock runs at the first edge after reset,
-  // which raises cu_ready.
+  // the CU taken at it, so they can lag by a cycle but never run early.
   logic [3:0] mip_pending;
+
+  assign mip_busy_next = (cu_take && cu.kind == KIND_MIP) || (incoming_valid && incoming.kind == KIND_MIP)
+                         || (current_valid && current.kind == KIND_MIP) || (candidate_valid && candidate.kind == KIND_MIP)
+                         || mip_pending != 4'd0;
+  assign pipe_idle_next = !(cu_take || incoming_valid || current_valid || candidate_valid || pblk_valid || rblk_valid
+                            || table_count != 4'd0 || push_left != 3'd0);
 
   always_ff @(posedge unit_clk) begin
     if (rst) begin
       mip_pending <= 4'd0;
       mip_busy <= 1'b0;
       pipe_idle <= 1'b1;
-      busy <= 1'b1;
     end else begin
       mip_pending <= mip_pending + 4'(go && candidate.kind == KIND_MIP) - 4'(mip_weights_done);
-      mip_busy <= (cu_take && cu.kind == KIND_MIP) || (incoming_valid && incoming.kind == KIND_MIP) || (current_valid && current.kind == KIND_MIP)
-                  || (candidate_valid && candidate.kind == KIND_MIP) || mip_pending != 4'd0;
-      pipe_idle <= !(cu_take || incoming_valid || current_valid || candidate_valid || pblk_valid || rblk_valid || table_count != 4'd0 || push_left != 3'd0);
-      busy <= cu_take || incoming_valid || current_valid || candidate_valid || pblk_valid || rblk_valid || table_count != 4'd0 || push_left != 3'd0
-              || mip_pending != 4'd0 || ctu_wait || !pipe_idle || mip_busy;
+      mip_busy <= mip_busy_next;
+      pipe_idle <= pipe_idle_next;
     end
   end
 
@@ -640,5 +656,23 @@ module ipr_isp_seq
       assert (!(push && table_full));
     end
   end
+
+  // Every register of the unit keeps its value and every gate below stays closed while the
+  // unit gate is closed. The terms are written from the registers' own rules, not from unit_en.
+  logic ctu_change;
+
+  assign ctu_change = (go && candidate_ctu_start) || (ctu_wait && !ctu_taken && pblk_valid && pblk_ready)
+                      || (ctu_wait && ctu_taken && pblk_ready);
+
+  property unit_clock_covers_loads;
+    @(posedge clk) disable iff (rst)
+      !unit_en |-> (!cu_take && !current_load && !candidate_load && !go && !push && !retire && !send
+                    && cu_ready == !(incoming_valid && !current_load) && checked && conflict_q == conflict
+                    && pblk_held == (pblk_valid && !pblk_ready)
+                    && rblk_valid == (rblk_valid && !rblk_ready) && !ctu_change && !mip_weights_done
+                    && mip_busy == mip_busy_next && pipe_idle == pipe_idle_next);
+  endproperty
+
+  assert property (unit_clock_covers_loads);
 
 endmodule

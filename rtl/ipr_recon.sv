@@ -59,11 +59,15 @@ module ipr_recon
   assign ang_push = ang_pred_valid & ang_pred_ready;
 
   // UNIT CLOCK
-  logic busy;
+  // The enable is the union of every load below the gate. The port flops run on the
+  // free clock, and wb_valid keeps the gate open for the edge that clears the pulse.
+  // Stored beats stand in for out_load, so that rec_out_ready stays off the enable.
+  logic fire;
+  logic [1:0] store_count;
   logic unit_en;
   logic unit_clk;
 
-  assign unit_en = rst | busy | res_in_valid | rblk_valid | mip_pred_valid | ang_pred_valid;
+  assign unit_en = rst | res_push | rblk_push | mip_push | ang_push | fire | wb_valid | store_count != 2'd0;
 
   ipr_clock_gate u_unit_gate (
     .clk     (clk),
@@ -286,7 +290,6 @@ module ipr_recon
   rblk_t      head_blk;
   logic       head_known;
   logic       pred_ok;
-  logic       fire;
   logic       beat_last;
   logic [8:0] beat_idx;
   logic [5:0] column_offset;
@@ -398,7 +401,6 @@ module ipr_recon
   out_beat_t  store_head;
   logic [1:0] store_wr;
   logic [1:0] store_rd;
-  logic [1:0] store_count;
   logic [1:0] store_count_next;
   logic       out_free;
   logic       out_load;
@@ -527,15 +529,12 @@ module ipr_recon
       mip_pred_ready <= 1'b0;
       ang_pred_ready <= 1'b0;
       rec_out_valid <= 1'b0;
-      busy <= 1'b0;
     end else begin
       res_in_ready <= res_push ? ready_taken : ready_none;
       rblk_ready <= queue_count_next <= 3'd3;
       mip_pred_ready <= mip_count_next <= 2'd1;
       ang_pred_ready <= ang_count_next <= 2'd1;
       rec_out_valid <= rec_out_valid_next;
-      busy <= res_count_next != 2'd0 || queue_count_next != 3'd0 || mip_count_next != 2'd0 || ang_count_next != 2'd0 || fire
-              || store_count_next != 2'd0;
     end
   end
 
@@ -589,5 +588,17 @@ module ipr_recon
       assert (taken <= 4'(OUT_DEPTH));
     end
   end
+
+  // Every register of the unit keeps its value and every gate below stays closed while the
+  // unit gate is closed. The terms are written from the registers' own rules, not from unit_en.
+  property unit_clock_covers_loads;
+    @(posedge clk) disable iff (rst)
+      !unit_en |-> (queue_count_next == queue_count && res_count_next == res_count && mip_count_next == mip_count
+                    && ang_count_next == ang_count && !res_head_load && !res_spare_load && !mip_head_load
+                    && !mip_spare_load && !ang_head_load && !ang_spare_load && !rblk_push && !queue_pop && !fire
+                    && wb_valid == fire && store_count_next == store_count && !store_write && !store_read && !out_load);
+  endproperty
+
+  assert property (unit_clock_covers_loads);
 
 endmodule
