@@ -367,6 +367,68 @@ clocked through a buffer of its own beside its clock pin, fed from the leaf of
 the tree that clocks it nearest to the registers' mean arrival; hung straight
 on a leaf, the SRAMs set the worst insertion and skew at SS (run 013).
 
+Clock tree
+~~~~~~~~~~
+
+The clock takes about half of the partial load: 2.822 of 5.749 mW on
+release 1.1, against 3.844 of 8.654 mW in the full load (run 040). Of the
+partial load's clock, 1.047 mW is the registers' own clock pins, 0.838 mW the
+unit trees between the 10 unit gates and the 532 fine gates, 0.500 mW the
+trees below the fine gates, 0.163 mW the trunk above every gate, 0.149 mW
+the gates themselves and 0.117 mW the leakage of the tree's SLVT cells. The
+registers are well gated (3.6% of their clock edges reach them in the
+partial load), so what runs all the time is the trunk, the unit trees and
+the fine gates' clock pins. Each unit tree runs whenever its unit gate is
+open, and 1.248 mW of the partial load's clock was paid on edges after which
+no register took a new value, 0.403 mW of it below the unit gates of cmd,
+isp_seq and recon, which were open in nearly every cycle.
+
+The tree is planned as follows.
+
+- Levels. A BUFx16f trunk from the south-edge clock pin feeds the 10 unit
+  gates, each unit gate a tree to its fine gates and registers, and each fine
+  gate a tree to its registers. Gates are levels of the tree, so a register
+  sees up to ten buffers and two gates.
+- Clusters. The tree builder groups the sinks of each gate on their own, so
+  no leaf mixes registers of two gates. Leaves drive at most 64 pins and aim
+  at 37.5 ps of slew at the registers, the builder's figure from the
+  libraries. The routed worst clock-pin slew was 54.8 ps in sign-off against
+  the limit of 60 ps (run 037), so the aim is kept and no cluster is made
+  larger.
+- Buffer sizes. BUFx4 to BUFx16f in SLVT, sized by load, with BUFx16f at the
+  root. On average a buffer drives a third to a half of the load that 60 ps
+  of slew would allow, because the long branches of widely spread gates set
+  the sizes. Smaller buffers were tried on the same placement (run 042): a
+  list without BUFx12 and BUFx16f gave the same clock power with 165 more
+  buffers, and BUFx2 to BUFx8 with a BUFx8 root saved 8.5% of the tree's
+  power but added 35 ps of insertion, which the LVT cells below need.
+- Wire. Clock nets route on M4 to M7, and the tree is estimated on M5's
+  resistance, since the platform's default value is nearly three times M5's.
+  The upper half of the levels gets double spacing. Release 1.1 had 96.9 mm
+  of clock wire, 86 mm of it in the nets of the two lowest levels.
+- Gate places. The placer leaves a gate near its enable logic, 63 um on
+  average from the centre of its registers. Moving every gate to that centre
+  before the tree gave 283 more buffers and no less clock power by the
+  estimate of run 042, because a gate's registers are spread as widely as
+  their data, so gates stay where the placer puts them. Lining the registers
+  up by gate during placement cut the clock wire by 7% but left the placement
+  105 ps short of the clock (run 042). No two gates share an enable except the
+  four lanes of mip_mac, idle in the partial load, and no gate is copied.
+- Threshold. The tree is built in SLVT, so that its latest register meets
+  the insertion limit. The tree stage then moves each buffer and gate, smallest subtree first, to its LVT twin (and a
+  gate to ICGx1) where every register below it still arrives 10 ps ahead of
+  the latest register and the slew at its loads stays under 40 ps at SS, on
+  placement estimates. SLVT cells leak ten times as much as their LVT twins.
+  Insertion at SS rises toward the limit of 350 ps, skew falls or stays.
+- SRAMs. Each SRAM has its own buffer beside its clock pin, fed from the
+  leaf that clocks it nearest to the registers' mean arrival (Timing
+  budgets).
+
+Every setting of the clock tree stage has its reason here or in the stage's
+settings: the skew bound of 60 ps leaves 20 ps of the skew limit to routing,
+and the tree has no inverters, so that every gate and register sees the
+rising edge of the port without a phase to check.
+
 Clocking, reset and test
 ------------------------
 
