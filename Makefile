@@ -111,9 +111,13 @@ $(eval $(call layout_stage,6_3_eco,flow/eco.tcl,$(LAYOUT_DIR)/6_2_eco.odb))
 $(eval $(call layout_stage,6_4_eco,flow/eco.tcl,$(LAYOUT_DIR)/6_3_eco.odb,flow/slew_edits.tcl))
 $(eval $(call layout_stage,6_5_eco,flow/eco.tcl,$(LAYOUT_DIR)/6_4_eco.odb,flow/slew_edits.tcl))
 
-$(FINAL_DIR)/$(DESIGN).def: $(LAYOUT_DIR)/6_5_eco.odb
+# A last stage recovers power on the routed design: SLVT cells take their LVT twin wherever the
+# routed slack allows.
+$(eval $(call layout_stage,6_6_recover,flow/recover.tcl,$(LAYOUT_DIR)/6_5_eco.odb,scripts/vt_mix.py))
+
+$(FINAL_DIR)/$(DESIGN).def: $(LAYOUT_DIR)/6_6_recover.odb
 	@mkdir -p $(@D)
-	for kind in odb def v; do cp $(LAYOUT_DIR)/6_5_eco.$$kind $(FINAL_DIR)/$(DESIGN).$$kind; done
+	for kind in odb def v; do cp $(LAYOUT_DIR)/6_6_recover.$$kind $(FINAL_DIR)/$(DESIGN).$$kind; done
 
 # PARASITICS
 # One SPEF a corner, each extracted in a session that has that corner alone.

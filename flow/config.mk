@@ -73,7 +73,20 @@ export CLOCK_GATE_CELL = ICGx2_ASAP7_75t_L:ICGx2_ASAP7_75t_SL
 export MACRO_CLOCK_PIN = clk
 export CLOCK_WIRE_LAYER = M5
 export CLOCK_MAX_SKEW_PS = 60
-export HOLD_MARGIN_PS = 10
+# LVT tree cells: registers below a swapped cell stay 10 ps ahead of the latest register, and its
+# loads under 40 ps of slew at SS, on placement estimates (run 042).
+export CLOCK_LVT_GUARD_PS = 10
+export CLOCK_LVT_SLEW_PS = 40
+# Hold margins by stage, from each estimate's error against sign-off's extraction at FF (run 041).
+# The first routed round repairs last, so sign-off reads its margin less the error of the flow's
+# extraction, 5.5 ps at the 99.9th percentile of the endpoints under 30 ps: 12 ps lifts 216
+# endpoints for about +9.4 ps in sign-off, where 10 ps gave +7.0. Global routing reads extraction
+# without bias (median -0.1 ps), so the route stage aims at the same 12 ps and leaves its tail to
+# the routed round. The placement estimate scatters 3.2 ps about global routing and the route stage
+# repairs after it, so the tree stage keeps 10 ps rather than pad endpoints that routing moves.
+export HOLD_MARGIN_CTS_PS = 10
+export HOLD_MARGIN_ROUTE_PS = 12
+export HOLD_MARGIN_ROUTED_PS = 12
 export SETUP_MARGIN_PS = 0
 
 # Wires after detailed routing come out longer than global routing foretells. Sign-off found 12 pins
@@ -87,3 +100,11 @@ export ROUTE_SLEW_MARGIN_PCT = 20
 export SIGNAL_LAYERS = M2-M7
 export CLOCK_LAYERS = M4-M7
 export ROUTE_LAYER_ADJUSTMENT = 0.25
+
+# RECOVERY
+# Cells swapped from SLVT to LVT keep 10 ps of setup slack at every corner, more than the largest
+# gap between the flow's and sign-off's extraction at any hold endpoint (6.7 ps, run 035), because the
+# swap brings thousands of paths down to this slack at once.
+export RECOVERY_SETUP_MARGIN_PS = 10
+# A new extraction moves paths that no swap touched by a few tenths of a picosecond (run 043).
+export RECOVERY_SETTLING_PS = 0.5

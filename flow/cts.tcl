@@ -145,6 +145,99 @@ foreach {iterm net} $macro_clocks {
   $input connect $best
   puts "Clock: $name buffered from [$best getName], [format %.1f [flow_um $best_distance]] um from its driver, [format %.1f $best_gap] ps from the mean arrival"
 }
+
+# LVT CLOCK CELLS
+# The tree is built from SLVT cells so that its latest register meets the insertion limit, but most
+# branches arrive well before that one. A buffer or gate takes its LVT twin, and a gate the smallest
+# one, where the registers below it still arrive a guard band before the latest register and the
+# slew at its loads stays under a bound. SLVT cells leak ten times as much as LVT ones, and the tree
+# was 0.12 mW of leakage in every load (run 040). Smaller subtrees go first, so that leaves near the
+# tree's edges take the room before the buffers above them.
+set clock_masters {}
+foreach name [concat $::env(CLOCK_BUFFERS) $gate_to] {
+  dict set clock_masters $name 1
+}
+
+proc clock_sinks {inst clock_masters} {
+  set pins {}
+  set cells [list $inst]
+  while {[llength $cells]} {
+    set cell [lindex $cells end]
+    set cells [lrange $cells 0 end-1]
+    set output [expr {[string match ICG* [[$cell getMaster] getName]] ? "GCLK" : "Y"}]
+    foreach iterm [[[$cell findITerm $output] getNet] getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      set load [$iterm getInst]
+      if {[dict exists $clock_masters [[$load getMaster] getName]]} {
+        lappend cells $load
+      } else {
+        lappend pins [get_pins [$load getName]/[[$iterm getMTerm] getName]]
+      }
+    }
+  }
+  return $pins
+}
+
+proc latest_arrival {pins} {
+  set latest -1e9
+  foreach pin $pins {
+    set arrival [get_property $pin arrival_max_rise]
+    if {[string is double -strict $arrival] && abs($arrival) < 1e6} {
+      set latest [expr {max($latest, $arrival)}]
+    }
+  }
+  return $latest
+}
+
+proc slowest_slew {inst} {
+  set output [expr {[string match ICG* [[$inst getMaster] getName]] ? "GCLK" : "Y"}]
+  set slowest 0
+  foreach iterm [[[$inst findITerm $output] getNet] getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+    foreach property {slew_max_rise slew_max_fall} {
+      set slew [get_property $pin $property]
+      if {[string is double -strict $slew]} {
+        set slowest [expr {max($slowest, $slew)}]
+      }
+    }
+  }
+  return $slowest
+}
+
+estimate_parasitics -placement
+set latest [latest_arrival [all_registers -clock_pins]]
+set limit [expr {$latest - $::env(CLOCK_LVT_GUARD_PS)}]
+set candidates {}
+foreach inst [$block getInsts] {
+  if {![dict exists $clock_masters [[$inst getMaster] getName]]} continue
+  set sinks [clock_sinks $inst $clock_masters]
+  if {[llength $sinks]} {
+    lappend candidates [list [llength $sinks] $inst $sinks]
+  }
+}
+
+set swapped 0
+foreach entry [lsort -integer -index 0 $candidates] {
+  lassign $entry count inst sinks
+  set from [$inst getMaster]
+  set twins [list [regsub {_SL$} [$from getName] _L]]
+  if {[string match ICG* [$from getName]]} {
+    set twins [list [regsub {^ICGx\d+_(.*)_SL$} [$from getName] {ICGx1_\1_L}] {*}$twins]
+  }
+  foreach twin $twins {
+    set to [[ord::get_db] findMaster $twin]
+    if {$to eq "NULL"} continue
+    $inst swapMaster $to
+    if {[latest_arrival $sinks] <= $limit && [slowest_slew $inst] <= $::env(CLOCK_LVT_SLEW_PS)} {
+      incr swapped
+      break
+    }
+    $inst swapMaster $from
+  }
+}
+puts "Clock: $swapped of [llength $candidates] tree cells now LVT, registers up to [format %.1f $limit] ps"
+
 global_connect
 odb::dbIntProperty_create $block flow_clock_tree 1
 
@@ -156,7 +249,7 @@ set_false_path -setup -from [get_ports scan_en]
 estimate_parasitics -placement
 
 # TIMING REPAIR
-flow_repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS)
+flow_repair_timing -hold -hold_margin $::env(HOLD_MARGIN_CTS_PS)
 flow_repair_timing -setup -setup_margin $::env(SETUP_MARGIN_PS)
 detailed_placement
 check_placement -verbose

@@ -7,7 +7,7 @@ estimate_parasitics -global_routing
 
 # REPAIR ON ROUTES
 repair_design -slew_margin $::env(ROUTE_SLEW_MARGIN_PCT) -cap_margin $::env(ROUTE_SLEW_MARGIN_PCT)
-flow_repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS)
+flow_repair_timing -hold -hold_margin $::env(HOLD_MARGIN_ROUTE_PS)
 flow_repair_timing -setup -setup_margin $::env(SETUP_MARGIN_PS)
 detailed_placement
 check_placement -verbose
