@@ -74,8 +74,11 @@ export MACRO_CLOCK_PIN = clk
 export CLOCK_WIRE_LAYER = M5
 export CLOCK_MAX_SKEW_PS = 60
 # LVT tree cells: registers below a swapped cell stay 10 ps ahead of the latest register, and its
-# loads under 40 ps of slew at SS, on placement estimates (run 042).
+# loads under 40 ps of slew at SS, on placement estimates (run 042). They also stay under 330 ps:
+# routed insertion at SS came out 10 ps above the step's bound (run 043, 353 ps bound, 363.1 ps
+# routed, over the limit of 350), and 338.4 ps with this bound.
 export CLOCK_LVT_GUARD_PS = 10
+export CLOCK_LVT_LATEST_PS = 330
 export CLOCK_LVT_SLEW_PS = 40
 # Hold margins by stage, from each estimate's error against sign-off's extraction at FF (run 041).
 # The first routed round repairs last, so sign-off reads its margin less the error of the flow's

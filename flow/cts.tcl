@@ -149,8 +149,8 @@ foreach {iterm net} $macro_clocks {
 # LVT CLOCK CELLS
 # The tree is built from SLVT cells so that its latest register meets the insertion limit, but most
 # branches arrive well before that one. A buffer or gate takes its LVT twin, and a gate the smallest
-# one, where the registers below it still arrive a guard band before the latest register and the
-# slew at its loads stays under a bound. SLVT cells leak ten times as much as LVT ones, and the tree
+# one, where the registers below it still arrive a guard band before the latest register, and
+# before a bound under the insertion limit, and the slew at its loads stays under a bound. SLVT cells leak ten times as much as LVT ones, and the tree
 # was 0.12 mW of leakage in every load (run 040). Smaller subtrees go first, so that leaves near the
 # tree's edges take the room before the buffers above them.
 set clock_masters {}
@@ -207,7 +207,7 @@ proc slowest_slew {inst} {
 
 estimate_parasitics -placement
 set latest [latest_arrival [all_registers -clock_pins]]
-set limit [expr {$latest - $::env(CLOCK_LVT_GUARD_PS)}]
+set limit [expr {min($latest - $::env(CLOCK_LVT_GUARD_PS), $::env(CLOCK_LVT_LATEST_PS))}]
 set candidates {}
 foreach inst [$block getInsts] {
   if {![dict exists $clock_masters [[$inst getMaster] getName]]} continue
