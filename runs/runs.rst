@@ -410,7 +410,7 @@ at FF, functional mode unless noted).
      - 18,437 um2 (cells without taps and fill)
      - Clean build of commit 49534fa on the replacement machine: the same 28 recorded figures; control mutants 18 of 20 in sign-off and 17 of 20 in the release run; release run SIGNOFF PASS, 29 groups, record 30 of 30
    * - `040 <040_clock_power.rst>`__
-     - 051cb7b
+     - b02623d
      - power analysis of a rebuild of 60b33f3
      - n/a
      - n/a
@@ -420,7 +420,7 @@ at FF, functional mode unless noted).
      - n/a
      - Clock power by part of the tree: 2.822 of 5.749 mW in the partial load and 3.844 of 8.654 mW in the full one; 1.248 mW of the partial load's clock is paid for edges after which no register takes a new value, most below the cmd, isp_seq and recon unit gates and at angular's register pins
    * - `041 <041_hold_estimates.rst>`__
-     - 051cb7b
+     - b02623d
      - hold census of a clean build of release 1.1
      - n/a
      - n/a
@@ -429,3 +429,13 @@ at FF, functional mode unless noted).
      - n/a
      - n/a
      - Each repairing stage's hold slack at FF against sign-off's extraction. The routed rounds read 3.2 ps more at input ports, whose budgets count from a register picked over three corners, and 0.6 ps more on register paths (P99.9 5.2 ps). The flow takes 10 ps at the tree stage and 12 ps at the route stage and in the first routed round
+   * - `042 <042_clock_tree_plan.rst>`__
+     - b02623d
+     - tree stage variants; attempt 1 through the routed rounds
+     - 0 (flow)
+     - 0 (flow)
+     - +11.1 ps (flow)
+     - n/a
+     - n/a
+     - n/a
+     - Tree settings judged on one placement by an activity-weighted estimate: gate moves, smaller buffers and registers lined up by gate gained nothing that the insertion limit allows. Attempt 1 moves tree cells to LVT where their registers stay 10 ps ahead of the latest: full 8.427, partial 5.518, idle 0.474 mW; SS insertion 337.3 ps, skew 71.1 ps
