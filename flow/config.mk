@@ -111,3 +111,5 @@ export ROUTE_LAYER_ADJUSTMENT = 0.25
 export RECOVERY_SETUP_MARGIN_PS = 10
 # A new extraction moves paths that no swap touched by a few tenths of a picosecond (run 043).
 export RECOVERY_SETTLING_PS = 0.5
+# Loads of a swapped cell stay a fifth under the slew limit of 320 ps at SS (run 044).
+export RECOVERY_MAX_SLEW_PS = 256

@@ -175,6 +175,27 @@ proc recovery_same_outline {master twin} {
   return 1
 }
 
+# A swapped cell's loads keep their slew under a bound a fifth under the limit, as the design repair
+# at global routing aims, since sign-off's extraction reads more slew than the flow's: with no bound
+# one swapped driver left a pin at 324.7 ps in sign-off against 320 ps (run 044).
+proc recovery_load_slew {inst} {
+  set slowest 0
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+    foreach load [[$iterm getNet] getITerms] {
+      if {[$load isOutputSignal]} continue
+      set pin [recovery_pin $load]
+      foreach property {slew_max_rise slew_max_fall} {
+        set slew [get_property $pin $property]
+        if {[string is double -strict $slew]} {
+          set slowest [expr {max($slowest, $slew)}]
+        }
+      }
+    }
+  }
+  return $slowest
+}
+
 set swapped {}
 set swap_refused 0
 foreach entry [lsort -real -decreasing -index 0 $ranked] {
@@ -188,7 +209,8 @@ foreach entry [lsort -real -decreasing -index 0 $ranked] {
   set hold_before [recovery_worst $pins slack_min]
   $inst swapMaster $twin
   if {[recovery_worst $pins slack_max] < $setup_margin
-      || [recovery_worst $pins slack_min] < min($hold_before, $hold_margin)} {
+      || [recovery_worst $pins slack_min] < min($hold_before, $hold_margin)
+      || [recovery_load_slew $inst] > $::env(RECOVERY_MAX_SLEW_PS)} {
     $inst swapMaster $master
     incr swap_refused
   } else {
