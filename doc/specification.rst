@@ -417,9 +417,12 @@ The tree is planned as follows.
 - Threshold. The tree is built in SLVT, so that its latest register meets
   the insertion limit. The tree stage then moves each buffer and gate, smallest subtree first, to its LVT twin (and a
   gate to ICGx1) where every register below it still arrives 10 ps ahead of
-  the latest register and the slew at its loads stays under 40 ps at SS, on
-  placement estimates. SLVT cells leak ten times as much as their LVT twins.
-  Insertion at SS rises toward the limit of 350 ps, skew falls or stays.
+  the latest register and no later than 330 ps, and the slew at its loads
+  stays under 40 ps at SS, on placement estimates. Routing put the latest
+  register up to 10 ps after the step's bound (run 043), so the bound lies
+  20 ps under the insertion limit. On release 1.2's placement the tree
+  reached 330.8 ps at SS without the step, which then moved 816 of 2,392
+  cells, for 338.4 ps of insertion and 54.4 ps of skew at SS (run 044). SLVT cells leak ten times as much as their LVT twins.
 - SRAMs. Each SRAM has its own buffer beside its clock pin, fed from the
   leaf that clocks it nearest to the registers' mean arrival (Timing
   budgets).
@@ -851,6 +854,9 @@ without a load takes about 0.355 mW off both loads. The partial load would
 then be (5.749 - 0.355) / (8.654 - 0.355) = 65.0% of the full load, against
 66.4%, and idle is unchanged, since all three gates were already closed
 there. The limit of 50% stays out of reach by this change alone.
+
+On the layout of run 043 the unit trees of the three units took 0.110 mW of
+the partial load, against 0.382 mW on release 1.1 (run 040).
 
 Loads for power
 ---------------

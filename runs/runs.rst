@@ -439,3 +439,23 @@ at FF, functional mode unless noted).
      - n/a
      - n/a
      - Tree settings judged on one placement by an activity-weighted estimate: gate moves, smaller buffers and registers lined up by gate gained nothing that the insertion limit allows. Attempt 1 moves tree cells to LVT where their registers stay 10 ps ahead of the latest: full 8.427, partial 5.518, idle 0.474 mW; SS insertion 337.3 ps, skew 71.1 ps
+   * - `043 <043_unit_clocks_recovery.rst>`__
+     - 8db7ee2
+     - final with the recovery stage; power and clock checks
+     - 0 (flow)
+     - 0 (flow)
+     - +12.0 ps (flow)
+     - n/a
+     - n/a
+     - n/a
+     - Attempt 2: narrowed unit enables, LVT tree cells and the recovery stage. Partial 5.405 mW (65.2%), full 8.285, idle 0.418 mW; clock 2.309 against 2.822 mW in the partial load. SS insertion 363.1 ps over the limit, so the LVT step now keeps registers under 330 ps (338.4 ps routed)
+   * - `044 <044_release_1_2.rst>`__
+     - 8db7ee2
+     - final, sign-off, release run
+     - +7.9 ps
+     - 0
+     - +6.7 ps
+     - none
+     - 0
+     - 18,743 um2 (cells without taps and fill)
+     - Release 1.2, commit f52a9b7: SIGNOFF PASS, 28 groups; full 8.454, partial 5.520 (65.3%), idle 0.459 mW; clock 2.402 against 2.822 mW in the partial load (-14.9%); an earlier build of 56b1737 failed one slew pin after the recovery stage, which now keeps its loads a fifth under the limit
