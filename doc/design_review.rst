@@ -626,3 +626,53 @@ in rows U4 and U5.
      - synthesis: at least 233 ps of slack into each unit gate's enable
        with ideal clocks; run 043's routed layout at SS: 166.5, 117.9 and
        70.7 ps (cmd, isp_seq, recon); sign-off slack in the release run
+
+Release 1.2 findings
+--------------------
+
+Release 1.1 left three findings on its hold margin and its clock tree. Rows
+K1 to K3 give the fix and the run that shows it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 28 7 24 20 16
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+     - Result
+   * - K1
+     - Hold at FF fell from +9.9 to +7.0 ps, because the routed rounds aim at
+       10 ps on the flow's extraction, which reads more hold slack than
+       sign-off's.
+     - medium
+     - Each repairing stage's estimate measured against sign-off's
+       extraction (run 041). The first routed round repairs to 12 ps, the
+       route stage to 12 ps, the tree stage to 10 ps, each margin derived in
+       the flow's settings from those errors. The input ports' budgets still
+       count from a register picked over three corners in the repair
+       sessions, 3.2 ps optimistic at FF; that stays open.
+     - run 041 (errors, predicted +9.4 ps); sign-off of run 044
+     - open: +6.7 ps in sign-off (run 044) against +9.4 ps predicted, at a
+       path from an input port, which the margin does not reach
+   * - K2
+     - The worst clock-pin slew rose from 48.7 to 54.8 ps and the port skew
+       from 16.0 to 22.7 ps.
+     - low
+     - The reworked tree (specification, Clock tree) is judged at every
+       corner with the worst pin named.
+     - sign-off ``clocks`` and the project's clock check on run 044
+     - sign-off ``clocks`` passes at SS, TT and FF (run 044); insertion /
+       skew SS 338.4 / 54.4, TT 263.0 / 44.5, FF 221.5 / 38.6 ps, with the
+       latest pin named by the clock check
+   * - K3
+     - The clock tree stage's settings were the builder's defaults beyond a
+       skew bound and a buffer list, with no written reason.
+     - low
+     - Every setting of the stage has its reason in the specification's
+       section Clock tree or beside it in the flow's settings, from the
+       figures of runs 040, 042 and 043.
+     - reading of the specification and ``flow/config.mk``
+     - pass
