@@ -655,8 +655,9 @@ K1 to K3 give the fix and the run that shows it.
        count from a register picked over three corners in the repair
        sessions, 3.2 ps optimistic at FF; that stays open.
      - run 041 (errors, predicted +9.4 ps); sign-off of run 044
-     - open: +6.7 ps in sign-off (run 044) against +9.4 ps predicted, at a
-       path from an input port, which the margin does not reach
+     - margins derived in the specification (Timing budgets); +6.7 ps in
+       sign-off (run 044) against +9.4 ps predicted, at a path from an input
+       port, whose three-corner budget stays open
    * - K2
      - The worst clock-pin slew rose from 48.7 to 54.8 ps and the port skew
        from 16.0 to 22.7 ps.

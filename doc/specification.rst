@@ -367,6 +367,22 @@ clocked through a buffer of its own beside its clock pin, fed from the leaf of
 the tree that clocks it nearest to the registers' mean arrival; hung straight
 on a leaf, the SRAMs set the worst insertion and skew at SS (run 013).
 
+Hold is repaired at FF in three stages, each on its own estimate of the
+wires: the clock tree stage on placement estimates, the route stage on global
+routes and the first routed round on the flow's extraction. Later routed
+rounds repair only misses, so sign-off reads the first routed round's margin
+less the error of the flow's extraction against its own. On release 1.1's
+layout that error was +0.6 ps on average over the endpoints within 30 ps of
+the limit and 5.5 ps at the 99.9th percentile, and input ports read 3.2 ps
+more, since the repair sessions count their budgets from a register picked
+over three corners (run 041). The first routed round therefore repairs to
+12 ps, which that layout's errors put at +9.4 ps in sign-off. Global routing
+reads the extraction without bias (median -0.1 ps), so the route stage aims
+at the same 12 ps. The placement estimate scatters 3.2 ps about global
+routing and the route stage repairs after it, so the tree stage keeps 10 ps.
+Release 1.2 reads +6.7 ps in sign-off (run 044), at a path from an input
+port, whose budget the margins do not reach.
+
 Clock tree
 ~~~~~~~~~~
 
