@@ -129,6 +129,16 @@ Figures that moved the wrong way
 - Cell area rose by 306 um2 and wire by 0.20 m with the hold buffers and the
   new placement.
 
+Release run
+-----------
+
+``signoff run signoff/huanuco_ipr.toml --release -j 4`` ran on the same
+build after the recorded figures were committed (commit 5ad8ab0, whose
+layout inputs are those of f52a9b7)::
+
+   PASS  record       30 of 30 items passed, 0 s
+   SIGNOFF PASS huanuco_ipr: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
 Not run or not checked
 ----------------------
 

@@ -13,7 +13,8 @@ memories and two 256x128 above-line memories). The chip carries two copies.
 **Status: release 1.2 (commit f52a9b7), not signed off, one target missed.** A
 clean checkout of commit f52a9b7, built into an empty folder and signed off as
 `make signoff` does (run 044), gives SIGNOFF PASS with the locked limits and
-bench. Every project check passes but one: the partial-load power is 65.3% of
+bench, and `signoff run --release` on that build gives SIGNOFF PASS, 29
+groups, record 30 of 30. Every project check passes but one: the partial-load power is 65.3% of
 the full load against 50%. That target stays listed in `signoff/pending` with
 its figure and cause, so the design is not signed off. Release 1.2 cut the
 three loads' power (full 8.454 mW from 8.654, partial 5.520 from 5.749, idle
