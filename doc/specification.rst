@@ -22,7 +22,7 @@ Prediction is bit-exact to H.266 luma intra prediction at 10 bits:
 - MIP as in H.266 section 8.4.5.2.2 (matrix-based intra sample prediction),
   with the weights loaded as data through ``cmd_in``.
 - Planar, DC and angular prediction (H.266 sections 8.4.5.2.10 to 8.4.5.2.12)
-  with the 4-tap cubic and Gaussian filters, wide-angle mapping and PDPC
+  with the 4-tap cubic filter, wide-angle mapping and PDPC
   (section 8.4.5.2.14), for ISP sub-partitions only.
 - Reference availability and substitution as in H.266 sections 8.4.5.2.7 and
   8.4.5.2.8, with availability taken from the CU header.
@@ -227,8 +227,9 @@ The reference model and the RTL follow these readings of H.266.
 - ISP takes no [1 2 1] reference smoothing. The wide-angle mapping of an ISP
   block uses the CU's width and height.
 - An angle that is a multiple of 32, including 0, copies reference samples.
-  Other angles use the 4-tap filter: Gaussian for an ISP block when the mode is
-  34 or above and ``nTbW > 8``, or below 34 and ``nTbH > 8``; cubic otherwise.
+  Other angles use the 4-tap cubic filter: H.266 chooses between the cubic and
+  the Gaussian filter only for blocks without ISP, and every block here is an
+  ISP sub-partition or narrow group.
 - PDPC needs ``nTbW >= 4`` and ``nTbH >= 4``. It applies to planar, DC, modes
   18 and 50, and angular modes with a positive angle away from 18 or 50 whose
   scale is not negative.
@@ -240,12 +241,7 @@ The reference model and the RTL follow these readings of H.266.
   ``p[0] = 512 - pTemp[0]``, then ``p[i] = pTemp[i] - pTemp[0]``.
 - For a negative angle, the main reference is extended by projecting the side
   reference, ``ref[x] = p[-1][-1 + Min((x * invAngle + 256) >> 9, nTbH)]``
-  (``nTbW`` for horizontal modes). The clamp matters, for example in mode 19
-  with the Gaussian filter.
-- "Mode 34 or above" in the filter choice is the mode after wide-angle mapping,
-  and ``nTbW`` and ``nTbH`` are those of the predicted block (4 for a narrow
-  group). Negative wide-angle modes of an ISP block can therefore take the
-  Gaussian filter.
+  (``nTbW`` for horizontal modes).
 - Beyond ``refW`` the main reference is padded with one copy of its last
   sample; no filter tap or PDPC read of an ISP block goes further.
 - Availability of a later sub-partition is counted per sample, as H.266 does.

@@ -342,7 +342,6 @@ module ipr_angular
   logic               blk_vertical;
   logic               blk_planar;
   logic               blk_negative;
-  logic               blk_gauss;
   logic [1:0]         blk_shape;
   logic [2:0]         blk_log2w;
   logic [2:0]         blk_log2h;
@@ -390,8 +389,6 @@ module ipr_angular
     blk_planar <= is_planar;
     blk_dc <= is_dc;
     blk_negative <= is_negative;
-    blk_gauss <= !is_planar && !is_dc && ANGLE[magnitude_index] % 32 != 0
-                 && (is_vertical ? bundle_pblk.log2w > 3'd3 : bundle_pblk.log2h > 3'd3);
     blk_shape <= shape;
     blk_log2w <= bundle_pblk.log2w;
     blk_log2h <= bundle_pblk.log2h;
@@ -750,7 +747,6 @@ module ipr_angular
       .vertical         (blk_vertical),
       .planar           (blk_planar),
       .dc               (blk_dc),
-      .gauss            (blk_gauss),
       .log2w            (blk_log2w),
       .log2h            (blk_log2h),
       .below_left       (blk_below_left),

@@ -32,7 +32,6 @@ module ipr_angular_lane
   input  logic                       vertical,   // main reference above
   input  logic                       planar,
   input  logic                       dc,
-  input  logic                       gauss,
   input  logic [2:0]                 log2w,
   input  logic [2:0]                 log2h,
   input  sample_t                    below_left, // p[-1][nTbH]
@@ -150,17 +149,6 @@ module ipr_angular_lane
     return c[t];
   endfunction
 
-  // Gaussian taps are 16 - h, 32 - h, 16 + h and h with h = iFact / 2
-  function automatic logic signed [7:0] gaussian(input logic [4:0] f, input int t);
-    logic [3:0] h;
-    h = f[4:1];
-    case (t)
-      0:       return 8'sd16 - 8'(h);
-      1:       return 8'sd32 - 8'(h);
-      2:       return 8'sd16 + 8'(h);
-      default: return 8'(h);
-    endcase
-  endfunction
 
   // GATHER
   logic [GATHER_LENGTH-1:0] gather_select [4];
@@ -262,7 +250,7 @@ module ipr_angular_lane
       coefficient[3] = 8'((8'(x) + 8'd1) << horizontal_scale);
     end else begin
       for (int t = 0; t < 4; t++)
-        coefficient[t] = dc ? 8'sd0 : (gauss ? gaussian(fraction, t) : cubic(fraction, t));
+        coefficient[t] = dc ? 8'sd0 : cubic(fraction, t);
     end
   end
 

@@ -431,12 +431,9 @@ package ipr_model_pkg;
       // filter choice
       smooth = 0;
       gauss = 0;
-      if (isp) begin
-        if (mode >= 2)
-          gauss = (wide_mode >= 34) ? (width > 8) : (height > 8);
-      end else if (wide_mode == 0) begin
+      if (!isp && wide_mode == 0) begin
         smooth = width * height > 32;
-      end else if (wide_mode != 1) begin
+      end else if (!isp && wide_mode != 1) begin
         distance = min_int(abs_int(wide_mode - 50), abs_int(wide_mode - 18));
         if (width * height > 32 && distance > HOR_VER_DIST_THRESHOLD[(log2w + log2h) >> 1]) begin
           if (angle % 32 == 0)
