@@ -4,9 +4,14 @@ Integration notes
 Huanuco-IPR is hardened once and placed twice in the decoder top, one copy for
 each pipe. Each copy writes and reads its own above line buffer, so a pipe must
 decode whole pictures or whole tiles. These notes give what the top owner
-needs to place, clock, supply and time the two copies. Layout figures come from
-run 037, the layout of release 1.1, built from a clean checkout of commit
-60b33f3, and its views were read back in the same run.
+needs to place, clock, supply and time the two copies. Layout figures are
+those of release 1.2 (commit f52a9b7) from run 044, its sign-off with
+``make checks`` on the same layout. Run 044 read no figure for the mean clock
+arrival, the skew at the port registers, the Liberty's clock tree paths, the
+chains' lengths, the macros' power, the IR drop, shift setup or the views'
+read-back; its sign-off passed each of those checks. Where these notes need
+such a figure, they give release 1.1's from run 037 (commit 60b33f3) and say
+so, and those figures do not hold for release 1.2 as they stand.
 
 What the decoder top provides
 -----------------------------
@@ -42,21 +47,28 @@ Clock
 ``core_clk`` enters on M5 at the middle of the south edge (x = 124.57 um), and
 the constraints assume a ``BUFx4_ASAP7_75t_L`` driving it. Every register,
 clock gate and SRAM hangs on its tree, and there is no other clock. The tree's
-buffers and clock gates are SLVT, for the reason given under Timing budgets in
-the specification (run 027). The port budgets below count from the mean clock
+buffers and clock gates are SLVT, except 816 of 2,392 tree cells that are LVT
+where their registers stay under 330 ps at SS, as the specification's Clock
+tree section gives (run 044). The port budgets below count from the mean clock
 arrival at the block's registers, so the transform's and the filter's port
 registers should be balanced to that arrival.
 
 ================================  ==================  ==================  ==================  ==========================
 Figure                            SS                  TT                  FF                  Source
 ================================  ==================  ==================  ==================  ==========================
-Insertion, latest clock pin       314.2 ps            245.1 ps            208.2 ps            run 037, ``make checks``
-Insertion, earliest clock pin     254.4 ps            193.4 ps            160.3 ps            run 037, ``make checks``
-Skew, all 20,590 clock pins       59.8 ps             51.8 ps             47.9 ps             run 037, ``make checks``
-Mean arrival at the registers     275.7 ps            211.3 ps            177.2 ps            run 037, sign-off
-Skew at the 547 port registers    22.7 ps             18.5 ps             17.1 ps             run 037, sign-off
-Clock tree path in the Liberty    220.1 to 291.3 ps   172.6 to 232.0 ps   147.7 to 199.8 ps   run 037, views
+Insertion, latest clock pin       338.4 ps            263.0 ps            221.5 ps            run 044, ``make checks``
+Insertion, earliest clock pin     284.0 ps            218.5 ps            182.9 ps            run 044, ``make checks``
+Skew, all clock pins              54.4 ps             44.5 ps             38.6 ps             run 044, ``make checks``
+Mean arrival at the registers     not read            not read            not read            run 044, sign-off passed
+Skew at the port registers        not read            not read            not read            run 044, sign-off passed
+Clock tree path in the Liberty    not read            not read            not read            run 044, views not read
 ================================  ==================  ==================  ==================  ==========================
+
+Release 1.1 (run 037) had a mean arrival of 275.7, 211.3 and 177.2 ps at SS,
+TT and FF, 22.7 ps of skew at its 547 port registers at SS, and clock tree
+paths of 220.1 to 291.3 ps at SS in its Liberty. Release 1.2's tree is 24 ps
+longer at its latest pin and 30 ps at its earliest at SS, so a top must take
+the mean arrival from release 1.2's own views before it balances to it.
 
 The limits are 350 ps of insertion and 80 ps of skew at every corner, and
 50 ps between a port register and the mean. ``make checks`` measures from the
@@ -86,7 +98,8 @@ scan_en             south  M5     x 126.54            450 / 3000               B
 scan_in, scan_out   south  M5     x 6.0 to 243.1      450 / 3000  450 / 3000   BUFx2 in, 5 fF out
 ==================  =====  =====  ==================  ==========  ===========  ======================
 
-Pin centres come from the LEF read back in run 037, and the scan budgets are
+Pin centres come from the LEF read back in run 037; the floorplan places the
+pins the same way in release 1.2, whose LEF was not read back. The scan budgets are
 given for func and shift. An input budget is the neighbour's share of the
 cycle after the mean clock arrival at the block's registers. The transform
 must have ``cmd_in`` valid within 450 ps and ``res_in`` within 400 ps, and the
@@ -185,10 +198,12 @@ Chain  scan_in x    scan_out x    Flops  Inverts
 
 Pin positions are the centres on the south edge (run 037, LEF), and the
 lengths and inversions come from run 037's ``make checks``
-(``scripts/scan_chains.py``). The chains hold 20,584 flops, so a full load
-takes 1,287 shift cycles. Run 037's shift simulation passed a pattern through
-every chain, 21,640 bits at the outputs over 2,638 cycles, none wrong. Shift
-setup had 6.50 ns of slack at SS and hold 7.0 ps at FF in sign-off (run 037).
+(``scripts/scan_chains.py``), where the chains held 20,584 flops. Release
+1.2's chain lengths were not read. Its shift simulation (run 044) passed a
+pattern through every chain, 21,643 bits at the outputs over 2,638 cycles,
+none wrong. Sign-off passed
+shift setup at SS, whose figure was not read, and hold at FF, +6.7 ps over
+both modes (run 044).
 
 Power and supplies
 ------------------
@@ -201,14 +216,13 @@ block's own straps under them and is no pin.
 =====================================  ==================  ======================================
 Figure                                 Value               Source
 =====================================  ==================  ======================================
-Full load, standard cells              8.65 mW             run 037, ``make checks``
-Idle, standard cells                   0.60 mW, 7.0%       run 037, ``make checks``
-Partial load, standard cells           5.75 mW, 66.4%      run 037, ``make checks``
-Macros beside the full load            2.93 mW, estimate   run 037, ``make checks``
-Whole workload run with macros, TT     42.91 mW, of which  run 037, sign-off
-                                       33.74 mW macros
-Static IR drop, VDD                    0.96% (6.7 mV)      run 037, sign-off
-Static IR drop, VSS                    1.01% (7.0 mV)      run 037, sign-off
+Full load, standard cells              8.45 mW             run 044, ``make checks``
+Idle, standard cells                   0.46 mW, 5.4%       run 044, ``make checks``
+Partial load, standard cells           5.52 mW, 65.3%      run 044, ``make checks``
+Macros beside the full load            not read            run 044, ``make checks``
+Whole workload run with macros, TT     42.58 mW            run 044, sign-off
+Static IR drop, VDD                    not read            run 044, sign-off passed
+Static IR drop, VSS                    not read            run 044, sign-off passed
 =====================================  ==================  ======================================
 
 The three figures are standard-cell power from routed activity (extracted
@@ -217,10 +231,12 @@ the macros taken apart. The partial load misses the specification's 50% of
 full load after three design changes, and the README lists it as open. Sign-off adds the specification's figures for IR
 analysis, 4 mW for each 256x64 and 6 mW for each 256x128 macro, to the 5.74 mW
 that the SRAMs' typical Liberty gives, which makes the 33.74 mW of macros
-above. The IR drop is static, at that workload power, fed over the M9 pin
-shapes as ideal supplies. The chip's limit is 3% per rail from bump to cell,
-and the block's own drop adds to the top's. With run 037's figures the top
-grid and bumps have 2.04% left on VDD and 1.99% on VSS above each copy.
+in run 037, when the whole run came to 42.91 mW. The IR drop is static, at
+that workload power, fed over the M9 pin shapes as ideal supplies. The chip's
+limit is 3% per rail from bump to cell, and the block's own drop adds to the
+top's. Release 1.2's drop was not read; release 1.1's was 0.96% on VDD and
+1.01% on VSS (run 037), on the same grid and at 0.33 mW more power, which left
+the top grid and bumps 2.04% and 1.99% above each copy.
 
 Two instances
 -------------
@@ -263,7 +279,9 @@ File                               Content
 =================================  ====================================================
 
 The top reads one Liberty file for each of its scenes, the file of that
-scene's mode and corner. In run 037's views the two modes give the same port
+scene's mode and corner. Run 044 wrote release 1.2's views but read none of
+them back, so the figures in the rest of this section and in `Read back`_
+are release 1.1's (run 037). In run 037's views the two modes give the same port
 arcs, because ``scan_en`` selects no timing check of a flop, but the clock
 gates make their clock tree paths for a falling clock differ by up to 0.3 ps,
 and each file comes from its own mode's constraints. The setup and hold arcs
@@ -287,7 +305,8 @@ shift Liberty files time the gated registers.
 Read back
 ---------
 
-Run 037 read every view back as a parent does, one corner a session. The LEF
+Run 037 read every view of release 1.1 back as a parent does, one corner a
+session. Release 1.2's views were not read back. The LEF
 matched the die and the pin plan. With the top's derate on the block's cell,
 each Liberty file's setup and hold at every input and clock-to-output at every
 output matched the routed layout's own timing at the same corner within

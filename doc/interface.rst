@@ -111,6 +111,8 @@ Bits     Field           Meaning
 11       avail_corner    the sample above-left of the CU is available
 =======  ==============  ==========================================================
 
+Fields that the CU's kind does not use are ignored.
+
 Availability counts from the CU's top-left corner outwards: ``avail_left``
 units cover samples ``(x - 1, y .. y + 4 * avail_left - 1)`` and ``avail_above``
 units cover ``(x .. x + 4 * avail_above - 1, y - 1)``. They are at most
@@ -133,6 +135,10 @@ block arrive in raster order, eight per ``res_in`` beat. Sample ``i`` of a beat
 is bits ``16i+15:16i``, a two's complement value. An EXTERNAL CU carries its
 final reconstructed samples (0 to 1023) in the residual field, and its
 prediction is zero.
+
+A residual beat may be offered before its CU header. ``res_in`` takes at most
+one beat ahead of the header, so a sender must not hold a header back until
+earlier residuals are taken.
 
 Each beat covers a small rectangle whose shape follows the block's width:
 

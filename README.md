@@ -11,10 +11,13 @@ memories and two 256x128 above-line memories). The chip carries two copies.
 ![Routed layout of run 044 (commit f52a9b7)](doc/layout.png)
 
 **Status: release 1.2 (commit f52a9b7), not signed off, one target missed.** A
-clean checkout of commit f52a9b7, built into an empty folder and signed off as
-`make signoff` does (run 044), gives SIGNOFF PASS with the locked limits and
-bench, and `signoff run --release` on that build gives SIGNOFF PASS, 29
-groups, record 30 of 30. Every project check passes but one: the partial-load power is 65.3% of
+clone of commit f52a9b7 was built with `make all` in a `build/` folder that
+was a copy of an earlier, failed build's (run 044). Every stage ran again from
+synthesis, since the flow's settings had changed every stage's checksum. The
+steps of `make signoff` then ran by hand, not as one `make signoff`: sign-off
+with `--record` gave SIGNOFF PASS with the locked limits and bench, and
+`make checks` ran beside it. `signoff run --release` on that build gave
+SIGNOFF PASS, 29 groups, record 30 of 30. Every project check passes but one: the partial-load power is 65.3% of
 the full load against 50%. That target stays listed in `signoff/pending` with
 its figure and cause, so the design is not signed off. Release 1.2 cut the
 three loads' power (full 8.454 mW from 8.654, partial 5.520 from 5.749, idle
@@ -28,7 +31,7 @@ Releases
 |---|---|---|---|---|
 | 1.0 | f2f42eb | 029 (`make signoff` of b02623d), 031 (release) | closing RTL with three design changes for the partial load, SLVT clock tree | partial load 66.3%; 15,285 hold buffers, 12,700 of them on shift paths; Liberty read-back gaps of 6.3 and 3.6 ps; VSS drop 2.73%; scan-enable tree held only in part |
 | 1.1 | 60b33f3 | 037 (`make signoff` of 60b33f3), 038 (`make signoff` of 921daf2 and the release run), 039 (`make signoff` of 49534fa and the release run) | chains stitched by clock gate (hold buffers 2,275, 996 on shift paths), M8 straps that keep every stack (VSS drop 1.01%), views timed as sign-off times them, the scan-enable tree held whole, two routed rounds for pins over the slew limit | partial load 66.4%; hold at FF +7.0 ps against +9.9 ps in 1.0 |
-| 1.2 | f52a9b7 | 040 to 043 (measures and attempts), 044 (`make signoff` of f52a9b7 and the release run) | unit clocks of cmd, isp_seq and recon open only when a register below loads; LVT tree cells where the insertion limit allows; a recovery stage that moves SLVT logic to LVT on the routed design; hold margins by stage from their measured error | partial load 65.3%; clock power 14.9% lower in the partial load, not a third; 3,747 hold buffers against 2,275 |
+| 1.2 | f52a9b7 | 040 to 043 (measures and attempts), 044 (build of f52a9b7, the steps of `make signoff` by hand, and the release run) | unit clocks of cmd, isp_seq and recon open only when a register below loads; LVT tree cells where the insertion limit allows; a recovery stage that moves SLVT logic to LVT on the routed design; hold margins by stage from their measured error | partial load 65.3%; clock power 14.9% lower in the partial load, not a third; 3,747 hold buffers against 2,275 |
 
 Each release is named by its commit; the repository carries no tags. A release
 is rebuilt by checking its commit out into a clean folder, pointing `build/` at
@@ -39,9 +42,9 @@ floorplan check's trace, so it builds run 029's layout again.
 Targets and results
 -------------------
 
-Every figure of release 1.2 is from run 044, the clean build of commit
-f52a9b7 (sign-off with `--record`, then `make checks` on the same layout),
-unless the row names another run. Release 1.1's are run 037's and release
+Every figure of release 1.2 is from run 044, a build of commit f52a9b7 in
+which every stage ran again (sign-off with `--record`, and `make checks` beside
+it on the same layout), unless the row names another run. Release 1.1's are run 037's and release
 1.0's run 029's. [runs/runs.rst](runs/runs.rst) has the records.
 
 | Target | Limit | Release 1.0 (run 029) | Release 1.1 (run 037) | Release 1.2 (run 044) |
