@@ -63,7 +63,10 @@ proc recovery_kept {inst} {
 
 # TIMING AT A CELL
 # A cell's delay moves the paths through it, and its input capacitance those through the drivers of
-# its inputs, so the output pins of both are watched.
+# its inputs, so the output pins of both are watched. Its output slew also moves every path through
+# the cells that it drives, since the timer carries the worst slew of all inputs to a cell's output:
+# a swapped cell on a side input of the worst path took that path from 6.1 to 4.4 ps on a build of
+# commit c9dc594, so the output pins of its loads are watched too.
 proc recovery_pin {iterm} {
   sta::find_pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
 }
@@ -75,6 +78,14 @@ proc recovery_watched {inst} {
     if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
     if {[$iterm isOutputSignal]} {
       lappend pins [recovery_pin $iterm]
+      foreach load [$net getITerms] {
+        if {![$load isInputSignal]} continue
+        foreach other [[$load getInst] getITerms] {
+          if {[$other isOutputSignal] && [$other getNet] ne "NULL"} {
+            lappend pins [recovery_pin $other]
+          }
+        }
+      }
     } elseif {[$iterm isInputSignal]} {
       foreach other [$net getITerms] {
         if {[$other isOutputSignal]} {
