@@ -42,12 +42,16 @@ early: $(LAYOUT_DIR)/2_1_global_place.odb
 	signoff run $(SIGNOFF_CONFIG) --early $(LAYOUT_DIR)/2_1_global_place.def --out $(BUILD_DIR)/signoff/early
 
 # The whole sign-off reads the files of the default build folder, so it starts from a clean one. It
-# writes its figures to runs/signoff.csv.
+# writes its figures to runs/signoff.csv. The project's checks read the same final files and run beside
+# it, and the target fails if either fails.
 signoff:
 	$(MAKE) clean
 	$(MAKE) all
+	$(MAKE) --no-print-directory -k -j 2 signoff-record checks
+
+.PHONY: signoff-record
+signoff-record:
 	signoff run $(SIGNOFF_CONFIG) -j 4 --record
-	$(MAKE) checks
 
 # STAMPS
 # A stage runs again when the content of its inputs changes, not their dates. Each stamp holds a
