@@ -58,7 +58,8 @@
       "+test=edges",
       "+test=throughput",
       "+test=idle",
-      "+test=partial"
+      "+test=partial",
+      "+test=budgets"
     ]
   },
   "spec": "doc/specification.rst",

@@ -10,6 +10,8 @@ module huanuco_ipr_tb;
   localparam int MIP_LOOP = 20 + LATENCY;
   localparam int STALL_LIMIT = 4000;
   localparam int MAX_ERRORS = 20;
+  localparam int MIP_RESET_OFFSETS = 24;
+  localparam int SHIFT_EDGES = 1300;            // the longest scan chain holds 1,287 flops
 
   // LOADS FOR POWER
 
@@ -55,6 +57,7 @@ module huanuco_ipr_tb;
   // RUN SETTINGS
 
   string       test;
+  string       only_case;
   int unsigned seed;
   real         period_ns;
   int          max_cycles;
@@ -71,6 +74,7 @@ module huanuco_ipr_tb;
   localparam int RANDOM = 2;
 
   bit rst_request;
+  bit shift_request;
   int cmd_mode;
   int res_mode;
   int out_mode;                                 // FULL or RANDOM
@@ -93,6 +97,7 @@ module huanuco_ipr_tb;
   bit  reset_seen;
   bit  rst_prev;
   int  reset_state;                             // 0 running, 1 in reset, 2 at E + 1, 3 at E + 2
+  int  reset_edge_at;                           // edge R of the last reset
   int  cmd_taken;
   int  res_taken;
   int  out_taken;
@@ -104,11 +109,15 @@ module huanuco_ipr_tb;
   int  cmd_edge[$];
   int  res_edge[$];
   int  out_edge[$];
+  int  head_edge[$];                            // edge that set rec_out_valid for each beat
   int  cu_done[int];
   int  turnaround_max;
   int  turnaround_count;
   int  mip_loop_max;
   int  mip_loop_count;
+  int  mip_loop_ctu_max;                        // over CUs that start a CTU
+  int  mip_loop_ctu_count;
+  int  mip_loop_strip_max;
   int  gap_checks;
   int  pictures_compared;
   int  resets_done;
@@ -119,6 +128,10 @@ module huanuco_ipr_tb;
   bit  gate_checks_on;                          // read by the bound macro and clock gate checks
   bit  idle_gates_closed;
   logic [114:0] quiet_outputs;
+  logic [111:0] data_before;                    // rec_out_data at the sample before
+  bit  shift_before;                            // scan_en at the sample before
+  bit  data_judged;
+  bit  scenario_running;
   bit  cmd_offered;
   bit  res_offered;
   logic [63:0]  cmd_offered_data;
@@ -168,6 +181,8 @@ module huanuco_ipr_tb;
   function automatic void drive();
     held_outputs = {cmd_in_ready, res_in_ready, rec_out_valid, rec_out_data};
     rst_n = rst_request;
+    scan_en = shift_request;
+    scan_in = shift_request ? 16'(timing_rng.next()) : '0;
     if (restart_offers) begin
       cmd_in_valid = 1'b0;
       res_in_valid = 1'b0;
@@ -231,6 +246,7 @@ module huanuco_ipr_tb;
     cmd_edge.delete();
     res_edge.delete();
     out_edge.delete();
+    head_edge.delete();
     cu_done.delete();
     cmd_gap = 0;
     res_gap = 0;
@@ -322,11 +338,6 @@ module huanuco_ipr_tb;
 
   // OUTPUT BEATS
 
-  // A residual taken before its block could be predicted starts the loop only when it is reconstructed.
-  function automatic int loop_start(int k);
-    return res_edge[k] > out_edge[k] - LATENCY ? res_edge[k] : out_edge[k] - LATENCY;
-  endfunction
-
   function automatic void check_output();
     beat_tag_t tag;
     cu_record_t cu;
@@ -355,6 +366,7 @@ module huanuco_ipr_tb;
     if (rec_out_data[111:106] != 0) fail($sformatf("rec_out beat %0d has reserved bits set", k));
     rebuild(stream.pictures[tag.picture], tag.picture);
     out_edge.push_back(cycle);
+    head_edge.push_back(head_seen - 1);
 
     // a beat every cycle inside a block 8 or more wide
     if (!tag.first_of_block && tag.block_width >= 8 && condition_break < res_edge[tag.block_first]) begin
@@ -364,9 +376,9 @@ module huanuco_ipr_tb;
                        tag.block_width, tag.cu, k));
     end
 
-    // ISP turnaround
+    // ISP turnaround, from the edge that took the last residual of the block ahead
     if (tag.isp && tag.first_of_block && tag.block > 0 && condition_break < res_edge[stream.tags[k - 1].block_first]) begin
-      int turnaround = (head_seen - 1) - loop_start(k - 1);
+      int turnaround = head_edge[k] - res_edge[k - 1];
       turnaround_count++;
       if (turnaround > turnaround_max) turnaround_max = turnaround;
       if (turnaround > ISP_TURNAROUND)
@@ -374,15 +386,20 @@ module huanuco_ipr_tb;
                        tag.block, tag.cu, cu.spec.w, cu.spec.h, cu.spec.mode, ISP_TURNAROUND));
     end
 
-    // MIP loop
+    // MIP loop, CTU starts included
     if (tag.first_of_block && cu.spec.kind == MIP && mip_size_id(cu.spec.w, cu.spec.h) == 2 && cu.reads_previous
-        && !cu.new_ctu && !cu.after_packet && tag.cu > 0 && cmd_edge[cu.header] <= res_edge[k - 1]
+        && !cu.after_packet && tag.cu > 0 && cmd_edge[cu.header] <= res_edge[k - 1]
         && condition_break < res_edge[stream.cus[tag.cu - 1].first_beat]) begin
-      int loop = (head_seen - 1) - loop_start(k - 1);
+      int loop = head_edge[k] - res_edge[k - 1];
       mip_loop_count++;
       if (loop > mip_loop_max) mip_loop_max = loop;
+      if (cu.new_ctu) begin
+        mip_loop_ctu_count++;
+        if (loop > mip_loop_ctu_max) mip_loop_ctu_max = loop;
+      end
       if (loop > MIP_LOOP)
-        fail($sformatf("MIP loop of %0d cycles for CU %0d (%0dx%0d), limit %0d", loop, tag.cu, cu.spec.w, cu.spec.h, MIP_LOOP));
+        fail($sformatf("MIP loop of %0d cycles for CU %0d (%0dx%0d%s), limit %0d", loop, tag.cu, cu.spec.w, cu.spec.h,
+                       cu.new_ctu ? ", first of its CTU" : "", MIP_LOOP));
     end
 
     if (tag.last_of_cu) cu_done[tag.cu] = cycle;
@@ -411,9 +428,18 @@ module huanuco_ipr_tb;
     if (reset_seen && !reset_edge && $isunknown({cmd_in_ready, res_in_ready, rec_out_valid}))
       fail("a control output is unknown after reset");
 
+    // rec_out_data changes only at an edge that sets rec_out_valid, in reset too. Its value is
+    // undefined after power-up, so the check starts at the edge that ends the first reset.
+    if (data_judged && !shift_before && rec_out_valid !== 1'b1 && rec_out_data !== data_before)
+      fail($sformatf("rec_out_data changed at edge %0d%s, which left rec_out_valid low", cycle - 1,
+                     cycle - 1 - reset_edge_at <= 8 ? $sformatf(" (R + %0d)", cycle - 1 - reset_edge_at) : ""));
+    data_before = rec_out_data;
+    shift_before = scan_en;
+
     // reset by edges
     if (reset_edge) begin
       busy_at_reset = {cmd_in_valid, res_in_valid, rec_out_valid === 1'b1};
+      reset_edge_at = cycle;
       reset_seen = 1;
       reset_state = 1;
       flush();
@@ -422,6 +448,7 @@ module huanuco_ipr_tb;
       if (rst_sampled) begin
         reset_state = 2;
         gate_checks_on = 1;
+        data_judged = 1;
       end
     end else if (reset_state == 2) begin
       check_low("at the edge after reset ends");
@@ -507,11 +534,14 @@ module huanuco_ipr_tb;
     seed = 1;
     void'($value$plusargs("test=%s", test));
     void'($value$plusargs("seed=%d", seed));
+    only_case = "";
+    void'($value$plusargs("case=%s", only_case));
     stream = new(seed);
     model = new();
     timing_rng = new(seed + 1000);
 
     rst_request = 1'b0;
+    shift_request = 0;
     rst_n = 1'b0;
     scan_en = 1'b0;
     scan_in = '0;
@@ -538,6 +568,7 @@ module huanuco_ipr_tb;
     reset_seen = 0;
     rst_prev = 1;
     reset_state = 0;
+    reset_edge_at = 0;
     cmd_taken = 0;
     res_taken = 0;
     out_taken = 0;
@@ -550,6 +581,9 @@ module huanuco_ipr_tb;
     turnaround_count = 0;
     mip_loop_max = 0;
     mip_loop_count = 0;
+    mip_loop_ctu_max = 0;
+    mip_loop_ctu_count = 0;
+    mip_loop_strip_max = 0;
     gap_checks = 0;
     pictures_compared = 0;
     resets_done = 0;
@@ -561,6 +595,9 @@ module huanuco_ipr_tb;
     idle_gates_closed = 0;
     cmd_offered = 0;
     res_offered = 0;
+    shift_before = 0;
+    data_judged = 0;
+    scenario_running = 0;
     max_cycles = 60000;
 
   endfunction
@@ -679,6 +716,36 @@ module huanuco_ipr_tb;
     emit_list(leaves);
   endfunction
 
+  function automatic void restart_external();
+    stream.defaults();
+    stream.configure(16, 16, 5);
+    stream.force_kind = EXT;
+    stream.tile_log2 = 3;
+    stream.fill_picture();
+  endfunction
+
+  // ISP CUs only, led by a 16x16 row split, whose part 0 ends with its eighth beat
+  function automatic void restart_isp();
+    stream.defaults();
+    stream.configure(32, 32, 5);
+    stream.force_kind = ISP;
+    stream.max_log2 = 4;
+    stream.pin(ISP, 0, 0, 16, 16, -1, 0);
+    stream.fill_picture();
+  endfunction
+
+  // A full weight load, an EXTERNAL 16x8 CU, a 16x8 MIP CU below it that reads it, then MIP CUs
+  // of any size
+  function automatic void restart_mip();
+    stream.defaults();
+    stream.configure(32, 16, 5);
+    stream.load_all_weights(1);
+    stream.force_kind = MIP;
+    stream.pin(EXT, 0, 0, 16, 8);
+    stream.pin(MIP, 0, 8, 16, 8);
+    stream.fill_picture();
+  endfunction
+
   // RUNS
 
   task automatic run_smoke();
@@ -728,6 +795,22 @@ module huanuco_ipr_tb;
   endtask
 
   task automatic run_isp();
+    // A row split at mode 48 with no neighbour as the first CU after reset, with residuals in every
+    // beat. Its later parts read part 0's reconstruction through the cubic filter (specification,
+    // Prediction rules). It draws from a source of its own, so that the stimulus after it stays
+    // as it was.
+    begin
+      ipr_rng shared_source = stream.rng;
+      int zero_pct = stream.zero_residual_pct;
+      stream.rng = new(seed + 2000);
+      stream.zero_residual_pct = 0;
+      stream.configure(16, 16, 5);
+      stream.pin(ISP, 0, 0, 16, 16, 48, 0);
+      stream.fill_picture();
+      stream.rng = shared_source;
+      stream.zero_residual_pct = zero_pct;
+    end
+
     stream.configure(256, 128, 6);
     stream.load_all_weights(1);
     stream.cover_shapes = 1;
@@ -847,6 +930,9 @@ module huanuco_ipr_tb;
     int transposed_last;
     int zorder_first;
     int zorder_last;
+    int ctu_first[3][2];                        // by CTU size and transpose
+    int ctu_last[3][2];
+    real one_ctu[2];
     real plain;
     real transposed;
     real zorder;
@@ -868,7 +954,7 @@ module huanuco_ipr_tb;
                samples[ISP] * 100 / mixed_samples, samples[EXT] * 100 / mixed_samples);
     end
 
-    // 16x16 MIP CUs that skip the CU ahead, plain then transposed
+    // 16x16 MIP CUs that skip the CU ahead, plain then transposed, inside one CTU
     stream.configure(128, 64, 7);
     stream.tile_log2 = 4;
     stream.force_kind = MIP;
@@ -889,15 +975,44 @@ module huanuco_ipr_tb;
     stream.fill_picture();
     zorder_last = stream.cus.size() - 1;
 
+    // 16x16 MIP CUs with no neighbour in decoding order across CTU starts, several CTUs of
+    // 32, 64 and 128, plain then transposed (requirements, 8 samples per cycle)
+    stream.isolate = 1;
+    for (int size = 0; size < 3; size++)
+      for (int transpose = 0; transpose < 2; transpose++) begin
+        stream.configure(size == 0 ? 128 : size == 1 ? 128 : 384, size == 0 ? 64 : 128, 5 + size);
+        leaves.delete();
+        stream.plan_picture(leaves);
+        foreach (leaves[i]) leaves[i].transpose = transpose != 0;
+        ctu_first[size][transpose] = stream.cus.size();
+        emit_list(leaves);
+        ctu_last[size][transpose] = stream.cus.size() - 1;
+      end
+    stream.isolate = 0;
+
     release_reset(4);
     end_of_run();
-    plain = rate_over(plain_first, plain_last);
-    transposed = rate_over(transposed_first, transposed_last);
+    one_ctu[0] = rate_over(plain_first, plain_last);
+    one_ctu[1] = rate_over(transposed_first, transposed_last);
     zorder = rate_over(zorder_first, zorder_last);
-    if (plain < 0 || transposed < 0 || zorder < 0) fail("MIP rate streams were not measured");
+    if (one_ctu[0] < 0 || one_ctu[1] < 0 || zorder < 0) fail("MIP rate streams were not measured");
+    plain = one_ctu[0];
+    transposed = one_ctu[1];
+    for (int size = 0; size < 3; size++) begin
+      real worst = 0.0;
+      for (int transpose = 0; transpose < 2; transpose++) begin
+        real rate = rate_over(ctu_first[size][transpose], ctu_last[size][transpose]);
+        if (rate < 0) fail($sformatf("MIP rate over CTUs of %0d was not measured", 32 << size));
+        if (rate > worst) worst = rate;
+        if (transpose == 0 && rate > plain) plain = rate;
+        if (transpose == 1 && rate > transposed) transposed = rate;
+      end
+      print_figure($sformatf("mip16_ctu%0d_cycles_per_cu", 32 << size), worst);
+    end
     print_figure("mip16_cycles_per_cu", plain > transposed ? plain : transposed);
     print_figure("mip16_plain_cycles_per_cu", plain);
     print_figure("mip16_transposed_cycles_per_cu", transposed);
+    print_figure("mip16_one_ctu_cycles_per_cu", one_ctu[0] > one_ctu[1] ? one_ctu[0] : one_ctu[1]);
     print_figure("mip16_zorder_cycles_per_cu", zorder);
     mixed_from = edge_ns(stream_start(first));
     mixed_to = edge_ns(cu_done[plain_first - 1]);
@@ -924,6 +1039,7 @@ module huanuco_ipr_tb;
 
   task automatic run_reset();
     int stop;
+    int resets_after_take[5] = '{0, 0, 0, 0, 0};
 
     // mid-traffic with rec_out backed up and headers queued
     stream.configure(128, 64, 5);
@@ -960,6 +1076,62 @@ module huanuco_ipr_tb;
     restart_stream(128, 64, 6);
     release_reset(1);
     end_of_run();
+
+    // rec_out_data in a one-edge reset with beats held, rec_out_ready low and then high at edge R
+    // (interface, Timing at the ports; integration notes, In reset)
+    out_force_low = 1;
+    reset_block();
+    restart_external();
+    release_reset(2);
+    for (int ready = 0; ready < 2; ready++) begin
+      while (!(rec_out_valid === 1'b1 && res_taken >= out_taken + 3)) cycles(1);
+      cycles(8);
+      out_force_low = ready == 0;
+      reset_block();
+      if (!busy_at_reset[0]) fail("rec_out held no beat when the reset came");
+      restart_external();
+      release_reset(1);
+    end
+    end_of_run();
+
+    // Resets of 1 to 5 edges at every offset over a window after part 0 of an ISP CU. Part 1's
+    // bundle is taken 5 edges after part 0's last residual (specification, Cycle budgets), so
+    // some resets of each length come at that take or up to 4 edges after it (interface, Reset).
+    reset_block();
+    restart_isp();
+    release_reset(2);
+    for (int length = 1; length <= 5; length++)
+      for (int offset = 0; offset < 12; offset++) begin
+        int part_end = stream.cus[0].first_beat + 7;
+        int take;
+        if (!stream.tags[part_end].last_of_block) fail("the ISP stream after the reset does not start with a 16x4 part");
+        while (res_taken <= part_end) cycles(1);
+        take = res_edge[part_end] + 5;
+        cycles(offset);
+        reset_block();
+        if (cycle >= take && cycle <= take + 4) resets_after_take[length - 1]++;
+        if (length == 5 && offset == 11) restart_mip();
+        else restart_isp();
+        release_reset(length);
+      end
+
+    // MIP CUs after a full weight load, one reset for each offset over a window from the last
+    // residual of an EXTERNAL CU that a 16x8 MIP CU reads, with lengths of 1 to 5 edges in turn.
+    // Every reset costs a weight load, so the window is not swept for every length.
+    for (int offset = 0; offset < MIP_RESET_OFFSETS; offset++) begin
+      int ahead_end = stream.cus[0].first_beat + stream.cus[0].beats - 1;
+      while (res_taken <= ahead_end) cycles(1);
+      cycles(offset);
+      reset_block();
+      restart_mip();
+      release_reset(1 + offset % 5);
+    end
+    end_of_run();
+    for (int length = 1; length <= 5; length++) begin
+      print_figure($sformatf("resets_after_isp_take_%0d", length), resets_after_take[length - 1]);
+      if (resets_after_take[length - 1] == 0)
+        fail($sformatf("no reset of %0d edges came within 4 edges after an ISP bundle take", length));
+    end
     if (first_cmd_takes != resets_done + 1 || first_res_takes != resets_done + 1)
       fail($sformatf("of %0d resets, %0d ended with a command and %0d with a residual taken at the first allowed edge",
                      resets_done + 1, first_cmd_takes, first_res_takes));
@@ -1052,6 +1224,23 @@ module huanuco_ipr_tb;
     stream.pin(ISP, 16, 0, 16, 16);
     stream.fill_picture();
     end_of_run();
+
+    // Scan shift at 100 MHz once the traffic has drained, through the longest chain and more
+    // (interface, Ports). No assertion may fire, and a reset must bring the block back. The
+    // outputs are not judged during the shift, because a netlist shifts its port flops there,
+    // and the reset's first edge comes with scan_en low so that those flops take it.
+    out_force_low = 1;
+    cycles(4);
+    period_ns = 10.0;
+    shift_request = 1;
+    cycles(SHIFT_EDGES);
+    shift_request = 0;
+    reset_block();
+    period_ns = 1.0;
+    restart_stream(32, 32, 5);
+    out_force_low = 0;
+    release_reset(4);
+    end_of_run();
   endtask
 
   // The rate is taken at res_in, from the first residual beat to the last, so that it shows the pace
@@ -1083,6 +1272,227 @@ module huanuco_ipr_tb;
                      partial_rate, RATE_TOLERANCE * 100.0, PARTIAL_SAMPLES_PER_NS));
   endtask
 
+  // Each scenario of the budgets run starts after a reset of its own, so that its first CU is the
+  // first after reset. +case=NAME runs one scenario alone.
+  function automatic bit scenario_wanted(string name);
+    return only_case == "" || only_case == name;
+  endfunction
+
+  task automatic scenario_open();
+    if (scenario_running) reset_block();
+    stream.defaults();
+  endtask
+
+  task automatic scenario_go();
+    release_reset(scenario_running ? 2 : 4);
+    scenario_running = 1;
+    end_of_run();
+  endtask
+
+  // Cycles from the edge that took the residual beat ahead of beat k to the edge that set
+  // rec_out_valid for beat k.
+  function automatic int beat_turn(int k);
+    return head_edge[k] - res_edge[k - 1];
+  endfunction
+
+  function automatic real stream_rate(string name, int first, int last, int limit);
+    real rate = rate_over(first, last);
+    if (rate < 0) fail($sformatf("%s was not measured", name));
+    print_figure(name, rate);
+    if (rate > limit)
+      fail($sformatf("%s is %0.2f cycles a CU over %0d CUs, limit %0d", name, rate, last - first + 1, limit));
+    return rate;
+  endfunction
+
+  // ISP turnaround into 4-wide parts (interface, Timing at the ports)
+  task automatic budget_turnaround();
+    int shapes[8][2] = '{'{4, 8}, '{4, 16}, '{4, 32}, '{4, 64}, '{16, 8}, '{16, 16}, '{16, 32}, '{16, 64}};
+    int directed;
+    int worst = -1;
+    int counted = turnaround_count;
+    scenario_open();
+
+    // 16x16 at mode 56 split into four 4x16 columns
+    stream.configure(16, 16, 5);
+    directed = stream.cus.size();
+    stream.pin(ISP, 0, 0, 16, 16, 56, 1);
+    stream.fill_picture();
+
+    // modes 53 to 66 on 4xN CUs split into rows, where the tall ones map to wide modes down to
+    // -14, and on 16-wide CUs split into columns
+    foreach (shapes[s]) begin
+      int w = shapes[s][0];
+      int h = shapes[s][1];
+      stream.configure(14 * w, h, 6);
+      for (int m = 53; m <= 66; m++) stream.pin(ISP, (m - 53) * w, 0, w, h, m, w == 16 ? 1 : 0);
+      stream.fill_picture();
+      if (stream.pins.size() != 0) fail($sformatf("%0d pinned %0dx%0d CUs do not fit the coding tree", stream.pins.size(), w, h));
+    end
+    scenario_go();
+
+    for (int k = stream.cus[directed].first_beat + 1; k < stream.cus[directed].first_beat + stream.cus[directed].beats; k++)
+      if (stream.tags[k].first_of_block && beat_turn(k) > worst) worst = beat_turn(k);
+    if (worst < 0) fail("the turnaround of the 16x16 column split at mode 56 was not measured");
+    print_figure("isp16_column_turnaround", worst);
+    if (worst > ISP_TURNAROUND)
+      fail($sformatf("ISP turnaround of %0d cycles inside the 16x16 column split at mode 56, limit %0d", worst, ISP_TURNAROUND));
+    if (turnaround_count == counted) fail("no turnaround of the 4-wide parts was measured");
+  endtask
+
+  // Small MIP CUs of one size inside one CTU (requirements, 8 samples per cycle)
+  task automatic budget_mip_rate();
+    int shapes[5][2] = '{'{8, 4}, '{8, 8}, '{16, 4}, '{8, 16}, '{16, 8}};
+    int first[5];
+    int last[5];
+    scenario_open();
+    stream.configure(64, 64, 6);
+    stream.load_all_weights(1);
+    stream.force_kind = MIP;
+    stream.isolate = 1;
+    foreach (shapes[s]) begin
+      if (s > 0) stream.configure(64, 64, 6);
+      stream.tile_width = shapes[s][0];
+      stream.tile_height = shapes[s][1];
+      first[s] = stream.cus.size();
+      stream.fill_picture();
+      last[s] = stream.cus.size() - 1;
+    end
+    scenario_go();
+    foreach (shapes[s])
+      void'(stream_rate($sformatf("mip%0dx%0d_cycles_per_cu", shapes[s][0], shapes[s][1]), first[s], last[s],
+                        shapes[s][0] * shapes[s][1] / 8));
+  endtask
+
+  // 16x16 CUs with no neighbour across CTU starts (requirements, 8 samples per cycle)
+  task automatic budget_stream_rate();
+    int first[3];
+    int last[3];
+    scenario_open();
+    stream.configure(256, 128, 7);
+    stream.load_all_weights(1);
+    stream.tile_log2 = 4;
+    stream.isolate = 1;
+    for (int s = 0; s < 3; s++) begin
+      if (s > 0) stream.configure(128, 128, 6);
+      stream.force_kind = s == 2 ? EXT : MIP;
+      first[s] = stream.cus.size();
+      stream.fill_picture();
+      last[s] = stream.cus.size() - 1;
+    end
+    scenario_go();
+    void'(stream_rate("mip16_ctu128_cycles_per_cu", first[0], last[0], 32));
+    void'(stream_rate("mip16_ctu64_cycles_per_cu", first[1], last[1], 32));
+    void'(stream_rate("ext16_ctu64_cycles_per_cu", first[2], last[2], 32));
+  endtask
+
+  // MIP CUs that fill their CTUs and read the CU ahead on their left (interface, Timing at the
+  // ports, MIP loop)
+  task automatic budget_ctu_loop();
+    int counted = mip_loop_ctu_count;
+    int expected = 0;
+    scenario_open();
+    stream.configure(256, 64, 5);
+    stream.load_all_weights(1);
+    stream.force_kind = MIP;
+    stream.tile_log2 = 5;
+    stream.fill_picture();
+    stream.configure(512, 128, 6);
+    stream.tile_log2 = 6;
+    stream.fill_picture();
+    stream.configure(256, 64, 5);
+    stream.tile_log2 = 0;
+    stream.tile_width = 16;
+    stream.tile_height = 32;
+    stream.fill_picture();
+    scenario_go();
+    foreach (stream.cus[c])
+      if (stream.cus[c].spec.kind == MIP && mip_size_id(stream.cus[c].spec.w, stream.cus[c].spec.h) == 2
+          && stream.cus[c].new_ctu && stream.cus[c].reads_previous && !stream.cus[c].after_packet)
+        expected++;
+    if (expected == 0 || mip_loop_ctu_count - counted != expected)
+      fail($sformatf("%0d of %0d MIP loops at CTU starts were measured", mip_loop_ctu_count - counted, expected));
+  endtask
+
+  // A 16x8 MIP CU on a CTU's top edge right after a 4x4 CU that follows a CONFIG packet (interface,
+  // Timing at the ports, MIP loop). The strips start at several x positions modulo 24, the samples
+  // of one line-buffer read cycle, because the length of the above row's read depends on it.
+  task automatic budget_strip();
+    int strip[$];
+    scenario_open();
+    for (int s = 0; s < 2; s++) begin
+      cu_spec_t leaves[$];
+      int size = 64 << s;
+      int columns = s == 0 ? 3 : 2;
+      stream.configure(columns * size, size + 8, 6 + s);
+      if (s == 0) stream.load_all_weights(1);
+      stream.share = '{0, 0, 100};
+
+      // each 32x8 strip stands in the tree as one leaf, then splits three ways
+      for (int c = 0; c < columns; c++) stream.pin(EXT, c * size + (s == 1 && c == 0 ? 64 : 0), size, 32, 8);
+      stream.plan_picture(leaves);
+      if (stream.pins.size() != 0) fail("the strips do not fit the coding tree");
+      foreach (leaves[i]) begin
+        int x = leaves[i].x;
+        int y = leaves[i].y;
+        if (leaves[i].pinned && y == size && leaves[i].w == 32) begin
+          stream.emit(strip_leaf(EXT, x, y, 4, 8, -1, -1));
+          stream.emit(strip_leaf(EXT, x + 4, y, 4, 4, -1, -1));
+          stream.repeat_config();
+          stream.emit(strip_leaf(EXT, x + 4, y + 4, 4, 4, -1, -1));
+          strip.push_back(stream.cus.size());
+          stream.emit(strip_leaf(MIP, x + 8, y, 16, 8, 2, 8));
+          stream.emit(strip_leaf(EXT, x + 24, y, 8, 8, -1, -1));
+        end else begin
+          stream.emit(leaves[i]);
+        end
+      end
+    end
+    scenario_go();
+    foreach (strip[i]) begin
+      cu_record_t cu = stream.cus[strip[i]];
+      int loop = beat_turn(cu.first_beat);
+      if (cu.avail_left != 2 || cu.avail_above != 8 || !cu.reads_previous || cu.new_ctu)
+        fail($sformatf("the 16x8 MIP CU at (%0d,%0d) has avail_left %0d and avail_above %0d and does not read the 4x4 CU ahead",
+                       cu.spec.x, cu.spec.y, cu.avail_left, cu.avail_above));
+      if (loop > mip_loop_strip_max) mip_loop_strip_max = loop;
+      if (loop > MIP_LOOP)
+        fail($sformatf("MIP loop of %0d cycles for the 16x8 CU at (%0d,%0d) after the CONFIG packet, limit %0d", loop,
+                       cu.spec.x, cu.spec.y, MIP_LOOP));
+    end
+    print_figure("mip_loop_strip_max", mip_loop_strip_max);
+  endtask
+
+  function automatic cu_spec_t strip_leaf(int kind, int x, int y, int w, int h, int left_cap, int above_cap);
+    cu_spec_t spec;
+    spec.kind = kind;
+    spec.x = x;
+    spec.y = y;
+    spec.w = w;
+    spec.h = h;
+    spec.mode = -1;
+    spec.transpose = 0;
+    spec.vertical = 0;
+    spec.left_cap = left_cap;
+    spec.above_cap = above_cap;
+    spec.pinned = 1;
+    return stream.finish_leaf(spec);
+  endfunction
+
+  task automatic run_budgets();
+    max_cycles = 120000;
+    if (scenario_wanted("turnaround")) budget_turnaround();
+    if (scenario_wanted("mip_rate")) budget_mip_rate();
+    if (scenario_wanted("stream_rate")) budget_stream_rate();
+    if (scenario_wanted("ctu_loop")) budget_ctu_loop();
+    if (scenario_wanted("strip")) budget_strip();
+    if (!scenario_running) fail($sformatf("no scenario of the budgets run is named %s", only_case));
+    if (only_case == "") begin
+      print_figure("isp_turnaround_max", turnaround_max);
+      print_figure("mip_loop_max", mip_loop_max);
+      print_figure("mip_loop_ctu_max", mip_loop_ctu_max);
+    end
+  endtask
+
   // MAIN
 
   initial begin
@@ -1100,6 +1510,7 @@ module huanuco_ipr_tb;
       "throughput":   run_throughput();
       "idle":         run_idle();
       "partial":      run_partial();
+      "budgets":      run_budgets();
       default:        fail($sformatf("unknown test %s", test));
     endcase
     if (resets_done == 0 && reset_seen == 0) fail("reset never acted");

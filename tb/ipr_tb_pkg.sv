@@ -185,12 +185,15 @@ package ipr_tb_pkg;
     int split_weight[5];
     int force_kind;
     int tile_log2;
+    int tile_width;                             // leaves of one shape, where not zero
+    int tile_height;
     bit cover_shapes;
     int cover_kind;
     cu_spec_t pins[$];
 
     // header settings
     bit hide_previous;
+    bit isolate;                                // no neighbour available
     int truncate_pct;
     bit truncate_sweep;
     int zero_residual_pct;
@@ -245,10 +248,13 @@ package ipr_tb_pkg;
       split_weight = '{3, 2, 2, 1, 1};
       force_kind = -1;
       tile_log2 = 0;
+      tile_width = 0;
+      tile_height = 0;
       cover_shapes = 0;
       cover_kind = MIP;
       pins.delete();
       hide_previous = 0;
+      isolate = 0;
       truncate_pct = 0;
       truncate_sweep = 0;
       zero_residual_pct = 15;
@@ -296,6 +302,15 @@ package ipr_tb_pkg;
       this.ctu_log2 = ctu_log2;
       decoded = new[(width / 4) * (height / 4)];
       previous = -1;
+    endfunction
+
+    // A CONFIG packet that repeats the current values inside a picture
+    function void repeat_config();
+      bit [63:0] beat = '0;
+      beat[12:0] = 13'(pic_width);
+      beat[25:13] = 13'(pic_height);
+      beat[27:26] = 2'(ctu_log2 - 5);
+      add_command(beat, 1);
     endfunction
 
     // Field bit 7 of every row is random, since the block must ignore it.
@@ -367,11 +382,12 @@ package ipr_tb_pkg;
       end
 
       // tiles of one size
-      if (tile_log2 != 0) begin
-        int size = 1 << tile_log2;
-        if (w > size && h > size && w == h) choice = QT;
-        else if (w > size) choice = BTV;
-        else if (h > size) choice = BTH;
+      if (tile_log2 != 0 || tile_width != 0) begin
+        int tile_w = tile_width != 0 ? tile_width : 1 << tile_log2;
+        int tile_h = tile_height != 0 ? tile_height : 1 << tile_log2;
+        if (w > tile_w && h > tile_h && w == h) choice = QT;
+        else if (w > tile_w) choice = BTV;
+        else if (h > tile_h) choice = BTH;
         if (choice == LEAF) leaves.push_back(make_leaf(x, y, w, h, -1));
         else split(x, y, w, h, choice, leaves);
         return;
@@ -623,6 +639,7 @@ package ipr_tb_pkg;
     function bit available(int ux, int uy);
       if (ux < 0 || uy < 0 || ux >= pic_width / 4 || uy >= pic_height / 4) return 0;
       if (!decoded[uy * (pic_width / 4) + ux]) return 0;
+      if (isolate) return 0;
       if (hide_previous && in_cu(ux, uy, previous)) return 0;
       return 1;
     endfunction
