@@ -677,3 +677,73 @@ K1 to K3 give the fix and the run that shows it.
        figures of runs 040, 042 and 043.
      - reading of the specification and ``flow/config.mk``
      - pass
+
+MIP engine overlap
+------------------
+
+The overlap of blocks in the MIP engine (specification, MIP engine) had its
+own review before its RTL. Rows M1 to M4 are its findings on the plan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 28 7 24 20 16
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+     - Result
+   * - M1
+     - Back-to-back 8x8 MIP CUs A at (8,0) and B at (8,8), left columns 100
+       and 900: B moves into the upsampler's active registers at the edge
+       that issues A's last beat, and that beat's horizontal step reads B's
+       left sample, so sample (8,7) comes out 400 too high. Every 8x4 and
+       8x8 block followed by a waiting MIP block is hit.
+     - high
+     - The left sample of a beat's rows travels with the beat from its issue
+       edge, like the factors. Every value that a beat reads after its issue
+       is carried, since the next block's constants load at the last beat's
+       issue.
+     - bench MIP stream of back-to-back 8x8 and 8x4 CUs with differing left
+       columns against the model; mip_ups assertion on the block tag of the
+       left samples
+     - open
+   * - M2
+     - 64x64 CTU of 16x16 areas, each a 16x8 then four 8x4 MIP CUs, no
+       neighbour available: the 16x8 waits for the slot of the 8x4 two
+       blocks back and starts 3 cycles late, and the second 8x4 waits for
+       the 16x8's second slot, 2 cycles late, so an area takes 37 cycles in
+       place of 32 (6.9 samples a cycle). Repeating 16x8, 8x4 gives 7.0.
+     - high
+     - First beat of every block at F+6. A third bank of eight words in the
+       reduced block store, allocated by free space, with the slot passed
+       from mip_mac to mip_ups in block order.
+     - bench throughput run on the case above (32 cycles an area) and on a
+       random mixed stream of MIP CUs 8 or more wide (8 samples a cycle);
+       FIGURE for the mixed stream
+     - open
+   * - M3
+     - Back-to-back 8x4 MIP jobs: ptemp0 reloads at the edge at which the
+       last step of the job ahead enters the sum stage, and mip_bdry takes
+       the next block one edge before offset loads. If pTemp[0] is added
+       after the shift or offset is formed from mip_bdry's p, the last
+       reduced row takes the next block's values.
+     - low
+     - offset loads at F+4 from the lanes' copy of p and from ptemp0, with
+       64 times pTemp[0] folded in, so no stage after the multiply reads
+       ptemp0.
+     - bench stream of back-to-back 8x4 and 16x8 MIP CUs with differing
+       boundaries against the model
+     - open
+   * - M4
+     - Reset, then a full weight load and a MIP CU: reset clears
+       mip_bundle_ready, and it is set only for a held block, so the first
+       MIP bundle after reset is never taken.
+     - low
+     - mip_bundle_ready is set at every edge at which mip_bdry holds no
+       block, including the first edge after reset, and rst stays in
+       mip_bdry's unit gate enable.
+     - bench reset run with a MIP CU first after the weight load;
+       four-state reset simulation
+     - open

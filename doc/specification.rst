@@ -46,8 +46,9 @@ refs        top line and left column flops, corner store, left-CTU corner copy,
             bundle with substitution
 mip_bdry    boundary averaging and the input vector ``p``
 mip_mac     ``LANES`` lanes of 8 multiply-adds, offset, shift and clip; the
-            reduced block, double-buffered
-mip_ups     linear upsampling, horizontal then vertical, 8 samples a cycle
+            reduced block store in four slots
+mip_ups     linear upsampling, horizontal then vertical, 8 samples a cycle;
+            a pending block and the block being upsampled
 angular     planar, DC and angular prediction with PDPC, 8 samples a cycle
 recon       ``res_in`` port, prediction plus residual, clip, write-back,
             output FIFO and the ``rec_out`` port
@@ -121,6 +122,157 @@ written back. It keeps the rectangles of the blocks in flight and compares
 them with the block's reference strips. A CU that starts a new CTU waits until
 every earlier block is written back, so that refs can finish the CTU.
 
+MIP engine
+~~~~~~~~~~
+
+mip_bdry, mip_mac and mip_ups work on different MIP blocks at the same time.
+While mip_ups upsamples one block, mip_mac can run the matrix product of the
+next ones and mip_bdry can reduce the boundary of the block after them. Each
+unit keeps the constants of its own block in its own registers and hands them
+on with the block, so a unit never reads another unit's registers for a block
+that it has already passed on. The one exception is the top line of a block
+wider than 16, which mip_ups reads from mip_bdry, as described below.
+
+Edges are counted from T, the edge at which mip_bdry takes the bundle, and F,
+the edge of the job handshake with mip_mac (F = T + 1, or T + 2 when a side is
+64 long).
+
+========  ==============================================  ==================  =========================================
+Unit      Registers                                       Loaded              Held until
+========  ==============================================  ==================  =========================================
+mip_bdry  top and left lines (64 samples each), size,     T                   mip_mac has sampled the input vector at
+          mode, transpose, reduced boundary                                   F + 3, and for a block wider than 16
+                                                                              the top line's last read by mip_ups
+mip_mac   ``seq_size_id``, ``seq_mode``,                  F                   the job's last step is issued
+          ``seq_transpose``, ``seq_slot``
+mip_mac   each lane's copy of ``p``, ``ptemp0``           F + 3               the job's last step is multiplied
+mip_mac   ``offset``                                      F + 4               the job's last step is summed
+mip_mac   one slot of the reduced block store             rows from F + 5     mip_ups has read the block's last row
+mip_ups   pending block: size, 8 left samples, top        accept, T + 1 at    the block starts in the upsampler
+          samples 0 to 15                                 the earliest
+mip_ups   active block: slot, factors, last row and       start               the block's last beat is issued (its
+          group, 8 left samples, top samples 0 to 15                          band 0 beats read the top copy later)
+========  ==============================================  ==================  =========================================
+
+Per-step and per-beat fields (slot, first step, reduced row, band, group,
+factors) travel with each step through mip_mac's work pipeline and with each
+beat through mip_ups's stages, so that steps or beats of two blocks can follow
+each other in consecutive cycles.
+
+Taking the next bundle
+^^^^^^^^^^^^^^^^^^^^^^
+
+``mip_bundle_ready`` is a flop. mip_bdry sets it when both of the following
+hold, so that the next bundle can be taken one edge later:
+
+- mip_mac samples the block's input vector by the next edge. The lanes copy
+  ``p`` and mip_mac also latches ``pTemp[0]`` at F + 3, so the reduced
+  boundary, size and transpose of mip_bdry may change from F + 3 on. The flop
+  is set at F + 2 at the earliest, and the next take can come at F + 3, four
+  edges after the take before (five when a side is 64 long).
+- mip_ups has taken the block's constants. mip_ups accepts a block into its
+  pending registers at any edge where mip_bdry holds one that it has not
+  taken and the pending registers are empty, and it releases mip_bdry at
+  that edge (``blk_release``). A block wider than 16 is released only when
+  the upsampler's last beat of band 0 has passed the row add stage, because
+  mip_ups reads its top line (64 samples) from mip_bdry in that stage.
+
+The pending block moves to the active registers at the edge that issues the
+last beat of the block ahead, or at once when the upsampler is idle, and the
+first beat of the new block can issue at the next edge.
+
+Back-to-back jobs
+^^^^^^^^^^^^^^^^^
+
+mip_mac's job handshake does not wait for the sequencer to be idle.
+``job_ready`` is high when the sequencer is idle or issues the last step of
+its job in that cycle, and the slots that the job needs are free. The next
+job's first step then follows the last step of the job before without a gap,
+so a job costs its steps alone: 4 cycles for sizeId 0 and 1 and 16 for sizeId
+2 at ``LANES`` = 4.
+
+Every stage of the work pipeline takes its block's values at the edge that
+its first step reaches it. The lanes copy ``p`` and ``ptemp0`` when the first
+step leaves the read data stage (F + 3), and ``offset`` loads when it leaves
+the multiply stage (F + 4). At that same edge the last step of the job before
+leaves the stage that reads each of them, so it still uses the old values. The
+sequencer's size, mode and transpose load at F. They drive the weight read
+address, which the weights unit registers, so the weight macros
+see one read a cycle, exactly as inside a sizeId 2 job, and their read timing
+does not change. ``mip_weights_done`` pulses once a job, after its last
+read.
+
+Reduced block slots
+^^^^^^^^^^^^^^^^^^^
+
+The reduced block store has two banks of eight words of eight samples, used
+as four slots: slot ``s`` is bank ``s mod 2``, words
+``4 * (s / 2)`` to ``4 * (s / 2) + 3``. A 4-wide reduced block (sizeId 0 and
+1) takes words 0 and 1 of its slot. An 8-wide one (sizeId 2) takes all eight
+words of its bank, that is slots ``s`` and ``s xor 2``. Both mip_mac and
+mip_ups give the blocks consecutive slot numbers in block order, starting at
+0 after reset, so that they agree without passing the number.
+
+- mip_mac reserves a block's slots at the job handshake and fires only when
+  they are free. ``red_rows`` counts the readable rows of each slot.
+- mip_ups frees them with ``red_release`` at the edge that reads the block's
+  last reduced row, which is the edge that takes its last beat into the
+  horizontal scale stage.
+
+A slot is held from F to the last row read, the block's beats plus five
+edges (six for sizeId 2). For an 8x4 block that is 9 edges, so with two
+slots the block after next could not fire at F + 8, and with four it can.
+
+Hazards
+^^^^^^^
+
+- Block constants that change under a block still in the upsampler. mip_ups
+  copies every constant it uses into its pending registers, and from them
+  into its active ones, so a new take in mip_bdry changes nothing that
+  mip_ups reads, except the top line of a block wider than 16, which
+  mip_bdry keeps until band 0 has read it.
+- References read by the upsampler. The left samples at the end of each band
+  (8) and top samples 0 to 15 are copied. Band 0 of a block up to 16 wide
+  reads the active top copy in the row add stage, three edges after the
+  beat's issue. The next block's start reloads that copy at the issue of this
+  block's last beat, at least ``beats - 1`` edges after its first, so every
+  band 0 beat has read it first whenever a block has at least three beats
+  after band 0. A stall holds every stage together and keeps these distances.
+  Only 4x4 blocks have fewer, and their vertical factor is 1, so the vertical
+  step returns the horizontal result unchanged and does not use the top
+  sample. An assertion in mip_ups checks this for every block.
+- The input vector and ``pTemp[0]`` under the next take. The take waits until
+  mip_mac has sampled both (F + 3).
+- A reduced block overwritten before it is read. A job cannot fire into a
+  slot until mip_ups has read the last row of the block in it, and the write
+  pipeline cannot overtake the reads, since the first write comes 5 edges
+  after the reservation.
+- Output order on ``mip_pred``. There is one upsampler pipeline, and blocks
+  enter it in the order in which mip_bdry took them, which is the order of
+  the ``pblk`` and ``rblk`` channels, so recon pairs each predicted beat with
+  its residual.
+- Backpressure from recon. When ``mip_pred_ready`` is low the upsampler holds
+  every stage, its last beat's row read and ``red_release`` wait, and the
+  slots stay reserved. mip_mac then stops taking jobs once the slots are
+  full, the job waits in mip_bdry, ``mip_bundle_ready`` stays low and refs
+  keeps the bundle. Nothing is dropped, and the order is kept.
+- Reset. Every control flop of the three units is cleared by the MIP reset:
+  mip_bdry's held, job and ready flags, mip_mac's sequencer, slot reservations,
+  slot pointers and row counts, and mip_ups's pending and active flags, slot
+  pointer and stage valids. Both slot pointers restart at 0, so they agree
+  after any reset. Data registers are not reset.
+- Weight writes. A WEIGHTS packet waits for ``mip_busy`` low, which
+  counts the MIP blocks issued by isp_seq against ``mip_weights_done``, so
+  a job that runs ahead of the upsampler only ends the wait sooner.
+
+The overlap costs about 450 flops, nearly all of them block registers (the
+pending block's 247, the active top copy's 160, ``ptemp0``'s 10 and the slot
+state), about 0.5% of the cells, and no datapath. No stage gets a deeper
+path: ``mip_bundle_ready`` takes flops and ``blk_release``, whose accept term
+comes from flops; ``job_ready`` adds the slot flags; the upsampler's band 0
+source is a 2:1 choice in place of the top line read; and the quad stage of
+mip_bdry is unchanged.
+
 Cycle budgets
 ~~~~~~~~~~~~~
 
@@ -148,10 +300,42 @@ latency from a predicted beat to ``rec_out`` is L = 3. angular gives one beat a
 cycle in every block 8 or more wide. 4-wide blocks whose taps move one
 position a row (vertical angles 1 to 32 with PDPC, horizontal angles of 171 or
 more) give one beat every other cycle after the first; the no-gap rule does
-not cover them. The MIP loop of a
-sizeId 2 block has 20 cycles: refs as above, then mip_bdry, mip_mac and
-mip_ups together take 15 cycles from ``bundle_valid`` to the first
-``mip_pred_valid``.
+not cover them.
+
+A sizeId 2 MIP block that reads the CU ahead finds the MIP engine empty.
+mip_bdry takes its bundle at t0 + 5 (T), mip_mac takes the job at T + 1,
+the first reduced row is readable from T + 6, mip_ups issues the first beat
+at T + 7 and sets ``mip_pred_valid`` at T + 12. The first predicted sample
+therefore comes 17 cycles after t0, inside the MIP loop of 20 cycles, and
+``rec_out_valid`` follows at t0 + 20. A block whose reduced block is 4 wide
+is one cycle faster.
+
+A stream of MIP blocks that do not read each other is limited by the busiest
+unit. mip_bdry takes a block at most every 4 cycles (5 with a side of 64),
+mip_mac takes a job every 4 or 16 cycles and mip_ups gives one beat a cycle.
+The first beats of consecutive CUs of one size are therefore the larger of
+the beats and the steps apart:
+
+==================  ======  =====  =====  ==============
+CU                  sizeId  Beats  Steps  Cycles per CU
+==================  ======  =====  =====  ==============
+4x4                 0       2      4      4
+8x4, 4x8            1       4      4      4
+8x8, 16x4, 4x16     1       8      4      8
+8x16, 16x8          2       16     16     16
+16x16               2       32     16     32
+==================  ======  =====  =====  ==============
+
+Every other MIP CU 8 or more wide has 16 or more beats, so it also gives 8
+samples a cycle. For a block wider than 16 the next take waits for band 0.
+It comes 3 edges after the issue of the last band 0 beat, and the next
+block's first beat issues 6 or 7 edges after its take, so no gap opens while
+the block has at least 10 beats more than band 0 (32x4 needs 14 and has 16,
+64x64 needs 74 and has 512). These rates hold while isp_seq and refs offer
+the bundles in time. When a sizeId 2 block follows an 8x4 or 4x8 block, its
+first row is ready one cycle after the last beat of that block, so one cycle
+is lost between the two CUs. The bench's figure ``mip16_cycles_per_cu`` stays
+at 32.
 
 Reconstruction and write-back never wait for ``rec_out``. recon lowers
 ``res_in_ready`` when its output FIFO has no room for every beat already taken.
