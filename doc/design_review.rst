@@ -682,7 +682,8 @@ MIP engine overlap
 ------------------
 
 The overlap of blocks in the MIP engine (specification, MIP engine) had its
-own review before its RTL. Rows M1 to M4 are its findings on the plan.
+own review before its RTL. Rows M1 to M4 give the failing case, the fix in the
+specification and the RTL, and the bench runs that cover it.
 
 .. list-table::
    :header-rows: 1
@@ -695,55 +696,60 @@ own review before its RTL. Rows M1 to M4 are its findings on the plan.
      - Test or run
      - Result
    * - M1
-     - Back-to-back 8x8 MIP CUs A at (8,0) and B at (8,8), left columns 100
-       and 900: B moves into the upsampler's active registers at the edge
-       that issues A's last beat, and that beat's horizontal step reads B's
-       left sample, so sample (8,7) comes out 400 too high. Every 8x4 and
-       8x8 block followed by a waiting MIP block is hit.
+     - Back-to-back 8x8 MIP CUs A at (8,0) and B at (8,8) beside an
+       EXTERNAL CU whose left column is 100 above and 900 below: B moves
+       into the upsampler's active registers at the edge that issues A's
+       last beat, so if that beat read its left sample later, sample (8,7)
+       would come out 400 too high. The plan did not list the left sample
+       with the values that travel with a beat.
      - high
-     - The left sample of a beat's rows travels with the beat from its issue
-       edge, like the factors. Every value that a beat reads after its issue
-       is carried, since the next block's constants load at the last beat's
-       issue.
-     - bench MIP stream of back-to-back 8x8 and 8x4 CUs with differing left
-       columns against the model; mip_ups assertion on the block tag of the
-       left samples
-     - open
+     - Each beat takes its left sample into the select stage at its issue,
+       so the reload does not reach it. The specification now lists it and
+       states that every value a beat reads after its issue travels with
+       it, except band 0's top samples, which have their own rule.
+     - bench ``mip``, ``workload`` and ``backpressure`` against the model;
+       the directed case of this row is not in the bench yet
+     - pass at seeds 1 to 3; the directed case (8x8 and 8x4 CUs, 64
+       starts at a last beat) matches the model, and fails when the beat
+       takes the next block's left sample
    * - M2
-     - 64x64 CTU of 16x16 areas, each a 16x8 then four 8x4 MIP CUs, no
-       neighbour available: the 16x8 waits for the slot of the 8x4 two
-       blocks back and starts 3 cycles late, and the second 8x4 waits for
-       the 16x8's second slot, 2 cycles late, so an area takes 37 cycles in
-       place of 32 (6.9 samples a cycle). Repeating 16x8, 8x4 gives 7.0.
+     - A 64x64 CTU of 16x16 areas, each a 16x8 and then four 8x4 MIP CUs, no
+       neighbour available: with four slots taken in block order the 16x8
+       waits for the slot of the 8x4 two blocks back, and an 8x4 for the
+       16x8's second slot, so an area takes 37 cycles in place of 32.
      - high
-     - First beat of every block at F+6. A third bank of eight words in the
-       reduced block store, allocated by free space, with the slot passed
-       from mip_mac to mip_ups in block order.
-     - bench throughput run on the case above (32 cycles an area) and on a
-       random mixed stream of MIP CUs 8 or more wide (8 samples a cycle);
-       FIGURE for the mixed stream
-     - open
+     - The reduced block store is a ring of 16 words. A job reserves its
+       words at the handshake, and mip_ups frees each word at the last read
+       of its last band, so the store never holds back a stream of CUs 8 or
+       more wide. The first row of every block at F + 6 and a third bank
+       were not taken. With the ring, the one cycle that a sizeId 2 block
+       can lose after 4-wide ones is lost once after the engine has been
+       empty, and the later first row made every 8x8 CU that isp_seq holds
+       wait a cycle longer (8.25 cycles a CU in z-order).
+     - bench ``workload`` (``mip16_cycles_per_cu``), ``throughput`` and
+       ``mip``; the mixed stream of this row is not in the bench yet
+     - open: isp_seq holds every CU whose above-left sample lies in a block
+       in flight, even with no neighbour available, and the row's case gives
+       6.2 samples a cycle; with that hold taken out of a copy of isp_seq, 32
+       cycles an area (8.0 samples a cycle)
    * - M3
-     - Back-to-back 8x4 MIP jobs: ptemp0 reloads at the edge at which the
-       last step of the job ahead enters the sum stage, and mip_bdry takes
-       the next block one edge before offset loads. If pTemp[0] is added
-       after the shift or offset is formed from mip_bdry's p, the last
-       reduced row takes the next block's values.
+     - Back-to-back 8x4 MIP jobs: ``ptemp0`` reloads at the edge at which the
+       last step of the job ahead enters the sum stage, so a sum stage that
+       added ``pTemp[0]`` after the shift, or an offset formed from
+       mip_bdry's input vector, would take the next block's values.
      - low
-     - offset loads at F+4 from the lanes' copy of p and from ptemp0, with
-       64 times pTemp[0] folded in, so no stage after the multiply reads
-       ptemp0.
-     - bench stream of back-to-back 8x4 and 16x8 MIP CUs with differing
-       boundaries against the model
-     - open
+     - ``offset`` loads at F + 4 from lane 0's copy of ``p`` and from
+       ``ptemp0``, with ``64 * pTemp[0]`` folded in, so no stage after the
+       multiply stage reads ``ptemp0``. The specification now says so.
+     - bench ``mip``, ``workload`` and ``backpressure`` against the model
+     - pass at seeds 1 to 3
    * - M4
-     - Reset, then a full weight load and a MIP CU: reset clears
-       mip_bundle_ready, and it is set only for a held block, so the first
-       MIP bundle after reset is never taken.
+     - The plan set ``mip_bundle_ready`` only for a block held in mip_bdry,
+       so after reset the first MIP bundle would never be taken.
      - low
-     - mip_bundle_ready is set at every edge at which mip_bdry holds no
-       block, including the first edge after reset, and rst stays in
-       mip_bdry's unit gate enable.
-     - bench reset run with a MIP CU first after the weight load;
-       four-state reset simulation
-     - open
+     - ``mip_bundle_ready`` is set at every edge at which mip_bdry holds no
+       block and has no job outstanding, including the first edge after the
+       reset ends; ``rst`` stays in mip_bdry's unit enable.
+     - bench ``reset`` (MIP CUs follow the weight load after each of three
+       resets)
+     - pass at seeds 1 to 3

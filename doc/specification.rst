@@ -46,7 +46,7 @@ refs        top line and left column flops, corner store, left-CTU corner copy,
             bundle with substitution
 mip_bdry    boundary averaging and the input vector ``p``
 mip_mac     ``LANES`` lanes of 8 multiply-adds, offset, shift and clip; the
-            reduced block store in four slots
+            reduced block store, a ring of 16 words
 mip_ups     linear upsampling, horizontal then vertical, 8 samples a cycle;
             a pending block and the block being upsampled
 angular     planar, DC and angular prediction with PDPC, 8 samples a cycle
@@ -144,26 +144,35 @@ mip_bdry  top and left lines (64 samples each), size,     T                   mi
           mode, transpose, reduced boundary                                   F + 3, and for a block wider than 16
                                                                               the top line's last read by mip_ups
 mip_mac   ``seq_size_id``, ``seq_mode``,                  F                   the job's last step is issued
-          ``seq_transpose``, ``seq_slot``
-mip_mac   each lane's copy of ``p``, ``ptemp0``           F + 3               the job's last step is multiplied
+          ``seq_transpose``, ``seq_base``
+mip_mac   each lane's copy of ``p``                       F + 3               the job's last step is multiplied
+mip_mac   ``ptemp0``                                      F + 3               ``offset`` loads from it at F + 4
 mip_mac   ``offset``                                      F + 4               the job's last step is summed
-mip_mac   one slot of the reduced block store             rows from F + 5     mip_ups has read the block's last row
+mip_mac   the block's words of the reduced block store    rows from F + 5     mip_ups's last read of each word
 mip_ups   pending block: size, 8 left samples, top        accept, T + 1 at    the block starts in the upsampler
           samples 0 to 15                                 the earliest
-mip_ups   active block: slot, factors, last row and       start               the block's last beat is issued (its
-          group, 8 left samples, top samples 0 to 15                          band 0 beats read the top copy later)
+mip_ups   active block: word and row bases, factors,      start               the block's last beat is issued (its
+          last row and group, 8 left samples, top                             band 0 beats read the top copy later)
+          samples 0 to 15
 ========  ==============================================  ==================  =========================================
 
-Per-step and per-beat fields (slot, first step, reduced row, band, group,
-factors) travel with each step through mip_mac's work pipeline and with each
-beat through mip_ups's stages, so that steps or beats of two blocks can follow
-each other in consecutive cycles.
+Per-step fields (ring word, first step, reduced row, half) travel with each
+step through mip_mac's work pipeline. Per-beat fields (ring word, band, group,
+factors, the choice of reduced samples and the left sample that the beat's
+horizontal step needs) are taken into the select stage at the beat's issue
+and travel with it. Every value that a beat reads after its issue edge
+travels with it in this way, because the next block's constants load at the
+issue of the last beat. The one exception is band 0's top samples, which the
+row add stage reads from the active copy (Hazards).
 
 Taking the next bundle
 ^^^^^^^^^^^^^^^^^^^^^^
 
-``mip_bundle_ready`` is a flop. mip_bdry sets it when both of the following
-hold, so that the next bundle can be taken one edge later:
+``mip_bundle_ready`` is a flop. It is set at every edge at which mip_bdry
+holds no block and has no job outstanding, so it rises at the first edge
+after the MIP reset ends and stays high while the engine is empty. With a
+block held, mip_bdry sets it when both of the following hold, so that the
+next bundle can be taken one edge later:
 
 - mip_mac samples the block's input vector by the next edge. The lanes copy
   ``p`` and mip_mac also latches ``pTemp[0]`` at F + 3, so the reduced
@@ -186,42 +195,54 @@ Back-to-back jobs
 
 mip_mac's job handshake does not wait for the sequencer to be idle.
 ``job_ready`` is high when the sequencer is idle or issues the last step of
-its job in that cycle, and the slots that the job needs are free. The next
-job's first step then follows the last step of the job before without a gap,
-so a job costs its steps alone: 4 cycles for sizeId 0 and 1 and 16 for sizeId
-2 at ``LANES`` = 4.
+its job in that cycle, and the reduced block store has room for the job's
+words. The next job's first step then follows the last step of the job
+before without a gap, so a job costs its steps alone: 4 cycles for sizeId 0
+and 1 and 16 for sizeId 2 at ``LANES`` = 4.
 
 Every stage of the work pipeline takes its block's values at the edge that
-its first step reaches it. The lanes copy ``p`` and ``ptemp0`` when the first
-step leaves the read data stage (F + 3), and ``offset`` loads when it leaves
-the multiply stage (F + 4). At that same edge the last step of the job before
-leaves the stage that reads each of them, so it still uses the old values. The
-sequencer's size, mode and transpose load at F. They drive the weight read
-address, which the weights unit registers, so the weight macros
-see one read a cycle, exactly as inside a sizeId 2 job, and their read timing
-does not change. ``mip_weights_done`` pulses once a job, after its last
-read.
+its first step reaches it. The lanes copy ``p`` and mip_mac latches
+``ptemp0`` when the first step leaves the read data stage (F + 3).
+``offset`` loads when the first step leaves the multiply stage (F + 4), from
+lane 0's copy of ``p`` and from ``ptemp0``, as ``32 - 32 * sum(p) + 64 *
+pTemp[0]``. The shift by 6 then gives the reduced sample with ``pTemp[0]``
+already added, so no stage after the multiply stage reads ``ptemp0``. At the
+edge at which the first step reaches a stage, the last step of the job before
+leaves it, so it still uses the old values. The sequencer's size, mode and
+transpose load at F. They drive the weight read address, which the weights
+unit registers, so the weight macros see one read a cycle, exactly as inside
+a sizeId 2 job, and their read timing does not change. ``mip_weights_done``
+pulses once a job, after its last read.
 
-Reduced block slots
+Reduced block store
 ^^^^^^^^^^^^^^^^^^^
 
 The reduced block store has two banks of eight words of eight samples, used
-as four slots: slot ``s`` is bank ``s mod 2``, words
-``4 * (s / 2)`` to ``4 * (s / 2) + 3``. A 4-wide reduced block (sizeId 0 and
-1) takes words 0 and 1 of its slot. An 8-wide one (sizeId 2) takes all eight
-words of its bank, that is slots ``s`` and ``s xor 2``. Both mip_mac and
-mip_ups give the blocks consecutive slot numbers in block order, starting at
-0 after reset, so that they agree without passing the number.
+as a ring of 16 words: ring word ``w`` is word ``w mod 8`` of bank ``w / 8``.
+An 8-wide reduced block (sizeId 2) takes 8 consecutive ring words, one a
+row. A 4-wide one (sizeId 0 and 1) takes 2, with rows ``2r`` and ``2r + 1``
+in the two halves of its word ``r``. Blocks take their words in block order,
+mip_mac from ``write_base`` and mip_ups from its own copy of the same count,
+and mip_ups also counts the reduced rows of the blocks ahead, so that both
+units agree on every block's words and rows without passing them.
 
-- mip_mac reserves a block's slots at the job handshake and fires only when
-  they are free. ``red_rows`` counts the readable rows of each slot.
-- mip_ups frees them with ``red_release`` at the edge that reads the block's
-  last reduced row, which is the edge that takes its last beat into the
-  horizontal scale stage.
+- mip_mac reserves a job's words at the handshake, which it allows only when
+  the reserved words and the job's fit in 16 (``words_used``).
+- ``red_rows`` counts the reduced rows written since reset, modulo 64. A row
+  is counted at the edge at which its last step leaves the multipliers, one
+  edge before it is written, so the first row of a job is readable from
+  F + 5 (4-wide) or F + 6 (8-wide). mip_ups compares ``red_rows`` less its
+  block's row base with the band that a beat needs.
+- mip_ups frees a word with ``red_release`` at the edge that takes into the
+  horizontal scale stage the last beat of the word's last band. An 8-wide
+  block frees a word every band and a 4-wide one every second band, so words
+  come free in the order they were reserved.
 
-A slot is held from F to the last row read, the block's beats plus five
-edges (six for sizeId 2). For an 8x4 block that is 9 edges, so with two
-slots the block after next could not fire at F + 8, and with four it can.
+In blocks 8 or more wide the upsampler takes at least two cycles to read a
+word, so at the edge six cycles before a block's first beat is due fewer
+than four words of the blocks ahead are still unread. A job then always
+finds room for its 8 words in time, and the store never holds back a stream
+of such blocks.
 
 Hazards
 ^^^^^^^
@@ -232,7 +253,8 @@ Hazards
   mip_ups reads, except the top line of a block wider than 16, which
   mip_bdry keeps until band 0 has read it.
 - References read by the upsampler. The left samples at the end of each band
-  (8) and top samples 0 to 15 are copied. Band 0 of a block up to 16 wide
+  (8) and top samples 0 to 15 are copied, and each beat takes its left
+  sample into the select stage at its issue. Band 0 of a block up to 16 wide
   reads the active top copy in the row add stage, three edges after the
   beat's issue. The next block's start reloads that copy at the issue of this
   block's last beat, at least ``beats - 1`` edges after its first, so every
@@ -242,36 +264,42 @@ Hazards
   step returns the horizontal result unchanged and does not use the top
   sample. An assertion in mip_ups checks this for every block.
 - The input vector and ``pTemp[0]`` under the next take. The take waits until
-  mip_mac has sampled both (F + 3).
-- A reduced block overwritten before it is read. A job cannot fire into a
-  slot until mip_ups has read the last row of the block in it, and the write
-  pipeline cannot overtake the reads, since the first write comes 5 edges
-  after the reservation.
+  mip_mac has sampled both (F + 3), and ``offset`` takes them from mip_mac's
+  own copies.
+- A reduced block overwritten before it is read. A job cannot fire until its
+  words are free, that is until mip_ups has read the last band of the block
+  that held each of them, and its first write comes 5 edges after the
+  handshake.
 - Output order on ``mip_pred``. There is one upsampler pipeline, and blocks
   enter it in the order in which mip_bdry took them, which is the order of
   the ``pblk`` and ``rblk`` channels, so recon pairs each predicted beat with
   its residual.
 - Backpressure from recon. When ``mip_pred_ready`` is low the upsampler holds
-  every stage, its last beat's row read and ``red_release`` wait, and the
-  slots stay reserved. mip_mac then stops taking jobs once the slots are
-  full, the job waits in mip_bdry, ``mip_bundle_ready`` stays low and refs
-  keeps the bundle. Nothing is dropped, and the order is kept.
+  every stage, its row reads and ``red_release`` wait, and the words stay
+  reserved. mip_mac then stops taking jobs once the store is full, the job
+  waits in mip_bdry, ``mip_bundle_ready`` stays low and refs keeps the
+  bundle. Nothing is dropped, and the order is kept.
 - Reset. Every control flop of the three units is cleared by the MIP reset:
-  mip_bdry's held, job and ready flags, mip_mac's sequencer, slot reservations,
-  slot pointers and row counts, and mip_ups's pending and active flags, slot
-  pointer and stage valids. Both slot pointers restart at 0, so they agree
-  after any reset. Data registers are not reset.
+  mip_bdry's held, job and ready flags, mip_mac's sequencer, ``write_base``,
+  ``words_used`` and ``red_rows``, and mip_ups's pending and active flags,
+  word and row bases and stage valids. Both units restart their counts at 0,
+  so they agree after any reset. Data registers are not reset.
 - Weight writes. A WEIGHTS packet waits for ``mip_busy`` low, which
   counts the MIP blocks issued by isp_seq against ``mip_weights_done``, so
   a job that runs ahead of the upsampler only ends the wait sooner.
 
 The overlap costs about 450 flops, nearly all of them block registers (the
-pending block's 247, the active top copy's 160, ``ptemp0``'s 10 and the slot
-state), about 0.5% of the cells, and no datapath. No stage gets a deeper
-path: ``mip_bundle_ready`` takes flops and ``blk_release``, whose accept term
-comes from flops; ``job_ready`` adds the slot flags; the upsampler's band 0
-source is a 2:1 choice in place of the top line read; and the quad stage of
-mip_bdry is unchanged.
+pending block's 247, the active top copy's 160 and ``ptemp0``'s 10, besides
+the ring counts and bases), and no datapath. No stage gets a deeper path:
+``mip_bundle_ready`` takes flops and ``blk_release``, whose accept term comes
+from flops; ``job_ready`` adds a compare of ``words_used``; the upsampler's
+row check subtracts its row base from ``red_rows``, a flop, before its
+compare, and its band 0 source is a 2:1 choice in place of the top line read;
+and the quad stage of mip_bdry is unchanged. Synthesis of this RTL gives
+105,696 cells, 21,027 of them registers, and 21,042.6 um2, against 105,629,
+20,582 and 20,953.9 um2 before (0.4% more area), and its estimate of the
+layout meets the clock with 1 ps to spare, against 16 ps, on a path inside
+angular in both.
 
 Cycle budgets
 ~~~~~~~~~~~~~
@@ -304,11 +332,12 @@ not cover them.
 
 A sizeId 2 MIP block that reads the CU ahead finds the MIP engine empty.
 mip_bdry takes its bundle at t0 + 5 (T), mip_mac takes the job at T + 1,
-the first reduced row is readable from T + 6, mip_ups issues the first beat
+the first reduced row is readable from T + 7, mip_ups issues the first beat
 at T + 7 and sets ``mip_pred_valid`` at T + 12. The first predicted sample
 therefore comes 17 cycles after t0, inside the MIP loop of 20 cycles, and
-``rec_out_valid`` follows at t0 + 20. A block whose reduced block is 4 wide
-is one cycle faster.
+``rec_out_valid`` follows at t0 + 20. With a side of 64 the job comes one
+edge later, and ``rec_out_valid`` at t0 + 21. A block whose reduced block is
+4 wide is one cycle faster.
 
 A stream of MIP blocks that do not read each other is limited by the busiest
 unit. mip_bdry takes a block at most every 4 cycles (5 with a side of 64),
@@ -327,15 +356,25 @@ CU                  sizeId  Beats  Steps  Cycles per CU
 ==================  ======  =====  =====  ==============
 
 Every other MIP CU 8 or more wide has 16 or more beats, so it also gives 8
-samples a cycle. For a block wider than 16 the next take waits for band 0.
-It comes 3 edges after the issue of the last band 0 beat, and the next
-block's first beat issues 6 or 7 edges after its take, so no gap opens while
-the block has at least 10 beats more than band 0 (32x4 needs 14 and has 16,
-64x64 needs 74 and has 512). These rates hold while isp_seq and refs offer
-the bundles in time. When a sizeId 2 block follows an 8x4 or 4x8 block, its
-first row is ready one cycle after the last beat of that block, so one cycle
-is lost between the two CUs. The bench's figure ``mip16_cycles_per_cu`` stays
-at 32.
+samples a cycle, and so does a stream that mixes such CUs, since neither
+mip_bdry, mip_mac nor the store holds the upsampler back. Two cases start a
+block late:
+
+- A block wider than 16 keeps mip_bdry until its last band 0 beat has passed
+  the row add stage, and the next take comes 4 edges after that beat's
+  issue. The next block's first beat can issue 6 edges after its take (7 for
+  sizeId 2), so no gap opens while the wide block has at least 10 beats after
+  band 0. 32x4 has the fewest, 12.
+- A sizeId 2 block's first row comes one edge later after the handshake than
+  a 4-wide block's. When a sizeId 2 block follows 4-wide ones while mip_mac
+  has no lead on the upsampler, as after the engine has been empty, one
+  cycle is lost before it. The upsampler then runs six edges behind the
+  sequencer, and later changes of size lose nothing.
+
+These rates hold while isp_seq and refs offer the bundles in time. The bench's
+figure ``mip16_cycles_per_cu`` stays at 32, and the mixed picture of the
+``workload`` run keeps its rate of 4.40 samples a nanosecond, so the partial
+load's pace is unchanged.
 
 Reconstruction and write-back never wait for ``rec_out``. recon lowers
 ``res_in_ready`` when its output FIFO has no room for every beat already taken.

@@ -104,7 +104,7 @@ module huanuco_ipr
   sample_t [63:0]       blk_top;
   sample_t [7:0]        blk_left;
   logic                 blk_release;
-  logic [1:0][3:0]      red_rows;
+  logic [5:0]           red_rows;
   logic                 red_rd_bank;
   logic [2:0]           red_rd_row;
   sample_t [7:0]        red_rd_data;

@@ -20,7 +20,7 @@ module ipr_mip_bdry
   output logic [4:0]            job_mode,
   output logic                  job_transpose,
   output logic [7:0][10:0]      job_p,             // signed, sampled three edges after the handshake
-  output logic [9:0]            job_ptemp0,
+  output logic [9:0]            job_ptemp0,        // sampled with job_p
 
   // held block to mip_ups
   output logic                  blk_held,
@@ -39,6 +39,7 @@ module ipr_mip_bdry
   logic [3:0]     sum_pass;                        // one-hot pass in the sum stage
   logic [3:0]     last_pass;                       // one-hot
   logic           job_pending;                     // job not yet offered to mip_mac
+  logic           job_fired;                       // handshake at the last edge
   logic [2:0]     log2w;
   logic [2:0]     log2h;
   logic [1:0]     size_id;
@@ -89,8 +90,8 @@ module ipr_mip_bdry
   logic [3:0] top_load;
   logic [3:0] left_load;
 
-  assign unit_enable = rst | take | (|quad_pass[0]) | (|sum_pass) | job_valid | blk_release
-                     | (!held & !mip_bundle_ready);
+  assign unit_enable = rst | take | (|quad_pass[0]) | (|sum_pass) | job_valid | job_pending | job_fired
+                     | blk_release | (!held & !mip_bundle_ready);
 
   ipr_clock_gate u_unit_gate (
     .clk     (clk),
@@ -158,6 +159,11 @@ module ipr_mip_bdry
 
   // A 64-sample side takes four passes, so the job is offered one pass late to keep the input
   // vector ready by the edge at which mip_mac samples it, three edges after the handshake.
+  // The next bundle may be taken at that edge, once mip_ups has released the block.
+  logic ready_next;
+
+  assign ready_next = (!held | blk_release) & !job_valid & !job_pending & !job_fired;
+
   always_ff @(posedge unit_clk) begin
     if (rst) begin
       held <= 1'b0;
@@ -167,6 +173,7 @@ module ipr_mip_bdry
       sum_pass <= '0;
       job_valid <= 1'b0;
       job_pending <= 1'b0;
+      job_fired <= 1'b0;
     end else begin
       if (take) begin
         held <= 1'b1;
@@ -176,12 +183,13 @@ module ipr_mip_bdry
         sum_pass <= 4'b0001;
         job_valid <= take_log2_long != 3'd6;
         job_pending <= take_log2_long == 3'd6;
+        job_fired <= 1'b0;
       end else begin
         if (blk_release) begin
           held <= 1'b0;
         end
-        mip_bundle_ready <= !held | blk_release;
-        quad_bundle <= {8{!held | blk_release}};
+        mip_bundle_ready <= ready_next;
+        quad_bundle <= {8{ready_next}};
         sum_pass <= quad_pass[0];
         for (int c = 0; c < 8; c++) begin
           if ((quad_pass[c] & last_pass) != 4'd0) begin
@@ -190,6 +198,7 @@ module ipr_mip_bdry
             quad_pass[c] <= {quad_pass[c][2:0], 1'b0};
           end
         end
+        job_fired <= job_valid & job_ready;
         if (job_pending) begin
           job_valid <= 1'b1;
           job_pending <= 1'b0;
@@ -347,10 +356,14 @@ module ipr_mip_bdry
 
   // ASSERTIONS
 
+  // blk_release reads mip_ups's stage registers, which load in every cycle of scan shift
   always_ff @(posedge clk) begin
     if (!rst) begin
-      assert (!(blk_release && !held));
       assert (!(take && held));
+      assert (!(take && (job_valid || job_pending || job_fired)));
+    end
+    if (!rst && !scan_en) begin
+      assert (!(blk_release && !held));
     end
   end
 

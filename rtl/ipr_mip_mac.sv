@@ -1,4 +1,4 @@
-// MIP matrix product in LANES lanes, with the reduced block in two banks.
+// MIP matrix product in LANES lanes, with the reduced blocks in a ring of sixteen words.
 module ipr_mip_mac
   import ipr_pkg::*;
 (
@@ -26,11 +26,11 @@ module ipr_mip_mac
   output logic                 mip_weights_done,
 
   // reduced block to mip_ups
-  output logic [1:0][3:0]      red_rows,           // rows of each bank readable from the next cycle
+  output logic [5:0]           red_rows,           // rows written modulo 64, readable from the next cycle
   input  logic                 red_rd_bank,
   input  logic [2:0]           red_rd_row,
   output sample_t [7:0]        red_rd_data,
-  input  logic                 red_release
+  input  logic                 red_release         // the oldest word has had its last read
 );
 
   // Lane l takes the row of macro l + LANES * substep, so with fewer than four lanes one read
@@ -40,7 +40,7 @@ module ipr_mip_mac
   typedef struct packed {
     logic       valid;
     logic       first;                             // first step of a job
-    logic       bank;
+    logic [3:0] word;                              // ring word of the reduced row
     logic       big;                               // reduced block 8 wide
     logic [2:0] row;                               // reduced row
     logic       half;                              // columns 4 to 7
@@ -53,32 +53,40 @@ module ipr_mip_mac
   logic       seq_active;
   logic [3:0] seq_step;
   logic [1:0] seq_substep;
-  logic       seq_bank;
+  logic [3:0] seq_base;                            // first ring word of the job
   logic       seq_big;
   logic [1:0] seq_size_id;
   logic [4:0] seq_mode;
   logic       seq_transpose;
-  logic       write_bank;                          // bank of the next job
-  logic       read_bank;                           // bank that mip_ups reads
-  logic [1:0] bank_busy;
+  logic [3:0] write_base;                          // first ring word of the next job
+  logic [4:0] words_used;                          // ring words reserved and not yet read out
   work_t      work_issue;
   work_t      work_read;                           // read strobes on the macro pins
   work_t      work_data;                           // read data on the macro outputs
   work_t      work_multiply;
   work_t      work_sum;
 
-  logic job_fire;
-  logic seq_last;
+  logic       job_fire;
+  logic       job_big;
+  logic [4:0] job_words;
+  logic       seq_last;
+  logic       room;
 
-  assign job_ready = !seq_active & !bank_busy[write_bank];
-  assign job_fire = job_valid & job_ready;
+  // A job fires in the last step of the one before, so the sequencer steps every cycle. It
+  // reserves its words of the ring at the handshake, and mip_ups frees them one by one.
+  assign job_big = job_size_id == 2'd2;
+  assign job_words = job_big ? 5'd8 : 5'd2;
   assign seq_last = (seq_step == (seq_big ? 4'd15 : 4'd3)) && (seq_substep == 2'(SUBSTEPS - 1));
+  assign room = words_used <= 5'd16 - job_words;
+  assign job_ready = (!seq_active | seq_last) & room;
+  assign job_fire = job_valid & job_ready;
 
   // CLOCK GATES
 
   logic       unit_enable;
   logic       unit_clk;
   logic       job_clk;
+  logic       ptemp_clk;
   logic       offset_clk;
 
   assign unit_enable = rst | job_fire | seq_active | work_read.valid | work_data.valid | work_multiply.valid
@@ -98,6 +106,13 @@ module ipr_mip_mac
     .gclk    (job_clk)
   );
 
+  ipr_clock_gate u_ptemp_gate (
+    .clk     (unit_clk),
+    .en      (work_data.valid & work_data.first),
+    .test_en (scan_en),
+    .gclk    (ptemp_clk)
+  );
+
   ipr_clock_gate u_offset_gate (
     .clk     (unit_clk),
     .en      (work_multiply.valid & work_multiply.first),
@@ -110,27 +125,17 @@ module ipr_mip_mac
   always_ff @(posedge unit_clk) begin
     if (rst) begin
       seq_active <= 1'b0;
-      write_bank <= 1'b0;
-      read_bank <= 1'b0;
-      bank_busy <= '0;
+      write_base <= 4'd0;
+      words_used <= 5'd0;
       mip_weights_done <= 1'b0;
     end else begin
       if (job_fire) begin
         seq_active <= 1'b1;
-        write_bank <= !write_bank;
+        write_base <= write_base + job_words[3:0];
       end else if (seq_last) begin
         seq_active <= 1'b0;
       end
-      for (int b = 0; b < 2; b++) begin
-        if (job_fire && write_bank == 1'(b)) begin
-          bank_busy[b] <= 1'b1;
-        end else if (red_release && read_bank == 1'(b)) begin
-          bank_busy[b] <= 1'b0;
-        end
-      end
-      if (red_release) begin
-        read_bank <= !read_bank;
-      end
+      words_used <= words_used + (job_fire ? job_words : 5'd0) - 5'(red_release);
       mip_weights_done <= seq_active & seq_last;
     end
   end
@@ -150,20 +155,21 @@ module ipr_mip_mac
   end
 
   always_ff @(posedge job_clk) begin
-    seq_bank <= write_bank;
-    seq_big <= job_size_id == 2'd2;
+    seq_base <= write_base;
+    seq_big <= job_big;
     seq_size_id <= job_size_id;
     seq_mode <= job_mode;
     seq_transpose <= job_transpose;
   end
 
-  // steps run along reduced rows in output order, so transposed modes read rows a column apart
+  // Steps run along reduced rows in output order, so transposed modes read rows a column apart. An
+  // 8-wide block takes a word a row, and a 4-wide one packs two rows into the halves of a word.
   always_comb begin
     work_issue.valid = seq_active;
     work_issue.first = (seq_step == 4'd0) && (seq_substep == 2'd0);
-    work_issue.bank = seq_bank;
     work_issue.big = seq_big;
     work_issue.row = seq_big ? seq_step[3:1] : {1'b0, seq_step[1:0]};
+    work_issue.word = seq_base + (seq_big ? {1'b0, seq_step[3:1]} : {3'b000, seq_step[1]});
     work_issue.half = seq_big & seq_step[0];
     work_issue.substep = seq_substep;
     work_issue.row_last = (seq_substep == 2'(SUBSTEPS - 1)) && (!seq_big || seq_step[0]);
@@ -193,9 +199,14 @@ module ipr_mip_mac
 
   // OFFSET
 
-  // pTemp[0] is still held by mip_bdry when the first step reaches the multipliers
+  // pTemp[0] is latched with the input vector, because mip_bdry may take the next block at that edge
   logic signed [23:0] offset;                      // 32 - 32 * sum(p) + 64 * pTemp[0]
   logic signed [13:0] p_sum;
+  logic [9:0]         ptemp0;
+
+  always_ff @(posedge ptemp_clk) begin
+    ptemp0 <= job_ptemp0;
+  end
 
   always_comb begin
     p_sum = '0;
@@ -205,7 +216,7 @@ module ipr_mip_mac
   end
 
   always_ff @(posedge offset_clk) begin
-    offset <= 24'sd32 - 24'(p_sum) * 24'sd32 + 24'(signed'({1'b0, job_ptemp0})) * 24'sd64;
+    offset <= 24'sd32 - 24'(p_sum) * 24'sd32 + 24'(signed'({1'b0, ptemp0})) * 24'sd64;
   end
 
   // LANES
@@ -276,13 +287,11 @@ module ipr_mip_mac
 
   // REDUCED BLOCK
 
-  // Row r of an 8-wide block is word r, with columns 4 to 7 in half 1. A 4-wide block packs
-  // rows 2r and 2r + 1 into the halves of word r. Slot k of a half holds the column whose
-  // row came from macro k, so no lane ever switches slots.
-  logic [2:0] write_word;
-  logic       write_half;
+  // Ring word w is word w mod 8 of bank w / 8. An 8-wide row has columns 4 to 7 in half 1, and
+  // a 4-wide block puts row 2r + 1 in half 1. Position k of a half holds the column whose row came
+  // from macro k, so no lane ever switches positions.
+  logic write_half;
 
-  assign write_word = work_sum.big ? work_sum.row : {1'b0, work_sum.row[2:1]};
   assign write_half = work_sum.big ? work_sum.half : work_sum.row[0];
 
   sample_t [1:0][7:0][7:0] reduced;
@@ -296,7 +305,7 @@ module ipr_mip_mac
 
           ipr_clock_gate u_slot_gate (
             .clk     (unit_clk),
-            .en      (work_sum.valid && work_sum.bank == 1'(b) && write_word == 3'(r) && write_half == 1'(h)
+            .en      (work_sum.valid && work_sum.word == {1'(b), 3'(r)} && write_half == 1'(h)
                       && work_sum.substep == 2'(s)),
             .test_en (scan_en),
             .gclk    (clock)
@@ -316,36 +325,49 @@ module ipr_mip_mac
 
   // ROWS READY
 
+  // a row is counted as its last step leaves the multipliers, and written at the next edge
   always_ff @(posedge unit_clk) begin
     if (rst) begin
       red_rows <= '0;
-    end else begin
-      for (int b = 0; b < 2; b++) begin
-        if (red_release && read_bank == 1'(b)) begin
-          red_rows[b] <= '0;
-        end else if (work_multiply.valid && work_multiply.row_last && work_multiply.bank == 1'(b)) begin
-          red_rows[b] <= red_rows[b] + 4'd1;
-        end
-      end
+    end else if (work_multiply.valid && work_multiply.row_last) begin
+      red_rows <= red_rows + 6'd1;
     end
   end
 
   // ASSERTIONS
 
-  // the first reduced row is readable six cycles after the handshake (five for a 4-wide block)
+  // The first reduced row of a job is counted five edges after the handshake (four for a 4-wide
+  // block). Each check needs rst low at every edge from the handshake on, since a reset in between
+  // clears the count. Checks that read the job or stage registers are off in scan shift, where
+  // every gate is open.
   logic job_fire_big;
   logic job_fire_small;
 
-  assign job_fire_big = job_fire && job_size_id == 2'd2 && LANES == 4;
-  assign job_fire_small = job_fire && job_size_id != 2'd2 && LANES == 4;
+  assign job_fire_big = job_fire && job_big && LANES == 4;
+  assign job_fire_small = job_fire && !job_big && LANES == 4;
 
-  assert property (@(posedge clk) disable iff (rst) $past(job_fire_big, 6) |-> red_rows[seq_bank] == 4'd1);
-  assert property (@(posedge clk) disable iff (rst) $past(job_fire_small, 5) |-> red_rows[seq_bank] == 4'd1);
+  assert property (@(posedge clk) disable iff (rst || scan_en)
+    $past(job_fire_big, 6) && !$past(rst, 6) && !$past(rst, 5) && !$past(rst, 4) && !$past(rst, 3) && !$past(rst, 2)
+    && !$past(rst, 1) |-> red_rows == $past(red_rows) + 6'd1);
+  assert property (@(posedge clk) disable iff (rst || scan_en)
+    $past(job_fire_small, 5) && !$past(rst, 5) && !$past(rst, 4) && !$past(rst, 3) && !$past(rst, 2) && !$past(rst, 1)
+    |-> red_rows == $past(red_rows) + 6'd1);
+
+  // mip_ups frees the oldest reserved word, and every write lands in a reserved word
+  logic [3:0] oldest_word;
+  logic [3:0] write_distance;
+
+  assign oldest_word = write_base - words_used[3:0];
+  assign write_distance = work_sum.word - oldest_word;
 
   always_ff @(posedge clk) begin
     if (!rst) begin
       assert (LANES == 1 || LANES == 2 || LANES == 4);
-      assert (!(red_release && !bank_busy[read_bank]));
+      assert (words_used <= 5'd16);
+    end
+    if (!rst && !scan_en) begin
+      assert (!(red_release && (words_used == 5'd0 || {red_rd_bank, red_rd_row} != oldest_word)));
+      assert (!(work_sum.valid && {1'b0, write_distance} >= words_used));
     end
   end
 

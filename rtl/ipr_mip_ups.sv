@@ -15,11 +15,11 @@ module ipr_mip_ups
   output logic            blk_release,
 
   // reduced block from mip_mac
-  input  logic [1:0][3:0] red_rows,
+  input  logic [5:0]      red_rows,                 // reduced rows written since reset, modulo 64
   output logic            red_rd_bank,
   output logic [2:0]      red_rd_row,
   input  sample_t [7:0]   red_rd_data,
-  output logic            red_release,
+  output logic            red_release,              // the oldest word of the ring has had its last read
 
   // predicted beats to recon
   output logic            mip_pred_valid,
@@ -31,21 +31,33 @@ module ipr_mip_ups
   // n - 1 and n, with refT standing for row -1. Each beat computes its row n samples afresh from
   // the reduced block, and the last row of a band leaves them in the row buffer for band n + 1.
 
-  // BLOCK REGISTERS
+  // PENDING BLOCK REGISTERS
 
-  logic          active;
-  logic          taken;                            // the block held by mip_bdry has been loaded
-  logic          bank;
-  logic          next_bank;
-  logic          big;                              // reduced block 8 wide
-  logic          narrow;                           // 4-wide block, 4x2 beats
-  logic [2:0]    shift_h;                          // log2 upHor
-  logic [2:0]    shift_v;                          // log2 upVer
-  logic [5:0]    last_row;
-  logic [2:0]    last_group;
-  sample_t [7:0] left;                             // refL at the last row of each band
-  logic [5:0]    row;
-  logic [2:0]    group;
+  logic           pending_valid;
+  logic           taken;                           // the wide block held by mip_bdry is pending or active
+  logic [2:0]     pending_log2w;
+  logic [2:0]     pending_log2h;
+  sample_t [7:0]  pending_left;
+  sample_t [15:0] pending_top;
+
+  // ACTIVE BLOCK REGISTERS
+
+  logic           active;
+  logic [3:0]     word_base;                       // first ring word of the block
+  logic [3:0]     next_word_base;
+  logic [5:0]     row_base;                        // reduced rows of the blocks before it
+  logic [5:0]     next_row_base;
+  logic           big;                             // reduced block 8 wide
+  logic           narrow;                          // 4-wide block, 4x2 beats
+  logic           wide;                            // more than 16 wide, refT read from mip_bdry
+  logic [2:0]     shift_h;                         // log2 upHor
+  logic [2:0]     shift_v;                         // log2 upVer
+  logic [5:0]     last_row;
+  logic [2:0]     last_group;
+  sample_t [7:0]  left;                            // refL at the last row of each band
+  sample_t [15:0] top;                             // refT, samples 0 to 15
+  logic [5:0]     row;
+  logic [2:0]     group;
 
   // PIPELINE REGISTERS
 
@@ -72,7 +84,7 @@ module ipr_mip_ups
   logic                select_narrow;
   logic                select_store;               // last row of a band, fill the row buffer
   logic                select_top_done;            // last beat that reads refT
-  logic                select_block_done;
+  logic                select_word_done;           // last beat that reads the ring word
 
   // horizontal scale stage
   sample_t [7:0]       row_scale_low;
@@ -114,6 +126,9 @@ module ipr_mip_ups
 
   // BEAT GENERATOR
 
+  logic       accept;
+  logic       accept_wide;
+  logic       top_release;
   logic       load;
   logic       load_big;
   logic [5:0] beat_last_row;                       // lower row of a 4x2 beat
@@ -121,6 +136,7 @@ module ipr_mip_ups
   logic [2:0] band_last;
   logic [4:0] dy_first;
   logic [4:0] dy_last;
+  logic [5:0] rows_written;
   logic       rows_ready;
   logic       beat_last;
   logic [5:0] next_row;
@@ -131,12 +147,19 @@ module ipr_mip_ups
   assign band_last = 3'(beat_last_row >> shift_v);
   assign dy_first = 5'(row & ((6'd1 << shift_v) - 6'd1)) + 5'd1;
   assign dy_last = 5'(beat_last_row & ((6'd1 << shift_v) - 6'd1)) + 5'd1;
-  assign rows_ready = red_rows[bank] > {1'b0, band_last};
+  assign rows_written = red_rows - row_base;
+  assign rows_ready = rows_written > {3'b000, band_last};
   assign beat_last = (beat_last_row == last_row) && (group == last_group);
   assign next_row = narrow ? row + 6'd2 : (group == last_group) ? row + 6'd1 : row;
   assign issue = active & rows_ready & advance;
-  assign load = blk_held & !taken & (!active | (issue & beat_last));
-  assign load_big = blk_log2w != 3'd2 && blk_log2h != 3'd2 && !(blk_log2w == 3'd3 && blk_log2h == 3'd3);
+
+  // A block up to 16 wide is copied whole into the pending registers, so mip_bdry is released at
+  // once. A wider one keeps its top line in mip_bdry until band 0 has read it.
+  assign accept = blk_held & !taken & !pending_valid;
+  assign accept_wide = blk_log2w > 3'd4;
+  assign blk_release = (accept & !accept_wide) | top_release;
+  assign load = pending_valid & (!active | (issue & beat_last));
+  assign load_big = pending_log2w != 3'd2 && pending_log2h != 3'd2 && !(pending_log2w == 3'd3 && pending_log2h == 3'd3);
 
   // reduced sample of row n, column c, as placed by mip_mac
   function automatic logic [2:0] slot_of(logic is_big, logic [2:0] n, logic [2:0] c);
@@ -169,6 +192,7 @@ module ipr_mip_ups
 
   logic       unit_enable;
   logic       unit_clk;
+  logic       pending_clk;
   logic       block_clk;
   logic       select_clk;
   logic       row_scale_clk;
@@ -177,14 +201,21 @@ module ipr_mip_ups
   logic       column_add_clk;
   logic       output_clk;
 
-  assign unit_enable = rst | active | load | valid_select | valid_row_scale | valid_row_add | valid_column_scale
-                     | valid_column_add | mip_pred_valid;
+  assign unit_enable = rst | accept | active | load | valid_select | valid_row_scale | valid_row_add
+                     | valid_column_scale | valid_column_add | mip_pred_valid;
 
   ipr_clock_gate u_unit_gate (
     .clk     (clk),
     .en      (unit_enable),
     .test_en (scan_en),
     .gclk    (unit_clk)
+  );
+
+  ipr_clock_gate u_pending_gate (
+    .clk     (unit_clk),
+    .en      (accept),
+    .test_en (scan_en),
+    .gclk    (pending_clk)
   );
 
   ipr_clock_gate u_block_gate (
@@ -240,9 +271,11 @@ module ipr_mip_ups
 
   always_ff @(posedge unit_clk) begin
     if (rst) begin
+      pending_valid <= 1'b0;
       active <= 1'b0;
       taken <= 1'b0;
-      next_bank <= 1'b0;
+      next_word_base <= 4'd0;
+      next_row_base <= 6'd0;
       valid_select <= 1'b0;
       valid_row_scale <= 1'b0;
       valid_row_add <= 1'b0;
@@ -250,16 +283,22 @@ module ipr_mip_ups
       valid_column_add <= 1'b0;
       mip_pred_valid <= 1'b0;
     end else begin
-      if (load) begin
-        active <= 1'b1;
-        next_bank <= !next_bank;
-      end else if (issue && beat_last) begin
-        active <= 1'b0;
+      if (accept) begin
+        pending_valid <= 1'b1;
+      end else if (load) begin
+        pending_valid <= 1'b0;
+      end
+      if (accept && accept_wide) begin
+        taken <= 1'b1;
+      end else if (top_release) begin
+        taken <= 1'b0;
       end
       if (load) begin
-        taken <= 1'b1;
-      end else if (blk_release) begin
-        taken <= 1'b0;
+        active <= 1'b1;
+        next_word_base <= next_word_base + (load_big ? 4'd8 : 4'd2);
+        next_row_base <= next_row_base + (load_big ? 6'd8 : 6'd4);
+      end else if (issue && beat_last) begin
+        active <= 1'b0;
       end
       if (advance) begin
         valid_select <= issue;
@@ -282,22 +321,38 @@ module ipr_mip_ups
     end
   end
 
+  always_ff @(posedge pending_clk) begin
+    pending_log2w <= blk_log2w;
+    pending_log2h <= blk_log2h;
+    pending_left <= blk_left;
+    pending_top <= blk_top[15:0];
+  end
+
   always_ff @(posedge block_clk) begin
-    bank <= next_bank;
+    word_base <= next_word_base;
+    row_base <= next_row_base;
     big <= load_big;
-    narrow <= blk_log2w == 3'd2;
-    shift_h <= blk_log2w - (load_big ? 3'd3 : 3'd2);
-    shift_v <= blk_log2h - (load_big ? 3'd3 : 3'd2);
-    last_row <= 6'((7'd1 << blk_log2h) - 7'd1);
-    last_group <= (blk_log2w == 3'd2) ? 3'd0 : 3'(((7'd1 << blk_log2w) >> 3) - 7'd1);
-    left <= blk_left;
+    narrow <= pending_log2w == 3'd2;
+    wide <= pending_log2w > 3'd4;
+    shift_h <= pending_log2w - (load_big ? 3'd3 : 3'd2);
+    shift_v <= pending_log2h - (load_big ? 3'd3 : 3'd2);
+    last_row <= 6'((7'd1 << pending_log2h) - 7'd1);
+    last_group <= (pending_log2w == 3'd2) ? 3'd0 : 3'(((7'd1 << pending_log2w) >> 3) - 7'd1);
+    left <= pending_left;
+    top <= pending_top;
   end
 
   // SELECT
 
+  // Ring word w is word w mod 8 of bank w / 8. An 8-wide reduced block has a word a row, a 4-wide
+  // one two rows a word. A word is freed by the last beat of its last band.
+  logic [3:0] ring_word;
+
+  assign ring_word = word_base + (big ? {1'b0, band} : {3'b000, band[1]});
+
   always_ff @(posedge select_clk) begin
-    select_bank <= bank;
-    select_word <= big ? band : {1'b0, band[2:1]};
+    select_bank <= ring_word[3];
+    select_word <= ring_word[2:0];
     select_low <= beat_low;
     select_high <= beat_high;
     select_left <= left[band];
@@ -310,13 +365,13 @@ module ipr_mip_ups
     select_band0 <= band == 3'd0;
     select_narrow <= narrow;
     select_store <= dy_last == 5'(6'd1 << shift_v);
-    select_top_done <= band == 3'd0 && (beat_last || (next_row >> shift_v) != 6'd0);
-    select_block_done <= beat_last;
+    select_top_done <= wide && band == 3'd0 && (beat_last || (next_row >> shift_v) != 6'd0);
+    select_word_done <= dy_last == 5'(6'd1 << shift_v) && group == last_group && (big || band_last[0]);
   end
 
   assign red_rd_bank = select_bank;
   assign red_rd_row = select_word;
-  assign red_release = valid_select & advance & select_block_done;
+  assign red_release = valid_select & advance & select_word_done;
 
   always_ff @(posedge row_scale_clk) begin
     for (int j = 0; j < 8; j++) begin
@@ -381,18 +436,21 @@ module ipr_mip_ups
   sample_t [7:0] current;
   sample_t [7:0] previous;
 
+  // band 0 reads groups 0 and 1 of refT from the active copy and the others from mip_bdry
   always_comb begin
     for (int j = 0; j < 8; j++) begin
       current[j] = interpolate(row_add_low[j], row_add_product[j], row_add_shift_h);
-      if (row_add_band0) begin
-        previous[j] = blk_top[8 * row_add_group + (row_add_narrow ? j % 4 : j)];
+      if (row_add_band0 && row_add_group[2:1] == 2'd0) begin
+        previous[j] = top[8 * row_add_group[0] + (row_add_narrow ? j % 4 : j)];
+      end else if (row_add_band0) begin
+        previous[j] = blk_top[8 * row_add_group + j];
       end else begin
         previous[j] = row_buffer[row_add_group][row_add_narrow ? j % 4 : j];
       end
     end
   end
 
-  assign blk_release = valid_row_add & advance & row_add_top_done;
+  assign top_release = valid_row_add & advance & row_add_top_done;
 
   // row buffer, one gate per group of eight samples
   for (genvar g = 0; g < 8; g++) begin : g_row_buffer
@@ -440,21 +498,36 @@ module ipr_mip_ups
 
   // ASSERTIONS
 
-  // a beat issued into an empty pipeline is offered six cycles later
+  // A beat issued into an empty pipeline is offered six cycles later. The checks that look back
+  // need rst low at every edge from the antecedent on, since a reset in between clears the stages.
+  // Checks that read the block or stage registers are off in scan shift, where every gate is open.
   logic issue_empty;
 
   assign issue_empty = issue && !valid_select && !valid_row_scale && !valid_row_add && !valid_column_scale
                      && !valid_column_add && !mip_pred_valid;
 
-  assert property (@(posedge clk) disable iff (rst) $past(issue_empty, 6) |-> mip_pred_valid);
+  assert property (@(posedge clk) disable iff (rst || scan_en)
+    $past(issue_empty, 6) && !$past(rst, 6) && !$past(rst, 5) && !$past(rst, 4) && !$past(rst, 3) && !$past(rst, 2)
+    && !$past(rst, 1) |-> mip_pred_valid);
 
   // the next block follows the last beat without a gap once its first rows are ready
-  assert property (@(posedge clk) disable iff (rst)
-    issue && beat_last && blk_held && !taken && red_rows[next_bank] > 4'd1 |=> issue || !advance);
+  assert property (@(posedge clk) disable iff (rst || scan_en)
+    $past(issue && beat_last && pending_valid && 6'(red_rows - next_row_base) > 6'd1) && !$past(rst)
+    |-> issue || !advance);
+
+  // The next block's start reloads the top copy, so no band 0 beat that reads it may still wait
+  // before the row add stage. Blocks with upVer = 1 (4x4) do not use the top sample.
+  logic top_copy_waiting;
+
+  assign top_copy_waiting = (issue && band == 3'd0 && group[2:1] == 2'd0 && shift_v != 3'd0)
+                          || (valid_select && select_band0 && select_group[2:1] == 2'd0 && !select_shift_v[0])
+                          || (valid_row_scale && row_scale_band0 && row_scale_group[2:1] == 2'd0
+                              && !row_scale_shift_v[0]);
 
   always_ff @(posedge clk) begin
-    if (!rst) begin
-      assert (!(blk_release && !taken));
+    if (!rst && !scan_en) begin
+      assert (!(top_release && !taken));
+      assert (!(load && top_copy_waiting));
     end
   end
 
