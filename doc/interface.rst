@@ -182,7 +182,8 @@ Timing at the ports
 
 - ``cmd_in_ready``, ``res_in_ready`` and ``rec_out_valid`` come straight from
   flops.
-- ``rec_out_data`` holds its value while ``rec_out_valid`` is low, so an idle
+- ``rec_out_data`` changes only at an edge that sets ``rec_out_valid``. It
+  holds its value while ``rec_out_valid`` is low, in reset too, so an idle
   block drives no toggles east.
 - ``rec_out`` leaves from an output FIFO. ``res_in_ready`` falls when the FIFO
   cannot take every beat already accepted, so backpressure on ``rec_out`` stops

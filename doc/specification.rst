@@ -94,6 +94,8 @@ Channel             From                 To                 Payload
 - ``pblk_next`` (isp_seq to refs) flags a waiting block on the CTU's top edge,
   the first of its CU, whose above row refs may read before the block is
   offered.
+- ``ang_valid_next`` (angular to recon) is the value that ``ang_pred_valid``
+  takes at the next edge. recon paces residuals on it.
 
 Blocks and dependencies
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -379,8 +381,14 @@ load's pace is unchanged.
 Reconstruction and write-back never wait for ``rec_out``. recon lowers
 ``res_in_ready`` when its output FIFO has no room for every beat already taken.
 It also keeps a residual of a predicted block at most one beat ahead of its
-prediction. Without that pacing a sub-partition's last residual could be taken
-long before its prediction, and the turnaround counted from it would grow.
+prediction, so that the last residual of a sub-partition cannot be taken long
+before its prediction. The last residual of an ISP block waits further, until
+an edge at which its prediction is already held or is taken as well, which
+recon sees from ``ang_valid_next``. In a 4-wide block that angular gives a
+beat every other cycle, one beat ahead is a cycle early, and the turnaround
+counted from that residual would grow by one. The beat is combined at the
+edge after its prediction arrives either way, so this wait moves no output
+beat, and the table above holds for every ISP block.
 
 A CU starts a new CTU when it lies in a different CTU from the CU before it.
 For such a CU, isp_seq
@@ -673,7 +681,9 @@ Clocking, reset and test
 ``core_clk`` is the only clock. ``rst_n`` is registered once at entry into the
 internal reset ``rst``; only control state is reset. The ready and
 ``rec_out_valid`` flops are also cleared from ``rst_n`` at the port, so they
-are low from the first edge that samples ``rst_n`` low.
+are low from the first edge that samples ``rst_n`` low. The gate of the
+``rec_out_data`` register is closed by ``rst_n`` at that edge and by ``rst``
+after it, so the output data keeps its value through a reset.
 
 Clock gating has two levels. A unit gate stops each unit's clock in every cycle
 in which the unit has no work, and stage and lane gates below it cover the

@@ -69,6 +69,7 @@ module huanuco_ipr
   beat_t       mip_pred;
 
   logic        ang_pred_valid;
+  logic        ang_valid_next;
   logic        ang_pred_ready;
   beat_t       ang_pred;
 
@@ -280,6 +281,7 @@ module huanuco_ipr
     .ref_left         (ref_left),
     .ang_bundle_ready (ang_bundle_ready),
     .ang_pred_valid   (ang_pred_valid),
+    .ang_valid_next   (ang_valid_next),
     .ang_pred_ready   (ang_pred_ready),
     .ang_pred         (ang_pred)
   );
@@ -300,6 +302,7 @@ module huanuco_ipr
     .mip_pred_ready (mip_pred_ready),
     .mip_pred       (mip_pred),
     .ang_pred_valid (ang_pred_valid),
+    .ang_valid_next (ang_valid_next),
     .ang_pred_ready (ang_pred_ready),
     .ang_pred       (ang_pred),
     .wb_valid       (wb_valid),

@@ -11,6 +11,7 @@ module ipr_angular
   input  ref_line_t ref_left,
   output logic      ang_bundle_ready,
   output logic      ang_pred_valid,
+  output logic      ang_valid_next,            // ang_pred_valid after the next edge
   input  logic      ang_pred_ready,
   output beat_t     ang_pred
 );
@@ -724,6 +725,7 @@ module ipr_angular
       .SIDE_REACH    (SIDE_REACH[g]),
       .GATHER_LENGTH (GATHER_LENGTH)
     ) u_lane (
+      .scan_en          (scan_en),
       .clk_tap          (clk_tap),
       .clk_side         (clk_side),
       .clk_coefficient  (clk_coefficient),
@@ -780,6 +782,9 @@ module ipr_angular
   assign stall = ang_pred_valid && !ang_pred_ready;
   assign advance = seq_valid && !seq_gap && !stall;
 
+  // The unit gate is closed outside a stall only while angular is idle, with r3_valid low.
+  assign ang_valid_next = !rst && (stall || r3_valid);
+
   // CONTROL
   always_ff @(posedge clk_unit)
     if (rst) begin
@@ -807,15 +812,25 @@ module ipr_angular
 
   // ASSERTIONS
   // The output flop is set at the fourth edge after the bundle is taken, so the flop is seen
-  // high at the fifth.
+  // high at the fifth. rst sampled high at any edge from the take on clears the block.
   a_first_beat: assert property (@(posedge clk) disable iff (rst)
-    $past(take, 5) |-> ang_pred_valid);
+    $past(take && !rst, 5) && $past(!rst, 4) && $past(!rst, 3) && $past(!rst, 2) && $past(!rst, 1)
+    |-> ang_pred_valid);
+
+  // next valid for recon's residual pacing
+  a_valid_next: assert property (@(posedge clk) disable iff (rst)
+    ang_valid_next |=> ang_pred_valid);
+  a_invalid_next: assert property (@(posedge clk) disable iff (rst)
+    !ang_valid_next |=> !ang_pred_valid);
+
+  // The assertions below read registers that hold only while their gates are closed, and
+  // scan_en holds every gate open.
 
   // 8-wide blocks keep one beat a cycle while the output is taken
-  a_no_gap: assert property (@(posedge clk) disable iff (rst)
+  a_no_gap: assert property (@(posedge clk) disable iff (rst || scan_en)
     ang_pred_valid && ang_pred_ready && !out_last && blk_shape == SHAPE_8X1 |=> ang_pred_valid);
 
-  a_reference_length: assert property (@(posedge clk) disable iff (rst)
+  a_reference_length: assert property (@(posedge clk) disable iff (rst || scan_en)
     take |-> $countones(bundle_pblk.ref_w) <= 2 && $countones(bundle_pblk.ref_h) <= 2);
 
   // window offsets stay within the reach that the lanes decode, where the taps are used
@@ -824,9 +839,9 @@ module ipr_angular
   endfunction
 
   for (genvar g = 0; g < 8; g++) begin : g_reach
-    a_main_reach: assert property (@(posedge clk) disable iff (rst)
+    a_main_reach: assert property (@(posedge clk) disable iff (rst || scan_en)
       advance && blk_gather[3:2] == 2'd0 && !blk_dc |-> tap_main_offset[g] <= 4'(MAIN_REACH[g]));
-    a_side_reach: assert property (@(posedge clk) disable iff (rst)
+    a_side_reach: assert property (@(posedge clk) disable iff (rst || scan_en)
       advance && blk_gather[1:0] == 2'd0
       && (blk_vertical ? blk_planar || (blk_pdpc_left && weighted_row(lane_x[g], blk_pdpc_scale))
                        : blk_pdpc_top && weighted_row(lane_y[g], blk_pdpc_scale))

@@ -7,6 +7,7 @@ module ipr_angular_lane
   parameter int SIDE_REACH = 19,                 // largest side window offset of this lane
   parameter int GATHER_LENGTH = 72
 ) (
+  input  logic                       scan_en,    // holds every gate open, assertions only
   input  logic                       clk_tap,    // gated, loads when the sequence stage advances
   input  logic                       clk_side,   // clk_tap in planar and PDPC blocks only
   input  logic                       clk_coefficient, // clk_tap when the coefficients can change
@@ -383,9 +384,11 @@ module ipr_angular_lane
 
   // ASSERTIONS
   // A held coefficient is the one that the beat would load, and a block without PDPC weights nothing.
-  a_coefficient_held: assert property (@(posedge clk_tap) !coefficient_load
+  // Both hold only while the gates follow their enables, so they are off in scan shift.
+  a_coefficient_held: assert property (@(posedge clk_tap) disable iff (scan_en) !coefficient_load
     |-> {coefficient_q[0], coefficient_q[1], coefficient_q[2], coefficient_q[3]}
         == {coefficient[0], coefficient[1], coefficient[2], coefficient[3]});
-  a_no_weight: assert property (@(posedge clk_tap) !pdpc |-> left_exponent == 3'd7 && top_exponent == 3'd7);
+  a_no_weight: assert property (@(posedge clk_tap) disable iff (scan_en)
+    !pdpc |-> left_exponent == 3'd7 && top_exponent == 3'd7);
 
 endmodule

@@ -20,6 +20,7 @@ module ipr_recon
   input  beat_t        mip_pred,
 
   input  logic         ang_pred_valid,
+  input  logic         ang_valid_next,
   output logic         ang_pred_ready,
   input  beat_t        ang_pred,
 
@@ -452,9 +453,16 @@ module ipr_recon
     end
   end
 
+  // rst acts only from the edge after the one that samples rst_n low, so the pin itself holds
+  // the output register at that edge. rec_out_data then changes only at an edge that sets
+  // rec_out_valid.
+  logic out_capture;
+
+  assign out_capture = out_load && rst_n && !rst;
+
   ipr_clock_gate u_out_gate (
     .clk     (unit_clk),
-    .en      (out_load),
+    .en      (out_capture),
     .test_en (scan_en),
     .gclk    (out_clk)
   );
@@ -466,58 +474,79 @@ module ipr_recon
   // RESIDUAL PACING
   // A residual is taken only while every residual already held for a
   // predicted block has its prediction, so at most one residual waits.
-  // Otherwise the last residual of a sub-partition could be taken long
-  // before its prediction and the ISP turnaround would start early. The
-  // ready is worked out both for a residual taken at this edge and for none,
-  // and res_in_valid only selects between the two, so that the port input
-  // stays off the counting and an idle port keeps its ready steady.
-  logic [1:0] held_taken;                       // residuals held after this edge if one is taken
-  logic [1:0] held_none;
-  logic [1:0] next_kind;
-  logic       next_known;
-  logic       pace_taken;
-  logic       pace_none;
+  // The last residual of an ISP block waits further, until its own
+  // prediction is held or is taken at the same edge. Angular gives some
+  // 4-wide blocks a beat every other cycle, and a last residual taken ahead
+  // of its prediction would start the ISP turnaround early.
+  // The ready is worked out for a residual taken at this edge and for none,
+  // and for both values of fire, and res_in_valid and fire select at the
+  // end. The port input then stays off the counting, an idle port keeps its
+  // ready steady, and the late fire stays off the compares.
   logic [3:0] taken;                            // beats taken and not yet sent
   logic       room_taken;
   logic       room_none;
-  logic       ready_taken;
-  logic       ready_none;
-
-  assign held_taken = res_count + 2'd1 - 2'(res_pop);
-  assign held_none = res_count - 2'(res_pop);
-  assign next_known = queue_count_next != 3'd0;
-
-  always_comb begin
-    if (!queue_pop) begin
-      next_kind = (queue_count != 3'd0) ? queue_entry[0].kind : rblk.kind;
-    end else begin
-      next_kind = (queue_count > 3'd1) ? queue_entry[1].kind : rblk.kind;
-    end
-  end
-
-  function automatic logic pace(logic [1:0] held, logic known, logic [1:0] kind, logic [1:0] mip_next, logic [1:0] ang_next);
-    if (held == 2'd0) begin
-      return 1'b1;
-    end else if (!known) begin
-      return 1'b0;
-    end
-    case (kind)
-      KIND_MIP: return held <= mip_next;
-      KIND_ISP: return held <= ang_next;
-      default:  return 1'b1;
-    endcase
-  endfunction
-
-  assign pace_taken = pace(held_taken, next_known, next_kind, mip_count_next, ang_count_next);
-  assign pace_none = pace(held_none, next_known, next_kind, mip_count_next, ang_count_next);
+  logic [2:0] head_ends;                        // head block's last beat at beat_idx + 0, 1 or 2
+  logic [1:0] ready_taken;                      // by the value of fire
+  logic [1:0] ready_none;
 
   // a beat leaves rec_out at this edge only through the port's ready
   assign taken = 4'(res_count) + 4'(wb_valid) + 4'(store_count) + 4'(rec_out_valid);
   assign room_taken = taken + 4'd1 < 4'(OUT_DEPTH) || (taken + 4'd1 <= 4'(OUT_DEPTH) && rec_out_valid && rec_out_ready);
   assign room_none = taken < 4'(OUT_DEPTH) || (rec_out_valid && rec_out_ready);
 
-  assign ready_taken = pace_taken && held_taken <= 2'd1 && room_taken;
-  assign ready_none = pace_none && held_none <= 2'd1 && room_none;
+  for (genvar k = 0; k < 3; k++) begin : g_head_ends
+    assign head_ends[k] = queue_last[0] == beat_idx + 9'(k);
+  end
+
+  for (genvar f = 0; f < 2; f++) begin : g_fire
+    logic       pop;
+    logic       known;                          // head block after this edge
+    logic [1:0] kind;
+    logic [1:0] ends;                           // it ends 0 or 1 beats past its next beat
+    logic [1:0] mip_next;
+    logic [1:0] ang_next;
+    logic       ang_coming;                     // a prediction is taken at the next edge
+    logic [1:0] held;                           // residuals held after this edge if none is taken
+    logic       pace_empty;                     // a residual may follow none held
+    logic       pace_one;                       // or one held
+
+    always_comb begin
+      pop = f == 1 && beat_last;
+      known = queue_count + 3'(rblk_push) - 3'(pop) != 3'd0;
+      if (!pop) begin
+        kind = (queue_count != 3'd0) ? queue_entry[0].kind : rblk.kind;
+      end else begin
+        kind = (queue_count > 3'd1) ? queue_entry[1].kind : rblk.kind;
+      end
+      for (int k = 0; k < 2; k++) begin
+        if (pop) begin
+          ends[k] = ((queue_count > 3'd1) ? queue_last[1] : rblk_last) == 9'(k);
+        end else if (queue_count == 3'd0) begin
+          ends[k] = rblk_last == 9'(k);
+        end else begin
+          ends[k] = head_ends[k + f];
+        end
+      end
+      mip_next = mip_count + 2'(mip_push) - 2'(f == 1 && head_blk.kind == KIND_MIP);
+      ang_next = ang_count + 2'(ang_push) - 2'(f == 1 && head_blk.kind == KIND_ISP);
+      ang_coming = ang_valid_next && ang_next <= 2'd1;
+      held = res_count - 2'(f);
+
+      pace_empty = 1'b1;
+      pace_one = known;
+      if (known && kind == KIND_MIP) begin
+        pace_one = mip_next != 2'd0;
+      end
+      if (known && kind == KIND_ISP) begin
+        pace_empty = !ends[0] || ang_next != 2'd0 || ang_coming;
+        pace_one = ang_next == 2'd2 || (ang_next == 2'd1 && (!ends[1] || ang_coming));
+      end
+    end
+
+    // a residual taken at this edge leaves one held at most only where none was held
+    assign ready_taken[f] = held == 2'd0 && pace_one && room_taken;
+    assign ready_none[f] = (held == 2'd0 ? pace_empty : held == 2'd1 && pace_one) && room_none;
+  end
 
   // PORT FLOPS
   // Readies and rec_out_valid also clear from the raw reset pin, so they are
@@ -530,7 +559,7 @@ module ipr_recon
       ang_pred_ready <= 1'b0;
       rec_out_valid <= 1'b0;
     end else begin
-      res_in_ready <= res_push ? ready_taken : ready_none;
+      res_in_ready <= res_push ? ready_taken[fire] : ready_none[fire];
       rblk_ready <= queue_count_next <= 3'd3;
       mip_pred_ready <= mip_count_next <= 2'd1;
       ang_pred_ready <= ang_count_next <= 2'd1;
@@ -542,12 +571,9 @@ module ipr_recon
   // ISP turnaround: the last beat of a sub-partition that ends a prediction
   // block is combined at the edge after its residual arrived, and the next
   // block's first prediction beat is taken within nine more edges
-  // (ang_pred_valid set nine edges after the residual). Angular may take two
-  // or more passes for a beat of a block 4 or fewer samples wide, so there the
-  // last residual can wait for its prediction, and the count starts from that
-  // prediction instead.
+  // (ang_pred_valid set nine edges after the residual). The queue entries
+  // hold only through their gates, so the check is off in scan shift.
   logic       head_fresh;
-  logic       ang_fresh;
   logic       turn_end;
   logic       turn_wait;
   logic [3:0] turn_edges;
@@ -556,16 +582,14 @@ module ipr_recon
                     && (head_blk.log2w >= 3'd2 || (head_blk.x[1:0] + (2'd1 << head_blk.log2w[1:0])) == 2'd0);
 
   always_ff @(posedge clk) begin
-    if (!rst_n || rst) begin
+    if (!rst_n || rst || scan_en) begin
       head_fresh <= 1'b0;
-      ang_fresh <= 1'b0;
       turn_wait <= 1'b0;
       turn_edges <= 4'd0;
     end else begin
       head_fresh <= res_head_from_port;
-      ang_fresh <= ang_push && (!ang_head_valid || (ang_pop && !ang_spare_valid));
       if (turn_end) begin
-        assert (head_fresh || (ang_fresh && head_blk.log2w <= 3'd2));
+        assert (head_fresh);
         assert (ang_count == 2'd1 && !ang_push);
         turn_wait <= 1'b1;
         turn_edges <= 4'd0;
@@ -580,8 +604,10 @@ module ipr_recon
     end
   end
 
+  // The counts follow the head block's kind, which holds only through the queue gates, so these
+  // checks are off in scan shift too.
   always_ff @(posedge clk) begin
-    if (rst_n && !rst) begin
+    if (rst_n && !rst && !scan_en) begin
       assert (!(store_write && store_count == 2'd3));
       assert (!(rblk_push && queue_count == 3'd4));
       assert (!(res_push && res_count == 2'd2));
