@@ -753,3 +753,99 @@ specification and the RTL, and the bench runs that cover it.
      - bench ``reset`` (MIP CUs follow the weight load after each of three
        resets)
      - pass at seeds 1 to 3
+
+CTU starts
+----------
+
+The plan for CTU starts without a drain (specification, Blocks and
+dependencies, Cycle budgets and Above line buffer) was reviewed on the
+requirements and the plan alone. Rows T1 to T6 are its findings on the plan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 28 7 24 20 16
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+     - Result
+   * - T1
+     - 96 x 64 picture of 32 CTUs, the pipe idle before the first CU of CTU
+       (2,0): that CU starts the CTU with nothing ahead, so the line-buffer
+       write of CTU (1,0) starts the next edge, before refs has read the
+       straddling words. Samples 24 to 31 of row 31 are overwritten with
+       stale edge-keep values, and CTU (0,1) reads them as its above row.
+     - high
+     - The write starts at the edge after both ``ctu_retiring`` and
+       ``ctu_armed``. After an idle pipe the new CTU's ``rblk`` waits for
+       ``ctu_armed`` already, so the write order against its write-back is
+       unchanged.
+     - bench ``edges`` with an idle gap and a repeated CONFIG at a CTU
+       boundary, next CTU row reading the straddling words; refs assertion
+       that no write comes before the edge keep is loaded
+     - open
+   * - T2
+     - Finished CTU at x0 = 64 (16 samples past a word pair, so pair 1 has no
+       slack), new CTU starting with an EXTERNAL 32x16 and then a MIP 32x16
+       at (0,16) that takes its corner from the left-CTU copy: the bundle
+       loads at E+2 through the above rotator, pair 1 moves to E+3, and the
+       line buffer takes the new CTU's row 0 at samples 72 to 79.
+     - high
+     - A top-line bundle that reads no write-back of the new CTU yields the
+       above rotator to the write. The worst alignment is 16 samples past a
+       pair.
+     - bench ``edges`` with the case at all three alignments and 32, 64 and
+       128 CTUs against the model; refs assertion that the write never
+       samples a replaced top-line column
+     - open
+   * - T3
+     - Picture one CTU wide (32 x 64, 32 CTUs): a MIP 32x32 at (0,32) reads
+       the CU just ahead through the line buffer, waits for the whole write,
+       and gets its bundle at t0+9 in place of t0+4, so the MIP loop is 22
+       to 25 cycles.
+     - high
+     - Above samples in the finished CTU's columns come from the top line
+       through the above rotator while the write is not done.
+     - bench ``throughput`` on pictures one CTU wide with 32 and 64 CTUs,
+       MIP loop at the ports
+     - open
+   * - T4
+     - CONFIG between the last two 4x4 CUs of a CTU, then a MIP 32x32 at the
+       next CTU's origin that reads the second 4x4: the CTU-start plan (6
+       cycles) runs after the block becomes the candidate, 3 edges before
+       the 4x4 writes back, and the write and the plan come before the
+       block's above read, so bundle_valid is at t0+9 or later.
+     - high
+     - Straddling words and the held corner are read during the finished
+       CTU. At a CTU start the first block's bundle and top-edge read come
+       before arming, and ``ctu_armed`` gates only the ``rblk`` and the
+       write.
+     - bench ``throughput`` with the case in CTU rows 0 and 1, and with an
+       ISP 8x4 as the finished CTU's last CU, MIP loop at the ports
+     - open
+   * - T5
+     - CONFIG between two 4x4 CUs ahead of a MIP 64x64 on a 128 CTU's top
+       edge at an alignment of 0 or 8: the block reads 4 word pairs, so its
+       bundle is 3 edges later than inside a CTU, and the loop is 23 to 24
+       at the ports.
+     - high
+     - MIP path per sizeId 2 shape and pair count per width and alignment in
+       the cycle budget, every shape shown within 20; the top averaging fed
+       pair by pair or the read started at header decode where it is not.
+     - bench ``edges`` with 64x64, 32x8 and 16x16 blocks at each alignment,
+       MIP loop at the ports
+     - open
+   * - T6
+     - 16x16 MIP CUs with no neighbour over a 128 x 128 picture of 64 CTUs:
+       at the start of CTU (0,1) the origin block waits for the write and a
+       corner read after it, although its corner is at x = -1, so about 24
+       cycles are lost at every CTU row start (32.4 cycles a CU).
+     - medium
+     - The origin block waits for the corner only when ``avail_corner`` is
+       set. The corner is read after the write only when it lies in the
+       finished CTU's columns.
+     - bench ``throughput`` over pictures of two or more CTU rows, 64 and
+       128 CTUs, MIP and EXTERNAL streams, 32.00 cycles a CU
+     - open

@@ -91,9 +91,17 @@ Channel             From                 To                 Payload
   to cmd) is high when no block is held, in flight or waiting for write-back.
 - ``cfg_ctu_log2``, ``cfg_pic_width`` and ``cfg_pic_height`` go from cmd to
   isp_seq and refs.
-- ``pblk_next`` (isp_seq to refs) flags a waiting block on the CTU's top edge,
-  the first of its CU, whose above row refs may read before the block is
-  offered.
+- ``pblk_next`` (isp_seq to refs) flags a candidate that refs may load before
+  it is offered: the first block of a CU on the CTU's top edge that reads the
+  line buffer, and the first block of a CU that starts a CTU. refs reads the
+  above row of the one and plans the CTU start of the other ahead of the take.
+- ``ctu_retiring`` (isp_seq to refs) is high in the cycle in which the last
+  block ahead of the newest CTU start retires on ``wb``, or in which a CU that
+  starts a CTU is issued with no block left ahead of it.
+- ``ctu_armed`` (refs to isp_seq) is high once refs has planned the CTU of the
+  last block it took and read what that CTU's line-buffer write needs.
+  ``ctu_flushed`` (refs to isp_seq) pulses when that write and the corner read
+  that may follow it are done.
 - ``ang_valid_next`` (angular to recon) is the value that ``ang_pred_valid``
   takes at the next edge. recon paces residuals on it.
 
@@ -121,8 +129,36 @@ covers it.
 
 isp_seq issues a ``pblk`` only when every sample that the block reads has been
 written back. It keeps the rectangles of the blocks in flight and compares
-them with the block's reference strips. A CU that starts a new CTU waits until
-every earlier block is written back, so that refs can finish the CTU.
+them with the block's reference strips.
+
+A CU starts a new CTU when it lies in a different CTU from the CU before it,
+or when the CTU size has changed. The finished CTU's bottom row must go from
+the top line to the line buffer before the new CTU's write-back replaces it.
+The new CTU does not wait for that write. Its first block is issued as soon as
+its own references are written back, like any other block, and the write runs
+alongside the new CTU's first write-back beats:
+
+- When the first block of such a CU becomes the candidate, isp_seq flags it on
+  ``pblk_next``, and refs plans the CTU start while the block waits (Above
+  line buffer). refs raises ``ctu_armed`` when the plan is done.
+- isp_seq holds the block's ``rblk`` until refs has taken its ``pblk`` and
+  ``ctu_armed`` is high. No write-back of the new CTU can then come before
+  refs is ready to write the line buffer.
+- ``ctu_retiring`` marks the edge E that writes the finished CTU's last beat.
+  refs writes the line buffer in ascending word pairs from E + 1, and the new
+  CTU's write-back, which starts at E + 1 at the earliest, replaces at most 8
+  top-line columns a beat. A block whose x within its CTU is at most 8 times
+  the beats of the new CTU's blocks pushed before it only reaches columns
+  whose pair is written by then (table in `Cycle budgets`_). isp_seq marks
+  every other block pushed before ``ctu_flushed``, such as the first block of
+  a stream that enters a CTU away from its left edge, and holds its ``rblk``
+  until ``ctu_flushed``.
+- One CTU start is handled at a time. A CU that starts a CTU is not issued
+  until ``ctu_flushed`` has answered the start before it, and refs does not
+  plan a new CTU while the previous write is running. A CTU holds at least
+  128 beats, so in a full stream the previous write is long done.
+- ``pipe_idle`` stays low until ``ctu_flushed``, so a CONFIG packet never
+  changes the CTU size or the picture under a line-buffer write.
 
 MIP engine
 ~~~~~~~~~~
@@ -390,15 +426,108 @@ counted from that residual would grow by one. The beat is combined at the
 edge after its prediction arrives either way, so this wait moves no output
 beat, and the table above holds for every ISP block.
 
-A CU starts a new CTU when it lies in a different CTU from the CU before it.
-For such a CU, isp_seq
-holds its ``rblk`` until refs has taken its ``pblk`` and is ready again, and
-refs stays not ready until the line-buffer write is done, so that no
-write-back of the new CTU reaches the top line before refs has saved it.
+CTU starts
+^^^^^^^^^^
+
+The MIP loop and the stream rate hold across CTU starts, because nothing of a
+CTU start lies on the path from the CU ahead to the new block. Take a sizeId 2
+MIP CU at the origin of its CTU that reads its left neighbour, the last CU of
+the finished CTU (32x32 CUs in 32x32 CTUs, for example). The CU becomes the
+candidate when the CU ahead is issued, at least 128 edges before t0 for a
+32x32 CU ahead, and refs loads it through ``pblk_next``:
+
+==================================================================  ===========
+Step                                                                Edge
+==================================================================  ===========
+refs loads the waiting block and plans the CTU (6 edges), then      before t0
+reads its above row on the CTU row's top edge (up to 5 edges)
+recon writes back the CU ahead's last beat; refs takes the block;   t0 + 2
+``ctu_retiring`` is high before it
+first line-buffer write of the finished CTU; left-CTU copy          t0 + 3
+refs sets ``bundle_valid``                                          t0 + 4
+last line-buffer write (2 pairs for a 32 CTU, 3 or 4 for 64, 6      t0 + 4 to
+for 128)                                                            t0 + 8
+first ``mip_pred_valid``                                            t0 + 20
+==================================================================  ===========
+
+The new CTU's first write-back follows its prediction, near t0 + 22, well
+after the write.
+
+A stream of CUs that do not read the CU ahead (independent 16x16 MIP or
+EXTERNAL CUs) issues the first block of a new CTU while the finished CTU's
+last CUs are still reconstructed. refs takes and plans it, and its ``rblk``
+waits only for ``ctu_armed``, about 6 edges after the take. recon's combine
+goes on without a gap, so the new CTU's first beat is written back at E + 1,
+the edge after the finished CTU's last one, and every 16x16 CU keeps 32
+cycles. The write stays ahead of those beats. For a 128 CTU starting 8
+samples past a word pair (the worst alignment):
+
+====  ================  ==========  ===========================================
+Pair  Finished columns  Written at  First new-CTU beat that can reach the pair
+====  ================  ==========  ===========================================
+0     0 to 15           E + 1       E + 1
+1     16 to 39          E + 2       E + 3
+2     40 to 63          E + 3       E + 6
+3     64 to 87          E + 4       E + 9
+4     88 to 111         E + 5       E + 12
+5     112 to 127        E + 6       E + 15
+====  ================  ==========  ===========================================
+
+A bundle built from the rotated top line takes the above rotator for its
+cycle and delays the write by one. Such a bundle reads a write-back of the
+new CTU, so it comes at E + 4 at the earliest and at most every other cycle,
+and the write still keeps ahead. The first write is never delayed.
+
+Top-edge reads
+^^^^^^^^^^^^^^
+
 The line-buffer read for a block on the CTU's top edge does not depend on the
-CU ahead, so it is done before that CU's write-back ends and the MIP loop of
-20 cycles holds on the top edge too: isp_seq flags such a waiting block on
-``pblk_next``, and refs reads its above row ahead of the take.
+CU ahead, so refs reads it while the block waits. refs plans the read in the
+cycle after it loads the block and reads one word pair a cycle from the next.
+A MIP block reads its ``W`` samples and the corner only, 2 pairs for ``W`` =
+16. refs takes the block during the read, so the take is not held back when
+the CU ahead writes back early.
+
+This matters after a drain, when the block becomes the candidate only a few
+cycles before the CU ahead writes back. In a CTU of the second row, after a
+CONFIG packet between two 4x4 EXTERNAL CUs, the 16x8 MIP CU that reads the
+lower one (``avail_left`` 2, ``avail_above`` 8) becomes the candidate at edge
+c, 3 edges before the write-back edge T of the CU ahead:
+
+====================================================  =============
+Step                                                  Edge
+====================================================  =============
+refs loads the waiting block                          c
+read plan                                             c + 1
+word pair reads                                       c + 2, c + 3
+write-back of the CU ahead's last beat; refs takes    T = c + 3
+data of the last pair                                 c + 4
+stage registers                                       c + 5
+``bundle_valid``                                      c + 6 = T + 3
+====================================================  =============
+
+The bundle comes one edge later than inside a CTU, which the 16x8 block's
+shorter MIP path leaves room for within the loop's 20 cycles.
+
+What can meet at a CTU start, and what closes it:
+
+- A write-back of the new CTU reaching a top-line column before its pair is
+  written: the ``rblk`` holds and the column rule of `Blocks and
+  dependencies`_, with the write order above.
+- The finished CTU's right column in the left column: a block of the new CTU
+  reads it only where the dependency check has seen it written back, and the
+  new CTU replaces a row of it only after every block that reads that row.
+  The left-CTU copy is taken at the boundary edge (`Reference store`_).
+- Reading the line buffer while it is written: the port order and the reads
+  that wait (`Above line buffer`_).
+- A CONFIG packet between CUs: it waits for ``pipe_idle``, and so for
+  ``ctu_flushed``. A CONFIG that changes the CTU size makes the next CU a CTU
+  start.
+- Reset: the write's state, ``ctu_armed``, the pending ``ctu_retiring`` and
+  isp_seq's wait for ``ctu_flushed`` are control state and reset with the
+  rest. A write in progress is abandoned, which is harmless since the line
+  buffer is undefined after reset. The first CU after reset starts a CTU with
+  no finished CTU, so its write is empty.
 
 Memories
 --------
@@ -421,11 +550,42 @@ Above line buffer
 Two ``fakeram_256x128`` macros hold the CTU row above: 12 samples (120 bits) a
 word, words for samples ``12w`` to ``12w + 11``, even words in macro 0 and odd
 words in macro 1, 342 words for 4096 samples. A read of both macros gives 24
-samples a cycle. When the first CU of a new CTU arrives, refs reads the new
-CTU's above-left corner sample, then writes the finished CTU's bottom row from
-the top-line flops; the two words that straddle CTU edges are read, merged and
-written. When the finished CTU is not the new CTU's left neighbour, the corner
-is read after that write instead.
+samples a cycle.
+
+The finished CTU's bottom row is written from the top-line flops in ascending
+word pairs, 2 pairs for a 32 CTU, 3 or 4 for 64 and 6 for 128. The words that
+straddle the CTU's left and right edges also hold up to 8 samples each of a
+neighbour, which must keep their value, and the macros have no write mask.
+refs therefore reads those two pairs when it plans the CTU start and keeps the
+neighbour's samples in 16 flops (edge keep). The read of the last pair also
+gives the held corner when the finished CTU is the new CTU's left neighbour.
+The write itself needs no read: it starts at the edge after ``ctu_retiring``
+and writes a pair a cycle, with its own rotation amount for the above
+rotator.
+
+Planning a CTU start takes up to 6 cycles of refs:
+
+1. The first block of the new CTU is evaluated, once no write is running
+   (``ST_EVAL``), and the CTU registers take the new CTU.
+2. The word pairs of the finished CTU and of the corner are worked out
+   (``ST_CTU_PLAN``).
+3. The last pair is read when it straddles the CTU's right edge or gives the
+   held corner, and the first pair when it straddles the left edge
+   (``ST_CTU_START`` to ``ST_CTU_KEEP``).
+4. ``ctu_armed`` rises, and refs goes on with the block.
+
+The write has the port in every cycle in which it has a pair to write, except
+one in which refs builds a bundle from the rotated top line, and an above-row
+read waits meanwhile. Three other reads wait longer:
+
+- A read that reaches the finished CTU's columns waits until the write is
+  done. Only a CTU start that is not the right neighbour in the same CTU row
+  can meet one.
+- When the finished CTU is not the new CTU's left neighbour, it may be the one
+  above-left whose bottom row holds the new CTU's above-left sample, so the
+  held corner is read after the write. The block at the new CTU's origin
+  waits for it.
+- A block that takes its corner from the left-CTU copy waits for the copy.
 
 Reference store
 ~~~~~~~~~~~~~~~
@@ -439,9 +599,14 @@ Reference store
   order is monotone along a diagonal, so the last write before a CU is its
   corner.
 - Left-CTU copy, 32 samples: the left CTU's right column at rows ``4k + 3``,
-  taken when a CTU starts, for corners on the CTU's left edge.
-- Held corner: the line buffer's sample above-left of the CTU, for corners on
-  the CTU's top edge.
+  for corners on the CTU's left edge. It is taken at the edge after
+  ``ctu_retiring``, which lies between the finished CTU's last write-back beat
+  and the new CTU's first, and a block that takes its corner from it is not
+  built before that edge.
+- Held corner: the line buffer's sample above-left of the CTU, for the corner
+  of the block at the CTU's origin.
+- Edge keep, 16 samples: the neighbours' samples in the two words that
+  straddle the finished CTU's edges, read when the CTU start is planned.
 - ISP snapshot: when an ISP CU starts, the CU's left column and above row with
   its corner, up to 129 samples each. Later sub-partitions take their outside
   references and their corner from it, because the CU's own write-back replaces
