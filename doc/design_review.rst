@@ -168,11 +168,12 @@ to C6 give the fix at the cause and the run that shows it.
      - The partial run offered ``res_in`` every other cycle and carried 2.40
        samples a nanosecond, not half of the full load's 4.40.
      - medium
-     - Credit pacing at 2.199 samples a nanosecond, half of run 018's
-       full-load rate; the ``workload`` run fails 1% off twice that pace and
-       the ``partial`` run above it.
+     - Credit pacing at half of the full load's rate, 2.336 samples a
+       nanosecond since CTU starts no longer drain the pipe (2.199 before);
+       the ``workload`` run fails 1% off twice that pace and the ``partial``
+       run above it.
      - bench ``workload`` and ``partial``
-     - pass; the design takes the paced stream at 2.13 samples a nanosecond,
+     - pass; the design takes the paced stream at 2.24 samples a nanosecond,
        because its last 8x8 CUs split into 2-wide sub-partitions wait on the
        turnaround
    * - C3
@@ -681,9 +682,10 @@ K1 to K3 give the fix and the run that shows it.
 MIP engine overlap
 ------------------
 
-The overlap of blocks in the MIP engine (specification, MIP engine) had its
-own review before its RTL. Rows M1 to M4 give the failing case, the fix in the
-specification and the RTL, and the bench runs that cover it.
+The plan for the overlap of blocks in the MIP engine (specification, MIP
+engine) was reviewed on the requirements and the plan alone, and the RTL was
+written while the review ran. Rows M1 to M4 give the failing case, the fix in
+the specification and the RTL, and the bench runs that cover it.
 
 .. list-table::
    :header-rows: 1
@@ -728,10 +730,11 @@ specification and the RTL, and the bench runs that cover it.
        wait a cycle longer (8.25 cycles a CU in z-order).
      - bench ``workload`` (``mip16_cycles_per_cu``), ``throughput`` and
        ``mip``; the mixed stream of this row is not in the bench yet
-     - open: isp_seq holds every CU whose above-left sample lies in a block
-       in flight, even with no neighbour available, and the row's case gives
-       6.2 samples a cycle; with that hold taken out of a copy of isp_seq, 32
-       cycles an area (8.0 samples a cycle)
+     - isp_seq held every CU whose above-left sample lay in a block in
+       flight, even with no neighbour available, which gave the row's case
+       6.2 samples a cycle; it now holds the corner only when it is
+       available, and 8x4 CUs in one CTU take 4.00 cycles a CU (bench
+       ``budgets``)
    * - M3
      - Back-to-back 8x4 MIP jobs: ``ptemp0`` reloads at the edge at which the
        last step of the job ahead enters the sum stage, so a sum stage that
@@ -757,9 +760,10 @@ specification and the RTL, and the bench runs that cover it.
 CTU starts
 ----------
 
-The plan for CTU starts without a drain (specification, Blocks and
-dependencies, Cycle budgets and Above line buffer) was reviewed on the
-requirements and the plan alone. Rows T1 to T6 are its findings on the plan.
+The plan for the CTU start without a drain (specification, CTU starts,
+Top-edge reads and Above line buffer) was reviewed on the requirements and
+the plan alone, and the RTL was written while the review ran. Rows T1 to T6
+are its findings. Each was run as a directed simulation against the model.
 
 .. list-table::
    :header-rows: 1
@@ -772,80 +776,77 @@ requirements and the plan alone. Rows T1 to T6 are its findings on the plan.
      - Test or run
      - Result
    * - T1
-     - 96 x 64 picture of 32 CTUs, the pipe idle before the first CU of CTU
-       (2,0): that CU starts the CTU with nothing ahead, so the line-buffer
-       write of CTU (1,0) starts the next edge, before refs has read the
-       straddling words. Samples 24 to 31 of row 31 are overwritten with
-       stale edge-keep values, and CTU (0,1) reads them as its above row.
+     - 96 x 64 picture of 32 CTUs with the pipe idle before the first CU of
+       CTU (2,0): that CU starts the CTU with nothing ahead, so the plan's
+       write of CTU (1,0) starts before the straddling words are read, and
+       CTU (0,1) reads stale samples 24 to 31 as its above row.
      - high
-     - The write starts at the edge after both ``ctu_retiring`` and
-       ``ctu_armed``. After an idle pipe the new CTU's ``rblk`` waits for
-       ``ctu_armed`` already, so the write order against its write-back is
-       unchanged.
-     - bench ``edges`` with an idle gap and a repeated CONFIG at a CTU
-       boundary, next CTU row reading the straddling words; refs assertion
-       that no write comes before the edge keep is loaded
-     - open
+     - The write starts at the edge after both ``ctu_retiring`` and the next
+       CTU's start, and the edge words are read while their own CTU is
+       decoded.
+     - bench ``edges``: an idle gap or a repeated CONFIG at a CTU boundary,
+       next CTU row reading the straddling words
+     - directed run matches the model, MIP loop 20 at the ports; open in the
+       bench
    * - T2
      - Finished CTU at x0 = 64 (16 samples past a word pair, so pair 1 has no
-       slack), new CTU starting with an EXTERNAL 32x16 and then a MIP 32x16
-       at (0,16) that takes its corner from the left-CTU copy: the bundle
-       loads at E+2 through the above rotator, pair 1 moves to E+3, and the
-       line buffer takes the new CTU's row 0 at samples 72 to 79.
+       slack) and a new-CTU block whose bundle uses the above rotator at
+       E + 2 without reading a write-back of the new CTU: pair 1 is written
+       after the new CTU's second beat replaced columns 8 to 15.
      - high
-     - A top-line bundle that reads no write-back of the new CTU yields the
-       above rotator to the write. The worst alignment is 16 samples past a
-       pair.
-     - bench ``edges`` with the case at all three alignments and 32, 64 and
-       128 CTUs against the model; refs assertion that the write never
-       samples a replaced top-line column
-     - open
+     - Only a bundle with available above samples from the top line takes
+       the rotator. It reads a row of the new CTU, at E + 4 at the earliest,
+       or is the first block of a CTU below the finished one. The write table
+       is given at the 16-sample alignment, and an assertion in refs holds
+       that no write-back beat replaces a column whose pair is not yet
+       written.
+     - bench ``edges``: the case at the three alignments with 32, 64 and 128
+       CTUs, a next row reading every finished column
+     - directed runs match the model, assertion silent; it fires when the
+       first write is delayed one edge; open in the bench
    * - T3
      - Picture one CTU wide (32 x 64, 32 CTUs): a MIP 32x32 at (0,32) reads
-       the CU just ahead through the line buffer, waits for the whole write,
-       and gets its bundle at t0+9 in place of t0+4, so the MIP loop is 22
-       to 25 cycles.
+       the CU just ahead through the line buffer and waits for the whole
+       write, so the MIP loop is 22 to 25 cycles.
      - high
-     - Above samples in the finished CTU's columns come from the top line
-       through the above rotator while the write is not done.
-     - bench ``throughput`` on pictures one CTU wide with 32 and 64 CTUs,
-       MIP loop at the ports
-     - open
+     - The origin block below a finished CTU takes its above row from the
+       top line, which still holds the finished CTU's bottom row.
+     - bench ``throughput`` on pictures one CTU wide, 32 and 64 CTUs
+     - directed runs: 20 (32 CTU) and 21 (64 CTU) at the ports; open in the
+       bench
    * - T4
      - CONFIG between the last two 4x4 CUs of a CTU, then a MIP 32x32 at the
-       next CTU's origin that reads the second 4x4: the CTU-start plan (6
-       cycles) runs after the block becomes the candidate, 3 edges before
-       the 4x4 writes back, and the write and the plan come before the
-       block's above read, so bundle_valid is at t0+9 or later.
+       next CTU's origin reading the second one: the plan's 6-cycle CTU
+       start lies between the candidate and the bundle, so the loop is 24
+       (CTU row 0) and 28 (row 1) at the ports.
      - high
-     - Straddling words and the held corner are read during the finished
-       CTU. At a CTU start the first block's bundle and top-edge read come
-       before arming, and ``ctu_armed`` gates only the ``rblk`` and the
-       write.
-     - bench ``throughput`` with the case in CTU rows 0 and 1, and with an
-       ISP 8x4 as the finished CTU's last CU, MIP loop at the ports
-     - open
+     - The edge words and the next held corner are read while the finished
+       CTU is decoded, and a CTU starts when refs loads its first block, so
+       a start costs no cycle on the loop.
+     - bench ``throughput`` with the case in CTU rows 0 and 1
+     - directed runs: 20 at the ports in both rows; open in the bench
    * - T5
      - CONFIG between two 4x4 CUs ahead of a MIP 64x64 on a 128 CTU's top
-       edge at an alignment of 0 or 8: the block reads 4 word pairs, so its
-       bundle is 3 edges later than inside a CTU, and the loop is 23 to 24
-       at the ports.
+       edge: the block reads 4 word pairs after it becomes the candidate, and
+       the loop is 24 at the ports.
      - high
-     - MIP path per sizeId 2 shape and pair count per width and alignment in
-       the cycle budget, every shape shown within 20; the top averaging fed
-       pair by pair or the read started at header decode where it is not.
-     - bench ``edges`` with 64x64, 32x8 and 16x16 blocks at each alignment,
-       MIP loop at the ports
-     - open
+     - isp_seq gives the pair of a waiting block's x (``pblk_read``), refs
+       reads from the cycle after it loads the block, and a MIP block taken
+       before its last pair builds its stage in that pair's cycle. The budget
+       is given by pair count.
+     - bench ``edges``: 16x8, 32x8, 16x16, 32x16, 32x32, 64x16 and 64x64
+       blocks at each alignment
+     - directed runs: 20 at the ports, 21 for 64x16, 21 or 22 for 64x64; open
+       in the bench
    * - T6
-     - 16x16 MIP CUs with no neighbour over a 128 x 128 picture of 64 CTUs:
-       at the start of CTU (0,1) the origin block waits for the write and a
-       corner read after it, although its corner is at x = -1, so about 24
-       cycles are lost at every CTU row start (32.4 cycles a CU).
+     - 16x16 MIP CUs with no neighbour over 2 x 2 CTUs of 64: at each CTU row
+       start the plan has the origin block wait for a corner read after the
+       write, although its corner is at x = -1, about 24 cycles a row.
      - medium
-     - The origin block waits for the corner only when ``avail_corner`` is
-       set. The corner is read after the write only when it lies in the
-       finished CTU's columns.
-     - bench ``throughput`` over pictures of two or more CTU rows, 64 and
-       128 CTUs, MIP and EXTERNAL streams, 32.00 cycles a CU
-     - open
+     - The origin block waits for the held corner only when its
+       ``avail_corner`` is set, and the corner is read only for a CTU off the
+       picture's left and top edges.
+     - bench ``workload``: the 16x16 stream over pictures of two or more CTU
+       rows with 64 and 128 CTUs
+     - directed runs: 32.00 cycles a CU (MIP over 64 and 128 CTUs, EXTERNAL
+       over 64); open in the bench

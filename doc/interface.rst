@@ -232,15 +232,16 @@ WEIGHTS rows against MIP weight reads    Command order. A WEIGHTS packet waits u
                                          earlier MIP CU has read its weights; a later MIP CU
                                          waits for the last row.
 Above line buffer reads against the      The finished CTU's bottom row is written from the
-CTU write-back                           top-line flops from the edge after its last
-                                         write-back beat, while the new CTU goes on. A read
-                                         waits while the write has the port and, where it
-                                         reaches the finished CTU's columns, until the
-                                         write is done. The new CTU's above-left corner
-                                         sample is read and held before the write when the
-                                         finished CTU is its left neighbour, and after it
-                                         otherwise. Words that straddle a CTU edge keep the
-                                         samples outside the finished CTU.
+CTU write-back                           top-line flops once both its last write-back beat
+                                         and the next CTU's start have come, while the new
+                                         CTU goes on. A read waits while the write has the
+                                         port and, where it reaches the finished CTU's
+                                         columns, until the write is done. The new CTU's
+                                         above-left corner sample is read and held before
+                                         the write when the finished CTU is its left
+                                         neighbour, and after it otherwise. Words that
+                                         straddle a CTU edge keep the samples outside the
+                                         finished CTU.
 CONFIG against CUs in flight             CONFIG waits until every earlier CU is written back.
 Write-back against a later block's       A block's references are captured before its first
 reads                                    write-back and held until its last prediction, across

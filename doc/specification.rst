@@ -93,15 +93,15 @@ Channel             From                 To                 Payload
   isp_seq and refs.
 - ``pblk_next`` (isp_seq to refs) flags a candidate that refs may load before
   it is offered: the first block of a CU on the CTU's top edge that reads the
-  line buffer, and the first block of a CU that starts a CTU. refs reads the
-  above row of the one and plans the CTU start of the other ahead of the take.
+  line buffer, and the first block of a CU that starts a CTU. ``pblk_read``
+  gives the line-buffer word pair and position of such a block's x.
 - ``ctu_retiring`` (isp_seq to refs) is high in the cycle in which the last
   block ahead of the newest CTU start retires on ``wb``, or in which a CU that
   starts a CTU is issued with no block left ahead of it.
-- ``ctu_armed`` (refs to isp_seq) is high once refs has planned the CTU of the
-  last block it took and read what that CTU's line-buffer write needs.
-  ``ctu_flushed`` (refs to isp_seq) pulses when that write and the corner read
-  that may follow it are done.
+- ``ctu_armed`` (refs to isp_seq) is high once refs has started the CTU of the
+  last block it took. ``ctu_flushed`` (refs to isp_seq) pulses when the
+  finished CTU's line-buffer write, and the corner read that may follow it,
+  are done.
 - ``ang_valid_next`` (angular to recon) is the value that ``ang_pred_valid``
   takes at the next edge. recon paces residuals on it.
 
@@ -139,24 +139,28 @@ its own references are written back, like any other block, and the write runs
 alongside the new CTU's first write-back beats:
 
 - When the first block of such a CU becomes the candidate, isp_seq flags it on
-  ``pblk_next``, and refs plans the CTU start while the block waits (Above
-  line buffer). refs raises ``ctu_armed`` when the plan is done.
+  ``pblk_next``. refs starts the new CTU when it loads the block, ahead of the
+  take, and raises ``ctu_armed`` at once, because it read what the finished
+  CTU's write needs while that CTU was decoded (`Above line buffer`_).
 - isp_seq holds the block's ``rblk`` until refs has taken its ``pblk`` and
   ``ctu_armed`` is high. No write-back of the new CTU can then come before
   refs is ready to write the line buffer.
 - ``ctu_retiring`` marks the edge E that writes the finished CTU's last beat.
-  refs writes the line buffer in ascending word pairs from E + 1, and the new
-  CTU's write-back, which starts at E + 1 at the earliest, replaces at most 8
-  top-line columns a beat. A block whose x within its CTU is at most 8 times
-  the beats of the new CTU's blocks pushed before it only reaches columns
+  The write starts at the edge after both ``ctu_retiring`` and the new CTU's
+  start and writes one word pair a cycle in ascending order. The new CTU's
+  write-back starts at E + 1 at the earliest and replaces at most 8 top-line
+  columns a beat. A block whose x within its CTU is at most 8 times the beats
+  of the new CTU's blocks pushed before it therefore only reaches columns
   whose pair is written by then (table in `Cycle budgets`_). isp_seq marks
   every other block pushed before ``ctu_flushed``, such as the first block of
   a stream that enters a CTU away from its left edge, and holds its ``rblk``
   until ``ctu_flushed``.
 - One CTU start is handled at a time. A CU that starts a CTU is not issued
   until ``ctu_flushed`` has answered the start before it, and refs does not
-  plan a new CTU while the previous write is running. A CTU holds at least
-  128 beats, so in a full stream the previous write is long done.
+  start a CTU before it has read the edge words of the one in progress. Both
+  are done within about 12 edges of the previous start's last write-back
+  beat, so only a CTU of a few small CUs at the picture's edge (8x8 at the
+  least) can make the next start wait.
 - ``pipe_idle`` stays low until ``ctu_flushed``, so a CONFIG packet never
   changes the CTU size or the picture under a line-buffer write.
 
@@ -410,9 +414,7 @@ block late:
   sequencer, and later changes of size lose nothing.
 
 These rates hold while isp_seq and refs offer the bundles in time. The bench's
-figure ``mip16_cycles_per_cu`` stays at 32, and the mixed picture of the
-``workload`` run keeps its rate of 4.40 samples a nanosecond, so the partial
-load's pace is unchanged.
+figure ``mip16_cycles_per_cu`` stays at 32.
 
 Reconstruction and write-back never wait for ``rec_out``. recon lowers
 ``res_in_ready`` when its output FIFO has no room for every beat already taken.
@@ -432,61 +434,71 @@ CTU starts
 The MIP loop and the stream rate hold across CTU starts, because nothing of a
 CTU start lies on the path from the CU ahead to the new block. Take a sizeId 2
 MIP CU at the origin of its CTU that reads its left neighbour, the last CU of
-the finished CTU (32x32 CUs in 32x32 CTUs, for example). The CU becomes the
-candidate when the CU ahead is issued, at least 128 edges before t0 for a
-32x32 CU ahead, and refs loads it through ``pblk_next``:
+the finished CTU (32x32 CUs in 32x32 CTUs, for example):
 
 ==================================================================  ===========
 Step                                                                Edge
 ==================================================================  ===========
-refs loads the waiting block and plans the CTU (6 edges), then      before t0
-reads its above row on the CTU row's top edge (up to 5 edges)
+refs loads the waiting block and starts its CTU, then reads its     before t0
+above row on the CTU row's top edge (up to 6 edges)
 recon writes back the CU ahead's last beat; refs takes the block;   t0 + 2
 ``ctu_retiring`` is high before it
 first line-buffer write of the finished CTU; left-CTU copy          t0 + 3
 refs sets ``bundle_valid``                                          t0 + 4
 last line-buffer write (2 pairs for a 32 CTU, 3 or 4 for 64, 6      t0 + 4 to
 for 128)                                                            t0 + 8
-first ``mip_pred_valid``                                            t0 + 20
+mip_ups sets ``mip_pred_valid``                                     t0 + 17
+recon sets ``rec_out_valid``                                        t0 + 20
 ==================================================================  ===========
 
-The new CTU's first write-back follows its prediction, near t0 + 22, well
-after the write.
+The new CTU's first write-back follows its prediction, well after the write.
 
 A stream of CUs that do not read the CU ahead (independent 16x16 MIP or
 EXTERNAL CUs) issues the first block of a new CTU while the finished CTU's
-last CUs are still reconstructed. refs takes and plans it, and its ``rblk``
-waits only for ``ctu_armed``, about 6 edges after the take. recon's combine
-goes on without a gap, so the new CTU's first beat is written back at E + 1,
-the edge after the finished CTU's last one, and every 16x16 CU keeps 32
-cycles. The write stays ahead of those beats. For a 128 CTU starting 8
-samples past a word pair (the worst alignment):
+last CUs are still reconstructed. refs takes it and starts the CTU, and its
+``rblk`` waits for nothing. recon's combine goes on without a gap, the new
+CTU's first beat is written back at E + 1, and every 16x16 CU keeps 32
+cycles. The write stays ahead of those beats. The worst alignment is a CTU
+that starts 16 samples past a word pair (x0 = 64 for 32 and 64 CTUs, 256 for
+128):
 
 ====  ================  ==========  ===========================================
 Pair  Finished columns  Written at  First new-CTU beat that can reach the pair
 ====  ================  ==========  ===========================================
-0     0 to 15           E + 1       E + 1
-1     16 to 39          E + 2       E + 3
-2     40 to 63          E + 3       E + 6
-3     64 to 87          E + 4       E + 9
-4     88 to 111         E + 5       E + 12
-5     112 to 127        E + 6       E + 15
+0     0 to 7            E + 1       E + 1
+1     8 to 31           E + 2       E + 2
+2     32 to 55          E + 3       E + 5
+3     56 to 79          E + 4       E + 8
+4     80 to 103         E + 5       E + 11
+5     104 to 127        E + 6       E + 14
 ====  ================  ==========  ===========================================
 
-A bundle built from the rotated top line takes the above rotator for its
-cycle and delays the write by one. Such a bundle reads a write-back of the
-new CTU, so it comes at E + 4 at the earliest and at most every other cycle,
-and the write still keeps ahead. The first write is never delayed.
+A bundle that takes available above samples from the top line takes the above
+rotator for its cycle and delays the write by one. Such a bundle reads a row
+of the new CTU and so a write-back of it, which comes at E + 4 at the
+earliest, and bundles come at most every other cycle. The write still keeps
+ahead, with pair 5 at E + 9 at the latest. The one other such bundle is that
+of the origin block below a finished CTU (below). It is the new CTU's first
+block, so no beat of the new CTU comes before its prediction.
+
+When the finished CTU lies directly above the new one, as in a picture one
+CTU wide, the origin block reads the finished CTU's bottom row and through it
+the CU ahead. The top line still holds that row, because the new CTU has
+written back nothing yet, so refs builds the origin block's above row from
+the top line like that of a block inside the CTU, and does not wait for the
+write. Its corner is the held one.
 
 Top-edge reads
 ^^^^^^^^^^^^^^
 
 The line-buffer read for a block on the CTU's top edge does not depend on the
-CU ahead, so refs reads it while the block waits. refs plans the read in the
-cycle after it loads the block and reads one word pair a cycle from the next.
-A MIP block reads its ``W`` samples and the corner only, 2 pairs for ``W`` =
-16. refs takes the block during the read, so the take is not held back when
-the CU ahead writes back early.
+CU ahead, so refs reads it while the block waits. isp_seq gives the word pair
+of the block's x on ``pblk_read``, and refs reads one pair a cycle from the
+cycle after it loads the block. It first spends a cycle in ``ST_EVAL`` when a
+CTU start or a line-buffer write is due. A MIP block reads its ``W`` samples
+and the corner only. refs takes the block during the read, and a MIP block
+taken before its last pair arrives builds its stage registers in that pair's
+cycle when all ``W`` samples above are available.
 
 This matters after a drain, when the block becomes the candidate only a few
 cycles before the CU ahead writes back. In a CTU of the second row, after a
@@ -498,16 +510,26 @@ c, 3 edges before the write-back edge T of the CU ahead:
 Step                                                  Edge
 ====================================================  =============
 refs loads the waiting block                          c
-read plan                                             c + 1
-word pair reads                                       c + 2, c + 3
+word pair reads                                       c + 1, c + 2
 write-back of the CU ahead's last beat; refs takes    T = c + 3
-data of the last pair                                 c + 4
-stage registers                                       c + 5
-``bundle_valid``                                      c + 6 = T + 3
+the last pair loads the bundle groups                 c + 3
+stage registers                                       c + 4
+``bundle_valid``                                      c + 5 = T + 2
 ====================================================  =============
 
-The bundle comes one edge later than inside a CTU, which the 16x8 block's
-shorter MIP path leaves room for within the loop's 20 cycles.
+A block whose read needs p word pairs sets ``bundle_valid`` at c + p + 2 (or
+c + p + 3 when it is taken in the last pair's cycle or its stage needs that
+pair), or at T + 2 if that is later. A MIP block reads 1 or 2 pairs for ``W``
+= 16, 2 or 3 for 32 and 3 or 4 for 64, by the alignment of x - 1 within its
+pair. Measured at the ports after such a drain, at each alignment:
+
+===============================  ============
+MIP block                        Loop (edges)
+===============================  ============
+16x8, 32x8, 16x16, 32x16, 32x32  20
+64x16                            21
+64x64                            21 or 22
+===============================  ============
 
 What can meet at a CTU start, and what closes it:
 
@@ -519,11 +541,13 @@ What can meet at a CTU start, and what closes it:
   new CTU replaces a row of it only after every block that reads that row.
   The left-CTU copy is taken at the boundary edge (`Reference store`_).
 - Reading the line buffer while it is written: the port order and the reads
-  that wait (`Above line buffer`_).
+  that wait (`Above line buffer`_). The edge words are read after the write
+  of the CTU before and before this CTU's own write, and the write never
+  starts before the next CTU has started.
 - A CONFIG packet between CUs: it waits for ``pipe_idle``, and so for
   ``ctu_flushed``. A CONFIG that changes the CTU size makes the next CU a CTU
   start.
-- Reset: the write's state, ``ctu_armed``, the pending ``ctu_retiring`` and
+- Reset: the line state, ``ctu_armed``, the pending ``ctu_retiring`` and
   isp_seq's wait for ``ctu_flushed`` are control state and reset with the
   rest. A write in progress is abandoned, which is harmless since the line
   buffer is undefined after reset. The first CU after reset starts a CTU with
@@ -556,35 +580,38 @@ The finished CTU's bottom row is written from the top-line flops in ascending
 word pairs, 2 pairs for a 32 CTU, 3 or 4 for 64 and 6 for 128. The words that
 straddle the CTU's left and right edges also hold up to 8 samples each of a
 neighbour, which must keep their value, and the macros have no write mask.
-refs therefore reads those two pairs when it plans the CTU start and keeps the
-neighbour's samples in 16 flops (edge keep). The read of the last pair also
-gives the held corner when the finished CTU is the new CTU's left neighbour.
-The write itself needs no read: it starts at the edge after ``ctu_retiring``
-and writes a pair a cycle, with its own rotation amount for the above
-rotator.
+While a CTU is decoded, refs therefore reads its first and last word pairs
+and keeps the neighbours' samples in 16 flops (edge keep). Those samples do
+not change before the CTU's own write. The read of the last pair also keeps
+the sample above-right of the CTU, which is the held corner of the next CTU
+if that is the right neighbour. The write itself needs no read. It starts at
+the edge after both ``ctu_retiring`` and the next CTU's start, and writes one
+pair a cycle with its own rotation amount for the above rotator.
 
-Planning a CTU start takes up to 6 cycles of refs:
+The line-buffer work of each CTU runs beside the block states of refs:
 
-1. The first block of the new CTU is evaluated, once no write is running
-   (``ST_EVAL``), and the CTU registers take the new CTU.
-2. The word pairs of the finished CTU and of the corner are worked out
-   (``ST_CTU_PLAN``).
-3. The last pair is read when it straddles the CTU's right edge or gives the
-   held corner, and the first pair when it straddles the left edge
-   (``ST_CTU_START`` to ``ST_CTU_KEEP``).
-4. ``ctu_armed`` rises, and refs goes on with the block.
+1. Once the write of the CTU before it is done, the word pairs of the CTU in
+   progress are worked out (``LINE_PLAN``), and its last and first pairs are
+   read when the port is free (``LINE_LAST`` to ``LINE_KEEP``).
+2. It then waits for the next CTU's start (``LINE_READY``), and after that
+   start for ``ctu_retiring`` (``LINE_ARMED``).
+3. The pairs are written (``LINE_WRITE``), the next CTU's held corner is read
+   if it is needed (``LINE_CORNER``, ``LINE_HOLD``), and ``ctu_flushed``
+   pulses.
 
-The write has the port in every cycle in which it has a pair to write, except
-one in which refs builds a bundle from the rotated top line, and an above-row
-read waits meanwhile. Three other reads wait longer:
+The port goes to the write first, then to its corner read, the above-row reads
+and last the edge words. An above-row read waits while the write has the port.
+Three other cases wait longer:
 
 - A read that reaches the finished CTU's columns waits until the write is
   done. Only a CTU start that is not the right neighbour in the same CTU row
-  can meet one.
+  can meet one. The origin block below a finished CTU takes its above row
+  from the top line instead (`CTU starts`_).
 - When the finished CTU is not the new CTU's left neighbour, it may be the one
-  above-left whose bottom row holds the new CTU's above-left sample, so the
-  held corner is read after the write. The block at the new CTU's origin
-  waits for it.
+  above-left whose bottom row holds the new CTU's above-left sample. That
+  sample is then read after the write, unless the new CTU lies on the
+  picture's left or top edge, and the block at the new CTU's origin waits for
+  it when its ``avail_corner`` is set.
 - A block that takes its corner from the left-CTU copy waits for the copy.
 
 Reference store
@@ -605,8 +632,9 @@ Reference store
   built before that edge.
 - Held corner: the line buffer's sample above-left of the CTU, for the corner
   of the block at the CTU's origin.
-- Edge keep, 16 samples: the neighbours' samples in the two words that
-  straddle the finished CTU's edges, read when the CTU start is planned.
+- Edge keep, 16 samples, and next corner: the neighbours' samples in the two
+  words that straddle the CTU's edges, and the sample above-right of the CTU,
+  read while the CTU is decoded.
 - ISP snapshot: when an ISP CU starts, the CU's left column and above row with
   its corner, up to 129 samples each. Later sub-partitions take their outside
   references and their corner from it, because the CU's own write-back replaces
@@ -931,34 +959,38 @@ Reference store clock
 refs has two unit gates, siblings below the clock root. ``u_gate_store``
 clocks the reference store, whose 320 gates (128 top line, 128 left column,
 63 corner and the left-CTU copy) hold 3,510 flops. ``u_gate_unit`` clocks the
-rest of refs: the two line-buffer macros, 73 registers (the state machine,
-``pblk_ready``, the read counters, the rotation amounts, ``bundle_valid`` and
-the snapshot counters) and 73 gates (the block, CTU, word pair, held corner
-and stage registers, the 65 bundle groups and the ISP snapshot).
+rest of refs: the two line-buffer macros, the control registers (the block
+and line states, ``pblk_ready``, the read counters, the rotation amounts,
+``bundle_valid`` and the snapshot counters) and the gates of the block, CTU,
+word pair, edge keep, corner and stage registers, the 65 bundle groups and
+the ISP snapshot.
 
-The store loads only on a write-back beat and at a new CTU, and the rest of
-refs loads nothing on a write-back beat. With a single gate both halves were
+The store loads only on a write-back beat and at the left-CTU copy, and the
+rest of refs loads nothing on a write-back beat. With a single gate both halves were
 clocked whenever either had work. On run 022 that gate was open in 50.1% of
 the partial load's cycles, while write-back beats came in 26.7%.
 
-- ``u_gate_store`` opens on ``wb_valid || ctu_event``. ``wb_valid`` is
-  recon's write-back flop and ``ctu_event`` is ``state == ST_EVAL &&
-  block_new_ctu``, both registered. The store has no reset flops and needs
-  no reset term. Every store gate's own enable holds ``wb_valid`` or the
-  copy's ``ctu_event``, so none of them opens while this gate is closed.
+- ``u_gate_store`` opens on ``wb_valid || retired_q``. ``wb_valid`` is
+  recon's write-back flop and ``retired_q`` is ``ctu_retiring`` registered,
+  which takes the left-CTU copy. The store has no reset flops and needs no
+  reset term. Every store gate's own enable holds ``wb_valid`` or the copy's
+  ``retired_q``, so none of them opens while this gate is closed.
 - ``u_gate_unit`` keeps its enable without ``wb_valid``: ``rst ||
   pblk_valid || (pblk_next && state == ST_IDLE) || (state != ST_IDLE &&
   state != ST_READ_WAIT) || bundle_valid || snapshot_pending != 0 ||
-  read_data_valid``. An assertion in refs holds that no state change, gate
+  read_data_valid || line_busy || ctu_retiring || retired_q ||
+  ctu_flushed``. ``line_busy`` is high in every line state but
+  ``LINE_IDLE``, ``LINE_READY`` and a ``LINE_ARMED`` that still waits for
+  ``ctu_retiring``. An assertion in refs holds that no state change, gate
   enable or macro access of this half comes while the gate is closed.
 - The new gate takes ``core_clk`` and ``scan_en`` like every unit gate, at
   the depth of ``u_gate_unit``, and the store gates stay one level below it.
   No gate level is added.
 
 A write-back beat is still written at the edge that takes it from recon, so a
-bundle built at that edge reads it. At a new CTU both gates are open, because
-``ctu_event`` needs ``ST_EVAL``, and this holds for a CTU that starts with an
-EXTERNAL CU as well. Both gates are closed in the idle window. No register is
+bundle built at that edge reads it. Both gates are open for the left-CTU copy,
+since ``retired_q`` is a term of each, and both are closed in the idle
+window. No register is
 added to or taken from any path, so a 16x16 MIP CU still takes 32 cycles, the
 MIP loop 20 and the ISP turnaround 9. Synthesis of this RTL gives 103,845
 cells, 20,582 of them registers, and 20,806 um2, against 104,247 cells and
@@ -1162,7 +1194,7 @@ of the terms, so no stage gate opens while the unit gate is closed. The
 - isp_seq: ``rst || cu_take || current_load || candidate_load || go || push
   || retire || send || cu_ready == incoming_valid || !checked || (conflict_q
   & ~entry_valid) != 0 || (pblk_held && pblk_ready) || (rblk_valid &&
-  rblk_ready) || (ctu_wait && pblk_ready) || mip_weights_done ||
+  rblk_ready) || ctu_change || ctu_flushed || mip_weights_done ||
   mip_busy_next != mip_busy || pipe_idle_next != pipe_idle``, in place of
   ``rst | busy | cu_valid | wb_valid | mip_weights_done``. The seven terms
   after ``rst`` are the loads of the CU, candidate, table, push, ``pblk`` and
@@ -1170,7 +1202,9 @@ of the terms, so no stage gate opens while the unit gate is closed. The
   write-back beat that does not end a block changes nothing in isp_seq, so
   ``wb_valid`` alone no longer opens the gate. ``retire`` is ``wb_valid &&
   wb.last``. The other terms are the ready, held and waiting flops, which
-  change by their own rules, and the status flops.
+  change by their own rules, and the status flops. ``ctu_change`` moves the
+  CTU-start wait for ``ctu_armed`` and ``ctu_flushed`` ends the wait for the
+  line-buffer write.
 - recon: ``rst | res_push | rblk_push | mip_push | ang_push | fire |
   wb_valid | store_count != 0``, in place of ``rst | busy | res_in_valid |
   rblk_valid | mip_pred_valid | ang_pred_valid``. ``fire`` covers the pops
@@ -1278,9 +1312,9 @@ All three figures are standard-cell power from routed-design activity.
   MIP, 30% ISP and 30% EXTERNAL, over CU sizes 8x8 to 32x32.
 - Partial load: the ``partial`` run, the ISP CUs of that stream alone with
   the MIP engine idle, at half the full load's sample rate. A credit counter
-  offers residual beats at 2.199 samples a cycle, half of the 4.398
-  samples/ns that run 018's ``workload`` run carried (12,288 samples from
-  779.5 ns to 3573.5 ns).
+  offers residual beats at 2.336 samples a cycle, half of the 4.672
+  samples/ns that the ``workload`` run carries since CTU starts no longer
+  drain the pipe (12,288 samples from 779.5 ns to 3409.5 ns).
 - Idle: the ``idle`` run, clock running, reset done, weights loaded and no
   traffic.
 
@@ -1288,8 +1322,8 @@ The ``workload`` run fails when its rate, the mixed picture's samples over its
 power window, moves more than 1% from twice the partial rate. The ``partial``
 run fails when the rate at which ``res_in`` takes samples, from the first
 residual beat to the last, is more than 1% above the partial rate, since the
-pace must bind. The design takes the partial stream at 2.135 samples a
-nanosecond in all, 2.9% below the pace, because the stream ends with 8x8
+pace must bind. The design takes the partial stream at 2.24 samples a
+nanosecond in all, 4% below the pace, because the stream ends with 8x8
 CUs split into 2-wide sub-partitions, which the ISP turnaround holds to
 about 2.0. The partial figure is measured at the rate that the design takes.
 

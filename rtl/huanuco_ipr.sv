@@ -52,6 +52,10 @@ module huanuco_ipr
   logic        pblk_ready;
   pblk_t       pblk;
   logic        pblk_next;
+  logic [12:0] pblk_read;
+  logic        ctu_retiring;
+  logic        ctu_armed;
+  logic        ctu_flushed;
 
   logic        bundle_valid;
   pblk_t       bundle_pblk;
@@ -150,6 +154,10 @@ module huanuco_ipr
     .pblk_ready       (pblk_ready),
     .pblk             (pblk),
     .pblk_next        (pblk_next),
+    .pblk_read        (pblk_read),
+    .ctu_retiring     (ctu_retiring),
+    .ctu_armed        (ctu_armed),
+    .ctu_flushed      (ctu_flushed),
     .rblk_valid       (rblk_valid),
     .rblk_ready       (rblk_ready),
     .rblk             (rblk),
@@ -173,6 +181,10 @@ module huanuco_ipr
     .pblk_ready       (pblk_ready),
     .pblk             (pblk),
     .pblk_next        (pblk_next),
+    .pblk_read        (pblk_read),
+    .ctu_retiring     (ctu_retiring),
+    .ctu_armed        (ctu_armed),
+    .ctu_flushed      (ctu_flushed),
     .bundle_valid     (bundle_valid),
     .bundle_pblk      (bundle_pblk),
     .ref_above        (ref_above),
@@ -315,12 +327,13 @@ module huanuco_ipr
   // ASSERTIONS
   // MIP loop: a sizeId 2 block released by the write-back of the last block
   // in flight shows its first prediction beat within 18 edges of its issue,
-  // which is 20 edges after the residual that completed that write-back.
+  // which is 20 edges after the residual that completed that write-back. CTU
+  // starts are included. A reset or scan shift inside the window ends it.
   logic       mip_loop_pending;
   logic [4:0] mip_loop_edges;
 
   always_ff @(posedge core_clk) begin
-    if (!rst_n || rst_seq) begin
+    if (!rst_n || rst_seq || scan_en) begin
       mip_loop_pending <= 1'b0;
       mip_loop_edges <= 5'd0;
     end else if (loop_issue) begin

@@ -324,13 +324,14 @@ module ipr_cmd
 
   // ASSERTIONS
   // Every register of the unit keeps its value and every gate below stays closed while the
-  // unit gate is closed. The terms are written from the registers' own rules, not from unit_en.
+  // unit gate is closed. The terms are written from the registers' own rules, not from unit_en,
+  // and scan shift, which holds every gate open, is left out.
   logic queue_change;
 
   assign queue_change = queue_push || queue_pop;
 
   property unit_clock_covers_loads;
-    @(posedge clk) disable iff (rst)
+    @(posedge clk) disable iff (rst || scan_en)
       !unit_en |-> (!in_head_load && !in_spare_load && in_count_next == in_count && !config_load && !row_write
                     && wgt_wr_valid == row_write && !queue_change
                     && !(state == ST_HEADER && in_head_valid && packet_kind != PACKET_CU)

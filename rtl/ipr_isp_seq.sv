@@ -16,6 +16,10 @@ module ipr_isp_seq
   input  logic       pblk_ready,
   output pblk_t      pblk,
   output logic       pblk_next,
+  output logic [12:0] pblk_read,
+  output logic       ctu_retiring,
+  input  logic       ctu_armed,
+  input  logic       ctu_flushed,
 
   output logic       rblk_valid,
   input  logic       rblk_ready,
@@ -31,6 +35,18 @@ module ipr_isp_seq
 );
 
   localparam int TABLE_DEPTH = 8;
+
+  // Line buffer word pair (p / 24) and position in the pair (p mod 24) of sample p = 8n + low,
+  // for n up to 1023, as refs works it out.
+  function automatic logic [12:0] pair_of(input logic [9:0] n, input logic [2:0] low);
+    logic [6:0] partial;
+    logic [6:0] product_high;                       // bits 13 to 7 of partial * 171
+    logic [7:0] quotient;
+    partial = {3'd0, n[9:6]} + {1'b0, n[5:0]};
+    product_high = 7'((14'(partial) * 14'd171) >> 7);
+    quotient = 8'(n[9:6]) * 8'd21 + {3'd0, product_high[6:2]};
+    return {quotient, product_high[1:0], low};
+  endfunction
 
   // CU with the sizes and bounds that every block of it needs
   typedef struct packed {
@@ -67,6 +83,8 @@ module ipr_isp_seq
   typedef struct packed {
     rblk_t       blk;
     logic        ctu_start;
+    logic        late;                          // may reach the top line before the finished CTU is written
+    logic        epoch;                         // CTU start it follows, for the two holds
   } entry_t;
 
   // UNIT CLOCK
@@ -85,6 +103,9 @@ module ipr_isp_seq
   logic [TABLE_DEPTH-1:0] entry_valid;
   logic pblk_held;
   logic ctu_wait;
+  logic ctu_taken;
+  logic ctu_change;
+  logic flush_wait;
   logic mip_busy_next;
   logic pipe_idle_next;
   logic unit_en;
@@ -93,7 +114,7 @@ module ipr_isp_seq
   assign unit_en = rst || cu_take || current_load || candidate_load || go || push || retire || send
                    || cu_ready == incoming_valid || !checked || (conflict_q & ~entry_valid) != '0
                    || (pblk_held && pblk_ready) || (rblk_valid && rblk_ready)
-                   || (ctu_wait && pblk_ready) || mip_weights_done
+                   || ctu_change || ctu_flushed || mip_weights_done
                    || mip_busy_next != mip_busy || pipe_idle_next != pipe_idle;
 
   ipr_clock_gate u_unit_gate (
@@ -319,7 +340,7 @@ module ipr_isp_seq
     new_rblk_count = current.narrow ? (3'd4 >> current.sub_log2w) : 3'd1;
     new_last_block = block_idx == current.last_block;
     new_ctu_start = first && current.ctu_start;
-    new_line_read = first && current.kind != KIND_EXT && current.top_edge && !current.ctu_start
+    new_line_read = first && current.kind != KIND_EXT && current.top_edge
                     && (current.above != 8'd0 || current.avail_corner);
   end
 
@@ -331,8 +352,16 @@ module ipr_isp_seq
   logic        candidate_last_block;
   logic        candidate_ctu_start;
   logic        candidate_line_read;                // may read the line buffer ahead of its issue
+  logic [12:0] candidate_read;                     // pair and position of x
+  logic [12:0] current_pair;
+  logic [4:0]  candidate_beats;                    // of its first reconstruction block, up to 16
+  logic [3:0]  new_rblk_log2;
   logic        candidate_reads;
   logic        candidate_clk;
+
+  // Only the first block of a CU reads the line buffer, and its x is the CU's.
+  assign current_pair = pair_of({1'b0, current.x[11:3]}, current.x[2:0]);
+  assign new_rblk_log2 = {1'b0, new_rblk_log2w} + {1'b0, new_pblk.log2h};
 
   ipr_clock_gate u_candidate_gate (
     .clk     (unit_clk),
@@ -350,6 +379,8 @@ module ipr_isp_seq
     candidate_last_block <= new_last_block;
     candidate_ctu_start <= new_ctu_start;
     candidate_line_read <= new_line_read;
+    candidate_read <= current_pair;
+    candidate_beats <= new_rblk_log2 >= 4'd7 ? 5'd16 : 5'(5'd1 << (new_rblk_log2 - 4'd3));
     candidate_reads <= current.kind != KIND_EXT;
   end
 
@@ -380,6 +411,17 @@ module ipr_isp_seq
   logic        push_last_block;
   logic        push_clk;
   logic        table_full;
+  logic        epoch;
+  logic [4:0]  ctu_beats;                        // beats of the new CTU's blocks pushed, up to 16
+  logic [4:0]  beats_before;
+  logic [3:0]  push_log2;
+  logic [4:0]  push_beats;                       // beats of the pushed block, up to 16
+  logic [4:0]  later_beats;                      // of the narrow group's other sub-partitions
+
+  // a narrow group's sub-partitions all have the first one's size
+  assign push_log2 = {1'b0, push_log2w} + {1'b0, push_log2h};
+  assign later_beats = push_log2 >= 4'd7 ? 5'd16 : 5'(5'd1 << (push_log2 - 4'd3));
+  assign push_beats = push_left == 3'd0 ? candidate_beats : later_beats;
 
   assign table_count = write_ptr - retire_ptr;
   assign table_full = table_count == 4'(TABLE_DEPTH);
@@ -390,9 +432,19 @@ module ipr_isp_seq
   // sub-partitions of a narrow group follow one a cycle.
   assign push = go || (push_left != 3'd0 && !table_full);
 
+  // COLUMN RULE
+  // The finished CTU is written from the edge after its last beat at one word pair a cycle,
+  // and the new CTU's beats replace at most 8 top-line columns each. A block whose x in the
+  // CTU is at most 8 beats ahead of the beats pushed before it only reaches written pairs.
+  // Any other block pushed before the write is done waits for ctu_flushed.
+  logic [4:0] ctu_mask4;                         // CTU size in units of 4, less one
+
+  assign ctu_mask4 = 5'((8'd1 << (cfg_ctu_log2 - 3'd2)) - 8'd1);
+
   // go needs push_left at zero, so the source is chosen without waiting for go
   always_comb begin
     rblk_t blk;
+    logic  start;
     if (push_left == 3'd0) begin
       blk.kind = candidate.kind;
       blk.x = candidate.x;
@@ -400,7 +452,7 @@ module ipr_isp_seq
       blk.log2w = candidate_rblk_log2w;
       blk.log2h = candidate.log2h;
       blk.last_of_cu = candidate_last_block && candidate_rblk_count == 3'd1;
-      push_entry.ctu_start = candidate_ctu_start;
+      start = candidate_ctu_start;
     end else begin
       blk.kind = push_kind;
       blk.x = push_x;
@@ -408,9 +460,13 @@ module ipr_isp_seq
       blk.log2w = push_log2w;
       blk.log2h = push_log2h;
       blk.last_of_cu = push_last_block && push_left == 3'd1;
-      push_entry.ctu_start = 1'b0;
+      start = 1'b0;
     end
+    beats_before = start ? 5'd0 : ctu_beats;
     push_entry.blk = blk;
+    push_entry.ctu_start = start;
+    push_entry.late = {1'b0, blk.x[6:2] & ctu_mask4} > {beats_before, 1'b0};
+    push_entry.epoch = epoch ^ start;
   end
 
   for (genvar i = 0; i < TABLE_DEPTH; i++) begin : g_table
@@ -459,9 +515,13 @@ module ipr_isp_seq
       retire_ptr <= 4'd0;
       entry_valid <= '0;
       push_left <= 3'd0;
+      epoch <= 1'b0;
+      ctu_beats <= 5'd0;
     end else begin
       if (push) begin
         write_ptr <= write_ptr + 4'd1;
+        epoch <= push_entry.epoch;
+        ctu_beats <= (6'(beats_before) + 6'(push_beats) > 6'd16) ? 5'd16 : beats_before + push_beats;
       end
       if (retire) begin
         retire_ptr <= retire_ptr + 4'd1;
@@ -476,10 +536,11 @@ module ipr_isp_seq
   end
 
   // DEPENDENCY CHECK
-  // A candidate reads the row above from x-1 to x+avail_above-1 and the
-  // column left from y-1 to y+avail_left-1. Any in-flight block that meets
-  // either strip holds it. The compare is registered, so a candidate is
-  // checked one cycle after it or the table last changed.
+  // A candidate reads the row above from x to x+avail_above-1 and the
+  // column left from y to y+avail_left-1, and the corner at (x-1, y-1) only
+  // when it is available. Any in-flight block that meets either strip holds
+  // it. The compare is registered, so a candidate is checked one cycle after
+  // it or the table last changed.
   logic [TABLE_DEPTH-1:0] conflict;
   logic [TABLE_DEPTH-1:0] live_conflict;
 
@@ -499,8 +560,10 @@ module ipr_isp_seq
       ey_end = ey + (13'd1 << table_entry[i].blk.log2h);
       cx = {1'b0, candidate.x};
       cy = {1'b0, candidate.y};
-      above_hit = (ey < cy) && (cy <= ey_end) && (ex < candidate_x_above) && (ex_end >= cx);
-      left_hit = (ex < cx) && (cx <= ex_end) && (ey < candidate_y_left) && (ey_end >= cy);
+      above_hit = (ey < cy) && (cy <= ey_end) && (ex < candidate_x_above)
+                  && (candidate.avail_corner ? ex_end >= cx : ex_end > cx && candidate_x_above > cx);
+      left_hit = (ex < cx) && (cx <= ex_end) && (ey < candidate_y_left)
+                 && (candidate.avail_corner ? ey_end >= cy : ey_end > cy && candidate_y_left > cy);
       conflict[i] = entry_valid[i] && (above_hit || left_hit);
     end
   end
@@ -528,10 +591,10 @@ module ipr_isp_seq
                              && !(candidate.log2w == 3'd3 && candidate.log2h == 3'd3);
   assign table_empty_after = table_count == 4'd0 || (table_count == 4'd1 && retire);
 
-  // a CU that starts a CTU waits until the CTU before it is written back
+  // a CU that starts a CTU waits until the CTU start before it has written the line buffer
   assign go = candidate_valid && push_left == 3'd0 && !table_full && pblk_free
               && (!candidate_reads || (checked && live_conflict == '0))
-              && (!candidate_ctu_start || table_empty_after);
+              && (!candidate_ctu_start || !flush_wait);
 
   ipr_clock_gate u_pblk_gate (
     .clk     (unit_clk),
@@ -552,8 +615,10 @@ module ipr_isp_seq
   assign pblk = pblk_held ? pblk_q : candidate;
 
   // The above row of a block on the CTU's top edge comes from the line buffer and never
-  // from a block in flight, so refs may read it while the block waits for its left side.
-  assign pblk_next = candidate_valid && !pblk_held && candidate_line_read;
+  // from a block in flight, so refs may read it while the block waits for its left side. refs
+  // also starts the CTU of a waiting first block.
+  assign pblk_next = candidate_valid && !pblk_held && (candidate_line_read || candidate_ctu_start);
+  assign pblk_read = candidate_read;
 
   always_ff @(posedge unit_clk) begin
     if (rst) begin
@@ -569,21 +634,42 @@ module ipr_isp_seq
     if (rst) begin
       loop_issue <= 1'b0;
     end else begin
-      loop_issue <= go && candidate.kind == KIND_MIP && candidate_mip_big && !candidate_ctu_start
+      loop_issue <= go && candidate.kind == KIND_MIP && candidate_mip_big
                     && (conflict_q & entry_valid & retire_mask) != '0 && table_count == 4'd1;
     end
   end
 
-  // RECONSTRUCTION BLOCK OUTPUT
-  // refs finishes the CTU before it on the first block of a CTU and keeps
-  // pblk_ready low meanwhile. The CU's write-back, which can start a few
-  // cycles after an EXTERNAL header, is held back until then.
-  logic   ctu_taken;
+  // CTU START
+  // The first block of a new CTU is sent to recon only once refs has taken it and started its
+  // CTU, because its write-back can follow the finished CTU's last beat at once and the
+  // line-buffer write must be ready by then. Late blocks wait until that write is done. Both
+  // holds compare the epoch, so that a block of an earlier CTU start that is still unsent
+  // never waits for the next one.
+  logic   entry_next_start;
   entry_t send_entry;
+  logic   send_held;
   logic   rblk_clk;
 
+  assign entry_next_start = entry_valid[3'(retire_ptr[2:0] + 3'd1)] && table_entry[3'(retire_ptr[2:0] + 3'd1)].ctu_start;
+  assign ctu_retiring = (retire && entry_next_start) || (go && candidate_ctu_start && table_empty_after);
+
+  assign ctu_change = (go && candidate_ctu_start) || (ctu_wait && !ctu_taken && pblk_valid && pblk_ready)
+                      || (ctu_wait && ctu_taken && ctu_armed);
+
+  always_ff @(posedge unit_clk) begin
+    if (rst) begin
+      flush_wait <= 1'b0;
+    end else if (go && candidate_ctu_start) begin
+      flush_wait <= 1'b1;
+    end else if (ctu_flushed) begin
+      flush_wait <= 1'b0;
+    end
+  end
+
+  // RECONSTRUCTION BLOCK OUTPUT
   assign send_entry = table_entry[send_ptr[2:0]];
-  assign send = send_ptr != write_ptr && !(send_entry.ctu_start && ctu_wait) && (!rblk_valid || rblk_ready);
+  assign send_held = send_entry.epoch == epoch && ((send_entry.ctu_start && ctu_wait) || (send_entry.late && flush_wait));
+  assign send = send_ptr != write_ptr && !send_held && (!rblk_valid || rblk_ready);
 
   ipr_clock_gate u_rblk_gate (
     .clk     (unit_clk),
@@ -612,7 +698,7 @@ module ipr_isp_seq
         ctu_taken <= pblk_ready;
       end else if (ctu_wait && !ctu_taken && pblk_valid && pblk_ready) begin
         ctu_taken <= 1'b1;
-      end else if (ctu_wait && ctu_taken && pblk_ready) begin
+      end else if (ctu_wait && ctu_taken && ctu_armed) begin
         ctu_wait <= 1'b0;
         ctu_taken <= 1'b0;
       end
@@ -628,7 +714,7 @@ module ipr_isp_seq
                          || (current_valid && current.kind == KIND_MIP) || (candidate_valid && candidate.kind == KIND_MIP)
                          || mip_pending != 4'd0;
   assign pipe_idle_next = !(cu_take || incoming_valid || current_valid || candidate_valid || pblk_valid || rblk_valid
-                            || table_count != 4'd0 || push_left != 3'd0);
+                            || table_count != 4'd0 || push_left != 3'd0 || flush_wait);
 
   always_ff @(posedge unit_clk) begin
     if (rst) begin
@@ -643,8 +729,9 @@ module ipr_isp_seq
   end
 
   // ASSERTIONS
+  // Gates held open in scan shift load registers that the checks below expect to hold.
   always_ff @(posedge clk) begin
-    if (!rst) begin
+    if (!rst && !scan_en) begin
       entry_t oldest;
       oldest = table_entry[retire_ptr[2:0]];
       if (wb_valid) begin
@@ -654,22 +741,18 @@ module ipr_isp_seq
       end
       assert (!(mip_weights_done && mip_pending == 4'd0));
       assert (!(push && table_full));
+      assert (!(ctu_flushed && !flush_wait));
     end
   end
 
   // Every register of the unit keeps its value and every gate below stays closed while the
   // unit gate is closed. The terms are written from the registers' own rules, not from unit_en.
-  logic ctu_change;
-
-  assign ctu_change = (go && candidate_ctu_start) || (ctu_wait && !ctu_taken && pblk_valid && pblk_ready)
-                      || (ctu_wait && ctu_taken && pblk_ready);
-
   property unit_clock_covers_loads;
-    @(posedge clk) disable iff (rst)
+    @(posedge clk) disable iff (rst || scan_en)
       !unit_en |-> (!cu_take && !current_load && !candidate_load && !go && !push && !retire && !send
                     && cu_ready == !(incoming_valid && !current_load) && checked && conflict_q == conflict
                     && pblk_held == (pblk_valid && !pblk_ready)
-                    && rblk_valid == (rblk_valid && !rblk_ready) && !ctu_change && !mip_weights_done
+                    && rblk_valid == (rblk_valid && !rblk_ready) && !ctu_change && !ctu_flushed && !mip_weights_done
                     && mip_busy == mip_busy_next && pipe_idle == pipe_idle_next);
   endproperty
 

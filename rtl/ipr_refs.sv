@@ -12,6 +12,10 @@ module ipr_refs
   output logic        pblk_ready,
   input  pblk_t       pblk,
   input  logic        pblk_next,
+  input  logic [12:0] pblk_read,                  // line-buffer pair and position of x for pblk_next
+  input  logic        ctu_retiring,
+  output logic        ctu_armed,
+  output logic        ctu_flushed,
   output logic        bundle_valid,
   output pblk_t       bundle_pblk,
   output ref_line_t   ref_above,
@@ -25,22 +29,30 @@ module ipr_refs
   localparam sample_t MID_SAMPLE = 10'd512;
   localparam logic [5:0] ALL_UNITS = 6'd63;       // whole side taken from the snapshot
 
-  typedef enum logic [3:0] {
+  typedef enum logic [2:0] {
     ST_IDLE,
     ST_EVAL,
     ST_BUILD,
-    ST_CTU_PLAN,
-    ST_CTU_START,
-    ST_CTU_READ,
-    ST_CTU_WRITE,
-    ST_CORNER_READ,
-    ST_CORNER_HOLD,
-    ST_READ_PLAN,
     ST_READ,
     ST_READ_DRAIN,
     ST_READ_WAIT,
     ST_READ_EVAL
   } state_t;
+
+  // Line buffer work of the CTU in progress, beside the block states: its word pairs and edge
+  // words while it is decoded, then its bottom row once the next CTU has started.
+  typedef enum logic [3:0] {
+    LINE_IDLE,
+    LINE_PLAN,
+    LINE_LAST,
+    LINE_FIRST,
+    LINE_KEEP,
+    LINE_READY,
+    LINE_ARMED,
+    LINE_WRITE,
+    LINE_CORNER,
+    LINE_HOLD
+  } line_state_t;
 
   // Line buffer word pair (p / 24) and position in the pair (p mod 24) of sample p = 8n + low,
   // for n up to 1023. With n = 64h + l, n / 3 is 21h + (h + l) / 3, and the short division is a
@@ -62,13 +74,23 @@ module ipr_refs
   logic   store_clk;
   logic   unit_en;
   state_t state;
+  line_state_t line_state;
   logic   read_data_valid;
   logic [4:0] snapshot_pending;
   logic   ctu_event;
+  logic   retired_pending;                        // ctu_retiring seen, write not started
+  logic   retired_q;                              // edge after ctu_retiring: left-CTU copy
+  logic   line_busy;
+  logic   write_pending;                          // the finished CTU's line is not yet written
 
-  // a block that waits with its above row read only needs the clock for its take
+  // A block that waits with its above row read only needs the clock for its take, and an armed
+  // write only for ctu_retiring.
+  assign write_pending = line_state == LINE_ARMED || line_state == LINE_WRITE || line_state == LINE_CORNER
+                         || line_state == LINE_HOLD;
+  assign line_busy = !(line_state == LINE_IDLE || line_state == LINE_READY || (line_state == LINE_ARMED && !retired_pending));
   assign unit_en = rst || pblk_valid || (pblk_next && state == ST_IDLE) || (state != ST_IDLE && state != ST_READ_WAIT)
-                   || bundle_valid || snapshot_pending != 5'd0 || read_data_valid;
+                   || bundle_valid || snapshot_pending != 5'd0 || read_data_valid || line_busy || ctu_retiring
+                   || retired_q || ctu_flushed;
 
   ipr_clock_gate u_gate_unit (
     .clk     (clk),
@@ -79,7 +101,7 @@ module ipr_refs
 
   ipr_clock_gate u_gate_store (
     .clk     (clk),
-    .en      (wb_valid || ctu_event),
+    .en      (wb_valid || retired_q),
     .test_en (scan_en),
     .gclk    (store_clk)
   );
@@ -96,7 +118,7 @@ module ipr_refs
     .scan_en      (scan_en),
     .wb_valid     (wb_valid),
     .wb           (wb),
-    .copy_en      (ctu_event),
+    .copy_en      (retired_q),
     .top_line     (top_line),
     .left_col     (left_col),
     .corner_store (corner_store),
@@ -110,6 +132,7 @@ module ipr_refs
   logic        block_at_left;
   logic        block_at_top;
   logic        block_line_read;                   // above row read from the line buffer
+  logic [7:0]  block_read_length;                 // above samples read after the corner
   logic [4:0]  block_above_fill_index;            // top line entry 4i + 3 holding sample x + avail_above - 1
   logic [4:0]  block_left_fill_index;             // left column entry 4i + 3 holding sample y + avail_left - 1
   logic [5:0]  block_corner_index;
@@ -127,7 +150,7 @@ module ipr_refs
   logic        pblk_later;
   logic        pblk_line_read;
   logic        pblk_new_ctu;
-  logic        prefetch;                          // above row read for the next block before its take
+  logic        prefetch;                          // next block loaded before its take
   logic        prefetched;
 
   assign take = pblk_valid && pblk_ready;
@@ -138,10 +161,21 @@ module ipr_refs
   assign pblk_line_read = !pblk_later && pblk_at_top && (pblk.avail_above != 8'd0 || (pblk.avail_corner && !pblk_at_left));
   assign pblk_new_ctu = !ctu_valid || (pblk.x & ~cfg_mask) != ctu_x0 || (pblk.y & ~cfg_mask) != ctu_y0 || cfg_ctu_log2 != ctu_log2;
 
-  // The next block's line-buffer read starts while it waits for the write-back of the block
-  // ahead, so that the MIP loop holds on the CTU's top edge. The block is loaded again at its take.
-  assign prefetch = pblk_next && !pblk_valid && state == ST_IDLE && !bundle_valid && pblk.kind != KIND_EXT
-                    && pblk_line_read && !pblk_new_ctu;
+  // The next block's line-buffer read and its CTU start are done while it waits for the
+  // write-back of the block ahead, so that the MIP loop holds on the CTU's top edge and at a CTU
+  // start. The block is loaded again at its take.
+  assign prefetch = pblk_next && !pblk_valid && state == ST_IDLE
+                    && (pblk_new_ctu || (pblk.kind != KIND_EXT && pblk_line_read && !bundle_valid));
+
+  // isp_seq gives the read's first pair with the block, so that a block loaded ahead of its take
+  // starts its read at once when nothing else is due.
+  logic       read_direct;
+  logic [7:0] pblk_read_length;
+  logic [4:0] pblk_before;                        // position of x - 1 in its pair
+
+  assign read_direct = prefetch && !pblk_new_ctu && pblk.kind != KIND_EXT && pblk_line_read && !write_pending;
+  assign pblk_read_length = (pblk.kind == KIND_MIP && pblk.ref_w < pblk.avail_above) ? pblk.ref_w : pblk.avail_above;
+  assign pblk_before = pblk_read[4:0] == 5'd0 ? 5'd23 : pblk_read[4:0] - 5'd1;
 
   ipr_clock_gate u_gate_pblk (
     .clk     (gclk),
@@ -155,6 +189,7 @@ module ipr_refs
     block_at_left <= pblk_at_left;
     block_at_top <= pblk_at_top;
     block_line_read <= pblk_line_read;
+    block_read_length <= pblk_read_length;
     block_above_fill_index <= pblk.x[6:2] + pblk.avail_above[6:2] - 5'd1;
     block_left_fill_index <= pblk.y[6:2] + pblk.avail_left[6:2] - 5'd1;
     block_corner_index <= {1'b0, pblk.x[6:2]} + 6'd31 - {1'b0, pblk.y[6:2]};
@@ -167,7 +202,7 @@ module ipr_refs
       prefetched <= 1'b0;
     end else begin
       if (take || prefetch) begin
-        block_new_ctu <= pblk_new_ctu;
+        block_new_ctu <= pblk_new_ctu && !line_free;
       end else if (ctu_event) begin
         block_new_ctu <= 1'b0;
       end
@@ -188,18 +223,38 @@ module ipr_refs
   assign block_column_later = block_later && block.isp_vertical;
 
   // CTU TRACKING
+  // A new CTU starts when its first block is loaded, or in ST_EVAL if the line buffer work of the
+  // CTU before it is not yet ready for it then.
   logic [11:0] finished_x0;
+  logic [11:0] finished_y0;
+  logic [2:0]  finished_log2;
   logic        finished_valid;
   logic        same_row;                          // new CTU is the right neighbour of the finished one
+  logic        stacked;                           // finished CTU lies directly above the new one
+  logic        corner_read;                       // held corner read after the write
   logic [11:0] finished_last;                     // last sample of the finished CTU's row
+  logic        line_free;
+  logic        load_event;
+  logic        eval_event;
+  logic [11:0] event_x;
+  logic [11:0] event_y;
   logic [11:0] new_x0;
   logic [11:0] new_y0;
-  logic        ctu_plan;                          // state is ST_CTU_PLAN
+  logic        same_row_next;
+  logic        corner_read_next;
+  logic        ctu_plan;                          // edge after a CTU start
   logic        ctu_clk;
 
-  assign new_x0 = block.x & ~cfg_mask;
-  assign new_y0 = block.y & ~cfg_mask;
-  assign ctu_event = state == ST_EVAL && block_new_ctu;
+  assign line_free = line_state == LINE_IDLE || line_state == LINE_READY;
+  assign load_event = (take || prefetch) && pblk_new_ctu && line_free;
+  assign eval_event = state == ST_EVAL && block_new_ctu && line_free;
+  assign ctu_event = load_event || eval_event;
+  assign event_x = eval_event ? block.x : pblk.x;
+  assign event_y = eval_event ? block.y : pblk.y;
+  assign new_x0 = event_x & ~cfg_mask;
+  assign new_y0 = event_y & ~cfg_mask;
+  assign same_row_next = ctu_valid && cfg_ctu_log2 == ctu_log2 && new_y0 == ctu_y0 && new_x0 == ctu_x0 + (12'd1 << ctu_log2);
+  assign corner_read_next = !same_row_next && new_x0 != 12'd0 && new_y0 != 12'd0;
 
   ipr_clock_gate u_gate_ctu (
     .clk     (gclk),
@@ -222,40 +277,46 @@ module ipr_refs
 
   always_ff @(posedge ctu_clk) begin
     finished_x0 <= ctu_x0;
+    finished_y0 <= ctu_y0;
+    finished_log2 <= ctu_log2;
     finished_last <= ctu_x0 | ((12'd1 << ctu_log2) - 12'd1);
     finished_valid <= ctu_valid;
-    same_row <= ctu_valid && cfg_ctu_log2 == ctu_log2 && new_y0 == ctu_y0 && new_x0 == ctu_x0 + (12'd1 << ctu_log2);
+    same_row <= same_row_next;
+    stacked <= ctu_valid && cfg_ctu_log2 == ctu_log2 && new_x0 == ctu_x0 && new_y0 == ctu_y0 + (12'd1 << ctu_log2);
+    corner_read <= corner_read_next;
     ctu_x0 <= new_x0;
     ctu_y0 <= new_y0;
     ctu_log2 <= cfg_ctu_log2;
   end
 
-  // FINISHED CTU WORDS
-  // The finished CTU covers samples finished_x0 to finished_last of its bottom row. Its first
-  // and last word pairs are worked out once, in ST_CTU_PLAN.
+  // CTU WORDS
+  // The word pairs of the CTU in progress are worked out once the CTU before it is written, and
+  // stay until its own bottom row is written after the next CTU starts.
   logic [12:0] first_pair;
   logic [12:0] last_pair;
   logic [12:0] block_pair;                        // pair of the block's x
   logic [7:0]  first_addr;
-  logic [4:0]  first_position;                    // position of finished_x0 in its pair
+  logic [4:0]  first_position;                    // position of the CTU's first sample in its pair
   logic [7:0]  last_addr;
-  logic [4:0]  last_position;                     // position of finished_last in its pair
+  logic [4:0]  last_position;                     // position of its last sample in its pair
+  logic [11:0] ctu_last;
   logic [12:0] corner_pair;                       // pair of the new CTU's x0 - 1
   logic [11:0] corner_x;
   logic [7:0]  corner_addr;
   logic [4:0]  corner_position;
-  logic        corner_read;                       // held corner read after the write
   logic        pair_clk;
+  logic        corner_pair_clk;
 
-  assign first_pair = pair_of({1'b0, finished_x0[11:3]}, finished_x0[2:0]);
-  assign last_pair = pair_of({1'b0, finished_last[11:3]}, finished_last[2:0]);
+  assign ctu_last = ctu_x0 | ((12'd1 << ctu_log2) - 12'd1);
+  assign first_pair = pair_of({1'b0, ctu_x0[11:3]}, ctu_x0[2:0]);
+  assign last_pair = pair_of({1'b0, ctu_last[11:3]}, ctu_last[2:0]);
   assign block_pair = pair_of({1'b0, block.x[11:3]}, block.x[2:0]);
   assign corner_x = ctu_x0 - 12'd1;
   assign corner_pair = pair_of({1'b0, corner_x[11:3]}, corner_x[2:0]);
 
   ipr_clock_gate u_gate_pair (
     .clk     (gclk),
-    .en      (ctu_plan),
+    .en      (line_state == LINE_PLAN),
     .test_en (scan_en),
     .gclk    (pair_clk)
   );
@@ -265,9 +326,18 @@ module ipr_refs
     first_position <= first_pair[4:0];
     last_addr <= last_pair[12:5];
     last_position <= last_pair[4:0];
+  end
+
+  ipr_clock_gate u_gate_corner_pair (
+    .clk     (gclk),
+    .en      (ctu_plan),
+    .test_en (scan_en),
+    .gclk    (corner_pair_clk)
+  );
+
+  always_ff @(posedge corner_pair_clk) begin
     corner_addr <= corner_pair[12:5];
     corner_position <= corner_pair[4:0];
-    corner_read <= !same_row && ctu_x0 != 12'd0 && ctu_y0 != 12'd0;
   end
 
   // LINE BUFFER
@@ -308,39 +378,57 @@ module ipr_refs
     end
   end
 
-  // CTU WRITE-BACK SEQUENCE
-  // Pairs are written from last_addr down to first_addr. The last pair is read first, which
-  // also gives the new CTU's above-left sample, and the first pair is read again before its
-  // write when it straddles the CTU's left edge. When the finished CTU is not the left
-  // neighbour, the above-left sample is read on its own after the write, because the
-  // finished CTU may be the one above-left whose bottom row holds it.
-  logic [7:0]     pair_addr;
-  logic [4:0]     above_amount;                   // rotation of the top line, units of 4
-  logic [4:0]     left_amount;
-  sample_t [127:0] above_rotated;
-  sample_t [127:0] left_rotated;
-  logic           held_clk;
-  sample_t        held_corner;
+  // EDGE KEEP AND HELD CORNER
+  // While a CTU is decoded, the words that straddle its edges are read and the neighbours'
+  // samples in them kept, so that its write needs no read. A left edge at pair position 8 leaves
+  // positions 0 to 7 to the neighbour and one at 16 leaves 12 to 15. A right edge at 7 leaves 8
+  // to 11 and one at 15 leaves 16 to 23. The line holds these samples, and the one above-right
+  // of the CTU, until that write. The read of the last pair also keeps that sample, which is the
+  // held corner of the next CTU if that is the right neighbour.
+  logic           pre_read;                       // an edge word read has the port
+  logic           last_read_q;                    // last pair on the macro outputs
+  logic           first_read_q;
   logic           held_en;
-  logic [23:0]    keep_old;                       // pair positions outside the finished CTU
-  logic           write_even;
-  logic           write_odd;
+  logic           held_clk;
+  logic           next_clk;
+  logic           keep_left_clk;
+  logic           keep_right_clk;
+  sample_t        held_corner;
+  sample_t        next_corner;
+  sample_t        pair_corner;                    // corner_position's sample of the pair read
+  sample_t [7:0]  keep_left;
+  sample_t [7:0]  keep_right;
+  logic           corner_ready;                   // held corner belongs to the CTU in progress
+  logic           copy_ready;                     // left-CTU copy belongs to the CTU in progress
 
-  assign held_en = (state == ST_CTU_WRITE && same_row && pair_addr == last_addr) || state == ST_CORNER_HOLD;
+  // the block states' own reads come first
+  assign pre_read = (line_state == LINE_LAST || line_state == LINE_FIRST) && state != ST_READ;
+  assign held_en = (ctu_event && same_row_next) || line_state == LINE_HOLD;
 
+  always_ff @(posedge gclk) begin
+    if (rst) begin
+      last_read_q <= 1'b0;
+      first_read_q <= 1'b0;
+      corner_ready <= 1'b0;
+      copy_ready <= 1'b0;
+    end else begin
+      last_read_q <= pre_read && line_state == LINE_LAST;
+      first_read_q <= pre_read && line_state == LINE_FIRST;
+      corner_ready <= ctu_event ? !corner_read_next : (corner_ready || line_state == LINE_HOLD);
+      copy_ready <= ctu_event ? (retired_pending || retired_q) : (copy_ready || retired_q);
+    end
+  end
+
+  // x0 - 1 sits at 3 mod 4 in its pair
   always_comb begin
-    for (int p = 0; p < 24; p++) begin
-      keep_old[p] = (pair_addr == first_addr && 5'(p) < first_position) || (pair_addr == last_addr && 5'(p) > last_position);
-    end
-    write_even = !(pair_addr == first_addr && first_position >= 5'd12);
-    write_odd = !(pair_addr == last_addr && last_position < 5'd12);
-
-    for (int j = 0; j < 12; j++) begin
-      line_wdata0[10 * j +: 10] = keep_old[j] ? line_pair[j] : above_rotated[j];
-      line_wdata1[10 * j +: 10] = keep_old[j + 12] ? line_pair[j + 12] : above_rotated[j + 12];
-    end
-    line_wdata0[127:120] = 8'd0;
-    line_wdata1[127:120] = 8'd0;
+    case (line_state == LINE_HOLD ? corner_position[4:2] : last_position[4:2])
+      3'd0: pair_corner = line_pair[3];
+      3'd1: pair_corner = line_pair[7];
+      3'd2: pair_corner = line_pair[11];
+      3'd3: pair_corner = line_pair[15];
+      3'd4: pair_corner = line_pair[19];
+      default: pair_corner = line_pair[23];
+    endcase
   end
 
   ipr_clock_gate u_gate_held (
@@ -350,23 +438,181 @@ module ipr_refs
     .gclk    (held_clk)
   );
 
-  // x0 - 1 sits at 3 mod 4 in its pair, and is finished_last for the left neighbour
   always_ff @(posedge held_clk) begin
-    case (corner_position[4:2])
-      3'd0: held_corner <= line_pair[3];
-      3'd1: held_corner <= line_pair[7];
-      3'd2: held_corner <= line_pair[11];
-      3'd3: held_corner <= line_pair[15];
-      3'd4: held_corner <= line_pair[19];
-      default: held_corner <= line_pair[23];
+    held_corner <= line_state == LINE_HOLD ? pair_corner : next_corner;
+  end
+
+  ipr_clock_gate u_gate_next (
+    .clk     (gclk),
+    .en      (last_read_q),
+    .test_en (scan_en),
+    .gclk    (next_clk)
+  );
+
+  always_ff @(posedge next_clk) begin
+    next_corner <= pair_corner;
+  end
+
+  ipr_clock_gate u_gate_keep_left (
+    .clk     (gclk),
+    .en      (first_read_q),
+    .test_en (scan_en),
+    .gclk    (keep_left_clk)
+  );
+
+  ipr_clock_gate u_gate_keep_right (
+    .clk     (gclk),
+    .en      (last_read_q),
+    .test_en (scan_en),
+    .gclk    (keep_right_clk)
+  );
+
+  always_ff @(posedge keep_left_clk) begin
+    for (int i = 0; i < 8; i++) begin
+      keep_left[i] <= (i < 4 && first_position >= 5'd12) ? line_pair[12 + i] : line_pair[i];
+    end
+  end
+
+  always_ff @(posedge keep_right_clk) begin
+    for (int i = 0; i < 8; i++) begin
+      keep_right[i] <= (i < 4 && last_position < 5'd12) ? line_pair[8 + i] : line_pair[16 + i];
+    end
+  end
+
+  // CTU WRITE
+  // Pairs are written from first_addr up to last_addr, one a cycle from the edge after both the
+  // finished CTU's last write-back beat and the next CTU's start, and the new CTU's beats never
+  // overtake them. A bundle built from the rotated top line takes the rotator for its cycle and
+  // delays the write. Such a bundle reads a write-back of the new CTU or, for the origin block of
+  // a CTU below the finished one, comes before the new CTU's first write-back.
+  line_state_t    line_state_next;
+  logic           write_turn;                     // the write has the port and the rotator
+  logic           write_start;
+  logic           steal_next;
+  logic [7:0]     write_addr;
+  logic [4:0]     write_amount;                   // rotation of the top line for the pair, units of 4
+  logic [4:0]     above_amount;
+  logic [4:0]     left_amount;
+  sample_t [127:0] above_rotated;
+  sample_t [127:0] left_rotated;
+  logic [23:0]    keep_old;                       // pair positions outside the finished CTU
+  sample_t [23:0] keep_value;
+  logic           write_even;
+  logic           write_odd;
+  logic           retire_seen;
+
+  assign retire_seen = ctu_retiring || retired_pending;
+  assign write_start = line_state == LINE_ARMED && retire_seen && finished_valid;
+
+  always_comb begin
+    line_state_next = line_state;
+    case (line_state)
+      LINE_IDLE, LINE_READY: begin
+        if (ctu_event) begin
+          line_state_next = LINE_ARMED;
+        end
+      end
+      LINE_ARMED: begin
+        if (write_start) begin
+          line_state_next = LINE_WRITE;
+        end else if (retire_seen) begin
+          line_state_next = corner_read ? LINE_CORNER : LINE_PLAN;
+        end
+      end
+      LINE_WRITE: begin
+        if (write_turn && write_addr == last_addr) begin
+          line_state_next = corner_read ? LINE_CORNER : LINE_PLAN;
+        end
+      end
+      LINE_CORNER: begin
+        line_state_next = LINE_HOLD;
+      end
+      LINE_HOLD: begin
+        line_state_next = LINE_PLAN;
+      end
+      LINE_PLAN: begin
+        line_state_next = LINE_LAST;
+      end
+      LINE_LAST: begin
+        if (pre_read) begin
+          line_state_next = first_position != 5'd0 ? LINE_FIRST : LINE_KEEP;
+        end
+      end
+      LINE_FIRST: begin
+        if (pre_read) begin
+          line_state_next = LINE_KEEP;
+        end
+      end
+      LINE_KEEP: begin
+        line_state_next = LINE_READY;
+      end
+      default: begin
+        line_state_next = LINE_IDLE;
+      end
     endcase
+  end
+
+  always_ff @(posedge gclk) begin
+    if (rst) begin
+      line_state <= LINE_IDLE;
+      write_turn <= 1'b0;
+      retired_pending <= 1'b0;
+      retired_q <= 1'b0;
+      ctu_armed <= 1'b0;
+      ctu_flushed <= 1'b0;
+    end else begin
+      line_state <= line_state_next;
+      write_turn <= line_state_next == LINE_WRITE && !steal_next;
+      retired_pending <= retire_seen && line_state != LINE_ARMED;
+      retired_q <= ctu_retiring;
+      if (ctu_event) begin
+        ctu_armed <= 1'b1;
+      end else if ((take || prefetch) && pblk_new_ctu) begin
+        ctu_armed <= 1'b0;
+      end
+      ctu_flushed <= line_state != LINE_PLAN && line_state_next == LINE_PLAN;
+    end
+  end
+
+  always_ff @(posedge gclk) begin
+    if (write_start) begin
+      write_addr <= first_addr;
+      write_amount <= 5'(first_addr * 8'd6);
+    end else if (write_turn) begin
+      write_addr <= write_addr + 8'd1;
+      write_amount <= write_amount + 5'd6;
+    end
+  end
+
+  always_comb begin
+    for (int p = 0; p < 24; p++) begin
+      keep_old[p] = (write_addr == first_addr && 5'(p) < first_position) || (write_addr == last_addr && 5'(p) > last_position);
+      if (p < 8) begin
+        keep_value[p] = keep_left[p];
+      end else if (p < 12) begin
+        keep_value[p] = keep_right[p - 8];
+      end else if (p < 16) begin
+        keep_value[p] = keep_left[p - 12];
+      end else begin
+        keep_value[p] = keep_right[p - 16];
+      end
+    end
+    write_even = !(write_addr == first_addr && first_position >= 5'd12);
+    write_odd = !(write_addr == last_addr && last_position < 5'd12);
+
+    for (int j = 0; j < 12; j++) begin
+      line_wdata0[10 * j +: 10] = keep_old[j] ? keep_value[j] : above_rotated[j];
+      line_wdata1[10 * j +: 10] = keep_old[j + 12] ? keep_value[j + 12] : above_rotated[j + 12];
+    end
+    line_wdata0[127:120] = 8'd0;
+    line_wdata1[127:120] = 8'd0;
   end
 
   // ABOVE ROW READ
   // The read starts at sample x - 1, position s of its pair. Pair c then holds window entries
-  // 24c - s to 24c + 23 - s, which are six whole 4-entry groups of ref_above.
+  // 24c - s to 24c + 23 - s, which are six whole 4-entry groups of ref_above. The read waits
+  // while the CTU write has the port.
   logic [7:0]  read_addr;
-  logic [4:0]  read_position;                     // of sample x, then of sample x - 1
   logic [2:0]  read_count;
   logic [8:0]  read_start;                        // window entry of the pair being read
   logic        read_last;                         // pair being read is the last one
@@ -374,11 +620,28 @@ module ipr_refs
   logic [2:0]  read_data_pair;
   logic [5:0]  read_first_group;                  // first group of the arriving pair in ref_above, plus one
   logic        read_issue;
+  logic        line_port;                         // the CTU write or its corner read has the port
   logic [4:0]  before_position;
+  logic        read_reaches;                      // read meets the finished CTU's columns
+  logic        read_hold;
+  logic        above_from_store;
   sample_t [23:0] read_rotated;
 
-  assign read_issue = state == ST_READ;
-  assign before_position = read_position == 5'd0 ? 5'd23 : read_position - 5'd1;
+  assign line_port = write_turn || line_state == LINE_CORNER;
+  assign read_issue = state == ST_READ && !line_port;
+  assign before_position = block_pair[4:0] == 5'd0 ? 5'd23 : block_pair[4:0] - 5'd1;
+
+  // Only a CTU start that is not the right neighbour can read what its write changes, from
+  // sample x - 1 to x + length - 1.
+  assign read_reaches = {1'b0, block.x} <= {1'b0, finished_last} + 13'd1
+                        && {1'b0, block.x} + {5'd0, block_read_length} > {1'b0, finished_x0};
+  assign read_hold = bundle_valid || (write_pending && !same_row && read_reaches);
+
+  // When the finished CTU lies directly above, the top line still holds its bottom row until the
+  // new CTU's first block is written back, so the block at the origin takes its above row from
+  // there and does not wait for the write. Its corner is the held one.
+  assign above_from_store = stacked && block_at_top && block_at_left && !block_later
+                            && {1'b0, block_read_length} <= (9'd1 << ctu_log2);
 
   always_comb begin
     for (int m = 0; m < 24; m++) begin
@@ -396,22 +659,23 @@ module ipr_refs
 
   // sample -1 of the picture falls in pair 255, which is never written
   always_ff @(posedge gclk) begin
-    if (state == ST_EVAL) begin
-      read_addr <= block_pair[12:5];
-      read_position <= block_pair[4:0];
-    end else if (state == ST_READ_PLAN) begin
-      if (read_position == 5'd0) begin
-        read_addr <= read_addr - 8'd1;
-      end
+    if (read_direct) begin
+      read_addr <= pblk_read[12:5] - {7'd0, pblk_read[4:0] == 5'd0};
+      read_count <= 3'd0;
+      read_start <= 9'd0 - {4'd0, pblk_before};
+      read_last <= 9'd24 - {4'd0, pblk_before} > {1'b0, pblk_read_length};
+      read_shift <= pblk_before[4:2];
+    end else if (state == ST_EVAL) begin
+      read_addr <= block_pair[12:5] - {7'd0, block_pair[4:0] == 5'd0};
       read_count <= 3'd0;
       read_start <= 9'd0 - {4'd0, before_position};
-      read_last <= 9'd24 - {4'd0, before_position} > {1'b0, block.avail_above};
+      read_last <= 9'd24 - {4'd0, before_position} > {1'b0, block_read_length};
       read_shift <= before_position[4:2];
     end else if (read_issue) begin
       read_addr <= read_addr + 8'd1;
       read_count <= read_count + 3'd1;
       read_start <= read_start + 9'd24;
-      read_last <= $signed({read_start[8], read_start}) + 10'sd48 > $signed({2'b00, block.avail_above});
+      read_last <= $signed({read_start[8], read_start}) + 10'sd48 > $signed({2'b00, block_read_length});
     end
     if (read_issue) begin
       read_data_pair <= read_count;
@@ -420,34 +684,30 @@ module ipr_refs
   end
 
   // LINE BUFFER PORT
+  // The CTU write comes first, then its corner read, the above-row reads and last the edge words
+  // of the CTU in progress, which only ever meet above-row reads.
   always_comb begin
     line_ce0 = 1'b0;
     line_ce1 = 1'b0;
     line_we = 1'b0;
-    line_addr = pair_addr;
-    case (state)
-      ST_CTU_READ: begin
-        line_ce0 = 1'b1;
-        line_ce1 = 1'b1;
-      end
-      ST_CTU_WRITE: begin
-        line_ce0 = write_even;
-        line_ce1 = write_odd;
-        line_we = 1'b1;
-      end
-      ST_READ: begin
-        line_ce0 = 1'b1;
-        line_ce1 = 1'b1;
-        line_addr = read_addr;
-      end
-      ST_CORNER_READ: begin
-        line_ce0 = 1'b1;
-        line_ce1 = 1'b1;
-        line_addr = corner_addr;
-      end
-      default: begin
-      end
-    endcase
+    line_addr = read_addr;
+    if (write_turn) begin
+      line_ce0 = write_even;
+      line_ce1 = write_odd;
+      line_we = 1'b1;
+      line_addr = write_addr;
+    end else if (line_state == LINE_CORNER) begin
+      line_ce0 = 1'b1;
+      line_ce1 = 1'b1;
+      line_addr = corner_addr;
+    end else if (read_issue) begin
+      line_ce0 = 1'b1;
+      line_ce1 = 1'b1;
+    end else if (pre_read) begin
+      line_ce0 = 1'b1;
+      line_ce1 = 1'b1;
+      line_addr = line_state == LINE_LAST ? last_addr : first_addr;
+    end
   end
 
   // STAGE 1: FILL VALUES AND CORNER
@@ -481,6 +741,12 @@ module ipr_refs
   sample_t     stage_above_fill;
   sample_t     stage_left_fill;
   logic [5:0]  stage_above_units;                 // leading 4-sample groups kept, ALL_UNITS for all
+  logic        stage_above_rotated;               // the bundle takes above samples from the rotator
+  logic        early_stage;
+  logic        read_stage;                        // stage built from the block's own above row
+  logic        needs_held;
+  logic        needs_copy;
+  logic        build_hold;
   logic [5:0]  stage_left_units;
   logic [7:0]  stage_above_length;                // entries to load, groups 4g < length
   logic [7:0]  stage_left_length;
@@ -506,19 +772,19 @@ module ipr_refs
   always_comb begin
     if (block_column_later) begin
       above_first = snapshot[1];
-    end else if (state == ST_READ_EVAL) begin
+    end else if (read_stage) begin
       above_first = above_bundle[1];
     end else begin
       above_first = top_at_0[block.x[6:2]];
     end
 
     left_first = block_row_later ? snapshot[1] : left_at_0[block.y[6:2]];
-    above_fill_raw = state == ST_READ_EVAL ? above_at_4[block.avail_above[6:2] - 5'd1] : top_at_3[block_above_fill_index];
+    above_fill_raw = read_stage ? above_at_4[block.avail_above[6:2] - 5'd1] : top_at_3[block_above_fill_index];
     left_fill_raw = left_at_3[block_left_fill_index];
 
     if (block_later) begin
       corner_raw = snapshot[0];
-    end else if (state == ST_READ_EVAL && !block_at_left) begin
+    end else if (read_stage && !block_at_left) begin
       corner_raw = above_bundle[0];
     end else if (block_at_top) begin
       corner_raw = held_corner;
@@ -576,7 +842,21 @@ module ipr_refs
     end
   end
 
-  assign stage_load = (state == ST_EVAL && !block_new_ctu && block.kind != KIND_EXT && !block_line_read) || state == ST_READ_EVAL;
+  // The origin block's corner is the held corner, and the corner of a block lower on the left
+  // edge comes from the left-CTU copy, so each waits until that is taken for its CTU.
+  assign needs_held = !block_later && block_at_top && block_at_left && block.avail_corner;
+  assign needs_copy = !block_later && !block_at_top && block_at_left && block.avail_corner;
+  assign build_hold = (needs_held && !corner_ready) || (needs_copy && !copy_ready);
+
+  // A MIP block taken before its last pair arrives builds its stage in that pair's cycle when the
+  // stage reads nothing of the pair. The first pair holds the corner, and the first sample too
+  // unless the corner ends its pair (shift 5). The fill is not used when all W samples above are
+  // available.
+  assign early_stage = state == ST_READ_DRAIN && !prefetched && block.kind == KIND_MIP
+                       && block.avail_above >= block.ref_w && read_data_pair > (read_shift == 3'd5 ? 3'd1 : 3'd0);
+  assign read_stage = state == ST_READ_EVAL || early_stage;
+  assign stage_load = ((state == ST_EVAL && !block_new_ctu && block.kind != KIND_EXT && (!block_line_read || above_from_store)
+                        && !prefetched) || read_stage) && !build_hold;
 
   ipr_clock_gate u_gate_stage (
     .clk     (gclk),
@@ -594,31 +874,24 @@ module ipr_refs
     stage_above_length <= above_length_next;
     stage_left_length <= left_length_next;
     stage_above_snapshot <= block_column_later;
-    stage_above_own <= state == ST_READ_EVAL;
+    stage_above_own <= read_stage;
+    stage_above_rotated <= above_units_next != 6'd0 && !block_column_later && !read_stage;
     stage_left_snapshot <= block_row_later;
   end
 
   // ROTATION AMOUNTS
-  // Registered for the fanout into the rotators. The above amount also steps through the
-  // word pairs of the CTU write-back, pair a starting at sample 24a.
+  // Registered for the fanout into the rotators. The CTU write has an amount of its own, pair a
+  // starting at sample 24a, and write_turn picks it in the cycles of the write.
   always_ff @(posedge gclk) begin
-    if (state == ST_CTU_START) begin
-      pair_addr <= last_addr;
-      above_amount <= 5'(last_addr * 8'd6);
-    end else if (state == ST_CTU_WRITE) begin
-      pair_addr <= pair_addr - 8'd1;
-      above_amount <= above_amount - 5'd6;
-    end else if (stage_load) begin
-      above_amount <= block.x[6:2];
-    end
     if (stage_load) begin
+      above_amount <= block.x[6:2];
       left_amount <= block.y[6:2];
     end
   end
 
   ipr_refs_rotate u_rotate_above (
     .line_in  (top_line),
-    .amount   (above_amount),
+    .amount   (write_turn ? write_amount : above_amount),
     .line_out (above_rotated)
   );
 
@@ -849,11 +1122,18 @@ module ipr_refs
   assign snapshot = {snapshot_high, snapshot_low};
 
   // CONTROL
-  // pblk_ready is registered from the next state.
+  // pblk_ready is registered from the next state. A block loaded ahead of its take is also
+  // taken while its above row is read.
   state_t next_state;
   logic   bundle_valid_next;
+  logic   fire_next;
+  logic   rotated_next;
 
   assign bundle_valid_next = fire || (bundle_valid && !bundle_take);
+  assign fire_next = next_state == ST_BUILD && !bundle_valid_next;
+  assign rotated_next = stage_load ? above_units_next != 6'd0 && !block_column_later && !read_stage
+                                   : stage_above_rotated;
+  assign steal_next = fire_next && rotated_next;
 
   always_ff @(posedge gclk) begin
     if (rst) begin
@@ -861,7 +1141,8 @@ module ipr_refs
       pblk_ready <= 1'b0;
     end else begin
       state <= next_state;
-      pblk_ready <= next_state == ST_IDLE || next_state == ST_READ_WAIT || (next_state == ST_BUILD && !bundle_valid_next);
+      pblk_ready <= next_state == ST_IDLE || next_state == ST_READ_WAIT || (next_state == ST_BUILD && !bundle_valid_next)
+                    || ((next_state == ST_READ || next_state == ST_READ_DRAIN) && prefetched && !take);
     end
   end
 
@@ -869,20 +1150,24 @@ module ipr_refs
     next_state = state;
     case (state)
       ST_IDLE: begin
-        if (take || prefetch) begin
+        if (read_direct) begin
+          next_state = ST_READ;
+        end else if (take || prefetch) begin
           next_state = ST_EVAL;
         end
       end
       ST_EVAL: begin
         if (block_new_ctu) begin
-          next_state = ST_CTU_PLAN;
+          next_state = ST_EVAL;                   // the CTU starts in this cycle or a later one
         end else if (block.kind == KIND_EXT) begin
-          next_state = ST_IDLE;
-        end else if (block_line_read) begin
-          if (!bundle_valid) begin
-            next_state = ST_READ_PLAN;
+          next_state = prefetched ? ST_READ_WAIT : ST_IDLE;
+        end else if (block_line_read && !above_from_store) begin
+          if (!read_hold) begin
+            next_state = ST_READ;
           end
-        end else begin
+        end else if (prefetched) begin
+          next_state = ST_READ_WAIT;
+        end else if (!build_hold) begin
           next_state = ST_BUILD;
         end
       end
@@ -893,52 +1178,31 @@ module ipr_refs
           next_state = ST_IDLE;
         end
       end
-      ST_CTU_PLAN: begin
-        next_state = ST_CTU_START;
-      end
-      ST_CTU_START: begin
-        if (finished_valid) begin
-          next_state = ST_CTU_READ;
-        end else if (corner_read) begin
-          next_state = ST_CORNER_READ;
-        end else begin
-          next_state = ST_EVAL;
-        end
-      end
-      ST_CTU_READ: begin
-        next_state = ST_CTU_WRITE;
-      end
-      ST_CTU_WRITE: begin
-        if (pair_addr == first_addr) begin
-          next_state = corner_read ? ST_CORNER_READ : ST_EVAL;
-        end else if (pair_addr - 8'd1 == first_addr && first_position != 5'd0) begin
-          next_state = ST_CTU_READ;
-        end
-      end
-      ST_CORNER_READ: begin
-        next_state = ST_CORNER_HOLD;
-      end
-      ST_CORNER_HOLD: begin
-        next_state = ST_EVAL;
-      end
-      ST_READ_PLAN: begin
-        next_state = ST_READ;
-      end
       ST_READ: begin
-        if (read_last) begin
+        if (read_issue && read_last) begin
           next_state = ST_READ_DRAIN;
         end
       end
       ST_READ_DRAIN: begin
-        next_state = prefetched ? ST_READ_WAIT : ST_READ_EVAL;
-      end
-      ST_READ_WAIT: begin
-        if (take) begin
+        if (prefetched && !take) begin
+          next_state = ST_READ_WAIT;
+        end else if (!early_stage) begin
+          next_state = ST_READ_EVAL;
+        end else if (!build_hold) begin
+          next_state = ST_BUILD;
+        end else begin
           next_state = ST_READ_EVAL;
         end
       end
+      ST_READ_WAIT: begin
+        if (take) begin
+          next_state = (block_line_read && !above_from_store) ? ST_READ_EVAL : ST_EVAL;
+        end
+      end
       ST_READ_EVAL: begin
-        next_state = ST_BUILD;
+        if (!build_hold) begin
+          next_state = ST_BUILD;
+        end
       end
       default: begin
         next_state = ST_IDLE;
@@ -947,51 +1211,99 @@ module ipr_refs
   end
 
   // ASSERTIONS
+  // Gates held open in scan shift load registers that these checks expect to hold, so they are
+  // off while scan_en is high.
   logic later_take;
 
   assign later_take = take && pblk.kind == KIND_ISP && !pblk.first_of_cu;
 
-  // no write-back reaches the top line while the finished CTU goes to the line buffer
-  property ctu_write_quiet;
-    @(posedge clk) disable iff (rst)
-      (state == ST_CTU_PLAN || state == ST_CTU_START || state == ST_CTU_READ || state == ST_CTU_WRITE) |-> !wb_valid;
+  // A write-back beat never replaces a top-line column of the finished CTU whose pair is not yet
+  // in the line buffer. A pair written at the same edge reads the column before the beat.
+  logic [12:0] unwritten_position;
+  logic [7:0]  unwritten_low;
+  logic [7:0]  finished_high;
+  logic [3:0]  beat_columns;
+
+  always_comb begin
+    logic [12:0] pair_start;
+    pair_start = 13'({5'd0, write_addr} + {12'd0, write_turn}) * 13'd24;
+    unwritten_position = pair_start > {1'b0, finished_x0} ? pair_start : {1'b0, finished_x0};
+    unwritten_low = 8'({1'b0, finished_x0[6:0]} + 8'(unwritten_position - {1'b0, finished_x0}));
+    finished_high = 8'({1'b0, finished_x0[6:0]} + (8'd1 << finished_log2) - 8'd1);
+    case (wb.shape)
+      SHAPE_8X1: beat_columns = 4'd8;
+      SHAPE_4X2: beat_columns = 4'd4;
+      SHAPE_2X4: beat_columns = 4'd2;
+      default:   beat_columns = 4'd1;
+    endcase
+  end
+
+  property line_write_ahead;
+    @(posedge clk) disable iff (rst || scan_en)
+      (wb_valid && line_state == LINE_WRITE) |->
+        ({1'b0, wb.x[6:0]} > finished_high || {1'b0, wb.x[6:0]} + {4'd0, beat_columns} <= unwritten_low);
   endproperty
 
-  assert property (ctu_write_quiet);
+  assert property (line_write_ahead);
 
-  // every write-back beat lies in the CTU in progress, so none of the finished CTU comes late
+  // Nothing is written back between the finished CTU's last beat and the start of its write.
+  property quiet_before_write;
+    @(posedge clk) disable iff (rst || scan_en)
+      retired_pending |-> !wb_valid;
+  endproperty
+
+  assert property (quiet_before_write);
+
+  // Every write-back beat lies in the CTU in progress or in the finished one, and one of the
+  // finished CTU never comes once the write of its line has started.
   logic [11:0] ctu_mask;
+  logic [11:0] finished_mask;
+  logic        in_finished;
 
   assign ctu_mask = (12'd1 << ctu_log2) - 12'd1;
+  assign finished_mask = (12'd1 << finished_log2) - 12'd1;
+  assign in_finished = finished_valid && (wb.x & ~finished_mask) == finished_x0 && (wb.y & ~finished_mask) == finished_y0;
 
   property write_back_in_ctu;
-    @(posedge clk) disable iff (rst)
-      (wb_valid && ctu_valid) |-> ((wb.x & ~ctu_mask) == ctu_x0 && (wb.y & ~ctu_mask) == ctu_y0);
+    @(posedge clk) disable iff (rst || scan_en)
+      (wb_valid && ctu_valid) |-> (((wb.x & ~ctu_mask) == ctu_x0 && (wb.y & ~ctu_mask) == ctu_y0)
+                                   || (in_finished && line_state == LINE_ARMED));
   endproperty
 
   assert property (write_back_in_ctu);
 
-  // the block taken after a line-buffer read ahead of its take is the one that was read for
+  // ctu_retiring comes once for each CTU start and never while its write runs
+  property retiring_once;
+    @(posedge clk) disable iff (rst || scan_en)
+      ctu_retiring |-> (!retired_pending && line_state != LINE_WRITE && line_state != LINE_CORNER
+                        && line_state != LINE_HOLD);
+  endproperty
+
+  assert property (retiring_once);
+
+  // the block taken after it was loaded ahead of its take is the one that was loaded
   property prefetch_matches;
-    @(posedge clk) disable iff (rst)
-      (take && state == ST_READ_WAIT) |-> (pblk.x == block.x && pblk.y == block.y && pblk.kind == block.kind
-                                           && pblk.log2w == block.log2w && pblk.avail_above == block.avail_above
-                                           && pblk.avail_corner == block.avail_corner && !pblk_new_ctu);
+    @(posedge clk) disable iff (rst || scan_en)
+      (take && prefetched) |-> (pblk.x == block.x && pblk.y == block.y && pblk.kind == block.kind
+                                && pblk.log2w == block.log2w && pblk.avail_above == block.avail_above
+                                && pblk.avail_corner == block.avail_corner && !pblk_new_ctu);
   endproperty
 
   assert property (prefetch_matches);
 
-  // later ISP blocks meet the turnaround budget: bundle set at the second edge after the take
+  // Later ISP blocks meet the turnaround budget: bundle set at the second edge after the take.
+  // Reset must stay low from the take on, since it clears the bundle.
   property later_isp_budget;
-    @(posedge clk) disable iff (rst)
-      ($past(later_take, 3) && !$past(rst, 1) && !$past(rst, 2)) |-> (bundle_valid && bundle_pblk == $past(pblk, 3));
+    @(posedge clk) disable iff (rst || scan_en)
+      ($past(later_take, 3) && !$past(rst, 3) && !$past(rst, 2) && !$past(rst, 1))
+        |-> (bundle_valid && bundle_pblk == $past(pblk, 3));
   endproperty
 
   assert property (later_isp_budget);
 
   // availability in whole 4-sample units on the sides built from the store
   property store_sides_in_units;
-    @(posedge clk) disable iff (rst)
+    @(posedge clk) disable iff (rst || scan_en)
       (take && pblk.kind != KIND_EXT) |->
         ((pblk.first_of_cu || !pblk.isp_vertical || pblk.avail_left[1:0] == 2'd0) &&
          (pblk.first_of_cu || pblk.isp_vertical || pblk.avail_above[1:0] == 2'd0) &&
@@ -1008,7 +1320,7 @@ module ipr_refs
   assign y_align_mask = (12'd1 << (pblk.cu_log2h > 3'd3 ? pblk.cu_log2h - 3'd1 : 3'd2)) - 12'd1;
 
   property store_sides_aligned;
-    @(posedge clk) disable iff (rst)
+    @(posedge clk) disable iff (rst || scan_en)
       (take && pblk.kind != KIND_EXT) |->
         ((!pblk.first_of_cu && pblk.isp_vertical) || (pblk.x & x_align_mask) == 12'd0) &&
         ((!pblk.first_of_cu && !pblk.isp_vertical) || (pblk.y & y_align_mask) == 12'd0);
@@ -1019,9 +1331,11 @@ module ipr_refs
   // Write-back beats open only the store's gate, so every other load in refs must come with the
   // unit gate's enable.
   property unit_clock_covers_loads;
-    @(posedge clk) disable iff (rst)
-      !unit_en |-> (next_state == state && !take && !prefetch && !ctu_event && !ctu_plan && !held_en && !stage_load
-                    && !fire && !read_data_valid && snapshot_pending == 5'd0 && !line_ce0 && !line_ce1);
+    @(posedge clk) disable iff (rst || scan_en)
+      !unit_en |-> (next_state == state && line_state_next == line_state && !take && !prefetch && !ctu_event
+                    && !ctu_plan && !held_en && !stage_load && !fire && !read_data_valid && snapshot_pending == 5'd0
+                    && !line_ce0 && !line_ce1 && !write_turn && !retired_q && !last_read_q && !first_read_q
+                    && !ctu_flushed);
   endproperty
 
   assert property (unit_clock_covers_loads);
@@ -1029,7 +1343,7 @@ module ipr_refs
   // The snapshot has finished its shift before the next sub-partition arrives, since that
   // waits for the write-back of the one before.
   property snapshot_settled;
-    @(posedge clk) disable iff (rst)
+    @(posedge clk) disable iff (rst || scan_en)
       (state == ST_EVAL && block_later) |-> snapshot_pending == 5'd0;
   endproperty
 

@@ -17,7 +17,7 @@ module huanuco_ipr_tb;
 
   // Half the full load's sample rate. The workload run fails when its measured rate moves more
   // than RATE_TOLERANCE from twice this pace, and the partial run when it runs above the pace.
-  localparam real PARTIAL_SAMPLES_PER_NS = 2.199;
+  localparam real PARTIAL_SAMPLES_PER_NS = 2.336;
   localparam real RATE_TOLERANCE = 0.01;
 
   // PORTS
