@@ -200,6 +200,8 @@ Timing at the ports
 - With inputs always offered and ``rec_out_ready`` high, ``rec_out`` carries a
   beat every cycle inside a non-ISP CU 8 or more wide and inside an ISP
   sub-partition 8 or more wide.
+- Over a stream of CUs 8 or more wide that do not read the CU just ahead, CTU
+  starts included, ``rec_out`` carries 8 samples a cycle.
 
 Reset
 -----
