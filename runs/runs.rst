@@ -459,3 +459,13 @@ at FF, functional mode unless noted).
      - 0
      - 18,743 um2 (cells without taps and fill)
      - Release 1.2, commit f52a9b7: SIGNOFF PASS, 28 groups; full 8.454, partial 5.520 (65.3%), idle 0.459 mW; clock 2.402 against 2.822 mW in the partial load (-14.9%); an earlier build of 56b1737 failed one slew pin after the recovery stage, which now keeps its loads a fifth under the limit
+   * - `045 <045_recovery_side_inputs.rst>`__
+     - c9dc594
+     - final, sign-off
+     - +4.9 ps
+     - 0
+     - +8.1 ps
+     - none
+     - 0
+     - 18,998 um2 (cells without taps and fill)
+     - First build on a new machine stopped in the recovery stage (setup 6.1 to 4.4 ps) from a swapped cell on a side input of the worst path; the stage now watches its loads' outputs too. Sign-off passes every group but record
