@@ -88,6 +88,8 @@ module huanuco_ipr_tb;
   bit cmd_taken_now;
   bit res_taken_now;
   bit restart_offers;
+  int hold_command;                             // first command beat not offered, -1 for none
+  int hold_residual;                            // first residual beat not offered, -1 for none
   logic [114:0] held_outputs;
 
   // MONITOR
@@ -195,7 +197,7 @@ module huanuco_ipr_tb;
       cmd_in_valid = 1'b0;
       if (cmd_gap > 0) begin
         cmd_gap--;
-      end else if (cmd_taken < stream.commands.size()) begin
+      end else if (cmd_taken < stream.commands.size() && (hold_command < 0 || cmd_taken < hold_command)) begin
         cmd_in_valid = 1'b1;
         cmd_in_data = stream.commands[cmd_taken];
       end
@@ -211,7 +213,8 @@ module huanuco_ipr_tb;
       res_in_valid = 1'b0;
       if (res_gap > 0) begin
         res_gap--;
-      end else if (res_taken < stream.residuals.size() && (res_mode != PACED || res_credit >= 1.0)) begin
+      end else if (res_taken < stream.residuals.size() && (res_mode != PACED || res_credit >= 1.0)
+                   && (hold_residual < 0 || res_taken < hold_residual)) begin
         res_in_valid = 1'b1;
         res_in_data = stream.residuals[res_taken];
       end
@@ -253,6 +256,8 @@ module huanuco_ipr_tb;
     res_credit = 0.0;
     head_valid = 0;
     drop_block = -1;
+    hold_command = -1;
+    hold_residual = -1;
     restart_offers = 1;
   endfunction
 
@@ -563,6 +568,8 @@ module huanuco_ipr_tb;
     cmd_taken_now = 0;
     res_taken_now = 0;
     restart_offers = 0;
+    hold_command = -1;
+    hold_residual = -1;
     cycle = 0;
     errors = 0;
     reset_seen = 0;
@@ -1435,13 +1442,13 @@ module huanuco_ipr_tb;
         int x = leaves[i].x;
         int y = leaves[i].y;
         if (leaves[i].pinned && y == size && leaves[i].w == 32) begin
-          stream.emit(strip_leaf(EXT, x, y, 4, 8, -1, -1));
-          stream.emit(strip_leaf(EXT, x + 4, y, 4, 4, -1, -1));
+          stream.emit(directed_leaf(EXT, x, y, 4, 8, -1, -1));
+          stream.emit(directed_leaf(EXT, x + 4, y, 4, 4, -1, -1));
           stream.repeat_config();
-          stream.emit(strip_leaf(EXT, x + 4, y + 4, 4, 4, -1, -1));
+          stream.emit(directed_leaf(EXT, x + 4, y + 4, 4, 4, -1, -1));
           strip.push_back(stream.cus.size());
-          stream.emit(strip_leaf(MIP, x + 8, y, 16, 8, 2, 8));
-          stream.emit(strip_leaf(EXT, x + 24, y, 8, 8, -1, -1));
+          stream.emit(directed_leaf(MIP, x + 8, y, 16, 8, 2, 8));
+          stream.emit(directed_leaf(EXT, x + 24, y, 8, 8, -1, -1));
         end else begin
           stream.emit(leaves[i]);
         end
@@ -1462,15 +1469,16 @@ module huanuco_ipr_tb;
     print_figure("mip_loop_strip_max", mip_loop_strip_max);
   endtask
 
-  function automatic cu_spec_t strip_leaf(int kind, int x, int y, int w, int h, int left_cap, int above_cap);
+  function automatic cu_spec_t directed_leaf(int kind, int x, int y, int w, int h, int left_cap = -1, int above_cap = -1,
+                                             int mode = -1, bit transpose = 0);
     cu_spec_t spec;
     spec.kind = kind;
     spec.x = x;
     spec.y = y;
     spec.w = w;
     spec.h = h;
-    spec.mode = -1;
-    spec.transpose = 0;
+    spec.mode = mode;
+    spec.transpose = transpose;
     spec.vertical = 0;
     spec.left_cap = left_cap;
     spec.above_cap = above_cap;
@@ -1478,13 +1486,506 @@ module huanuco_ipr_tb;
     return stream.finish_leaf(spec);
   endfunction
 
+  // DIRECTED CASES OF THE DESIGN REVIEW
+
+  // z-order position of 16x16 area q of a 64x64 CTU
+  function automatic int area_x(int q);
+    return 16 * ((q & 1) | ((q >> 2) & 1) << 1);
+  endfunction
+
+  function automatic int area_y(int q);
+    return 16 * (((q >> 1) & 1) | ((q >> 3) & 1) << 1);
+  endfunction
+
+  // Sets every sample of the residual beats of an EXTERNAL CU 8 wide, one beat a row.
+  function automatic void flat_rows(int cu, int first_row, int rows, int value);
+    for (int k = stream.cus[cu].first_beat; k < stream.cus[cu].first_beat + stream.cus[cu].beats; k++)
+      if (stream.tags[k].y >= first_row && stream.tags[k].y < first_row + rows)
+        for (int i = 0; i < 8; i++) stream.residuals[k][16 * i +: 16] = 16'(value);
+  endfunction
+
+  // Splits a node down to the four 4x4 EXTERNAL CUs at its bottom-right corner, with a CONFIG
+  // packet that repeats the current values ahead of the last one.
+  function automatic void emit_toward_corner(int x, int y, int w, int h);
+    while (w > 8 || h > 8) begin
+      if (w >= h) begin
+        stream.emit(directed_leaf(EXT, x, y, w / 2, h));
+        x += w / 2;
+        w /= 2;
+      end else begin
+        stream.emit(directed_leaf(EXT, x, y, w, h / 2));
+        y += h / 2;
+        h /= 2;
+      end
+    end
+    stream.emit(directed_leaf(EXT, x, y, 4, 4));
+    stream.emit(directed_leaf(EXT, x + 4, y, 4, 4));
+    stream.emit(directed_leaf(EXT, x, y + 4, 4, 4));
+    stream.repeat_config();
+    stream.emit(directed_leaf(EXT, x + 4, y + 4, 4, 4));
+  endfunction
+
+  // Loop of a directed MIP CU that reads the CU ahead, checked against the interface limit
+  function automatic int directed_loop(int index, string what, bit starts_ctu);
+    cu_record_t cu = stream.cus[index];
+    int loop = beat_turn(cu.first_beat);
+    if (cu.spec.kind != MIP || !cu.reads_previous || cu.after_packet || cu.new_ctu != starts_ctu)
+      fail($sformatf("%s: the %0dx%0d MIP CU at (%0d,%0d) does not read the CU ahead as planned", what, cu.spec.w, cu.spec.h,
+                     cu.spec.x, cu.spec.y));
+    if (loop > MIP_LOOP)
+      fail($sformatf("%s: MIP loop of %0d cycles for the %0dx%0d CU at (%0d,%0d), limit %0d", what, loop, cu.spec.w, cu.spec.h,
+                     cu.spec.x, cu.spec.y, MIP_LOOP));
+    return loop;
+  endfunction
+
+  // Back-to-back 8x8 and 8x4 MIP CUs beside an EXTERNAL CU whose left column steps between 100
+  // and 900 at the boundary of the two (review M1). The second CU moves into the upsampler at the
+  // issue of the first one's last beat, whose left sample must still be the first CU's.
+  task automatic budget_left_sample();
+    int first[$];
+    int overlapped = 0;
+    scenario_open();
+    for (int s = 0; s < 2; s++) begin
+      int h = s == 0 ? 8 : 4;
+      stream.configure(s == 0 ? 128 : 64, 64, 6);
+      if (s == 0) stream.load_all_weights(1);
+      for (int g = 0; g < 32; g++) begin
+        int x = s == 0 ? 64 * (g / 16) + area_x(g % 16) : area_x(g / 2);
+        int y = s == 0 ? area_y(g % 16) : area_y(g / 2) + 8 * (g % 2);
+        int upper = g < 16 ? 100 : 900;
+        int external = stream.cus.size();
+        stream.emit(directed_leaf(EXT, x, y, 8, 2 * h));
+        flat_rows(external, y, h, upper);
+        flat_rows(external, y + h, h, 1000 - upper);
+        first.push_back(stream.cus.size());
+        stream.emit(directed_leaf(MIP, x + 8, y, 8, h, 2, 0, g % 8, (g / 8) % 2));
+        stream.emit(directed_leaf(MIP, x + 8, y + h, 8, h, 2, 0, g % 8, (g / 8) % 2));
+      end
+    end
+    scenario_go();
+    foreach (first[i]) begin
+      cu_record_t upper = stream.cus[first[i]];
+      cu_record_t lower = stream.cus[first[i] + 1];
+      if (upper.avail_left < upper.spec.h / 4 || lower.avail_left < lower.spec.h / 4 || upper.avail_above != 0
+          || lower.avail_above != 0)
+        fail($sformatf("the MIP pair at (%0d,%0d) does not read its left column alone", upper.spec.x, upper.spec.y));
+      if (head_edge[lower.first_beat] == head_edge[lower.first_beat - 1] + 1) overlapped++;
+    end
+    print_figure("mip_left_pairs_back_to_back", overlapped);
+    if (overlapped == 0) fail("no MIP CU of the left-sample pairs followed the CU ahead without a gap");
+  endtask
+
+  // 16x16 areas of a 64x64 CTU, each a 16x8 and then four 8x4 MIP CUs with no neighbour (review M2)
+  task automatic budget_mip_mixed();
+    int last[16];
+    real rate;
+    scenario_open();
+    stream.configure(64, 64, 6);
+    stream.load_all_weights(1);
+    stream.isolate = 1;
+    for (int q = 0; q < 16; q++) begin
+      int x = area_x(q);
+      int y = area_y(q);
+      stream.emit(directed_leaf(MIP, x, y, 16, 8, -1, -1, -1, q % 2));
+      stream.emit(directed_leaf(MIP, x, y + 8, 8, 4, -1, -1, -1, q % 2));
+      stream.emit(directed_leaf(MIP, x, y + 12, 8, 4, -1, -1, -1, q % 2));
+      stream.emit(directed_leaf(MIP, x + 8, y + 8, 8, 4, -1, -1, -1, q % 2));
+      stream.emit(directed_leaf(MIP, x + 8, y + 12, 8, 4, -1, -1, -1, q % 2));
+      last[q] = stream.cus.size() - 1;
+    end
+    scenario_go();
+    rate = rate_over(last[0], last[15]) * 5.0;
+    if (rate < 0) fail("the mixed MIP areas were not measured");
+    print_figure("mip_mixed_cycles_per_area", rate);
+    if (rate > 32.0) fail($sformatf("mixed MIP areas take %0.2f cycles an area, limit 32", rate));
+  endtask
+
+  // Random tree of MIP CUs 8x4, 8x8, 16x4, 16x8, 8x16, 16x16 and 32x4 over one CTU. The nodes
+  // wait on a stack in decoding order, because the simulator's C++ output rejects recursion here.
+  function automatic void plan_small(int x0, int y0, int size, ref cu_spec_t leaves[$]);
+    cu_spec_t nodes[$];
+    cu_spec_t root;
+    root.x = x0;
+    root.y = y0;
+    root.w = size;
+    root.h = size;
+    nodes.push_back(root);
+    while (nodes.size() != 0) begin
+      cu_spec_t node = nodes.pop_front();
+      int x = node.x;
+      int y = node.y;
+      int w = node.w;
+      int h = node.h;
+      bit leaf = (w == 8 || w == 16) && h <= 16 || (w == 32 && h == 4);
+      int choices[$];
+      if (leaf) choices = '{LEAF, LEAF, LEAF};
+      if (h >= 8) choices.push_back(BTH);
+      if (w >= 16) choices.push_back(BTV);
+      if (w == h && w >= 16) choices.push_back(QT);
+      case (choices[stream.rng.range(0, choices.size() - 1)])
+        LEAF: leaves.push_back(stream.make_leaf(x, y, w, h, MIP));
+        BTH: begin
+          node.h = h / 2;
+          node.y = y + h / 2;
+          nodes.push_front(node);
+          node.y = y;
+          nodes.push_front(node);
+        end
+        BTV: begin
+          node.w = w / 2;
+          node.x = x + w / 2;
+          nodes.push_front(node);
+          node.x = x;
+          nodes.push_front(node);
+        end
+        default: begin
+          node.w = w / 2;
+          node.h = h / 2;
+          for (int k = 3; k >= 0; k--) begin
+            node.x = x + (k % 2) * w / 2;
+            node.y = y + (k / 2) * h / 2;
+            nodes.push_front(node);
+          end
+        end
+      endcase
+    end
+  endfunction
+
+  // A random stream of MIP CUs 8 or more wide with no neighbour across CTU starts of 32 and 64
+  // (requirements, 8 samples per cycle). Each picture is measured on its own, because the CONFIG
+  // packet between them waits for the pipe to drain.
+  task automatic budget_mip_mixed_random();
+    int shapes[7][2] = '{'{8, 4}, '{8, 8}, '{16, 4}, '{16, 8}, '{8, 16}, '{16, 16}, '{32, 4}};
+    int first[2];
+    int last[2];
+    int seen[7] = '{0, 0, 0, 0, 0, 0, 0};
+    real worst = 1.0e9;
+    scenario_open();
+    stream.load_all_weights(1);
+    stream.isolate = 1;
+    for (int p = 0; p < 2; p++) begin
+      cu_spec_t leaves[$];
+      int size = 32 << p;
+      stream.configure(128, 64 * (p + 1), 5 + p);
+      for (int cy = 0; cy < 64 * (p + 1); cy += size)
+        for (int cx = 0; cx < 128; cx += size) plan_small(cx, cy, size, leaves);
+      first[p] = stream.cus.size();
+      emit_list(leaves);
+      last[p] = stream.cus.size() - 1;
+      foreach (leaves[i])
+        foreach (shapes[s]) if (leaves[i].w == shapes[s][0] && leaves[i].h == shapes[s][1]) seen[s]++;
+    end
+    scenario_go();
+    foreach (shapes[s])
+      if (seen[s] == 0) fail($sformatf("the random MIP stream has no %0dx%0d CU", shapes[s][0], shapes[s][1]));
+    for (int p = 0; p < 2; p++) begin
+      int samples = 0;
+      int cycles_taken;
+      real rate;
+      for (int c = first[p] + 1; c <= last[p]; c++) samples += stream.cus[c].spec.w * stream.cus[c].spec.h;
+      if (!cu_done.exists(first[p]) || !cu_done.exists(last[p])) begin
+        fail("the random MIP stream was not measured");
+        continue;
+      end
+      cycles_taken = cu_done[last[p]] - cu_done[first[p]];
+      rate = real'(samples) / real'(cycles_taken);
+      if (rate < worst) worst = rate;
+      if (cycles_taken * 8 > samples)
+        fail($sformatf("the random MIP stream over CTUs of %0d takes %0d cycles for %0d samples, limit %0d", 32 << p,
+                       cycles_taken, samples, samples / 8));
+    end
+    print_figure("mip_mixed_random_samples_per_cycle", worst);
+  endtask
+
+  // Columns of eight 8x4 MIP CUs, each reading only its own rows of an EXTERNAL 8x32 CU on its
+  // left, so that their jobs run back to back with a different pTemp[0] each (review M3)
+  task automatic budget_ptemp();
+    int stride = 0;
+    scenario_open();
+    stream.configure(64, 64, 6);
+    stream.load_all_weights(1);
+    for (int n = 0; n < 8; n++) begin
+      int x = 32 * ((n / 2) % 2) + 16 * (n % 2);
+      int y = 32 * (n / 4);
+      stream.emit(directed_leaf(EXT, x, y, 8, 32));
+      for (int k = 0; k < 8; k++) stream.emit(directed_leaf(MIP, x + 8, y + 4 * k, 8, 4, 1, 0, (n + k) % 8, k % 2));
+    end
+    scenario_go();
+    foreach (stream.cus[c])
+      if (c > 0 && stream.cus[c].spec.kind == MIP && stream.cus[c - 1].spec.kind == MIP
+          && head_edge[stream.cus[c].first_beat] - head_edge[stream.cus[c - 1].first_beat] == 4)
+        stride++;
+    print_figure("mip8x4_jobs_back_to_back", stride);
+    if (stride == 0) fail("no 8x4 MIP CU of the pTemp[0] columns followed the one ahead by 4 cycles");
+  endtask
+
+  // Resets of 1 to 5 edges, each in the middle of MIP traffic and followed by a weight load and
+  // a MIP CU as the first CU (review M4). The first MIP bundle after each reset must be taken.
+  task automatic budget_mip_reset();
+    scenario_open();
+    for (int length = 1; length <= 5; length++) begin
+      int start;
+      int first_mip;
+      if (length > 1) begin
+        reset_block();
+        stream.defaults();
+      end
+      stream.configure(32, 32, 5);
+      stream.load_all_weights(1);
+      stream.force_kind = MIP;
+      stream.pin(MIP, 0, 0, 16, 16);
+      first_mip = stream.cus.size();
+      stream.fill_picture();
+      release_reset(scenario_running ? length : 4);
+      scenario_running = 1;
+      if (length == 5) break;
+      start = cycle;
+      while (out_taken < stream.cus[first_mip].beats + 4 && cycle - start < 3000) cycles(1);
+      if (out_taken < stream.cus[first_mip].beats + 4)
+        fail($sformatf("the first MIP CU after a reset of %0d edges did not come out", length));
+    end
+    end_of_run();
+  endtask
+
+  // 96x64 pictures of 32 CTUs with the pipe idle, or drained by a CONFIG packet, before the first
+  // CU of CTU (2,0). CTU row 1 holds one 32x32 MIP CU a CTU, reading the straddling words of the
+  // line buffer and, from CTU (1,1) on, the CU ahead (review T1).
+  task automatic budget_ctu_idle();
+    int hold_at[2];
+    int hold_beat[2];
+    int loops[$];
+    int worst = 0;
+    scenario_open();
+    for (int p = 0; p < 2; p++) begin
+      cu_spec_t leaves[$];
+      stream.configure(96, 64, 5);
+      if (p == 0) stream.load_all_weights(1);
+      for (int c = 0; c < 3; c++) stream.pin(MIP, 32 * c, 32, 32, 32);
+      stream.plan_picture(leaves);
+      hold_at[p] = -1;
+      foreach (leaves[i]) begin
+        if (leaves[i].x == 64 && leaves[i].y == 0) begin
+          if (p == 0) begin
+            hold_at[p] = stream.commands.size();
+            hold_beat[p] = stream.residuals.size();
+          end else begin
+            stream.repeat_config();
+          end
+        end
+        if (leaves[i].pinned && leaves[i].x > 0) loops.push_back(stream.cus.size());
+        stream.emit(leaves[i]);
+      end
+    end
+    if (hold_at[0] < 0) fail("CTU (2,0) has no CU at its origin");
+    hold_command = hold_at[0];
+    hold_residual = hold_beat[0];
+    release_reset(scenario_running ? 2 : 4);
+    scenario_running = 1;
+    while (out_taken < hold_beat[0] || cmd_taken < hold_at[0]) cycles(1);
+    cycles(24);
+    hold_command = -1;
+    hold_residual = -1;
+    end_of_run();
+    foreach (loops[i]) begin
+      int loop = directed_loop(loops[i], "CTU start after an idle pipe", 1);
+      if (loop > worst) worst = loop;
+    end
+    print_figure("mip_loop_idle_max", worst);
+  endtask
+
+  // CTU starts at every alignment to the line-buffer word pairs, 16 samples past a pair among
+  // them (x0 = 64 for 32 and 64 CTUs, 256 for 128). The first CTU row streams 16x16 MIP CUs with
+  // no neighbour, the second (32 and 64) reads every neighbour but the CU ahead, and the last row
+  // reads every finished column (review T2).
+  task automatic budget_ctu_align();
+    int widths[3] = '{128, 192, 384};
+    int rows_first[3][2];
+    int rows_last[3][2];
+    scenario_open();
+    for (int s = 0; s < 3; s++) begin
+      cu_spec_t leaves[$];
+      int size = 32 << s;
+      int height = s == 2 ? size + 8 : 2 * size + 16;
+      stream.configure(widths[s], height, 5 + s);
+      if (s == 0) stream.load_all_weights(1);
+      stream.force_kind = MIP;
+      stream.tile_log2 = 4;
+      stream.plan_picture(leaves);
+      for (int r = 0; r < 2; r++) rows_first[s][r] = -1;
+      foreach (leaves[i]) begin
+        int row = leaves[i].y / size;
+        stream.isolate = row == 0;
+        stream.hide_previous = row == 1 && s < 2;
+        if (row < 2 && rows_first[s][row] < 0) rows_first[s][row] = stream.cus.size();
+        if (row < 2) rows_last[s][row] = stream.cus.size();
+        stream.emit(leaves[i]);
+      end
+      stream.isolate = 0;
+      stream.hide_previous = 0;
+    end
+    scenario_go();
+    for (int s = 0; s < 3; s++) begin
+      real worst = 0.0;
+      for (int r = 0; r < (s == 2 ? 1 : 2); r++) begin
+        real rate = rate_over(rows_first[s][r], rows_last[s][r]);
+        if (rate < 0) fail($sformatf("CTU row %0d of the %0d CTUs was not measured", r, 32 << s));
+        if (rate > worst) worst = rate;
+        if (rate > 32.0)
+          fail($sformatf("16x16 MIP CUs take %0.2f cycles a CU over CTU row %0d of %0d CTUs, limit 32", rate, r, 32 << s));
+      end
+      print_figure($sformatf("ctu_align%0d_cycles_per_cu", 32 << s), worst);
+    end
+  endtask
+
+  // Pictures one CTU wide, 32x96 and 64x192, with a MIP CU the size of the CTU at the origin of
+  // every CTU after the first. Each reads the CU ahead through the finished CTU's bottom row (review T3).
+  task automatic budget_one_ctu();
+    int loops[$];
+    int worst = 0;
+    scenario_open();
+    for (int s = 0; s < 2; s++) begin
+      int size = 32 << s;
+      stream.configure(size, 3 * size, 5 + s);
+      if (s == 0) stream.load_all_weights(1);
+      stream.pin(MIP, 0, size, size, size);
+      stream.pin(MIP, 0, 2 * size, size, size);
+      stream.fill_picture();
+      loops.push_back(stream.cus.size() - 2);
+      loops.push_back(stream.cus.size() - 1);
+    end
+    scenario_go();
+    foreach (loops[i]) begin
+      int loop = directed_loop(loops[i], "picture one CTU wide", 1);
+      if (loop > worst) worst = loop;
+    end
+    print_figure("mip_loop_one_ctu_max", worst);
+  endtask
+
+  // A CONFIG packet between the last two 4x4 CUs of a CTU, then a MIP CU the size of the CTU at the
+  // next CTU's origin reading the second one, in CTU rows 0 and 1, with 32 and 64 CTUs (review T4)
+  task automatic budget_ctu_config();
+    int loops[$];
+    int worst = 0;
+    scenario_open();
+    for (int s = 0; s < 2; s++) begin
+      cu_spec_t leaves[$];
+      int size = 32 << s;
+      stream.configure(2 * size, 2 * size, 5 + s);
+      if (s == 0) stream.load_all_weights(1);
+      for (int r = 0; r < 2; r++) begin
+        stream.pin(EXT, size - 8, r * size + size - 8, 8, 8);
+        stream.pin(MIP, size, r * size, size, size);
+      end
+      stream.plan_picture(leaves);
+      if (stream.pins.size() != 0) fail("the pinned CUs of the CONFIG case do not fit the coding tree");
+      foreach (leaves[i]) begin
+        if (leaves[i].pinned && leaves[i].kind == EXT) begin
+          emit_toward_corner(leaves[i].x, leaves[i].y, 8, 8);
+        end else begin
+          if (leaves[i].pinned) loops.push_back(stream.cus.size());
+          stream.emit(leaves[i]);
+        end
+      end
+    end
+    scenario_go();
+    foreach (loops[i]) begin
+      int loop = directed_loop(loops[i], "CTU start after a CONFIG packet", 1);
+      if (loop > worst) worst = loop;
+    end
+    print_figure("mip_loop_config_max", worst);
+  endtask
+
+  // MIP CUs on the top edge of a CTU in the second row, each right after a 4x4 CU that follows a
+  // CONFIG packet, at three alignments of x - 1 to the line-buffer word pairs (review T5). The
+  // 64-wide ones sit in 128 CTUs and the others in 64 CTUs.
+  task automatic budget_top_edge();
+    int shapes[7][2] = '{'{64, 64}, '{64, 16}, '{32, 32}, '{32, 16}, '{32, 8}, '{16, 16}, '{16, 8}};
+    int loops[$];
+    int worst[4] = '{0, 0, 0, 0};              // 64x64, 64x16, 32 wide, 16 wide
+    scenario_open();
+    foreach (shapes[p]) begin
+      cu_spec_t leaves[$];
+      int w = shapes[p][0];
+      int h = shapes[p][1];
+      int size = w == 64 ? 128 : 64;
+      int width = (6 * w + size - 1) / size * size;
+      stream.configure(width, size + h, w == 64 ? 7 : 6);
+      if (p == 0) stream.load_all_weights(1);
+      stream.share = '{0, 0, 100};
+
+      // the MIP CU at x = (2c + 1) * w, so x mod 24 takes the values 0, 8 and 16
+      for (int c = 0; c < 3; c++) begin
+        stream.pin(EXT, 2 * c * w, size, w, h);
+        stream.pin(MIP, (2 * c + 1) * w, size, w, h, -1, -1, h / 4, w / 4);
+      end
+      stream.plan_picture(leaves);
+      if (stream.pins.size() != 0) fail("the pinned CUs of the top-edge case do not fit the coding tree");
+      foreach (leaves[i])
+        if (leaves[i].pinned && leaves[i].kind == EXT) begin
+          emit_toward_corner(leaves[i].x, leaves[i].y, leaves[i].w, leaves[i].h);
+        end else begin
+          if (leaves[i].pinned) loops.push_back(stream.cus.size());
+          stream.emit(leaves[i]);
+        end
+    end
+    scenario_go();
+    if (loops.size() != 21) fail($sformatf("%0d top-edge MIP CUs were planned, 21 expected", loops.size()));
+    foreach (loops[i]) begin
+      cu_record_t cu = stream.cus[loops[i]];
+      int loop = directed_loop(loops[i], "top edge after a CONFIG packet", 0);
+      int group = cu.spec.w == 64 ? (cu.spec.h == 64 ? 0 : 1) : cu.spec.w == 32 ? 2 : 3;
+      if (cu.avail_above != cu.spec.w / 4 || cu.avail_left != cu.spec.h / 4)
+        fail($sformatf("the %0dx%0d MIP CU at (%0d,%0d) has avail_left %0d and avail_above %0d", cu.spec.w, cu.spec.h, cu.spec.x,
+                       cu.spec.y, cu.avail_left, cu.avail_above));
+      if (loop > worst[group]) worst[group] = loop;
+    end
+    print_figure("mip_loop_top64x64_max", worst[0]);
+    print_figure("mip_loop_top64x16_max", worst[1]);
+    print_figure("mip_loop_top32_max", worst[2]);
+    print_figure("mip_loop_top16_max", worst[3]);
+  endtask
+
+  // 16x16 MIP CUs over 2x2 CTUs of 64, with no neighbour and then with every neighbour but the CU
+  // ahead, so that the CTU row start and the corner of CTU (1,1) come into play, and over two CTU
+  // rows of 128 with no neighbour (review T6)
+  task automatic budget_ctu_corner();
+    int first[3];
+    int last[3];
+    string names[3] = '{"corner_ctu64_cycles_per_cu", "corner_ctu64_neighbours_cycles_per_cu", "corner_ctu128_cycles_per_cu"};
+    scenario_open();
+    stream.load_all_weights(1);
+    stream.force_kind = MIP;
+    stream.tile_log2 = 4;
+    for (int p = 0; p < 3; p++) begin
+      stream.configure(p == 2 ? 256 : 128, p == 2 ? 144 : 128, p == 2 ? 7 : 6);
+      stream.isolate = p != 1;
+      stream.hide_previous = p == 1;
+      first[p] = stream.cus.size();
+      stream.fill_picture();
+      last[p] = stream.cus.size() - 1;
+    end
+    scenario_go();
+    for (int p = 0; p < 3; p++) void'(stream_rate(names[p], first[p], last[p], 32));
+  endtask
+
   task automatic run_budgets();
-    max_cycles = 120000;
+    max_cycles = 240000;
     if (scenario_wanted("turnaround")) budget_turnaround();
     if (scenario_wanted("mip_rate")) budget_mip_rate();
     if (scenario_wanted("stream_rate")) budget_stream_rate();
     if (scenario_wanted("ctu_loop")) budget_ctu_loop();
     if (scenario_wanted("strip")) budget_strip();
+    if (scenario_wanted("left_sample")) budget_left_sample();
+    if (scenario_wanted("mip_mixed")) budget_mip_mixed();
+    if (scenario_wanted("mip_mixed_random")) budget_mip_mixed_random();
+    if (scenario_wanted("ptemp")) budget_ptemp();
+    if (scenario_wanted("mip_reset")) budget_mip_reset();
+    if (scenario_wanted("ctu_idle")) budget_ctu_idle();
+    if (scenario_wanted("ctu_align")) budget_ctu_align();
+    if (scenario_wanted("one_ctu")) budget_one_ctu();
+    if (scenario_wanted("ctu_config")) budget_ctu_config();
+    if (scenario_wanted("top_edge")) budget_top_edge();
+    if (scenario_wanted("ctu_corner")) budget_ctu_corner();
     if (!scenario_running) fail($sformatf("no scenario of the budgets run is named %s", only_case));
     if (only_case == "") begin
       print_figure("isp_turnaround_max", turnaround_max);
