@@ -709,11 +709,11 @@ the specification and the RTL, and the bench runs that cover it.
        so the reload does not reach it. The specification now lists it and
        states that every value a beat reads after its issue travels with
        it, except band 0's top samples, which have their own rule.
-     - bench ``mip``, ``workload`` and ``backpressure`` against the model;
-       the directed case of this row is not in the bench yet
-     - pass at seeds 1 to 3; the directed case (8x8 and 8x4 CUs, 64
-       starts at a last beat) matches the model, and fails when the beat
-       takes the next block's left sample
+     - bench ``budgets`` case ``left_sample``: 64 back-to-back pairs of 8x8 and
+       8x4 MIP CUs beside an EXTERNAL column of 100 over 900 and the reverse,
+       every mode, against the model
+     - pass at seeds 1 to 3; fails with a sample 400 too high when the last
+       beat takes the next block's left sample
    * - M2
      - A 64x64 CTU of 16x16 areas, each a 16x8 and then four 8x4 MIP CUs, no
        neighbour available: with four slots taken in block order the 16x8
@@ -728,13 +728,13 @@ the specification and the RTL, and the bench runs that cover it.
        can lose after 4-wide ones is lost once after the engine has been
        empty, and the later first row made every 8x8 CU that isp_seq holds
        wait a cycle longer (8.25 cycles a CU in z-order).
-     - bench ``workload`` (``mip16_cycles_per_cu``), ``throughput`` and
-       ``mip``; the mixed stream of this row is not in the bench yet
-     - isp_seq held every CU whose above-left sample lay in a block in
-       flight, even with no neighbour available, which gave the row's case
-       6.2 samples a cycle; it now holds the corner only when it is
-       available, and 8x4 CUs in one CTU take 4.00 cycles a CU (bench
-       ``budgets``)
+     - bench ``budgets`` cases ``mip_mixed`` (16x16 areas of a 16x8 and four
+       8x4 CUs, at most 32 cycles an area) and ``mip_mixed_random`` (random MIP
+       trees of CUs 8 or more wide over 32 and 64 CTUs, 8 samples a cycle)
+     - pass at seeds 1 to 3: 32.00 cycles an area and 8.00 samples a cycle;
+       with the next job held until the reduced store is empty, 63.00 cycles an
+       area. isp_seq's hold on an unavailable corner, which had held 8x4 CUs to
+       6.02 cycles a CU, was taken out
    * - M3
      - Back-to-back 8x4 MIP jobs: ``ptemp0`` reloads at the edge at which the
        last step of the job ahead enters the sum stage, so a sum stage that
@@ -744,8 +744,10 @@ the specification and the RTL, and the bench runs that cover it.
      - ``offset`` loads at F + 4 from lane 0's copy of ``p`` and from
        ``ptemp0``, with ``64 * pTemp[0]`` folded in, so no stage after the
        multiply stage reads ``ptemp0``. The specification now says so.
-     - bench ``mip``, ``workload`` and ``backpressure`` against the model
-     - pass at seeds 1 to 3
+     - bench ``budgets`` case ``ptemp``: columns of 8x4 MIP CUs whose jobs run
+       back to back with differing pTemp[0], against the model
+     - pass at seeds 1 to 3 (56 jobs back to back); fails when the offset takes
+       mip_bdry's live pTemp[0]
    * - M4
      - The plan set ``mip_bundle_ready`` only for a block held in mip_bdry,
        so after reset the first MIP bundle would never be taken.
@@ -753,9 +755,10 @@ the specification and the RTL, and the bench runs that cover it.
      - ``mip_bundle_ready`` is set at every edge at which mip_bdry holds no
        block and has no job outstanding, including the first edge after the
        reset ends; ``rst`` stays in mip_bdry's unit enable.
-     - bench ``reset`` (MIP CUs follow the weight load after each of three
-       resets)
-     - pass at seeds 1 to 3
+     - bench ``budgets`` case ``mip_reset``: resets of 1 to 5 edges in MIP
+       traffic, each followed by a weight load and a 16x16 MIP CU
+     - pass at seeds 1 to 3; fails when mip_bundle_ready is set only for a held
+       block
 
 CTU starts
 ----------
@@ -784,10 +787,10 @@ are its findings. Each was run as a directed simulation against the model.
      - The write starts at the edge after both ``ctu_retiring`` and the next
        CTU's start, and the edge words are read while their own CTU is
        decoded.
-     - bench ``edges``: an idle gap or a repeated CONFIG at a CTU boundary,
-       next CTU row reading the straddling words
-     - directed run matches the model, MIP loop 20 at the ports; open in the
-       bench
+     - bench ``budgets`` case ``ctu_idle``: the pipe left idle before a CTU
+       start, and a repeated CONFIG there, with MIP CUs of the CTU row below
+     - pass at seeds 1 to 3, MIP loop 20 at the ports; a lost ctu_retiring
+       stalls the run
    * - T2
      - Finished CTU at x0 = 64 (16 samples past a word pair, so pair 1 has no
        slack) and a new-CTU block whose bundle uses the above rotator at
@@ -800,10 +803,11 @@ are its findings. Each was run as a directed simulation against the model.
        is given at the 16-sample alignment, and an assertion in refs holds
        that no write-back beat replaces a column whose pair is not yet
        written.
-     - bench ``edges``: the case at the three alignments with 32, 64 and 128
-       CTUs, a next row reading every finished column
-     - directed runs match the model, assertion silent; it fires when the
-       first write is delayed one edge; open in the bench
+     - bench ``budgets`` case ``ctu_align``: CTU starts at all three pair
+       alignments with 32, 64 and 128 CTUs, the last row reading every finished
+       column
+     - pass at seeds 1 to 3, 32.00 cycles a CU; a first write one edge late
+       fires refs' write assertion and a wrong sample
    * - T3
      - Picture one CTU wide (32 x 64, 32 CTUs): a MIP 32x32 at (0,32) reads
        the CU just ahead through the line buffer and waits for the whole
@@ -811,9 +815,10 @@ are its findings. Each was run as a directed simulation against the model.
      - high
      - The origin block below a finished CTU takes its above row from the
        top line, which still holds the finished CTU's bottom row.
-     - bench ``throughput`` on pictures one CTU wide, 32 and 64 CTUs
-     - directed runs: 20 (32 CTU) and 21 (64 CTU) at the ports; open in the
-       bench
+     - bench ``budgets`` case ``one_ctu``: pictures one CTU wide, 32 and 64
+       CTUs, a MIP CU the CTU's size at each later origin reading the CU ahead
+     - pass at seeds 1 to 3, MIP loop 21 at the ports; 26 when the origin block
+       does not take its above row from the top line
    * - T4
      - CONFIG between the last two 4x4 CUs of a CTU, then a MIP 32x32 at the
        next CTU's origin reading the second one: the plan's 6-cycle CTU
@@ -823,8 +828,14 @@ are its findings. Each was run as a directed simulation against the model.
      - The edge words and the next held corner are read while the finished
        CTU is decoded, and a CTU starts when refs loads its first block, so
        a start costs no cycle on the loop.
-     - bench ``throughput`` with the case in CTU rows 0 and 1
-     - directed runs: 20 at the ports in both rows; open in the bench
+     - bench ``budgets`` case ``ctu_config``: a CONFIG packet between the last
+       two 4x4 CUs of a CTU, then a MIP CU the CTU's size at the next CTU's
+       origin reading the second 4x4, in CTU rows 0 and 1, 32 and 64 CTUs
+     - pass at seeds 1 to 3: 20 at the ports for the 32x32 CUs in both rows, 21
+       and 22 for the 64x64 CUs in rows 0 and 1 (figure mip_loop_config_max
+       22). The case first failed on the mended RTL at 26, where the finished
+       CTU's write interrupted a 4-pair top-edge read; refs now lets the read
+       of the block that starts a CTU finish first
    * - T5
      - CONFIG between two 4x4 CUs ahead of a MIP 64x64 on a 128 CTU's top
        edge: the block reads 4 word pairs after it becomes the candidate, and
@@ -834,10 +845,11 @@ are its findings. Each was run as a directed simulation against the model.
        reads from the cycle after it loads the block, and a MIP block taken
        before its last pair builds its stage in that pair's cycle. The budget
        is given by pair count.
-     - bench ``edges``: 16x8, 32x8, 16x16, 32x16, 32x32, 64x16 and 64x64
-       blocks at each alignment
-     - directed runs: 20 at the ports, 21 for 64x16, 21 or 22 for 64x64; open
-       in the bench
+     - bench ``budgets`` case ``top_edge``: 16x8 to 64x64 MIP CUs on a
+       second-row CTU's top edge after a CONFIG between 4x4 CUs, at three
+       alignments
+     - pass at seeds 1 to 3: 20 at the ports up to 32 wide, 22 for 64x16 and
+       64x64; 26 when the read waits for the take
    * - T6
      - 16x16 MIP CUs with no neighbour over 2 x 2 CTUs of 64: at each CTU row
        start the plan has the origin block wait for a corner read after the
@@ -846,7 +858,7 @@ are its findings. Each was run as a directed simulation against the model.
      - The origin block waits for the held corner only when its
        ``avail_corner`` is set, and the corner is read only for a CTU off the
        picture's left and top edges.
-     - bench ``workload``: the 16x16 stream over pictures of two or more CTU
-       rows with 64 and 128 CTUs
-     - directed runs: 32.00 cycles a CU (MIP over 64 and 128 CTUs, EXTERNAL
-       over 64); open in the bench
+     - bench ``budgets`` case ``ctu_corner``: 16x16 MIP CUs over 2 x 2 CTUs of
+       64 and two CTU rows of 128
+     - pass at seeds 1 to 3, 32.00 cycles a CU; 32.37 when the origin always
+       waits for the corner

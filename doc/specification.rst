@@ -147,14 +147,16 @@ alongside the new CTU's first write-back beats:
   refs is ready to write the line buffer.
 - ``ctu_retiring`` marks the edge E that writes the finished CTU's last beat.
   The write starts at the edge after both ``ctu_retiring`` and the new CTU's
-  start and writes one word pair a cycle in ascending order. The new CTU's
-  write-back starts at E + 1 at the earliest and replaces at most 8 top-line
-  columns a beat. A block whose x within its CTU is at most 8 times the beats
-  of the new CTU's blocks pushed before it therefore only reaches columns
-  whose pair is written by then (table in `Cycle budgets`_). isp_seq marks
-  every other block pushed before ``ctu_flushed``, such as the first block of
-  a stream that enters a CTU away from its left edge, and holds its ``rblk``
-  until ``ctu_flushed``.
+  start and writes one word pair a cycle in ascending order. If the block
+  that started the new CTU is still reading its above row, the write waits
+  until that read is done (`Top-edge reads`_). The new CTU's write-back
+  starts at E + 1 at the earliest, never before the write, and replaces at
+  most 8 top-line columns a beat. A block whose x within its CTU is at most
+  8 times the beats of the new CTU's blocks pushed before it therefore only
+  reaches columns whose pair is written by then (table in `Cycle budgets`_).
+  isp_seq marks every other block pushed before ``ctu_flushed``, such as the
+  first block of a stream that enters a CTU away from its left edge, and
+  holds its ``rblk`` until ``ctu_flushed``.
 - One CTU start is handled at a time. A CU that starts a CTU is not issued
   until ``ctu_flushed`` has answered the start before it, and refs does not
   start a CTU before it has read the edge words of the one in progress. Both
@@ -495,10 +497,11 @@ The line-buffer read for a block on the CTU's top edge does not depend on the
 CU ahead, so refs reads it while the block waits. isp_seq gives the word pair
 of the block's x on ``pblk_read``, and refs reads one pair a cycle from the
 cycle after it loads the block. It first spends a cycle in ``ST_EVAL`` when a
-CTU start or a line-buffer write is due. A MIP block reads its ``W`` samples
-and the corner only. refs takes the block during the read, and a MIP block
-taken before its last pair arrives builds its stage registers in that pair's
-cycle when all ``W`` samples above are available.
+line-buffer write, or a CTU start other than that of the right neighbour, is
+due. A MIP block reads its ``W`` samples and the corner only. refs takes the
+block during the read, and a MIP block taken before its last pair arrives
+builds its stage registers in that pair's cycle when all ``W`` samples above
+are available.
 
 This matters after a drain, when the block becomes the candidate only a few
 cycles before the CU ahead writes back. In a CTU of the second row, after a
@@ -530,6 +533,23 @@ MIP block                        Loop (edges)
 64x16                            21
 64x64                            21 or 22
 ===============================  ============
+
+The same read runs when the drain comes just before a CTU start, for a MIP CU
+as high as the CTU at the origin of the right neighbour that reads the
+finished CTU's last CU. Its read starts at c + 1 as above, but the finished
+CTU's write becomes due at T + 1, while a read of 4 pairs is still running.
+We let the read of the block that started the new CTU keep the port, and the
+write follows it. No write-back of the new CTU can come before that block's
+own prediction, so the write still runs ahead of the new CTU's beats. Measured
+at the ports with a CONFIG packet between the finished CTU's last two 4x4 CUs:
+
+===========================  ===========  ============
+MIP block                    CTU          Loop (edges)
+===========================  ===========  ============
+16x32, 32x32                 32           20
+16x64, 32x64                 64           21
+64x64                        64           21 or 22
+===========================  ===========  ============
 
 What can meet at a CTU start, and what closes it:
 
@@ -600,8 +620,10 @@ The line-buffer work of each CTU runs beside the block states of refs:
    pulses.
 
 The port goes to the write first, then to its corner read, the above-row reads
-and last the edge words. An above-row read waits while the write has the port.
-Three other cases wait longer:
+and last the edge words. The one exception is the above-row read of the block
+that started the new CTU, which keeps the port until it is done and delays the
+write (`Top-edge reads`_). Any other above-row read waits while the write has
+the port. Three other cases wait longer:
 
 - A read that reaches the finished CTU's columns waits until the write is
   done. Only a CTU start that is not the right neighbour in the same CTU row

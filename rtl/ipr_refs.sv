@@ -150,8 +150,12 @@ module ipr_refs
   logic        pblk_later;
   logic        pblk_line_read;
   logic        pblk_new_ctu;
+  logic        pblk_right;                        // starts the right neighbour of the CTU in progress
+  logic [11:0] ctu_right_x0;
+  logic        line_free;
   logic        prefetch;                          // next block loaded before its take
   logic        prefetched;
+  logic        block_opens_ctu;                   // the block started its CTU
 
   assign take = pblk_valid && pblk_ready;
   assign cfg_mask = (12'd1 << cfg_ctu_log2) - 12'd1;
@@ -160,6 +164,7 @@ module ipr_refs
   assign pblk_later = pblk.isp && !pblk.first_of_cu;
   assign pblk_line_read = !pblk_later && pblk_at_top && (pblk.avail_above != 8'd0 || (pblk.avail_corner && !pblk_at_left));
   assign pblk_new_ctu = !ctu_valid || (pblk.x & ~cfg_mask) != ctu_x0 || (pblk.y & ~cfg_mask) != ctu_y0 || cfg_ctu_log2 != ctu_log2;
+  assign pblk_right = ctu_valid && (pblk.x & ~cfg_mask) == ctu_right_x0 && (pblk.y & ~cfg_mask) == ctu_y0 && cfg_ctu_log2 == ctu_log2;
 
   // The next block's line-buffer read and its CTU start are done while it waits for the
   // write-back of the block ahead, so that the MIP loop holds on the CTU's top edge and at a CTU
@@ -168,12 +173,14 @@ module ipr_refs
                     && (pblk_new_ctu || (pblk.kind != KIND_EXT && pblk_line_read && !bundle_valid));
 
   // isp_seq gives the read's first pair with the block, so that a block loaded ahead of its take
-  // starts its read at once when nothing else is due.
+  // starts its read at once when nothing else is due. A block that starts the right neighbour
+  // CTU needs no evaluation either, because its read never reaches the finished CTU.
   logic       read_direct;
   logic [7:0] pblk_read_length;
   logic [4:0] pblk_before;                        // position of x - 1 in its pair
 
-  assign read_direct = prefetch && !pblk_new_ctu && pblk.kind != KIND_EXT && pblk_line_read && !write_pending;
+  assign read_direct = prefetch && pblk.kind != KIND_EXT && pblk_line_read
+                       && (pblk_new_ctu ? line_free && pblk_right && !bundle_valid : !write_pending);
   assign pblk_read_length = (pblk.kind == KIND_MIP && pblk.ref_w < pblk.avail_above) ? pblk.ref_w : pblk.avail_above;
   assign pblk_before = pblk_read[4:0] == 5'd0 ? 5'd23 : pblk_read[4:0] - 5'd1;
 
@@ -199,12 +206,18 @@ module ipr_refs
   always_ff @(posedge gclk) begin
     if (rst) begin
       block_new_ctu <= 1'b0;
+      block_opens_ctu <= 1'b0;
       prefetched <= 1'b0;
     end else begin
       if (take || prefetch) begin
         block_new_ctu <= pblk_new_ctu && !line_free;
       end else if (ctu_event) begin
         block_new_ctu <= 1'b0;
+      end
+      if (ctu_event) begin
+        block_opens_ctu <= 1'b1;
+      end else if ((take && !prefetched) || prefetch) begin
+        block_opens_ctu <= 1'b0;
       end
       if (prefetch) begin
         prefetched <= 1'b1;
@@ -233,7 +246,6 @@ module ipr_refs
   logic        stacked;                           // finished CTU lies directly above the new one
   logic        corner_read;                       // held corner read after the write
   logic [11:0] finished_last;                     // last sample of the finished CTU's row
-  logic        line_free;
   logic        load_event;
   logic        eval_event;
   logic [11:0] event_x;
@@ -285,6 +297,7 @@ module ipr_refs
     stacked <= ctu_valid && cfg_ctu_log2 == ctu_log2 && new_x0 == ctu_x0 && new_y0 == ctu_y0 + (12'd1 << ctu_log2);
     corner_read <= corner_read_next;
     ctu_x0 <= new_x0;
+    ctu_right_x0 <= new_x0 + (12'd1 << cfg_ctu_log2);
     ctu_y0 <= new_y0;
     ctu_log2 <= cfg_ctu_log2;
   end
@@ -485,8 +498,12 @@ module ipr_refs
   // overtake them. A bundle built from the rotated top line takes the rotator for its cycle and
   // delays the write. Such a bundle reads a write-back of the new CTU or, for the origin block of
   // a CTU below the finished one, comes before the new CTU's first write-back.
+  // The above-row read of the block that started the new CTU also goes first, because after a
+  // drain it can still run when the CU ahead retires. No beat of the new CTU can come before that
+  // block's own prediction, so the write still keeps ahead of them.
   line_state_t    line_state_next;
   logic           write_turn;                     // the write has the port and the rotator
+  logic           read_ahead;                     // the new CTU's first block reads in the next cycle
   logic           write_start;
   logic           steal_next;
   logic [7:0]     write_addr;
@@ -562,7 +579,7 @@ module ipr_refs
       ctu_flushed <= 1'b0;
     end else begin
       line_state <= line_state_next;
-      write_turn <= line_state_next == LINE_WRITE && !steal_next;
+      write_turn <= line_state_next == LINE_WRITE && !steal_next && !read_ahead;
       retired_pending <= retire_seen && line_state != LINE_ARMED;
       retired_q <= ctu_retiring;
       if (ctu_event) begin
@@ -629,6 +646,7 @@ module ipr_refs
 
   assign line_port = write_turn || line_state == LINE_CORNER;
   assign read_issue = state == ST_READ && !line_port;
+  assign read_ahead = block_opens_ctu && state == ST_READ && !(read_last && !line_port);
   assign before_position = block_pair[4:0] == 5'd0 ? 5'd23 : block_pair[4:0] - 5'd1;
 
   // Only a CTU start that is not the right neighbour can read what its write changes, from
