@@ -161,6 +161,20 @@ No transfer in reset, ``rec_out`` quiet      every edge from R to E + 1: readies
                                              samples ``rst_n`` low
 Access in the first allowed cycle            edge E + 2 after every reset: a command and a residual
                                              must both be taken there, counted over all resets
+Short resets in ISP traffic (1 to 5 edges)   ``run_reset`` sweep: each length at every offset of 1
+                                             to 12 edges after a sub-partition's last residual,
+                                             60 resets, and fails unless each length falls within
+                                             4 edges of a bundle take at least once
+Resets in MIP traffic                        24 resets over MIP CUs, each followed by a full
+                                             weight load
+``rec_out_data`` held in reset               beats held with ``rec_out_ready`` low across a
+                                             one-edge reset, once with ready low and once high at
+                                             edge R; every run checks at every edge that
+                                             ``rec_out_data`` changes only at an edge that sets
+                                             ``rec_out_valid``
+Scan shift, then reset and traffic           end of the ``idle`` run: 1,300 shift edges at 10 ns
+                                             with random ``scan_in`` after the traffic drains,
+                                             a reset, and traffic again
 Correct output after the reset               every ``rec_out`` beat against the reference model
 ===========================================  ======================================================
 
