@@ -13,11 +13,11 @@ column.
 
    * - Check
      - Script
-     - Run 037 (commit 60b33f3)
+     - Run 046 (commit 566711c)
      - Bad input that it failed on
    * - SLVT at most 35% of standard cells
      - ``scripts/vt_mix.py``
-     - pass, 14.6%
+     - pass, 3.6%
      - run 009's layout with 30,000 RVT cells renamed to SLVT: 35.3%
    * - At least 90% of flops behind a clock gate
      - ``scripts/gating_share.tcl``
@@ -25,16 +25,16 @@ column.
      - run 009's layout with three angular gates bypassed: 86.4%
    * - Insertion at most 350 ps, skew at most 80 ps, each corner
      - ``scripts/clock_tree.tcl``
-     - pass, SS 314.2 / 59.8 ps, TT 245.1 / 51.8, FF 208.2 / 47.9
+     - pass, SS 296.5 / 45.9 ps, TT 227.8 / 38.6, FF 191.5 / 35.3
      - run 009's layout with 0.5 pF on one leaf net: 957.7 / 734.8 ps
    * - Idle at most 15%, partial at most 50% of full load
      - ``scripts/power_loads.sh``
-     - fail, partial 66.4%; idle 7.0%
+     - fail, partial 64.7%; idle 4.3%
      - the real placed netlist of run 010 (79.1%), and a netlist whose cell
        models raced
    * - A pattern through every scan chain
      - ``scripts/scan_shift.sh``
-     - pass, 21,640 bits
+     - pass, 22,327 bits
      - one flop's scan enable tied low: 1,335 of 21,403 bits wrong; two links
        swapped: chains not traced
    * - No control output unknown after reset
@@ -52,7 +52,7 @@ column.
    * - Floorplan and scan targets, on the global placement (CI) and on the
        final layout (``floorplan_final``)
      - ``scripts/check_floorplan.tcl``
-     - final: pass (channel 57.2%, utilization 60.5%); global placement:
+     - final: pass (channel 56.8%, utilization 61.7%); global placement:
        pass in CI at commit 2aaf0ec (channel 55.2%, utilization 58.6%,
        run 038). The trace through any single-input cell is now the flow's
        own; the trace of commit b02623d stopped at a clock inverter and

@@ -5,13 +5,10 @@ Huanuco-IPR is hardened once and placed twice in the decoder top, one copy for
 each pipe. Each copy writes and reads its own above line buffer, so a pipe must
 decode whole pictures or whole tiles. These notes give what the top owner
 needs to place, clock, supply and time the two copies. Layout figures are
-those of release 1.2 (commit f52a9b7) from run 044, its sign-off with
-``make checks`` on the same layout. Run 044 read no figure for the mean clock
-arrival, the skew at the port registers, the Liberty's clock tree paths, the
-chains' lengths, the macros' power, the IR drop, shift setup or the views'
-read-back; its sign-off passed each of those checks. Where these notes need
-such a figure, they give release 1.1's from run 037 (commit 60b33f3) and say
-so, and those figures do not hold for release 1.2 as they stand.
+those of release 1.3 from run 046, a clean ``make signoff`` of commit 566711c
+(sign-off and ``make checks`` on one layout), whose views were read back
+beside it. Run 046 read no figure for the Liberty's clock tree paths or the
+macros' power beside the full load; the notes say so where they would stand.
 
 What the decoder top provides
 -----------------------------
@@ -47,28 +44,24 @@ Clock
 ``core_clk`` enters on M5 at the middle of the south edge (x = 124.57 um), and
 the constraints assume a ``BUFx4_ASAP7_75t_L`` driving it. Every register,
 clock gate and SRAM hangs on its tree, and there is no other clock. The tree's
-buffers and clock gates are SLVT, except 816 of 2,392 tree cells that are LVT
-where their registers stay under 330 ps at SS, as the specification's Clock
-tree section gives (run 044). The port budgets below count from the mean clock
+buffers and clock gates are SLVT, except 1,889 of 2,901 tree cells that are
+LVT where their registers stay under 330 ps at SS, as the specification's
+Clock tree section gives (run 046). The port budgets below count from the mean clock
 arrival at the block's registers, so the transform's and the filter's port
 registers should be balanced to that arrival.
 
 ================================  ==================  ==================  ==================  ==========================
 Figure                            SS                  TT                  FF                  Source
 ================================  ==================  ==================  ==================  ==========================
-Insertion, latest clock pin       338.4 ps            263.0 ps            221.5 ps            run 044, ``make checks``
-Insertion, earliest clock pin     284.0 ps            218.5 ps            182.9 ps            run 044, ``make checks``
-Skew, all clock pins              54.4 ps             44.5 ps             38.6 ps             run 044, ``make checks``
-Mean arrival at the registers     not read            not read            not read            run 044, sign-off passed
-Skew at the port registers        not read            not read            not read            run 044, sign-off passed
-Clock tree path in the Liberty    not read            not read            not read            run 044, views not read
+Insertion, latest clock pin       296.5 ps            227.8 ps            191.5 ps            run 046, ``make checks``
+Insertion, earliest clock pin     250.6 ps            189.1 ps            156.2 ps            run 046, ``make checks``
+Skew, all 21,279 clock pins       45.9 ps             38.6 ps             35.3 ps             run 046, ``make checks``
+Mean arrival at the registers     262.8 ps            199.3 ps            165.5 ps            run 046, sign-off
+Port register skew, worst corner  22.3 ps                                                     run 046, sign-off
+Clock tree path in the Liberty    not read            not read            not read            run 046, views
 ================================  ==================  ==================  ==================  ==========================
 
-Release 1.1 (run 037) had a mean arrival of 275.7, 211.3 and 177.2 ps at SS,
-TT and FF, 22.7 ps of skew at its 547 port registers at SS, and clock tree
-paths of 220.1 to 291.3 ps at SS in its Liberty. Release 1.2's tree is 24 ps
-longer at its latest pin and 30 ps at its earliest at SS, so a top must take
-the mean arrival from release 1.2's own views before it balances to it.
+The worst clock-pin slew is 42.4 ps (run 046, sign-off).
 
 The limits are 350 ps of insertion and 80 ps of skew at every corner, and
 50 ps between a port register and the mean. ``make checks`` measures from the
@@ -98,8 +91,9 @@ scan_en             south  M5     x 126.54            450 / 3000               B
 scan_in, scan_out   south  M5     x 6.0 to 243.1      450 / 3000  450 / 3000   BUFx2 in, 5 fF out
 ==================  =====  =====  ==================  ==========  ===========  ======================
 
-Pin centres come from the LEF read back in run 037; the floorplan places the
-pins the same way in release 1.2, whose LEF was not read back. The scan budgets are
+Pin centres come from the floorplan's pin plan, as the LEF read back in run
+037 gave them. Run 046 read release 1.3's LEF back and found every pin on its
+planned edge and layer. The scan budgets are
 given for func and shift. An input budget is the neighbour's share of the
 cycle after the mean clock arrival at the block's registers. The transform
 must have ``cmd_in`` valid within 450 ps and ``res_in`` within 400 ps, and the
@@ -192,32 +186,30 @@ ASAP7 scan flops have only QN, so a chain can invert.
 =====  ===========  ============  =====  =======
 Chain  scan_in x    scan_out x    Flops  Inverts
 =====  ===========  ============  =====  =======
-0      5.96 um      13.64 um      1,286  no
-1      21.28 um     28.96 um      1,287  yes
-2      36.59 um     44.22 um      1,286  no
-3      51.90 um     59.53 um      1,287  yes
-4      67.16 um     74.84 um      1,286  no
-5      82.48 um     90.11 um      1,287  yes
-6      97.79 um     105.42 um     1,286  no
-7      113.10 um    120.73 um     1,287  yes
-8      128.36 um    136.04 um     1,286  no
-9      143.68 um    151.31 um     1,287  yes
-10     158.99 um    166.62 um     1,286  no
-11     174.25 um    181.93 um     1,287  yes
-12     189.56 um    197.24 um     1,286  no
-13     204.88 um    212.51 um     1,287  yes
-14     220.19 um    227.82 um     1,286  no
-15     235.45 um    243.13 um     1,287  yes
+0      5.96 um      13.64 um      1,329  yes
+1      21.28 um     28.96 um      1,330  no
+2      36.59 um     44.22 um      1,329  yes
+3      51.90 um     59.53 um      1,330  no
+4      67.16 um     74.84 um      1,329  yes
+5      82.48 um     90.11 um      1,330  no
+6      97.79 um     105.42 um     1,329  yes
+7      113.10 um    120.73 um     1,330  no
+8      128.36 um    136.04 um     1,330  no
+9      143.68 um    151.31 um     1,329  yes
+10     158.99 um    166.62 um     1,330  no
+11     174.25 um    181.93 um     1,329  yes
+12     189.56 um    197.24 um     1,330  no
+13     204.88 um    212.51 um     1,329  yes
+14     220.19 um    227.82 um     1,330  no
+15     235.45 um    243.13 um     1,330  no
 =====  ===========  ============  =====  =======
 
-Pin positions are the centres on the south edge (run 037, LEF), and the
-lengths and inversions come from run 037's ``make checks``
-(``scripts/scan_chains.py``), where the chains held 20,584 flops. Release
-1.2's chain lengths were not read. Its shift simulation (run 044) passed a
-pattern through every chain, 21,643 bits at the outputs over 2,638 cycles,
-none wrong. Sign-off passed
-shift setup at SS, whose figure was not read, and hold at FF, +6.7 ps over
-both modes (run 044).
+Pin positions are the centres on the south edge from the pin plan, and the
+lengths and inversions come from run 046's ``make checks``
+(``scripts/scan_chains.py``). The chains hold 21,273 flops, so a full load
+takes 1,330 shift cycles. Run 046's shift simulation passed a pattern through
+every chain, 22,327 bits at the outputs over 2,724 cycles, none wrong. Shift
+setup had 6.47 ns of slack at SS and hold 7.3 ps at FF in sign-off (run 046).
 
 Power and supplies
 ------------------
@@ -230,27 +222,29 @@ block's own straps under them and is no pin.
 =====================================  ==================  ======================================
 Figure                                 Value               Source
 =====================================  ==================  ======================================
-Full load, standard cells              8.45 mW             run 044, ``make checks``
-Idle, standard cells                   0.46 mW, 5.4%       run 044, ``make checks``
-Partial load, standard cells           5.52 mW, 65.3%      run 044, ``make checks``
-Macros beside the full load            not read            run 044, ``make checks``
-Whole workload run with macros, TT     42.58 mW            run 044, sign-off
-Static IR drop, VDD                    not read            run 044, sign-off passed
-Static IR drop, VSS                    not read            run 044, sign-off passed
+Full load, standard cells              8.67 mW             run 046, ``make checks``
+Idle, standard cells                   0.37 mW, 4.3%       run 046, ``make checks``
+Partial load, standard cells           5.61 mW, 64.7%      run 046, ``make checks``
+Macros beside the full load            3.20 mW, estimate   run 046, ``make checks``
+Whole workload run with macros, TT     50.00 mW, of which  run 046, sign-off
+                                       38.67 mW macros
+Static IR drop, VDD                    1.04% (7.3 mV)      run 046, sign-off
+Static IR drop, VSS                    1.10% (7.7 mV)      run 046, sign-off
 =====================================  ==================  ======================================
 
 The three figures are standard-cell power from routed activity (extracted
 wires, TT) over the bench's ``workload``, ``idle`` and ``partial`` runs, with
-the macros taken apart. The partial load misses the specification's 50% of
-full load after three design changes, and the README lists it as open. Sign-off adds the specification's figures for IR
-analysis, 4 mW for each 256x64 and 6 mW for each 256x128 macro, to the 5.74 mW
-that the SRAMs' typical Liberty gives, which makes the 33.74 mW of macros
-in run 037, when the whole run came to 42.91 mW. The IR drop is static, at
-that workload power, fed over the M9 pin shapes as ideal supplies. The chip's
-limit is 3% per rail from bump to cell, and the block's own drop adds to the
-top's. Release 1.2's drop was not read; release 1.1's was 0.96% on VDD and
-1.01% on VSS (run 037), on the same grid and at 0.33 mW more power, which left
-the top grid and bumps 2.04% and 1.99% above each copy.
+the macros taken apart. The full load carries 4.67 samples a nanosecond
+and the partial load half that pace, since CTU starts no longer drain the
+pipe (4.40 before). The partial load misses the specification's 50% of full
+load after five design changes, and the README lists it as open. Sign-off
+adds the specification's figures for IR analysis, 4 mW for each 256x64 and
+6 mW for each 256x128 macro, to what the SRAMs' typical Liberty gives over
+its whole workload run, which is mostly MIP streams and makes the 38.67 mW of
+macros above. The IR drop is static, at that workload power, fed over the M9
+pin shapes as ideal supplies. The chip's limit is 3% per rail from bump to
+cell, and the block's own drop adds to the top's, which leaves the top grid
+and bumps 1.96% on VDD and 1.90% on VSS above each copy.
 
 Two instances
 -------------
@@ -293,9 +287,7 @@ File                               Content
 =================================  ====================================================
 
 The top reads one Liberty file for each of its scenes, the file of that
-scene's mode and corner. Run 044 wrote release 1.2's views but read none of
-them back, so the figures in the rest of this section and in `Read back`_
-are release 1.1's (run 037). In run 037's views the two modes give the same port
+scene's mode and corner. In run 037's views the two modes give the same port
 arcs, because ``scan_en`` selects no timing check of a flop, but the clock
 gates make their clock tree paths for a falling clock differ by up to 0.3 ps,
 and each file comes from its own mode's constraints. The setup and hold arcs
@@ -309,8 +301,9 @@ its tree to the scan flops and clock gates is not timed by these views. The
 constraint files name the register whose clock pin lies nearest the mean
 arrival at SS as the reference of every port budget, and they read without any
 file of the sign-off's. Read flat on the netlist with its SPEF in OpenROAD,
-the func file gives +20.9 ps of setup at SS and +10.0 ps of hold at FF, against
-sign-off's +29.2 ps and +7.0 ps (run 037). In shift, OpenROAD leaves every
+release 1.1's func file gave +20.9 ps of setup at SS and +10.0 ps of hold at
+FF, against sign-off's +29.2 ps and +7.0 ps (run 037); release 1.3's was not
+read flat. In shift, OpenROAD leaves every
 register behind a clock gate untimed, because ``scan_en`` holds the gates'
 test enable at 1 and it then passes no clock edge through an ICG cell. Flat
 shift timing in OpenROAD is therefore not a check of the block, while the
@@ -319,9 +312,9 @@ shift Liberty files time the gated registers.
 Read back
 ---------
 
-Run 037 read every view of release 1.1 back as a parent does, one corner a
-session. Release 1.2's views were not read back. The LEF
-matched the die and the pin plan. With the top's derate on the block's cell,
+Run 046 read every view of release 1.3 back as a parent does, one corner a
+session (``scripts/views_readback.tcl``). The LEF matched the die and the pin
+plan. With the top's derate on the block's cell,
 each Liberty file's setup and hold at every input and clock-to-output at every
 output matched the routed layout's own timing at the same corner within
 1.0 ps. The views are timed with each input of a gate taken alone, as sign-off
@@ -333,20 +326,22 @@ with each SPEF gives the same timing as the DEF at every port.
 ================  ==========================  ==========================  ==========================
 Arc (Liberty)     SS                          TT                          FF
 ================  ==========================  ==========================  ==========================
-cmd_in setup      75.1 ps (valid 101.3 ps)    18.1 ps (valid 68.5 ps)     -8.4 ps (valid 45.3 ps)
-cmd_in hold       185.7 ps                    150.8 ps                    134.5 ps
-res_in setup      189.8 ps                    133.2 ps                    108.2 ps
-res_in hold       174.2 ps                    149.8 ps                    137.1 ps
-rec_out late      615.8 ps                    443.8 ps                    347.3 ps
-rec_out early     347.7 ps                    260.8 ps                    212.6 ps
+cmd_in setup      118.0 ps (data 12.3 ps)     63.5 ps (data -19.5 ps)     37.0 ps (data -34.6 ps)
+cmd_in hold       170.3 ps                    144.5 ps                    130.4 ps
+res_in setup      236.4 ps (data -18.9 ps)    163.6 ps (data -37.4 ps)    122.8 ps (data -45.2 ps)
+res_in hold       160.4 ps                    135.9 ps                    122.5 ps
+rec_out late      668.3 ps                    517.1 ps                    430.9 ps
+rec_out early     361.8 ps                    274.2 ps                    225.5 ps
 ================  ==========================  ==========================  ==========================
 
 The figures are the worst over each port group, at 20 ps of transition, the
 func SDC's loads and the parent's derate, from the clock at the block's pin
-(run 037). Hold arcs of 135 to 186 ps mean that a neighbour's data must not
-change until that long after the clock reaches this block's pin. A neighbour
-whose clock tree is balanced to the arrivals in `Clock`_ gives that by
-itself, since its registers are then clocked 178 to 275 ps after the root.
+(run 046). The setup figure of ``cmd_in`` and ``res_in`` is that of the valid
+bit, and the data bits' is given beside it. Hold arcs of 122 to 171 ps mean
+that a neighbour's data must not change until that long after the clock
+reaches this block's pin. A neighbour whose clock tree is balanced to the
+arrivals in `Clock`_ gives that by itself, since its registers are then
+clocked 165 to 263 ps after the root.
 
 Estimates and what was not checked
 ----------------------------------

@@ -709,8 +709,8 @@ angular       49,100    eight filter lanes with PDPC, 2,580 reference flops,
                         window shifters and the negative-angle projection
 refs          31,500    top line, left column, corner store, ISP snapshot,
                         2,580 bundle flops, two 128-sample rotators
-mip_mac,      21,300    four lanes of eight multiply-adds, the double-buffered
-bdry, ups               reduced block, 1,280 boundary flops
+mip_mac,      21,300    four lanes of eight multiply-adds, the reduced block
+bdry, ups               store, 1,280 boundary flops
 isp_seq,      7,200     block table and rectangle compares, FIFO
 recon, cmd
 ============  ========  =====================================================

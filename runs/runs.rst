@@ -469,3 +469,13 @@ at FF, functional mode unless noted).
      - 0
      - 18,998 um2 (cells without taps and fill)
      - First build on a new machine stopped in the recovery stage (setup 6.1 to 4.4 ps) from a swapped cell on a side input of the worst path; the stage now watches its loads' outputs too. Sign-off passes every group but record
+   * - `046 <046_release_1_3.rst>`__
+     - 566711c
+     - final, sign-off, release run
+     - +9.9 ps
+     - 0
+     - +7.3 ps
+     - none
+     - 0
+     - 18,938 um2 (cells without taps and fill)
+     - Release 1.3, the clean make signoff of commit 566711c: SIGNOFF PASS, 28 groups; the mends of issue 23 and the bench of issue 24; full 8.670 mW at 4.67 samples/ns, partial 5.609 (64.7%), idle 0.375 mW; seven mutants survive, four new
