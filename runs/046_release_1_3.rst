@@ -97,8 +97,28 @@ and names seven survivors. Three are release 1.2's, with the reasons in the
 README. Four are new, in logic of this release: bit 0 of the constant in
 isp_seq's ``later_beats`` shift, refs' ``same_row_next`` with its row compare
 stuck at 1, recon's pace term ``ang_next != 2'd0`` stuck at 1, and bit 3 of
-refs' ``line_state`` reset value. Better tests for them were not in this
-release.
+refs' ``line_state`` reset value. Directed simulations and probes after the
+run found no legal input that tells them from the design at the ports. The
+``later_beats`` constant only sets a CU's late flag more often, and that flag
+is never set in a stream that leaves no CU out. The pace term differs only
+in a state that angular's beat spacing never leaves recon in; a probe on it
+never fired in the twelve runs. ``same_row_next`` stuck at 1 changes samples
+only when whole CTUs are left out, which the integration notes forbid; a
+stream that leaves them out tells it apart. The ``line_state`` reset value
+sends a spurious flush pulse after reset, which the design's assertion in
+isp_seq catches in every run (exit status 1), while every port check
+passes. No test was added for them.
+
+Release run
+-----------
+
+``signoff run signoff/huanuco_ipr.toml --release -j 4`` ran on the same
+build after the recorded figures were committed (commit 6a1ada0, whose
+layout inputs are those of 566711c), in 56 minutes::
+
+   PASS  mutants      2 of 2 items passed, 3316 s
+   PASS  record       65 of 65 items passed, 0 s
+   SIGNOFF PASS huanuco_ipr: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
 Not run or not checked
 ----------------------
@@ -107,4 +127,6 @@ Not run or not checked
 - The views' flat timing in OpenROAD was not read.
 - The Liberty's clock tree paths and the macros' minimum period were not
   read.
-- ``.ci/run`` was not run on this machine; CI runs at the landing.
+
+``.ci/run`` ran in a fresh clone of commit 0215bc6 with an empty HOME
+beside the release run, and passed in 10 minutes 41 seconds.
