@@ -225,7 +225,6 @@ Figure                                 Value               Source
 Full load, standard cells              8.67 mW             run 046, ``make checks``
 Idle, standard cells                   0.37 mW, 4.3%       run 046, ``make checks``
 Partial load, standard cells           5.61 mW, 64.7%      run 046, ``make checks``
-Macros beside the full load            3.20 mW, estimate   run 046, ``make checks``
 Whole workload run with macros, TT     50.00 mW, of which  run 046, sign-off
                                        38.67 mW macros
 Static IR drop, VDD                    1.04% (7.3 mV)      run 046, sign-off
@@ -287,12 +286,11 @@ File                               Content
 =================================  ====================================================
 
 The top reads one Liberty file for each of its scenes, the file of that
-scene's mode and corner. In run 037's views the two modes give the same port
-arcs, because ``scan_en`` selects no timing check of a flop, but the clock
-gates make their clock tree paths for a falling clock differ by up to 0.3 ps,
-and each file comes from its own mode's constraints. The setup and hold arcs
-of the Liberty already hold the block's 5% derate. Its clock-to-output arcs do
-not, and take the top's derate like any cell's, so the top derates the block's
+scene's mode and corner. The two modes should give the same port arcs,
+because ``scan_en`` selects no timing check of a flop, but each file comes
+from its own mode's constraints, and run 046 did not compare them. The
+setup and hold arcs of the Liberty already hold the block's 5% derate. Its
+clock-to-output arcs do not, and take the top's derate like any cell's, so the top derates the block's
 cell as its own (0.95 early, 1.05 late). Read so, the model matches the routed
 block (`Read back`_).
 
@@ -300,10 +298,8 @@ block (`Read back`_).
 its tree to the scan flops and clock gates is not timed by these views. The
 constraint files name the register whose clock pin lies nearest the mean
 arrival at SS as the reference of every port budget, and they read without any
-file of the sign-off's. Read flat on the netlist with its SPEF in OpenROAD,
-release 1.1's func file gave +20.9 ps of setup at SS and +10.0 ps of hold at
-FF, against sign-off's +29.2 ps and +7.0 ps (run 037); release 1.3's was not
-read flat. In shift, OpenROAD leaves every
+file of the sign-off's. Release 1.3's func file was not read flat on the
+netlist with its SPEF (run 046). In shift, OpenROAD leaves every
 register behind a clock gate untimed, because ``scan_en`` holds the gates'
 test enable at 1 and it then passes no clock edge through an ICG cell. Flat
 shift timing in OpenROAD is therefore not a check of the block, while the
@@ -318,9 +314,8 @@ plan. With the top's derate on the block's cell,
 each Liberty file's setup and hold at every input and clock-to-output at every
 output matched the routed layout's own timing at the same corner within
 1.0 ps. The views are timed with each input of a gate taken alone, as sign-off
-times them; the layout tool's default, which takes two inputs on one net as
-switching together, had made ``rst_n`` setup 6.3 ps and ``rec_out_ready``
-hold 3.6 ps larger in the Liberty of release 1.0 (run 033). The netlist read
+times them, and not with the layout tool's default, which takes two inputs on
+one net as switching together. The netlist read
 with each SPEF gives the same timing as the DEF at every port.
 
 ================  ==========================  ==========================  ==========================
@@ -348,10 +343,10 @@ Estimates and what was not checked
 
 - The SRAMs have a typical view only. Their timing at SS and FF is the
   typical view with twice the usual derate, so every path through them and
-  the Liberty's minimum period (979.2 ps at SS, run 037) are estimates. Their
-  power in ``make checks`` rests on that view, and sign-off's on that view and
-  the specification's figures for IR analysis, so both powers and the IR drop
-  are estimates.
+  the Liberty's minimum period are estimates. Release 1.3's minimum period
+  was not read (run 046). Their power in ``make checks`` rests on that view,
+  and sign-off's on that view and the specification's figures for IR
+  analysis, so both powers and the IR drop are estimates.
 - The GDS holds the SRAMs as empty cells, and the top's merge must put the
   memories' own layout in. Placement, routing, DRC and LVS around them rest
   on their LEF abstracts.
