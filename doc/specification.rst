@@ -225,8 +225,8 @@ next bundle can be taken one edge later:
   edges after the take before (five when a side is 64 long).
 - mip_ups has taken the block's constants. mip_ups accepts a block into its
   pending registers at any edge where mip_bdry holds one that it has not
-  taken and the pending registers are empty, and it releases mip_bdry at
-  that edge (``blk_release``). A block wider than 16 is released only when
+  taken and the pending registers are empty or move to the active ones at
+  that same edge, and it releases mip_bdry at that edge (``blk_release``). A block wider than 16 is released only when
   the upsampler's last beat of band 0 has passed the row add stage, because
   mip_ups reads its top line (64 samples) from mip_bdry in that stage.
 
@@ -299,11 +299,13 @@ Hazards
 - References read by the upsampler. The left samples at the end of each band
   (8) and top samples 0 to 15 are copied, and each beat takes its left
   sample into the select stage at its issue. Band 0 of a block up to 16 wide
-  reads the active top copy in the row add stage, three edges after the
-  beat's issue. The next block's start reloads that copy at the issue of this
-  block's last beat, at least ``beats - 1`` edges after its first, so every
-  band 0 beat has read it first whenever a block has at least three beats
-  after band 0. A stall holds every stage together and keeps these distances.
+  reads the active top copy in the row add stage. The next block's start
+  reloads that copy at the issue of this block's last beat. Beats stay in
+  order and each stage holds one beat, so at that edge the third beat before
+  the last one has reached or left the row add stage. If it is still there
+  the two beats after it fill the two stages ahead of the row add stage, so
+  the row add stage moves at that edge. Every band 0 beat has therefore read
+  the copy first whenever a block has at least three beats after band 0.
   Only 4x4 blocks have fewer, and their vertical factor is 1, so the vertical
   step returns the horizontal result unchanged and does not use the top
   sample. An assertion in mip_ups checks this for every block.
@@ -318,9 +320,13 @@ Hazards
   enter it in the order in which mip_bdry took them, which is the order of
   the ``pblk`` and ``rblk`` channels, so recon pairs each predicted beat with
   its residual.
-- Backpressure from recon. When ``mip_pred_ready`` is low the upsampler holds
-  every stage, its row reads and ``red_release`` wait, and the words stay
-  reserved. mip_mac then stops taking jobs once the store is full, the job
+- Backpressure from recon. Each stage of the upsampler moves its beat on when
+  the stage after it is empty or moves at the same edge, and the output
+  register moves when it is empty or ``mip_pred_ready`` is high. When
+  ``mip_pred_ready`` is low the stages behind the output therefore close up,
+  and a beat issued during the stall fills an empty stage. Once every stage
+  is full, the issue, the row reads and ``red_release`` wait, and the words
+  stay reserved. mip_mac then stops taking jobs once the store is full, the job
   waits in mip_bdry, ``mip_bundle_ready`` stays low and refs keeps the
   bundle. Nothing is dropped, and the order is kept.
 - Reset. Every control flop of the three units is cleared by the MIP reset:
@@ -400,20 +406,30 @@ CU                  sizeId  Beats  Steps  Cycles per CU
 ==================  ======  =====  =====  ==============
 
 Every other MIP CU 8 or more wide has 16 or more beats, so it also gives 8
-samples a cycle, and so does a stream that mixes such CUs, since neither
-mip_bdry, mip_mac nor the store holds the upsampler back. Two cases start a
-block late:
+samples a cycle. In a stream that mixes such CUs, mip_bdry and mip_mac run
+ahead of the upsampler whenever a block has more beats than the engine's
+cycles a block, until the pending registers and mip_bdry are both full, and
+neither the store nor a stall by recon holds the upsampler back. Three cases
+start a block late:
 
 - A block wider than 16 keeps mip_bdry until its last band 0 beat has passed
   the row add stage, and the next take comes 4 edges after that beat's
   issue. The next block's first beat can issue 6 edges after its take (7 for
   sizeId 2), so no gap opens while the wide block has at least 10 beats after
   band 0. 32x4 has the fewest, 12.
-- A sizeId 2 block's first row comes one edge later after the handshake than
-  a 4-wide block's. When a sizeId 2 block follows 4-wide ones while mip_mac
-  has no lead on the upsampler, as after the engine has been empty, one
-  cycle is lost before it. The upsampler then runs six edges behind the
-  sequencer, and later changes of size lose nothing.
+- A sizeId 2 block's first row comes one edge later after its take than a
+  4-wide block's, and two edges later with a side of 64. In a run of 4-wide
+  blocks every unit takes 4 cycles a block, so the engine keeps the lead it
+  had at the start of the run. With the pending registers and mip_bdry full,
+  each take comes at the edge after the pending block starts, since the
+  pending registers refill at that start, and its first beat is due 8 edges
+  after the take, when even a block with a side of 64 has its first row.
+- When the engine was empty at the start of such a run, the upsampler runs 6
+  edges behind the takes, and the first sizeId 2 block after the run starts
+  one cycle late, two with a side of 64. The engine holds no block that it
+  could have taken earlier, so only a shorter latency of these blocks would
+  close this gap. The next block with more beats than steps restores the
+  lead.
 
 These rates hold while isp_seq and refs offer the bundles in time. The bench's
 figure ``mip16_cycles_per_cu`` stays at 32.
