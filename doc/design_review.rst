@@ -862,3 +862,54 @@ are its findings. Each was run as a directed simulation against the model.
        64 and two CTU rows of 128
      - pass at seeds 1 to 3, 32.00 cycles a CU; 32.37 when the origin always
        waits for the corner
+
+Upsampler stage movement
+------------------------
+
+The plan for the upsampler's own stage movement and the accept at the
+pending block's start (specification, MIP engine and Cycle budgets) was
+reviewed on the requirements and the plan alone before its RTL was
+committed. Rows W1 and W2 are its findings. The cases that led to the plan
+(a stall by recon that kept an empty stage, and a block with a side of 64
+one cycle late after a run of 8x4 blocks) have their own bench scenarios,
+``ctu_mixed``, ``mip_external_random`` and ``mip64_after_small``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 28 7 24 20 16
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+     - Result
+   * - W1
+     - With the engine empty and every bundle offered at once, an 8x4 MIP
+       block and then a 64x4 one: the 64x4's first row is readable at T + 8,
+       a cycle after its first beat is due. Likewise 8x16, 8x4, 8x4 and
+       64x64, or 8x4, 16x8, 8x4 and 64x64, which loses a cycle twice. The
+       plan's third case named sizeId 2 blocks and a single loss.
+     - medium
+     - None in the RTL. An upsampler that holds no beat and waits until 8
+       edges after the take closes every such gap, but every MIP CU that
+       reads the CU ahead then waits up to 2 cycles longer, and the full
+       load's mixed stream fell from 4.67 to 4.61 samples a nanosecond,
+       outside the bench's 1% of its pace. The specification states the
+       rule by first-row latency, and the interface states the exception.
+       The README lists it as a miss of the requirement.
+     - bench ``budgets`` case ``mip_after_empty``: six 192x64 pictures of
+       8x4 MIP CUs with a 64x64, 32x64, 16x64, 32x32, 16x16 or 8x16 MIP CU
+       at the end, loss printed
+     - 2 cycles before each CU with a side of 64 and 1 before the others,
+       9 in all, at seeds 1 to 3 (run 047)
+   * - W2
+     - The plan's timing paragraph still said that the accept term comes
+       from flops. The accept at the pending block's start puts the issue
+       decision, about a dozen cells, ahead of the pending clock gate,
+       mip_bdry's ``held`` and ``mip_bundle_ready``.
+     - low
+     - The specification now names the path and its endpoints. No register
+       was added, since the layout meets the clock with it.
+     - run 047: the routed layout's paths to those endpoints
+     - see run 047

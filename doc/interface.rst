@@ -201,7 +201,11 @@ Timing at the ports
   beat every cycle inside a non-ISP CU 8 or more wide and inside an ISP
   sub-partition 8 or more wide.
 - Over a stream of CUs 8 or more wide that do not read the CU just ahead, CTU
-  starts included, ``rec_out`` carries 8 samples a cycle.
+  starts included, ``rec_out`` carries 8 samples a cycle, with one exception.
+  When the MIP engine has been empty and a run of MIP CUs with no more beats
+  than the engine's steps (8x4, 8x16, 16x8) follows, a later MIP CU whose
+  first reduced row takes longer than that of the CU that started the run
+  comes one or two cycles late (specification, Cycle budgets).
 
 Reset
 -----

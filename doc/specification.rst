@@ -340,16 +340,15 @@ Hazards
 
 The overlap costs about 450 flops, nearly all of them block registers (the
 pending block's 247, the active top copy's 160 and ``ptemp0``'s 10, besides
-the ring counts and bases), and no datapath. No stage gets a deeper path:
-``mip_bundle_ready`` takes flops and ``blk_release``, whose accept term comes
-from flops; ``job_ready`` adds a compare of ``words_used``; the upsampler's
-row check subtracts its row base from ``red_rows``, a flop, before its
-compare, and its band 0 source is a 2:1 choice in place of the top line read;
-and the quad stage of mip_bdry is unchanged. Synthesis of this RTL gives
-105,696 cells, 21,027 of them registers, and 21,042.6 um2, against 105,629,
-20,582 and 20,953.9 um2 before (0.4% more area), and its estimate of the
-layout meets the clock with 1 ps to spare, against 16 ps, on a path inside
-angular in both.
+the ring counts and bases), and no datapath. ``job_ready`` adds a compare of
+``words_used``, the upsampler's row check subtracts its row base from
+``red_rows``, a flop, before its compare, and its band 0 source is a 2:1
+choice in place of the top line read. The accept at the pending block's start
+puts the issue decision (row check, stage valids and ``mip_pred_ready``, a
+flop of recon) ahead of ``blk_release``, so about a dozen cells now lie
+before three endpoints: the pending registers' clock gate, mip_bdry's
+``held`` and the D input of ``mip_bundle_ready``. Each stage's move term adds
+one cell to its gate enable.
 
 Cycle budgets
 ~~~~~~~~~~~~~
@@ -415,21 +414,29 @@ start a block late:
 - A block wider than 16 keeps mip_bdry until its last band 0 beat has passed
   the row add stage, and the next take comes 4 edges after that beat's
   issue. The next block's first beat can issue 6 edges after its take (7 for
-  sizeId 2), so no gap opens while the wide block has at least 10 beats after
-  band 0. 32x4 has the fewest, 12.
-- A sizeId 2 block's first row comes one edge later after its take than a
-  4-wide block's, and two edges later with a side of 64. In a run of 4-wide
-  blocks every unit takes 4 cycles a block, so the engine keeps the lead it
-  had at the start of the run. With the pending registers and mip_bdry full,
-  each take comes at the edge after the pending block starts, since the
-  pending registers refill at that start, and its first beat is due 8 edges
-  after the take, when even a block with a side of 64 has its first row.
-- When the engine was empty at the start of such a run, the upsampler runs 6
-  edges behind the takes, and the first sizeId 2 block after the run starts
-  one cycle late, two with a side of 64. The engine holds no block that it
-  could have taken earlier, so only a shorter latency of these blocks would
-  close this gap. The next block with more beats than steps restores the
-  lead.
+  sizeId 2, 8 with a side of 64), so no gap opens while the wide block has at
+  least 11 beats after band 0. 32x4 has the fewest, 12.
+- A block's first row is readable 6 edges after its take when its reduced
+  block is 4 wide, 7 for sizeId 2 and 8 with a side of 64 (64x4 included).
+  In a run of 8x4 blocks every unit takes 4 cycles a block, so the engine
+  keeps the lead it had at the start of the run. With the pending registers
+  and mip_bdry full, each take comes at the edge after the pending block
+  starts, since the pending registers refill at that start, and its first
+  beat is due 8 edges after the take, when even a block with a side of 64
+  has its first row.
+- When the engine was empty, the upsampler runs as far behind the takes as
+  the first row of the block that started it. While no later block has more
+  beats than steps (8x4, 8x16 and 16x8 have not), that distance stays, and a
+  block whose first row comes later starts late by the difference, one or
+  two cycles, which then sets the new distance. A block with more beats than
+  steps, or a stall by recon, lets the engine run ahead again. The bench
+  prints this loss (``mip_after_empty_lost_cycles``) and sets it no limit.
+
+An upsampler that issues no first beat before 8 edges after the take, when it
+holds no beat, would close the last case. Every MIP CU that reads the CU
+ahead would then wait up to 2 cycles longer, and the full load's mixed
+stream fell from 4.67 to 4.61 samples a nanosecond with it (run 047), so the
+design keeps the shorter latency.
 
 These rates hold while isp_seq and refs offer the bundles in time. The bench's
 figure ``mip16_cycles_per_cu`` stays at 32.
