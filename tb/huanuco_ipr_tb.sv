@@ -1968,6 +1968,240 @@ module huanuco_ipr_tb;
     for (int p = 0; p < 3; p++) void'(stream_rate(names[p], first[p], last[p], 32));
   endtask
 
+  // LOST CYCLES ON REC_OUT
+
+  function automatic string cycles_text(int count);
+    return count == 1 ? "1 cycle" : $sformatf("%0d cycles", count);
+  endfunction
+
+  function automatic string cu_text(int index);
+    cu_spec_t spec = stream.cus[index].spec;
+    string kind = spec.kind == MIP ? "MIP" : spec.kind == ISP ? "ISP" : "EXTERNAL";
+    return $sformatf("%0dx%0d %s CU at (%0d,%0d)", spec.w, spec.h, kind, spec.x, spec.y);
+  endfunction
+
+  // Samples a cycle on rec_out over CUs first to last, from the last beat of the first CTU, which
+  // is left out as start-up. Every input is offered and rec_out_ready is high throughout, so a beat
+  // is due every cycle and each gap between two beats is a lost cycle.
+  function automatic real steady_rate(string what, int first, int last, output int lost);
+    int start = first + 1;
+    int from;
+    int to;
+    int listed = 0;
+    lost = 0;
+    if (cmd_mode != FULL || res_mode != FULL || out_mode != FULL) begin
+      fail($sformatf("%s: an input or rec_out_ready is not driven at full rate", what));
+      return -1.0;
+    end
+    while (start <= last && !stream.cus[start].new_ctu) start++;
+    if (start > last) begin
+      fail($sformatf("%s has no CTU after its first", what));
+      return -1.0;
+    end
+    for (int c = start; c <= last; c++)
+      if (stream.cus[c].reads_previous || stream.cus[c].after_packet)
+        fail($sformatf("%s: the %s reads the CU ahead or follows a packet", what, cu_text(c)));
+    from = stream.cus[start].first_beat;
+    to = stream.cus[last].first_beat + stream.cus[last].beats - 1;
+    if (out_edge.size() <= to) begin
+      fail($sformatf("%s was not measured", what));
+      return -1.0;
+    end
+
+    for (int k = from; k <= to; k++) begin
+      int gap = out_edge[k] - out_edge[k - 1] - 1;
+      if (stream.tags[k].first_of_block && stream.tags[k].block_width < 8)
+        fail($sformatf("%s holds the %s, narrower than 8", what, cu_text(stream.tags[k].cu)));
+      if (gap == 0) continue;
+      lost += gap;
+      if (listed++ < 16)
+        $display("bench: %s loses %s before beat %0d of the %s%s after the %s", what, cycles_text(gap),
+                 k - stream.cus[stream.tags[k].cu].first_beat, cu_text(stream.tags[k].cu),
+                 stream.cus[stream.tags[k].cu].new_ctu && stream.tags[k].first_of_block ? ", first of its CTU," : ",",
+                 cu_text(stream.tags[k - 1].cu));
+    end
+    return 8.0 * real'(to - from + 1) / real'(out_edge[to] - out_edge[from - 1]);
+  endfunction
+
+  // Samples a cycle of one picture, which fails on any lost cycle (interface, Timing at the ports)
+  function automatic real picture_rate(string what, int first, int last, inout int lost_total);
+    int lost;
+    real rate = steady_rate(what, first, last, lost);
+    lost_total += lost;
+    if (lost != 0)
+      fail($sformatf("%s loses %s after its first CTU, %0.3f samples a cycle", what, cycles_text(lost), rate));
+    return rate;
+  endfunction
+
+  // 8x4 MIP and EXTERNAL CUs with no neighbour over 512x128 pictures of 64x64 CTUs. Every 32x32
+  // area repeats one order of kinds, and each 8x8 of it splits into its top and bottom 8x4. The
+  // order matters, because an EXTERNAL run that holds recon between two MIP CUs at a CTU start
+  // costs a cycle, where the same kinds inside a CTU cost none.
+  task automatic budget_ctu_mixed();
+    string orders[2] = '{"MEEEMMMMMEEEMEMEMEMEMMMMMEMMEEEM", "MEMEMMMEMMMMMMEEEMEMEEEEMEMEEEEM"};
+    int first[2];
+    int last[2];
+    int lost = 0;
+    real worst = 1.0e9;
+    scenario_open();
+    stream.isolate = 1;
+    for (int p = 0; p < 2; p++) begin
+      stream.configure(512, 128, 6);
+      if (p == 0) stream.load_all_weights(1);
+      first[p] = stream.cus.size();
+      for (int cy = 0; cy < 128; cy += 64)
+        for (int cx = 0; cx < 512; cx += 64)
+          for (int a = 0; a < 4; a++)
+            for (int n = 0; n < 32; n++) begin
+              int x = cx + 32 * (a % 2) + area_x(n / 2) / 2;
+              int y = cy + 32 * (a / 2) + area_y(n / 2) / 2 + 4 * (n % 2);
+              int kind = orders[p].getc(n) == "M" ? MIP : EXT;
+              int mode = stream.rng.range(0, 7);
+              bit transpose = stream.rng.chance(50);
+              stream.emit(directed_leaf(kind, x, y, 8, 4, -1, -1, mode, transpose));
+            end
+      last[p] = stream.cus.size() - 1;
+    end
+    scenario_go();
+    for (int p = 0; p < 2; p++) begin
+      real rate = picture_rate($sformatf("8x4 order %s", orders[p]), first[p], last[p], lost);
+      if (rate < worst) worst = rate;
+    end
+    print_figure("ctu_mixed_samples_per_cycle", worst);
+    print_figure("ctu_mixed_lost_cycles", lost);
+  endtask
+
+  // 256x128 pictures of 64x64 CTUs whose 32x32 areas are each tiled with one shape 8 or more wide,
+  // drawn at random, of MIP and EXTERNAL CUs drawn at random, with no neighbour
+  task automatic budget_mip_external_random();
+    int shapes[12][2] = '{'{8, 4}, '{8, 8}, '{8, 16}, '{8, 32}, '{16, 4}, '{16, 8}, '{16, 16}, '{16, 32}, '{32, 4},
+                          '{32, 8}, '{32, 16}, '{32, 32}};
+    int pictures = 6;
+    int first[$];
+    int last[$];
+    int seen[12] = '{0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0};
+    int lost = 0;
+    real worst = 1.0e9;
+    scenario_open();
+    stream.isolate = 1;
+    stream.force_kind = MIP;
+    for (int p = 0; p < pictures; p++) begin
+      stream.configure(256, 128, 6);
+      if (p == 0) stream.load_all_weights(1);
+      first.push_back(stream.cus.size());
+      for (int cy = 0; cy < 128; cy += 64)
+        for (int cx = 0; cx < 256; cx += 64)
+          for (int a = 0; a < 4; a++) begin
+            cu_spec_t leaves[$];
+
+            // Half the areas hold 8x4 CUs, whose jobs keep the MIP engine only just in time. The
+            // losses come in and after them.
+            int s = stream.rng.chance(50) ? 0 : stream.rng.range(1, 11);
+            seen[s]++;
+            stream.tile_width = shapes[s][0];
+            stream.tile_height = shapes[s][1];
+            stream.plan_node(cx + 32 * (a % 2), cy + 32 * (a / 2), 32, 32, leaves);
+            foreach (leaves[i]) begin
+              cu_spec_t spec = leaves[i];
+              spec.kind = stream.rng.chance(50) ? MIP : EXT;
+              spec.mode = stream.rng.range(0, mip_size_id(spec.w, spec.h) == 1 ? 7 : 5);
+              spec.transpose = stream.rng.chance(50);
+              spec.pinned = 1;
+              stream.emit(stream.finish_leaf(spec));
+            end
+          end
+      last.push_back(stream.cus.size() - 1);
+    end
+    scenario_go();
+    foreach (shapes[s])
+      if (seen[s] == 0) fail($sformatf("no area of the random MIP and EXTERNAL stream holds %0dx%0d CUs", shapes[s][0], shapes[s][1]));
+    for (int p = 0; p < pictures; p++) begin
+      real rate = picture_rate($sformatf("random MIP and EXTERNAL picture %0d", p), first[p], last[p], lost);
+      if (rate < worst) worst = rate;
+    end
+    print_figure("mip_external_random_samples_per_cycle", worst);
+    print_figure("mip_external_random_lost_cycles", lost);
+  endtask
+
+  // MIP CUs only, with no neighbour, in 128x128 CTUs whose top-left and bottom-right 64x64 hold
+  // 128 CUs of 8x4 each and whose other two quadrants hold one 64x64 CU, four 16x64 CUs or two
+  // 32x64 CUs. Each run of 8x4 CUs leaves mip_mac no lead on the upsampler.
+  task automatic budget_mip64_after_small();
+    int widths[3] = '{64, 16, 32};
+    int first[3];
+    int last[3];
+    int lost = 0;
+    real worst = 1.0e9;
+    scenario_open();
+    stream.isolate = 1;
+    for (int p = 0; p < 3; p++) begin
+      int width = p == 2 ? 256 : 512;
+      stream.configure(width, 128, 7);
+      if (p == 0) stream.load_all_weights(1);
+      first[p] = stream.cus.size();
+      for (int cx = 0; cx < width; cx += 128)
+        for (int q = 0; q < 4; q++) begin
+          int qx = cx + 64 * (q % 2);
+          int qy = 64 * (q / 2);
+          if (q == 0 || q == 3) begin
+            for (int n = 0; n < 128; n++) begin
+              int x = qx + area_x(n / 8) + area_x((n / 2) % 4) / 2;
+              int y = qy + area_y(n / 8) + area_y((n / 2) % 4) / 2 + 4 * (n % 2);
+              int mode = stream.rng.range(0, 7);
+              bit transpose = stream.rng.chance(50);
+              stream.emit(directed_leaf(MIP, x, y, 8, 4, -1, -1, mode, transpose));
+            end
+          end else begin
+            for (int x = qx; x < qx + 64; x += widths[p]) begin
+              int mode = stream.rng.range(0, 5);
+              bit transpose = stream.rng.chance(50);
+              stream.emit(directed_leaf(MIP, x, qy, widths[p], 64, -1, -1, mode, transpose));
+            end
+          end
+        end
+      last[p] = stream.cus.size() - 1;
+    end
+    scenario_go();
+    for (int p = 0; p < 3; p++) begin
+      real rate = picture_rate($sformatf("MIP %0dx64 after 8x4 runs", widths[p]), first[p], last[p], lost);
+      if (rate < worst) worst = rate;
+    end
+    print_figure("mip64_after_small_samples_per_cycle", worst);
+    print_figure("mip64_after_small_lost_cycles", lost);
+  endtask
+
+  // MIP CUs only, with no neighbour, in 192x64 pictures whose CTUs hold 8x4 CUs but for one larger
+  // CU at the bottom right of the last CTU. The run of 8x4 CUs starts from an empty engine, which
+  // then gains no lead on the upsampler, so the larger CU starts late. The loss is a listed miss
+  // and is printed, not checked.
+  task automatic budget_mip_after_empty();
+    int shapes[6][2] = '{'{64, 64}, '{32, 64}, '{16, 64}, '{32, 32}, '{16, 16}, '{8, 16}};
+    int first[6];
+    int last[6];
+    int lost_total = 0;
+    scenario_open();
+    stream.load_all_weights(1);
+    stream.isolate = 1;
+    stream.force_kind = MIP;
+    foreach (shapes[p]) begin
+      stream.configure(192, 64, 6);
+      stream.tile_width = 8;
+      stream.tile_height = 4;
+      stream.pin(MIP, 192 - shapes[p][0], 64 - shapes[p][1], shapes[p][0], shapes[p][1]);
+      first[p] = stream.cus.size();
+      stream.fill_picture();
+      last[p] = stream.cus.size() - 1;
+    end
+    scenario_go();
+    foreach (shapes[p]) begin
+      int lost;
+      void'(steady_rate($sformatf("MIP %0dx%0d after an 8x4 run from an empty engine", shapes[p][0], shapes[p][1]),
+                        first[p], last[p], lost));
+      lost_total += lost;
+    end
+    print_figure("mip_after_empty_lost_cycles", lost_total);
+  endtask
+
   task automatic run_budgets();
     max_cycles = 240000;
     if (scenario_wanted("turnaround")) budget_turnaround();
@@ -1986,6 +2220,10 @@ module huanuco_ipr_tb;
     if (scenario_wanted("ctu_config")) budget_ctu_config();
     if (scenario_wanted("top_edge")) budget_top_edge();
     if (scenario_wanted("ctu_corner")) budget_ctu_corner();
+    if (scenario_wanted("mip_after_empty")) budget_mip_after_empty();
+    if (scenario_wanted("ctu_mixed")) budget_ctu_mixed();
+    if (scenario_wanted("mip_external_random")) budget_mip_external_random();
+    if (scenario_wanted("mip64_after_small")) budget_mip64_after_small();
     if (!scenario_running) fail($sformatf("no scenario of the budgets run is named %s", only_case));
     if (only_case == "") begin
       print_figure("isp_turnaround_max", turnaround_max);
