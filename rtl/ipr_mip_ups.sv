@@ -61,7 +61,12 @@ module ipr_mip_ups
 
   // PIPELINE REGISTERS
 
-  logic                advance;
+  logic                open_select;              // the stage can take a beat at this edge
+  logic                open_row_scale;
+  logic                open_row_add;
+  logic                open_column_scale;
+  logic                open_column_add;
+  logic                open_output;
   logic                issue;
   logic                valid_select;
   logic                valid_row_scale;
@@ -141,7 +146,14 @@ module ipr_mip_ups
   logic       beat_last;
   logic [5:0] next_row;
 
-  assign advance = !mip_pred_valid | mip_pred_ready;
+  // A stage takes a beat when it is empty or its own beat moves on at the same edge, so a stall
+  // at the output closes the gaps behind it.
+  assign open_output = !mip_pred_valid | mip_pred_ready;
+  assign open_column_add = !valid_column_add | open_output;
+  assign open_column_scale = !valid_column_scale | open_column_add;
+  assign open_row_add = !valid_row_add | open_column_scale;
+  assign open_row_scale = !valid_row_scale | open_row_add;
+  assign open_select = !valid_select | open_row_scale;
   assign beat_last_row = narrow ? row + 6'd1 : row;
   assign band = 3'(row >> shift_v);
   assign band_last = 3'(beat_last_row >> shift_v);
@@ -151,11 +163,13 @@ module ipr_mip_ups
   assign rows_ready = rows_written > {3'b000, band_last};
   assign beat_last = (beat_last_row == last_row) && (group == last_group);
   assign next_row = narrow ? row + 6'd2 : (group == last_group) ? row + 6'd1 : row;
-  assign issue = active & rows_ready & advance;
+  assign issue = active & rows_ready & open_select;
 
   // A block up to 16 wide is copied whole into the pending registers, so mip_bdry is released at
-  // once. A wider one keeps its top line in mip_bdry until band 0 has read it.
-  assign accept = blk_held & !taken & !pending_valid;
+  // once. A wider one keeps its top line in mip_bdry until band 0 has read it. The pending
+  // registers take the next block at the edge at which their block starts, to keep mip_bdry a
+  // block ahead in runs of 8x4 blocks.
+  assign accept = blk_held & !taken & (!pending_valid | load);
   assign accept_wide = blk_log2w > 3'd4;
   assign blk_release = (accept & !accept_wide) | top_release;
   assign load = pending_valid & (!active | (issue & beat_last));
@@ -234,35 +248,35 @@ module ipr_mip_ups
 
   ipr_clock_gate u_row_scale_gate (
     .clk     (unit_clk),
-    .en      (advance & valid_select),
+    .en      (open_row_scale & valid_select),
     .test_en (scan_en),
     .gclk    (row_scale_clk)
   );
 
   ipr_clock_gate u_row_add_gate (
     .clk     (unit_clk),
-    .en      (advance & valid_row_scale),
+    .en      (open_row_add & valid_row_scale),
     .test_en (scan_en),
     .gclk    (row_add_clk)
   );
 
   ipr_clock_gate u_column_scale_gate (
     .clk     (unit_clk),
-    .en      (advance & valid_row_add),
+    .en      (open_column_scale & valid_row_add),
     .test_en (scan_en),
     .gclk    (column_scale_clk)
   );
 
   ipr_clock_gate u_column_add_gate (
     .clk     (unit_clk),
-    .en      (advance & valid_column_scale),
+    .en      (open_column_add & valid_column_scale),
     .test_en (scan_en),
     .gclk    (column_add_clk)
   );
 
   ipr_clock_gate u_output_gate (
     .clk     (unit_clk),
-    .en      (advance & valid_column_add),
+    .en      (open_output & valid_column_add),
     .test_en (scan_en),
     .gclk    (output_clk)
   );
@@ -300,14 +314,12 @@ module ipr_mip_ups
       end else if (issue && beat_last) begin
         active <= 1'b0;
       end
-      if (advance) begin
-        valid_select <= issue;
-        valid_row_scale <= valid_select;
-        valid_row_add <= valid_row_scale;
-        valid_column_scale <= valid_row_add;
-        valid_column_add <= valid_column_scale;
-        mip_pred_valid <= valid_column_add;
-      end
+      if (open_select) valid_select <= issue;
+      if (open_row_scale) valid_row_scale <= valid_select;
+      if (open_row_add) valid_row_add <= valid_row_scale;
+      if (open_column_scale) valid_column_scale <= valid_row_add;
+      if (open_column_add) valid_column_add <= valid_column_scale;
+      if (open_output) mip_pred_valid <= valid_column_add;
     end
   end
 
@@ -371,7 +383,7 @@ module ipr_mip_ups
 
   assign red_rd_bank = select_bank;
   assign red_rd_row = select_word;
-  assign red_release = valid_select & advance & select_word_done;
+  assign red_release = valid_select & open_row_scale & select_word_done;
 
   always_ff @(posedge row_scale_clk) begin
     for (int j = 0; j < 8; j++) begin
@@ -450,7 +462,7 @@ module ipr_mip_ups
     end
   end
 
-  assign top_release = valid_row_add & advance & row_add_top_done;
+  assign top_release = valid_row_add & open_column_scale & row_add_top_done;
 
   // row buffer, one gate per group of eight samples
   for (genvar g = 0; g < 8; g++) begin : g_row_buffer
@@ -458,7 +470,7 @@ module ipr_mip_ups
 
     ipr_clock_gate u_row_gate (
       .clk     (unit_clk),
-      .en      (advance && valid_row_add && row_add_store && row_add_group == 3'(g)),
+      .en      (open_column_scale && valid_row_add && row_add_store && row_add_group == 3'(g)),
       .test_en (scan_en),
       .gclk    (clock)
     );
@@ -513,7 +525,7 @@ module ipr_mip_ups
   // the next block follows the last beat without a gap once its first rows are ready
   assert property (@(posedge clk) disable iff (rst || scan_en)
     $past(issue && beat_last && pending_valid && 6'(red_rows - next_row_base) > 6'd1) && !$past(rst)
-    |-> issue || !advance);
+    |-> issue || !open_select);
 
   // The next block's start reloads the top copy, so no band 0 beat that reads it may still wait
   // before the row add stage. Blocks with upVer = 1 (4x4) do not use the top sample.
