@@ -90,6 +90,11 @@ export CLOCK_LVT_SLEW_PS = 40
 export HOLD_MARGIN_CTS_PS = 10
 export HOLD_MARGIN_ROUTE_PS = 12
 export HOLD_MARGIN_ROUTED_PS = 12
+
+# Later routed rounds repair only what the round before left under the same error, 5.5 ps, since
+# their own routing can pull an endpoint down again: with no margin there, run 047's trial layout
+# ended at +0.7 ps in the flow and -4.8 ps in sign-off, at two SRAM data pins.
+export HOLD_MARGIN_ROUNDS_PS = 6
 export SETUP_MARGIN_PS = 0
 
 # Wires after detailed routing come out longer than global routing foretells. Sign-off found 12 pins

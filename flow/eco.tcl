@@ -12,14 +12,15 @@ report_worst_slack -min -digits 1 >> $reports.timing.rpt
 # REPAIR AND ROUTING
 # A file named by ECO_EDITS may edit the design by hand ahead of the first round, and the last round
 # makes stronger the drivers that the rounds before left over the slew limit. The first round
-# repairs hold to HOLD_MARGIN_ROUTED_PS; later rounds repair only what misses, since with the margin the
-# second round of run 014 added about 1,800 hold buffers for a few picoseconds of gain.
+# repairs hold to HOLD_MARGIN_ROUTED_PS; later rounds repair to the smaller HOLD_MARGIN_ROUNDS_PS,
+# since with the full margin the second round of run 014 added about 1,800 hold buffers for a few
+# picoseconds of gain.
 set first [expr {$::env(STAGE) eq "6_eco"}]
 set edits [expr {[info exists ::env(ECO_EDITS)] && $first ? $::env(ECO_EDITS) : ""}]
 if {$::env(STAGE) in {6_4_eco 6_5_eco}} {
   set edits flow/slew_edits.tcl
 }
-flow_repair_routed $reports.drc.rpt [expr {$first ? $::env(HOLD_MARGIN_ROUTED_PS) : 0}] $edits
+flow_repair_routed $reports.drc.rpt [expr {$first ? $::env(HOLD_MARGIN_ROUTED_PS) : $::env(HOLD_MARGIN_ROUNDS_PS)}] $edits
 
 # FILL
 filler_placement $::env(FILL_CELLS)

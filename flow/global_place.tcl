@@ -15,6 +15,13 @@ set scan_enable_leaves [scan_enable_tree $::env(MAX_FANOUT) $::env(SCAN_ENABLE_B
 buffer_ports -inputs -outputs
 global_connect
 
+# Repair may neither rebuffer nor remove a port's own buffer, so each port net is held. Run 047's
+# trial layout lost the buffer of res_in_valid to a rebuffer in placement that a later repair took out.
+set block [ord::get_db_block]
+foreach port [concat [all_inputs -no_clocks] [all_outputs]] {
+  [[$block findBTerm [get_full_name $port]] getNet] setDoNotTouch 1
+}
+
 # TIMING-DRIVEN PLACEMENT
 global_placement -timing_driven -incremental -density $::env(PLACE_DENSITY)
 
