@@ -22,6 +22,27 @@ if {$::env(STAGE) in {6_4_eco 6_5_eco}} {
 }
 flow_repair_routed $reports.drc.rpt [expr {$first ? $::env(HOLD_MARGIN_ROUTED_PS) : $::env(HOLD_MARGIN_ROUNDS_PS)}] $edits
 
+# LEFT VIOLATIONS
+# Three calls from the routed state left one M6 short in run 047. The wires of every net in a left
+# violation are taken out and routed again from their guides, twice at most.
+for {set retry 1} {$retry <= 2} {incr retry} {
+  set file [open $reports.drc.rpt]
+  set nets [lsort -unique [regexp -all -inline {net:[^\s]+} [read $file]]]
+  close $file
+  if {[llength $nets] == 0} break
+  foreach name $nets {
+    set net [[ord::get_db_block] findNet [string range $name 4 end]]
+    if {$net eq "NULL"} {
+      flow_fail "net [string range $name 4 end] of $reports.drc.rpt is not in the design"
+    }
+    if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  puts "Routing: [llength $nets] nets of left violations routed again"
+  flow_detailed_route $reports.drc.rpt
+}
+
 # FILL
 filler_placement $::env(FILL_CELLS)
 global_connect
