@@ -479,3 +479,13 @@ at FF, functional mode unless noted).
      - 0
      - 18,938 um2 (cells without taps and fill)
      - Release 1.3, the clean make signoff of commit 566711c: SIGNOFF PASS, 28 groups; the mends of issue 23 and the bench of issue 24; full 8.670 mW at 4.67 samples/ns, partial 5.609 (64.7%), idle 0.375 mW; seven mutants survive, four new
+   * - `047 <047_upsampler_trials.rst>`__
+     - afc2145
+     - final (trial), sign-off timing; 6_eco (a8af55d)
+     - +8.4 ps
+     - not read
+     - -4.8 ps
+     - 0
+     - 1 (a8af55d, 6_eco)
+     - 21,212 um2 (synthesis)
+     - Issue 28's mended upsampler on release 1.3's flow: sign-off hold missed at two line-memory data pins and the port buffer of res_in_valid was gone; port nets are now held and later routed rounds keep 6 ps of hold; the clean build of a8af55d stopped on one M6 short over line memory 0. A longer first-row latency closed review row W1's case but slowed the mixed stream by 1.3%, and was dropped
