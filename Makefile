@@ -110,10 +110,11 @@ $(eval $(call layout_stage,6_2_eco,flow/eco.tcl,$(LAYOUT_DIR)/6_eco.odb))
 $(eval $(call layout_stage,6_3_eco,flow/eco.tcl,$(LAYOUT_DIR)/6_2_eco.odb))
 
 # Two more rounds make stronger the drivers of pins that are still over the slew limit, whose rerouted
-# wires came out far longer than their span (run 036). A round with nothing over the limit changes
-# nothing.
-$(eval $(call layout_stage,6_4_eco,flow/eco.tcl,$(LAYOUT_DIR)/6_3_eco.odb,flow/slew_edits.tcl))
-$(eval $(call layout_stage,6_5_eco,flow/eco.tcl,$(LAYOUT_DIR)/6_4_eco.odb,flow/slew_edits.tcl))
+# wires came out far longer than their span (run 036), and give the latest clock branches their SLVT
+# tree cells back where the routed skew is over its bound (run 048). A round with nothing over either
+# limit changes nothing.
+$(eval $(call layout_stage,6_4_eco,flow/eco.tcl,$(LAYOUT_DIR)/6_3_eco.odb,flow/slew_edits.tcl flow/clock_skew.tcl))
+$(eval $(call layout_stage,6_5_eco,flow/eco.tcl,$(LAYOUT_DIR)/6_4_eco.odb,flow/slew_edits.tcl flow/clock_skew.tcl))
 
 # A last stage recovers power on the routed design: SLVT cells take their LVT twin wherever the
 # routed slack allows.

@@ -41,3 +41,6 @@ foreach line $lines {
   puts "Slew: [$driver getName] from $master to [$stronger getName] for $inst_name/$pin_name"
 }
 puts "Slew: [dict size $swapped] drivers made stronger"
+
+# The same rounds keep the clock skew of the routed tree under its bound.
+source flow/clock_skew.tcl
