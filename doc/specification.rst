@@ -895,15 +895,22 @@ The tree is planned as follows.
   up by gate during placement cut the clock wire by 7% but left the placement
   105 ps short of the clock (run 042). No two gates share an enable except the
   four lanes of mip_mac, idle in the partial load, and no gate is copied.
-- Threshold. The tree is built in SLVT, so that its latest register meets
-  the insertion limit. The tree stage then moves each buffer and gate, smallest subtree first, to its LVT twin (and a
-  gate to ICGx1) where every register below it still arrives 10 ps ahead of
-  the latest register and no later than 330 ps, and the slew at its loads
-  stays under 40 ps at SS, on placement estimates. Routing put the latest
-  register up to 10 ps after the step's bound (run 043), so the bound lies
-  20 ps under the insertion limit. On release 1.2's placement the tree
-  reached 330.8 ps at SS without the step, which then moved 816 of 2,392
-  cells, for 338.4 ps of insertion and 54.4 ps of skew at SS (run 044). SLVT cells leak ten times as much as their LVT twins.
+- Threshold. The tree is built in SLVT, so that its latest register meets the
+  insertion limit. The tree stage then moves each buffer and gate, smallest
+  subtree first, to its LVT twin (and a gate to ICGx1) where every register
+  below it still arrives 10 ps ahead of the latest register and no later than
+  330 ps, and the slew at its loads stays under 40 ps at SS, on placement
+  estimates. Routing put the latest register up to 10 ps after the step's
+  bound (run 043), so the bound lies 20 ps under the insertion limit. On
+  release 1.2's placement the tree reached 330.8 ps at SS without the step,
+  which then moved 816 of 2,392 cells, for 338.4 ps of insertion and 54.4 ps
+  of skew at SS (run 044). SLVT cells leak ten times as much as their LVT
+  twins. A branch can still come out far slower routed than estimated: in run
+  048 refs' stage registers below an LVT leaf buffer reached 336.3 ps, 81.4 ps
+  after the earliest register. The last two routed rounds therefore read the
+  routed arrivals at SS and give the latest register's LVT tree cells, nearest
+  first, their SLVT twin until the skew is at most 72 ps, and the round's
+  repair then mends the paths that the earlier clock moved.
 - SRAMs. Each SRAM has its own buffer beside its clock pin, fed from the
   leaf that clocks it nearest to the registers' mean arrival (Timing
   budgets).
