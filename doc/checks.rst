@@ -30,8 +30,9 @@ column.
    * - Idle at most 15%, partial at most 50% of full load
      - ``scripts/power_loads.sh``
      - fail, partial 64.7%; idle 4.3%
-     - the real placed netlist of run 010 (79.1%), and a netlist whose cell
-       models raced
+     - the real placed netlist of run 010 (79.1%), a netlist whose cell
+       models raced, and a window that kept the bench's real constants
+       (run 048: the power reader stopped with ``stoll``)
    * - A pattern through every scan chain
      - ``scripts/scan_shift.sh``
      - pass, 22,327 bits

@@ -39,7 +39,9 @@ last = round(to_ns / ns_per_tick)
 output.writelines(header)
 
 # VALUES BEFORE THE WINDOW
-# Values are kept by identifier, so the window opens with every signal's value at its start.
+# Values are kept by identifier, so the window opens with every signal's value at its start. Values of
+# real variables are left out: only the bench has them, and the power reader stops on a fraction
+# ("stoll"), as it did on the bench's rate constants in run 048.
 values = {}
 time = 0
 inside = False
@@ -53,7 +55,9 @@ for line in source:
     line = line.strip()
     if not line or line.startswith("$"):
         continue
-    if line[0] in "br":
+    if line[0] in "rR":
+        continue
+    if line[0] in "bB":
         value, identifier = line.split()
         values[identifier] = value + " "
     else:
@@ -77,7 +81,7 @@ if not ended:
                 ended = True
                 break
             output.write(f"#{time - first}\n")
-        elif not line.startswith("$"):
+        elif not line.startswith(("$", "r", "R")):
             output.write(line)
 if not ended and time < last:
     fail(f"{source_path} ends at {time * ns_per_tick} ns, before {to_ns} ns")
