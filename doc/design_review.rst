@@ -911,5 +911,8 @@ one cycle late after a run of 8x4 blocks) have their own bench scenarios,
      - low
      - The specification now names the path and its endpoints. No register
        was added, since the layout meets the clock with it.
-     - run 047: the routed layout's paths to those endpoints
-     - see run 047
+     - run 048: the routed layout's paths to those endpoints, at SS with
+       the flow's extraction and the constraints' derates
+     - setup slack +141.6 ps at the pending clock gate's enable, +226.2 ps
+       at ``held`` and +163.1 ps at ``mip_bundle_ready`` (run 048); the
+       worst path of the block is in angular
