@@ -15,6 +15,45 @@ set clock_bound_ps 72.0
 set clock_ps [expr {[sta::time_ui_sta 1.0] / 1e-12}]
 unset_timing_derate
 
+# CLOCK PIN SLEW
+# Sign-off holds every clock pin to 60 ps of slew at TT. In run 048 two of refs' line registers hung
+# at the end of a 140 um leaf net that runs round a weight memory, at 64.9 ps in sign-off and
+# 64.1 ps on the flow's extraction; the SLVT twin of the leaf buffer took off only 1.1 ps. Clock pins
+# over 55 ps at TT get a buffer of their own, placed among them, on a new clock net, and the round
+# routes both nets again.
+set clock_slew_bound_ps 55.0
+set clock_over {}
+foreach pin [all_registers -clock_pins] {
+  set slew [get_property $pin slew_max_rise]
+  if {![string is double -strict $slew] || $slew * $clock_ps <= $clock_slew_bound_ps} continue
+  with_output_to_variable text { report_slews -scenes tt -digits 2 $pin }
+  set values [regexp -all -inline {[0-9]+\.[0-9]+} $text]
+  if {![llength $values]} {
+    flow_fail "no slew at TT in the report for [get_full_name $pin]: $text"
+  }
+  set typical [tcl::mathfunc::max {*}$values]
+  if {$typical * $clock_ps > $clock_slew_bound_ps} {
+    set net [get_full_name [get_nets -of_objects $pin]]
+    dict lappend clock_over $net $pin
+    puts "Clock: [get_full_name $pin] at [format %.1f [expr {$typical * $clock_ps}]] ps of slew at TT"
+  }
+}
+set clock_block [ord::get_db_block]
+dict for {net pins} $clock_over {
+  set x 0.0
+  set y 0.0
+  foreach pin $pins {
+    lassign [[$clock_block findInst [get_full_name [get_cells -of_objects $pin]]] getLocation] px py
+    set x [expr {$x + [flow_um $px] / [llength $pins]}]
+    set y [expr {$y + [flow_um $py] / [llength $pins]}]
+  }
+  set buffer [insert_buffer -buffer_cell BUFx4_ASAP7_75t_SL -load_pins $pins -location [list $x $y] \
+    -buffer_name clock_slew -net_name clock_slew]
+  set name [get_full_name $buffer]
+  [[[$clock_block findInst $name] findITerm Y] getNet] setSigType CLOCK
+  puts "Clock: $name drives [llength $pins] clock pins of $net from ([format %.2f $x], [format %.2f $y]) um"
+}
+
 proc clock_arrivals {} {
   set source [get_property [sta::get_port_pin [get_ports core_clk]] arrival_max_rise]
   if {![string is double -strict $source]} {
