@@ -13,11 +13,11 @@ column.
 
    * - Check
      - Script
-     - Run 046 (commit 566711c)
+     - Run 048 (commit 8c2392a)
      - Bad input that it failed on
    * - SLVT at most 35% of standard cells
      - ``scripts/vt_mix.py``
-     - pass, 3.6%
+     - pass, 5.0%
      - run 009's layout with 30,000 RVT cells renamed to SLVT: 35.3%
    * - At least 90% of flops behind a clock gate
      - ``scripts/gating_share.tcl``
@@ -25,11 +25,11 @@ column.
      - run 009's layout with three angular gates bypassed: 86.4%
    * - Insertion at most 350 ps, skew at most 80 ps, each corner
      - ``scripts/clock_tree.tcl``
-     - pass, SS 296.5 / 45.9 ps, TT 227.8 / 38.6, FF 191.5 / 35.3
+     - pass, SS 320.5 / 65.7 ps, TT 245.8 / 51.7, FF 207.3 / 46.7
      - run 009's layout with 0.5 pF on one leaf net: 957.7 / 734.8 ps
    * - Idle at most 15%, partial at most 50% of full load
      - ``scripts/power_loads.sh``
-     - fail, partial 64.7%; idle 4.3%
+     - fail, partial 65.5%; idle 4.8%
      - the real placed netlist of run 010 (79.1%), a netlist whose cell
        models raced, and a window that kept the bench's real constants
        (run 048: the power reader stopped with ``stoll``)
@@ -53,7 +53,7 @@ column.
    * - Floorplan and scan targets, on the global placement (CI) and on the
        final layout (``floorplan_final``)
      - ``scripts/check_floorplan.tcl``
-     - final: pass (channel 56.8%, utilization 61.7%); global placement:
+     - final: pass (channel 55.5%, utilization 61.9%); global placement:
        pass in CI at commit 2aaf0ec (channel 55.2%, utilization 58.6%,
        run 038). The trace through any single-input cell is now the flow's
        own; the trace of commit b02623d stopped at a clock inverter and
