@@ -226,7 +226,7 @@ Figure                                 Value               Source
 Full load, standard cells              8.73 mW             run 048, ``make checks``
 Idle, standard cells                   0.42 mW, 4.8%       run 048, ``make checks``
 Partial load, standard cells           5.72 mW, 65.5%      run 048, ``make checks``
-Whole workload run with macros, TT     not read            run 048, sign-off
+Whole workload run with macros, TT     49.93 mW            run 048, sign-off
 Static IR drop, VDD                    1.03% (7.2 mV)           run 048, sign-off
 Static IR drop, VSS                    1.09% (7.7 mV)           run 048, sign-off
 =====================================  ==================  ======================================
@@ -238,8 +238,8 @@ the partial load half that pace, as in release 1.3. The partial load misses
 the specification's 50% of full load after five design changes, and the README
 lists it as open. Sign-off adds the specification's figures for IR analysis, 4
 mW for each 256x64 and 6 mW for each 256x128 macro, to what the SRAMs' typical
-Liberty gives over its whole workload run, which is mostly MIP streams and
-was not read for release 1.4. The IR drop is static, at that workload
+Liberty gives over its whole workload run, which is mostly MIP streams; the macros'
+share of it was not read for release 1.4. The IR drop is static, at that workload
 power, fed over the M9 pin shapes as ideal supplies. The chip's limit is 3%
 per rail from bump to cell, and the block's own drop adds to the top's, which
 leaves the top grid and bumps 1.97% on VDD and 1.91% on VSS

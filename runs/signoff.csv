@@ -7,6 +7,8 @@ huanuco_ipr,bench_corner_ctu64_neighbours_cycles_per_cu,32
 huanuco_ipr,bench_ctu_align128_cycles_per_cu,32
 huanuco_ipr,bench_ctu_align32_cycles_per_cu,32
 huanuco_ipr,bench_ctu_align64_cycles_per_cu,32
+huanuco_ipr,bench_ctu_mixed_lost_cycles,0
+huanuco_ipr,bench_ctu_mixed_samples_per_cycle,8
 huanuco_ipr,bench_ext16_ctu64_cycles_per_cu,32
 huanuco_ipr,bench_idle_from_ns,794.5
 huanuco_ipr,bench_idle_to_ns,3794.5
@@ -22,10 +24,15 @@ huanuco_ipr,bench_mip16_transposed_cycles_per_cu,32
 huanuco_ipr,bench_mip16_zorder_cycles_per_cu,47.87
 huanuco_ipr,bench_mip16x4_cycles_per_cu,8
 huanuco_ipr,bench_mip16x8_cycles_per_cu,16
+huanuco_ipr,bench_mip64_after_small_lost_cycles,0
+huanuco_ipr,bench_mip64_after_small_samples_per_cycle,8
 huanuco_ipr,bench_mip8x16_cycles_per_cu,16
 huanuco_ipr,bench_mip8x4_cycles_per_cu,4
 huanuco_ipr,bench_mip8x4_jobs_back_to_back,56
 huanuco_ipr,bench_mip8x8_cycles_per_cu,8
+huanuco_ipr,bench_mip_after_empty_lost_cycles,9
+huanuco_ipr,bench_mip_external_random_lost_cycles,0
+huanuco_ipr,bench_mip_external_random_samples_per_cycle,8
 huanuco_ipr,bench_mip_left_pairs_back_to_back,64
 huanuco_ipr,bench_mip_loop_config_max,22
 huanuco_ipr,bench_mip_loop_ctu_max,22
@@ -50,15 +57,15 @@ huanuco_ipr,bench_resets_after_isp_take_2,5
 huanuco_ipr,bench_resets_after_isp_take_3,5
 huanuco_ipr,bench_resets_after_isp_take_4,5
 huanuco_ipr,bench_resets_after_isp_take_5,5
-huanuco_ipr,cell_area_um2,18938.3
+huanuco_ipr,cell_area_um2,19028.5
 huanuco_ipr,core_area_um2,40051.2
 huanuco_ipr,die_area_um2,41834.2
 huanuco_ipr,excepted_endpoints,0
 huanuco_ipr,exceptions,2
-huanuco_ipr,hold_slack_ns,0.007345
+huanuco_ipr,hold_slack_ns,0.007848
 huanuco_ipr,period_ns,1
-huanuco_ipr,power_mw,49.999
-huanuco_ipr,setup_slack_ns,0.009866
-huanuco_ipr,synth_cells,107403
+huanuco_ipr,power_mw,49.9334
+huanuco_ipr,setup_slack_ns,0.004331
+huanuco_ipr,synth_cells,106512
 huanuco_ipr,timed_endpoints,87472
-huanuco_ipr,wire_length_um,1.48466e+06
+huanuco_ipr,wire_length_um,1.50808e+06

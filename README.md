@@ -10,15 +10,11 @@ memories and two 256x128 above-line memories). The chip carries two copies.
 
 ![Routed layout of run 048 (commit 8c2392a)](doc/layout.png)
 
-**Status: release 1.4 not yet made; issue 28's layout (commit 8c2392a) is in sign-off, and the partial load misses its target.**
+**Status: release 1.4 (commit 8c2392a), not signed off, two targets missed.**
 A clean clone of commit 8c2392a, built into an empty folder by `make signoff`
-(run 048), had passed every sign-off group that had ended when this README was
-committed (lock, design, size, structure, placement, grid, crossings, equiv,
-lvs, electrical, parasitics, slack, corners, macros, power, rtl, ir, bench,
-exceptions, constrained, clocks, sdc); routing, gatesim, drc, coverage,
-mutants and record were still running, so no SIGNOFF PASS is claimed here,
-and the release run was not run. In `make checks` every check passes but the
-partial-load power, 65.5% of the full load against 50%, and the views'
+(run 048), gives SIGNOFF PASS with the locked limits and bench, 28 groups.
+The release run (`signoff run --release`) was started on that build after the figures were recorded, and had not ended when this README was committed. In `make checks`
+every check passes but the partial-load power, 65.5% of the full load against 50%, and the views'
 read-back finds the Liberty's setup arc of `cmd_in_valid` 7.8 ps under the
 routed design's at SS, against 3 ps. The partial load stays listed in `signoff/pending` with its
 figure and cause, so the design is not signed off. The full load's power,
@@ -43,7 +39,7 @@ Releases
 | 1.1 | 60b33f3 | 037 (`make signoff` of 60b33f3), 038 (`make signoff` of 921daf2 and the release run), 039 (`make signoff` of 49534fa and the release run) | chains stitched by clock gate (hold buffers 2,275, 996 on shift paths), M8 straps that keep every stack (VSS drop 1.01%), views timed as sign-off times them, the scan-enable tree held whole, two routed rounds for pins over the slew limit | partial load 66.4%; hold at FF +7.0 ps against +9.9 ps in 1.0 |
 | 1.2 | f52a9b7 | 040 to 043 (measures and attempts), 044 (build of f52a9b7, the steps of `make signoff` by hand, and the release run) | unit clocks of cmd, isp_seq and recon open only when a register below loads; LVT tree cells where the insertion limit allows; a recovery stage that moves SLVT logic to LVT on the routed design; hold margins by stage from their measured error | partial load 65.3%; clock power 14.9% lower in the partial load, not a third; 3,747 hold buffers against 2,275; ISP turnaround 13, MIP loop up to 39 and stream rates of 32.3 to 37.3 cycles a 16x16 CU across CTU starts, found later (issues 23 and 24) |
 | 1.3 | 566711c | 045 (release 1.2's flow on a new machine), 046 (`make signoff` of 566711c, and the release run at 6a1ada0) | the eight mends of issue 23, the plans of the CTU start and the MIP engine's overlap reviewed and committed before their RTL (rows M1 to M4, T1 to T6); the bench's restored checks (issue 24); the recovery stage watches a swapped cell's loads; `make signoff` runs the checks beside the sign-off | partial load 64.7%; four new mutants survive |
-| 1.4 | not yet made | 047 (bench, trial layout, rejected latency), 048 (`make signoff` of 8c2392a, still running at this commit) | issue 28: the upsampler's stages move on their own and its pending registers refill at the pending block's start (rows W1, W2 reviewed first); the budgets scenarios `ctu_mixed`, `mip_external_random`, `mip64_after_small` and `mip_after_empty`; port nets held against repair; routed rounds that reroute around left violations and hold the routed clock skew and clock-pin slew; the power window without the bench's real variables | partial load 65.5%; 1 or 2 cycles lost after an empty MIP engine (W1); Liberty gap of 7.8 ps at `cmd_in_valid` |
+| 1.4 | 8c2392a | 047 (bench, trial layout, rejected latency), 048 (`make signoff` of 8c2392a; release run started, not ended at this commit) | issue 28: the upsampler's stages move on their own and its pending registers refill at the pending block's start (rows W1, W2 reviewed first); the budgets scenarios `ctu_mixed`, `mip_external_random`, `mip64_after_small` and `mip_after_empty`; port nets held against repair; routed rounds that reroute around left violations and hold the routed clock skew and clock-pin slew; the power window without the bench's real variables | partial load 65.5%; 1 or 2 cycles lost after an empty MIP engine (W1); Liberty gap of 7.8 ps at `cmd_in_valid` |
 
 Each release is named by its commit; the repository carries no tags. A release
 is rebuilt by checking its commit out into a clean folder, pointing `build/` at
@@ -51,8 +47,8 @@ an empty folder and running `make signoff`. Release 1.0's commit f2f42eb
 differs from b02623d only in documents, run records, the pending list and the
 floorplan check's trace, so it builds run 029's layout again. Release 1.4 is
 a new layout, not an ECO on release 1.3's database, and no earlier release
-left an ECO script or patch, so none stays in the tree. Release 1.4 is to be
-commit 8c2392a's layout with run 048's recorded figures.
+left an ECO script or patch, so none stays in the tree. Release 1.4's recorded
+figures are committed after commit 8c2392a, in documents and run records alone.
 
 Targets and results
 -------------------
@@ -69,7 +65,7 @@ release 1.2's figure as its bench counted it; issue 24 restored the counts.
 |---|---|---|---|---|
 | Bit-exact to H.266 (the corrected model), every `rec_out` beat | all bench runs | 14 of 14 items (old model; later ISP parts took the Gaussian filter) | 15 of 15 items, 12 runs | 15 of 15 items, 12 runs |
 | ISP turnaround, from the last residual's edge | 9 cycles inside, 9 + 3 at the ports | 12 (old count); 13 from the residual | 12 at the ports | 12 at the ports |
-| MIP loop, sizeId 2 CU reading the CU ahead, CTU starts included | 20 inside, 20 + 3 at the ports | 20 (old count, CTU starts left out); 26 to 39 at CTU starts, 24 on a top edge after a CONFIG | 22 at the ports (20 for CUs up to 32 wide, 21 or 22 for 64-wide CUs at CTU starts and top edges) | 22 at the ports (`mip_loop_max` 22, against 20 in release 1.3's record) |
+| MIP loop, sizeId 2 CU reading the CU ahead, CTU starts included | 20 inside, 20 + 3 at the ports | 20 (old count, CTU starts left out); 26 to 39 at CTU starts, 24 on a top edge after a CONFIG | 22 at the ports (20 for CUs up to 32 wide, 21 or 22 for 64-wide CUs at CTU starts and top edges) | 22 at the ports (20 for CUs up to 32 wide, 21 or 22 for 64-wide CUs at CTU starts and top edges) |
 | MIP rate, independent 16x16 CUs over CTUs of 32, 64 and 128 | at most 32 cycles a CU | 32 (one CTU); 32.3 to 37.3 over CTU streams | 32.00 | 32.00 |
 | Stream rate, EXTERNAL 16x16 CUs over 64 CTUs | at most 32 cycles a CU | 32.6 | 32.00 | 32.00 |
 | MIP rate, small CUs in one CTU (8x4, 8x8, 16x4, 8x16, 16x8) | w * h / 8 cycles a CU (4, 8, 8, 16, 16) | 10, 11, 11, 17, 17 | 4, 8, 8, 16, 16 | 4, 8, 8, 16, 16 |
@@ -81,15 +77,15 @@ release 1.2's figure as its bench counted it; issue 24 restored the counts.
 | MIP rate, z-order 16x16 CUs | printed | 47.87 | 47.87 | 47.87 |
 | Mutants | 26 of 30, 14 of 20 in control | 3 survivors, 18 of 20 in control | 27 of 30, 16 of 20 in control (7 survivors, see below) | 27 of 30, 16 of 20 in control (7 survivors, the same as release 1.3) |
 | Coverage, lines and branches | 90% | pass | 99.4%, 98.4% | 99.4%, 98.4% |
-| Cells after synthesis | lock 100,000, at most 1.5x | 104,680 | 107,403 | 106,518 |
+| Cells after synthesis | lock 100,000, at most 1.5x | 104,680 | 107,403 | 106,512 (106,518 in synthesis's own count) |
 | Outline | die 249.10 x 167.94 um, goal 41,840 um2 | 41,834 um2 | 41,834 um2 | 41,834 um2 |
 | Placed WNS, func SS, before repair | no worse than -50 ps | -50.5 ps (flow) | -79.3 ps (flow, miss) | -38.1 ps (flow) |
 | Setup, func, SS, 5% OCV, 30 ps | >= 0 | +7.9 ps | +9.9 ps | +4.3 ps |
 | Hold, FF | >= 0 | +6.7 ps | +7.3 ps | +7.8 ps |
 | Setup, shift at 100 MHz | >= 0 | pass (figure not read) | +6.47 ns | +6.47 ns |
 | Slew, capacitance, port buffers | no violation | none | none | none |
-| Routing on M1 to M7, supplies M8/M9 | no violation | 0 | 0 | not read yet (run 048's routing group still running) |
-| Layout rules, LVS, equivalence, gate-level simulation | pass | pass (22 of 22 simulations) | pass (24 of 24 simulations) | LVS and equivalence pass; layout rules and gate-level simulation still running in run 048 |
+| Routing on M1 to M7, supplies M8/M9 | no violation | 0 | 0 | 0 |
+| Layout rules, LVS, equivalence, gate-level simulation | pass | pass (22 of 22 simulations) | pass (24 of 24 simulations) | pass (24 of 24 simulations) |
 | Clock tree insertion / skew, each corner | 350 / 80 ps | SS 338.4 / 54.4, TT 263.0 / 44.5, FF 221.5 / 38.6 ps | SS 296.5 / 45.9, TT 227.8 / 38.6, FF 191.5 / 35.3 ps | SS 320.5 / 65.7, TT 245.8 / 51.7, FF 207.3 / 46.7 ps |
 | Clock-pin slew, port skew | 60 ps, 50 ps | pass (figures not read) | 42.4 ps, 22.3 ps | 52.6 ps (TT), 18.2 ps |
 | SLVT share | at most 35% | 4.1% | 3.6% | 5.0% |
@@ -107,7 +103,7 @@ release 1.2's figure as its bench counted it; issue 24 restored the counts.
 | Hold buffers in the final layout | figure | 3,747 | 3,158 | 3,675 |
 | of which on shift paths alone | fewer than 2,000 | 1,275 | 1,355 | 1,464 (1,416 at scan inputs, 48 at scan ports) |
 | Standard cells without taps and fill: placed / final | figure | 116,980 / 126,292 | 119,557 / 125,010 | 118,406 / 127,006 |
-| Cell area and utilization, final (sign-off) | figure | 18,743 um2 | 18,938 um2, 61.7% | not read yet (sign-off record still running); 61.9% utilization (floorplan check) |
+| Cell area and utilization, final (sign-off) | figure | 18,743 um2 | 18,938 um2, 61.7% | 19,028.5 um2, 61.9% |
 
 The hold-buffer figures come from `scripts/hold_buffers.tcl` on the final
 layout. The clock power rows come from `scripts/clock_power.py` on each
@@ -128,7 +124,7 @@ took about three hours with the checks, run 037 about two hours, run 038 on a
 new machine 2 hours 53 minutes, run 039 77 minutes and run 044 66 minutes.
 Run 046 took 75 minutes: layout and views 16 minutes, then sign-off (59
 minutes) with the project's checks beside it. Run 048's `make signoff` of
-commit 8c2392a took not known at this commit (still running), of which the layout and views took about 60 minutes,
+commit 8c2392a took 2 hours 14 minutes, of which the layout and views took 54 minutes and sign-off 83,
 most of the added time in the first routed round's router calls.
 
 Closed and open
@@ -234,7 +230,7 @@ Using it
 | `make early` | `signoff run --early` on the placed design |
 | `make route`, `make final`, `make gds`, `make views` | the layout stages and the hand-off views (GDS, LEF, Liberty per mode and corner, netlist, SPEF per corner, SDC of each mode) under `build/` |
 | `make checks` | the project's own checks on the final layout, side by side (beside a sign-off run they ran out of memory in run 022, and fitted in the 47 GB of runs 044, 046 and 048) |
-| `make signoff` | everything from a clean build to GDS and views, then the whole sign-off with `--record` and `make checks` beside it (not known at this commit (still running) in run 048, see above); it exits with status 2 while `make checks` fails on the partial load |
+| `make signoff` | everything from a clean build to GDS and views, then the whole sign-off with `--record` and `make checks` beside it (2 hours 14 minutes in run 048, see above); it exits with status 2 while `make checks` fails on the partial load |
 
 Every stage redoes only when the content of its inputs changes, and every
 result is rebuilt from committed files. `build/` is a link to a folder outside
