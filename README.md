@@ -10,25 +10,26 @@ memories and two 256x128 above-line memories). The chip carries two copies.
 
 ![Routed layout of run 048 (commit 8c2392a)](doc/layout.png)
 
-**Status: release 1.4 (commit 8c2392a), not signed off, two targets missed.**
+**Status: release 1.4 (commit 8c2392a), not signed off, four targets missed.**
 A clean clone of commit 8c2392a, built into an empty folder by `make signoff`
-(run 048), gives SIGNOFF PASS with the locked limits and bench, 28 groups.
-The release run (`signoff run --release`) was started on that build after the figures were recorded, and had not ended when this README was committed. In `make checks`
-every check passes but the partial-load power, 65.5% of the full load against 50%, and the views'
-read-back finds the Liberty's setup arc of `cmd_in_valid` 7.8 ps under the
-routed design's at SS, against 3 ps. The partial load stays listed in `signoff/pending` with its
-figure and cause, so the design is not signed off. The full load's power,
-8.735 mW, is 0.7% above release 1.3's at the same rate, which misses this
-README's target of no figure above the release before. One rate of the
-requirements is missed in a corner case: after the MIP engine has been empty,
-a run of 8x4 MIP CUs followed by a CU whose first reduced row comes later
-loses 1 or 2 cycles (review row W1, 9 cycles in the bench's
-`mip_after_empty`). Release 1.4 mends issue 28's three losses of `rec_out`
-cycles in mixed MIP streams: each stage of the MIP upsampler now moves on when
-the stage after it is empty or moves, so an empty stage no longer waits out a
-stall by recon, and its pending registers take the next block at the edge
-that starts the pending block. Each case has a `budgets` scenario that failed
-on release 1.3 and passes now.
+(run 048), gives SIGNOFF PASS with the locked limits and bench, 28 groups. The
+release run (`signoff run --release`) was started on that build after the
+figures were recorded, and had not ended when this README was committed. In
+`make checks` every check passes but the partial-load power, 65.5% of the full
+load against 50%, and the views' read-back finds the Liberty's setup arc of
+`cmd_in_valid` 7.8 ps under the routed design's at SS, against 3 ps. The
+partial load stays listed in `signoff/pending` with its figure and cause, so
+the design is not signed off. The full load's power, 8.735 mW, is 0.7% above
+release 1.3's at the same rate, which misses this README's target of no figure
+above the release before. One rate of the requirements is missed in a corner
+case: after the MIP engine has been empty, a run of 8x4 MIP CUs followed by a
+CU whose first reduced row comes later loses 1 or 2 cycles (review row W1, 9
+cycles in the bench's `mip_after_empty`). Release 1.4 mends issue 28's three
+losses of `rec_out` cycles in mixed MIP streams: each stage of the MIP
+upsampler now moves on when the stage after it is empty or moves, so an empty
+stage no longer waits out a stall by recon, and its pending registers take the
+next block at the edge that starts the pending block. Each case has a
+`budgets` scenario that failed on release 1.3 and passes now.
 
 Releases
 --------
