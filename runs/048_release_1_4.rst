@@ -149,10 +149,20 @@ The full load takes 0.7% more power than release 1.3's at the same rate;
 the cause was not traced. CI's mutation check at commit 8c2392a gave 27 of
 30 and 16 of 20, with release 1.3's seven survivors.
 
+Release run
+-----------
+
+``signoff run signoff/huanuco_ipr.toml --release -j 4`` ran on the same
+build after the recorded figures were committed (commit c593310, whose
+layout inputs are those of 8c2392a), in 4,204 seconds (70 minutes)::
+
+   PASS  record       72 of 72 items passed, 0 s
+   SIGNOFF PASS huanuco_ipr: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
 Not run or not checked
 ----------------------
 
-- The release run was started on this build after the figures were recorded and had not ended when this record was committed.
+- Nothing else of the release was left out: the release run is below.
 - The clock power split (``scripts/clock_power.py``) was not run.
 - The views' flat timing, the Liberty's clock tree paths and minimum period,
   and the macros' share of sign-off's whole-workload power were not read.

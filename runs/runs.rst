@@ -491,11 +491,11 @@ at FF, functional mode unless noted).
      - Issue 28's mended upsampler on release 1.3's flow: sign-off hold missed at two line-memory data pins and the port buffer of res_in_valid was gone; port nets are now held and later routed rounds keep 6 ps of hold; the clean build of a8af55d stopped on one M6 short over line memory 0. A longer first-row latency closed review row W1's case but slowed the mixed stream by 1.3%, and was dropped
    * - `048 <048_release_1_4.rst>`__
      - afc2145
-     - final, sign-off, release run started
+     - final, sign-off, release run
      - +4.3 ps
      - not read
      - +7.8 ps
      - 0
      - 0
      - 19,029 um2 (cells without taps and fill)
-     - Issue 28's layout: the first clean build missed the clock skew at SS (81.4 ps) and the next the clock-pin slew at TT (64.9 ps); the last two routed rounds now hold both on routed wires; 8c2392a's clean make signoff: SIGNOFF PASS, 28 groups; full 8.735 mW, partial 5.720 (65.5%), idle 0.418 mW
+     - Issue 28's layout: the first clean build missed the clock skew at SS (81.4 ps) and the next the clock-pin slew at TT (64.9 ps); the last two routed rounds now hold both on routed wires; 8c2392a's clean make signoff: SIGNOFF PASS, 28 groups, and the release run at c593310, 29 groups; full 8.735 mW, partial 5.720 (65.5%), idle 0.418 mW

@@ -13,8 +13,8 @@ memories and two 256x128 above-line memories). The chip carries two copies.
 **Status: release 1.4 (commit 8c2392a), not signed off, four targets missed.**
 A clean clone of commit 8c2392a, built into an empty folder by `make signoff`
 (run 048), gives SIGNOFF PASS with the locked limits and bench, 28 groups. The
-release run (`signoff run --release`) was started on that build after the
-figures were recorded, and had not ended when this README was committed. In
+release run (`signoff run --release -j 4`) on that build, at commit c593310
+with the recorded figures, gives SIGNOFF PASS, 29 groups, record 72 of 72. In
 `make checks` every check passes but the partial-load power, 65.5% of the full
 load against 50%, and the views' read-back finds the Liberty's setup arc of
 `cmd_in_valid` 7.8 ps under the routed design's at SS, against 3 ps. The
@@ -40,7 +40,7 @@ Releases
 | 1.1 | 60b33f3 | 037 (`make signoff` of 60b33f3), 038 (`make signoff` of 921daf2 and the release run), 039 (`make signoff` of 49534fa and the release run) | chains stitched by clock gate (hold buffers 2,275, 996 on shift paths), M8 straps that keep every stack (VSS drop 1.01%), views timed as sign-off times them, the scan-enable tree held whole, two routed rounds for pins over the slew limit | partial load 66.4%; hold at FF +7.0 ps against +9.9 ps in 1.0 |
 | 1.2 | f52a9b7 | 040 to 043 (measures and attempts), 044 (build of f52a9b7, the steps of `make signoff` by hand, and the release run) | unit clocks of cmd, isp_seq and recon open only when a register below loads; LVT tree cells where the insertion limit allows; a recovery stage that moves SLVT logic to LVT on the routed design; hold margins by stage from their measured error | partial load 65.3%; clock power 14.9% lower in the partial load, not a third; 3,747 hold buffers against 2,275; ISP turnaround 13, MIP loop up to 39 and stream rates of 32.3 to 37.3 cycles a 16x16 CU across CTU starts, found later (issues 23 and 24) |
 | 1.3 | 566711c | 045 (release 1.2's flow on a new machine), 046 (`make signoff` of 566711c, and the release run at 6a1ada0) | the eight mends of issue 23, the plans of the CTU start and the MIP engine's overlap reviewed and committed before their RTL (rows M1 to M4, T1 to T6); the bench's restored checks (issue 24); the recovery stage watches a swapped cell's loads; `make signoff` runs the checks beside the sign-off | partial load 64.7%; four new mutants survive |
-| 1.4 | 8c2392a | 047 (bench, trial layout, rejected latency), 048 (`make signoff` of 8c2392a; release run started, not ended at this commit) | issue 28: the upsampler's stages move on their own and its pending registers refill at the pending block's start (rows W1, W2 reviewed first); the budgets scenarios `ctu_mixed`, `mip_external_random`, `mip64_after_small` and `mip_after_empty`; port nets held against repair; routed rounds that reroute around left violations and hold the routed clock skew and clock-pin slew; the power window without the bench's real variables | partial load 65.5%; 1 or 2 cycles lost after an empty MIP engine (W1); Liberty gap of 7.8 ps at `cmd_in_valid` |
+| 1.4 | 8c2392a | 047 (bench, trial layout, rejected latency), 048 (`make signoff` of 8c2392a, and the release run at c593310) | issue 28: the upsampler's stages move on their own and its pending registers refill at the pending block's start (rows W1, W2 reviewed first); the budgets scenarios `ctu_mixed`, `mip_external_random`, `mip64_after_small` and `mip_after_empty`; port nets held against repair; routed rounds that reroute around left violations and hold the routed clock skew and clock-pin slew; the power window without the bench's real variables | partial load 65.5%; 1 or 2 cycles lost after an empty MIP engine (W1); Liberty gap of 7.8 ps at `cmd_in_valid` |
 
 Each release is named by its commit; the repository carries no tags. A release
 is rebuilt by checking its commit out into a clean folder, pointing `build/` at
