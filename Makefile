@@ -116,13 +116,17 @@ $(eval $(call layout_stage,6_3_eco,flow/eco.tcl,$(LAYOUT_DIR)/6_2_eco.odb))
 $(eval $(call layout_stage,6_4_eco,flow/eco.tcl,$(LAYOUT_DIR)/6_3_eco.odb,flow/slew_edits.tcl flow/clock_skew.tcl))
 $(eval $(call layout_stage,6_5_eco,flow/eco.tcl,$(LAYOUT_DIR)/6_4_eco.odb,flow/slew_edits.tcl flow/clock_skew.tcl))
 
-# A last stage recovers power on the routed design: SLVT cells take their LVT twin wherever the
+# A stage recovers power on the routed design: SLVT cells take their LVT twin wherever the
 # routed slack allows.
 $(eval $(call layout_stage,6_6_recover,flow/recover.tcl,$(LAYOUT_DIR)/6_5_eco.odb,scripts/vt_mix.py))
 
-$(FINAL_DIR)/$(DESIGN).def: $(LAYOUT_DIR)/6_6_recover.odb
+# A last routed round splits the cells with two outputs on port paths into gates of one output
+# each, since the timing model of the views leaves out their arcs from one output to the other.
+$(eval $(call layout_stage,6_7_ports,flow/eco.tcl,$(LAYOUT_DIR)/6_6_recover.odb,flow/port_cells.tcl))
+
+$(FINAL_DIR)/$(DESIGN).def: $(LAYOUT_DIR)/6_7_ports.odb
 	@mkdir -p $(@D)
-	for kind in odb def v; do cp $(LAYOUT_DIR)/6_6_recover.$$kind $(FINAL_DIR)/$(DESIGN).$$kind; done
+	for kind in odb def v; do cp $(LAYOUT_DIR)/6_7_ports.$$kind $(FINAL_DIR)/$(DESIGN).$$kind; done
 
 # PARASITICS
 # One SPEF a corner, each extracted in a session that has that corner alone.
@@ -193,11 +197,23 @@ CHECK_NAMES = vt_mix gating_share clock_tree_SS clock_tree_TT clock_tree_FF powe
   floorplan_final
 .PHONY: $(CHECK_NAMES:%=check-%)
 
-# The checks run side by side, since the simulations take most of an hour each.
+# The checks run side by side, since the simulations take most of an hour each. The read-back of
+# the hand-off views follows them, once the simulations' builds have given back their memory.
 checks:
 	@mkdir -p $(CHECKS_DIR)
-	@$(MAKE) --no-print-directory -k -j $(words $(CHECK_NAMES)) $(CHECK_NAMES:%=check-%) \
-	  && echo "PASS checks" || { echo "FAIL checks: see the lines above"; exit 1; }
+	@status=0; \
+	  $(MAKE) --no-print-directory -k -j $(words $(CHECK_NAMES)) $(CHECK_NAMES:%=check-%) || status=1; \
+	  $(MAKE) --no-print-directory check-views_readback || status=1; \
+	  if [ $$status = 0 ]; then echo "PASS checks"; else echo "FAIL checks: see the lines above"; exit 1; fi
+
+# Each view in a session of its own, against the routed layout (scripts/views_readback.tcl).
+.PHONY: check-views_readback
+check-views_readback:
+	@mkdir -p $(CHECKS_DIR)
+	@READBACK_DIR=$(CHECKS_DIR)/readback openroad -exit -no_init -no_splash scripts/views_readback.tcl \
+	  > $(CHECKS_DIR)/views_readback.log 2>&1; status=$$?; \
+	  grep -E '^(PASS|FAIL) ' $(CHECKS_DIR)/views_readback.log || tail -5 $(CHECKS_DIR)/views_readback.log; \
+	  [ $$status = 0 ] || echo "FAIL views_readback: exit status $$status, see $(CHECKS_DIR)/views_readback.log"; exit $$status
 
 check-vt_mix:
 	@mkdir -p $(CHECKS_DIR)

@@ -118,3 +118,10 @@ export RECOVERY_SETUP_MARGIN_PS = 10
 export RECOVERY_SETTLING_PS = 0.5
 # Loads of a swapped cell stay a fifth under the slew limit of 320 ps at SS (run 044).
 export RECOVERY_MAX_SLEW_PS = 256
+# The recovery stage's LVT step for tree cells: the registers below a swapped cell arrive this much
+# before the tree's latest one, for the gap between the flow's extraction and the check's, and the
+# slew at the cell's loads stays under a bound at SS. The clock pins' limit is 60 ps at TT, and at
+# the tree stage's 40 ps the bound refused 655 of the 1,114 SLVT tree cells of release 1.4's layout
+# (run 049).
+export RECOVERY_CLOCK_GUARD_PS = 2
+export RECOVERY_CLOCK_SLEW_PS = 60

@@ -19,6 +19,8 @@ set first [expr {$::env(STAGE) eq "6_eco"}]
 set edits [expr {[info exists ::env(ECO_EDITS)] && $first ? $::env(ECO_EDITS) : ""}]
 if {$::env(STAGE) in {6_4_eco 6_5_eco}} {
   set edits flow/slew_edits.tcl
+} elseif {$::env(STAGE) eq "6_7_ports"} {
+  set edits flow/port_cells.tcl
 }
 flow_repair_routed $reports.drc.rpt [expr {$first ? $::env(HOLD_MARGIN_ROUTED_PS) : $::env(HOLD_MARGIN_ROUNDS_PS)}] $edits
 

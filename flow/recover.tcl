@@ -149,23 +149,28 @@ set unchanged {}
 set violators_before [recovery_electrical unchanged]
 
 # THRESHOLD SWAP
-# SLVT cells take their LVT twin, which has the same outline and pin shapes, so no wire changes and
-# the extraction stays exact. Cells go in order of their setup slack, the largest first, and a swap
-# is taken back if any watched pin falls under the setup margin at any corner, or if its hold slack
-# falls under both its own value before and the hold margin.
-set ranked {}
-foreach inst [$block getInsts] {
-  set name [[$inst getMaster] getName]
-  if {![string match *_ASAP7_75t_SL $name] || [recovery_kept $inst]} continue
-  set twin [[ord::get_db] findMaster [regsub {_SL$} $name _L]]
-  if {$twin eq "NULL"} continue
-  set outputs {}
-  foreach iterm [$inst getITerms] {
-    if {[$iterm isOutputSignal]} {
-      lappend outputs [recovery_pin $iterm]
+# SLVT cells take their LVT twin, and then LVT cells their RVT twin, which have the same outline and
+# pin shapes, so no wire changes and the extraction stays exact. Cells go in order of their setup
+# slack, the largest first, and a swap is taken back if any watched pin falls under the setup margin
+# at any corner, or if its hold slack falls under both its own value before and the hold margin.
+# RVT cells leak less than LVT ones and take less power inside: on the layout of run 049 after
+# its tree step, every LVT logic cell as RVT would have taken 0.086 mW off the partial load.
+proc recovery_ranked {from to} {
+  set ranked {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [[$inst getMaster] getName]
+    if {![string match *_ASAP7_75t_$from $name] || [recovery_kept $inst]} continue
+    set twin [[ord::get_db] findMaster [regsub "_${from}\$" $name _$to]]
+    if {$twin eq "NULL"} continue
+    set outputs {}
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal]} {
+        lappend outputs [recovery_pin $iterm]
+      }
     }
+    lappend ranked [list [recovery_worst $outputs slack_max] $inst $twin]
   }
-  lappend ranked [list [recovery_worst $outputs slack_max] $inst $twin]
+  return $ranked
 }
 
 proc recovery_same_outline {master twin} {
@@ -207,35 +212,196 @@ proc recovery_load_slew {inst} {
   return $slowest
 }
 
-set swapped {}
-set swap_refused 0
-foreach entry [lsort -real -decreasing -index 0 $ranked] {
-  lassign $entry slack inst twin
-  if {$slack < $setup_margin} break
+# CLOCK TREE CELLS
+# The tree stage gives tree cells their LVT twin on placement estimates, under a bound on the
+# latest register's arrival that those estimates set. In run 049 the tree of release 1.4's layout
+# kept 1,108 SLVT buffers and gates, and its 936 SLVT buffers alone cost 0.145 mW of the partial
+# load and 0.156 mW of the full load over their LVT twins, more than all 5,187 SLVT logic cells
+# (0.076 and 0.070 mW). On the routed wires a tree cell takes its LVT twin, the smallest subtrees
+# first, where every register below it still arrives a guard band before the latest register of
+# the whole tree, so that neither the insertion nor the skew grows; where its loads keep their slew
+# under the tree stage's bound; and where no pin of a register or gate below it falls under the
+# setup margin or the hold margin, or under its own slack before where that was lower already.
+# Arrivals, slews and slacks are the worst of all corners.
+proc recovery_clock_walk {net} {
+  set cells {}
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    if {[regexp {^(BUF|ICG)} [[$inst getMaster] getName]] && [[$iterm getMTerm] getName] in {A CLK}} {
+      set output [$inst findITerm [expr {[string match ICG* [[$inst getMaster] getName]] ? "GCLK" : "Y"}]]
+      if {[$output getNet] ne "NULL"} {
+        lappend cells [list $inst [$output getNet]]
+        continue
+      }
+    }
+    lappend sinks $iterm
+  }
+  return [list $cells $sinks]
+}
+
+# Every tree cell with the clock pins and the other pins of the registers and macros below it, and
+# the enables of the clock gates below it and of itself.
+set clock_tree {}
+set clock_gates {}
+set clock_sinks_all {}
+set frontier [list [list "" [[$block findBTerm core_clk] getNet]]]
+set parents {}
+while {[llength $frontier]} {
+  set further {}
+  foreach entry $frontier {
+    lassign $entry above net
+    lassign [recovery_clock_walk $net] cells sinks
+    foreach cell $cells {
+      lassign $cell inst output
+      dict set parents [$inst getName] $above
+      lappend further [list [$inst getName] $output]
+      # A clock gate's enable is checked against its own clock, which every cell above it moves.
+      if {[string match ICG* [[$inst getMaster] getName]]} {
+        set enables {}
+        foreach other [$inst getITerms] {
+          if {[$other isInputSignal] && [[$other getMTerm] getName] ne "CLK" && [$other getNet] ne "NULL"} {
+            lappend enables [recovery_pin $other]
+          }
+        }
+        for {set name [$inst getName]} {$name ne ""} {set name [dict get $parents $name]} {
+          dict lappend clock_gates $name {*}$enables
+        }
+      }
+    }
+    foreach iterm $sinks {
+      set pin [recovery_pin $iterm]
+      lappend clock_sinks_all $pin
+      set watched {}
+      foreach other [[$iterm getInst] getITerms] {
+        if {$other eq $iterm || [$other getNet] eq "NULL" || [[$other getNet] getSigType] in {POWER GROUND CLOCK}} continue
+        if {[$other isInputSignal] || [$other isOutputSignal]} {
+          lappend watched [recovery_pin $other]
+        }
+      }
+      for {set name $above} {$name ne ""} {set name [dict get $parents $name]} {
+        dict lappend clock_tree $name [list $pin $watched]
+      }
+    }
+  }
+  set frontier $further
+}
+
+proc recovery_latest {pins} {
+  set latest -1e30
+  foreach pin $pins {
+    set arrival [get_property $pin arrival_max_rise]
+    if {![string is double -strict $arrival] || abs($arrival) > 1e6} {
+      flow_fail "clock pin [get_full_name $pin] has no arrival"
+    }
+    set latest [expr {max($latest, $arrival)}]
+  }
+  return $latest
+}
+
+set clock_ps [expr {[sta::time_ui_sta 1.0] / 1e-12}]
+set clock_bound [expr {[recovery_latest $clock_sinks_all] - $::env(RECOVERY_CLOCK_GUARD_PS) / $clock_ps}]
+set clock_candidates {}
+dict for {name below} $clock_tree {
+  set inst [$block findInst $name]
   set master [$inst getMaster]
-  if {![recovery_same_outline $master $twin]} {
-    flow_fail "[$twin getName] differs from [$master getName] in outline or pins"
+  if {![string match *_ASAP7_75t_SL [$master getName]]} continue
+  set twin [[ord::get_db] findMaster [regsub {_SL$} [$master getName] _L]]
+  if {$twin eq "NULL" || ![recovery_same_outline $master $twin]} continue
+  lappend clock_candidates [list [llength $below] $inst $twin $below]
+}
+# A tree cell's input also loads the cell above it, which moves the registers beside it by a few
+# tenths of a picosecond, so the design's worst slacks are held as well.
+set clock_setup_start [worst_slack -max]
+set clock_hold_start [worst_slack -min]
+set clock_swapped 0
+set clock_refused {}
+foreach entry [lsort -integer -index 0 $clock_candidates] {
+  lassign $entry count inst twin below
+  set pins {}
+  set watched [expr {[dict exists $clock_gates [$inst getName]] ? [dict get $clock_gates [$inst getName]] : {}}]
+  foreach sink $below {
+    lassign $sink pin others
+    lappend pins $pin
+    lappend watched {*}$others
   }
-  set pins [recovery_watched $inst]
-  set hold_before [recovery_worst $pins slack_min]
+  set setup_before [recovery_worst $watched slack_max]
+  set hold_before [recovery_worst $watched slack_min]
+  set master [$inst getMaster]
   $inst swapMaster $twin
-  if {[recovery_worst $pins slack_max] < $setup_margin
-      || [recovery_worst $pins slack_min] < min($hold_before, $hold_margin)
-      || [recovery_load_slew $inst] > $::env(RECOVERY_MAX_SLEW_PS)} {
-    $inst swapMaster $master
-    incr swap_refused
-  } else {
-    dict set swapped [$inst getName] $master
+  set output [$inst findITerm [expr {[string match ICG* [$twin getName]] ? "GCLK" : "Y"}]]
+  set slowest 0
+  foreach load [[$output getNet] getITerms] {
+    if {![$load isInputSignal]} continue
+    foreach property {slew_max_rise slew_max_fall} {
+      set slew [get_property [recovery_pin $load] $property]
+      if {[string is double -strict $slew]} {
+        set slowest [expr {max($slowest, $slew * $clock_ps)}]
+      }
+    }
   }
+  set reason ""
+  if {[recovery_latest $pins] > $clock_bound} {
+    set reason latest
+  } elseif {$slowest > $::env(RECOVERY_CLOCK_SLEW_PS)} {
+    set reason slew
+  } elseif {[recovery_worst $watched slack_max] < min($setup_before, $setup_margin)
+      || [recovery_worst $watched slack_min] < min($hold_before, $hold_margin)} {
+    set reason "slack below"
+  } elseif {[worst_slack -max] < $clock_setup_start || [worst_slack -min] < min($clock_hold_start, $hold_margin)} {
+    set reason "worst slack"
+  }
+  if {$reason ne ""} {
+    $inst swapMaster $master
+    dict incr clock_refused $reason
+  } else {
+    incr clock_swapped
+  }
+}
+set refusals [join [lmap {reason count} $clock_refused {set reason "$count by $reason"}] ", "]
+set line "Clock: $clock_swapped of [llength $clock_candidates] SLVT tree cells to LVT, registers up to\
+  [format %.1f [expr {$clock_bound * $clock_ps}]] ps; taken back: [expr {$refusals eq "" ? "none" : $refusals}]"
+puts "Recovery: $line"
+puts $summary $line
+recovery_figures "after tree"
+
+set swapped {}
+foreach {from to label} {SL L "SLVT cells to LVT" L R "LVT cells to RVT"} {
+  set ranked [recovery_ranked $from $to]
+  set done 0
+  set refused 0
+  foreach entry [lsort -real -decreasing -index 0 $ranked] {
+    lassign $entry slack inst twin
+    if {$slack < $setup_margin} break
+    set master [$inst getMaster]
+    if {![recovery_same_outline $master $twin]} {
+      flow_fail "[$twin getName] differs from [$master getName] in outline or pins"
+    }
+    set pins [recovery_watched $inst]
+    set hold_before [recovery_worst $pins slack_min]
+    $inst swapMaster $twin
+    if {[recovery_worst $pins slack_max] < $setup_margin
+        || [recovery_worst $pins slack_min] < min($hold_before, $hold_margin)
+        || [recovery_load_slew $inst] > $::env(RECOVERY_MAX_SLEW_PS)} {
+      $inst swapMaster $master
+      incr refused
+    } else {
+      if {![dict exists $swapped [$inst getName]]} {
+        dict set swapped [$inst getName] $master
+      }
+      incr done
+    }
+  }
+  set line "Vt swap: $done of [llength $ranked] $label, $refused taken back"
+  puts "Recovery: $line"
+  puts $summary $line
 }
 
 set violators [recovery_electrical swapped]
 if {$violators > $violators_before} {
   flow_fail "$violators pins over the slew or capacitance limit after the Vt swap, $violators_before before"
 }
-set line "Vt swap: [dict size $swapped] of [llength $ranked] SLVT cells to LVT, $swap_refused taken back"
-puts "Recovery: $line"
-puts $summary $line
 recovery_figures "after swap"
 
 # EXTRACTION

@@ -4,7 +4,9 @@
 Flat synthesis keeps the names of registers and clock gates only. A gate or a repair buffer joins
 the register group nearest downstream of it (the most common one where several are equally near).
 Buffers of the clock tree, hold buffers that lead only to scan inputs, and port buffers are rows of
-their own.
+their own. A second table gives each load by part: the clock (tree buffers, clock gates and the
+registers' clock pins), hold buffers, the other SLVT cells (fill, decap and tap cells left out), and
+the rest.
 
     scripts/power_split.py NETLIST LOAD=INSTANCES [LOAD=INSTANCES ...] [--top N]
 """
@@ -18,6 +20,8 @@ OUTPUT_PINS = {"Y", "QN", "Q", "CON", "SN", "GCLK", "H", "L", "rd_out"}
 CLOCK_PINS = {"CLK", "clk"}
 SCAN_PINS = {"SI", "SE"}
 REGISTER = re.compile(r"(SDF|DFF|DHL|DLL)")
+CLOCK_BUFFERS = ("clkbuf", "clock_slew")
+PARTS = ["clock", "hold buffers", "SLVT cells", "rest"]
 UNITS = ["cmd", "weights", "isp_seq", "refs", "mip_bdry", "mip_mac", "mip_ups", "angular", "recon"]
 ROWS = UNITS + ["clock network", "scan hold buffers", "scan path other", "port buffers", "other"]
 COLUMNS = ["clock", "register", "logic int", "switching", "leakage", "total"]
@@ -85,7 +89,7 @@ def clock_tree_owner(cells, loads):
             return owners[name]
         found = set()
         for load, _ in output_loads(cells, loads, name):
-            if load.startswith("clkbuf"):
+            if load.startswith(CLOCK_BUFFERS):
                 found |= visit(load)
             else:
                 found.add(unit_of(load) or "top")
@@ -93,7 +97,7 @@ def clock_tree_owner(cells, loads):
         return found
 
     for name in cells:
-        if name.startswith("clkbuf"):
+        if name.startswith(CLOCK_BUFFERS):
             visit(name)
     return {name: (next(iter(units)) if len(units) == 1 else "shared trunk") for name, units in owners.items()}
 
@@ -102,7 +106,7 @@ def clock_tree_gate(cells, driver):
     """The clock gate nearest above each clock buffer, or the root."""
     gates = {}
     for name in cells:
-        if not name.startswith("clkbuf"):
+        if not name.startswith(CLOCK_BUFFERS):
             continue
         source = name
         while True:
@@ -134,7 +138,7 @@ def scan_path_buffers(cells, loads):
 
     sys.setrecursionlimit(100000)
     return {name for name, (kind, _) in cells.items()
-            if kind.startswith(("BUF", "INV")) and not name.startswith(("clkbuf", "scan_en")) and visit(name)}
+            if kind.startswith(("BUF", "INV")) and not name.startswith(CLOCK_BUFFERS + ("scan_en",)) and visit(name)}
 
 
 def logic_owners(cells, driver):
@@ -200,6 +204,7 @@ def split(cells, rows, owners, tree_owner, tree_gate, scan_buffers, energy):
     macros = collections.Counter()
 
     estimated = [0, 0.0]
+    parts = collections.defaultdict(collections.Counter)
 
     for name, (master, internal, switching, leakage, clock_internal, density) in rows.items():
         kind = cells[name][0]
@@ -214,7 +219,7 @@ def split(cells, rows, owners, tree_owner, tree_gate, scan_buffers, energy):
             estimated[1] += clock_internal
         figures = collections.Counter()
         figures["leakage"] = leakage
-        if name.startswith("clkbuf"):
+        if name.startswith(CLOCK_BUFFERS):
             row = "clock network"
             figures["clock"] = internal + switching
             tree[tree_owner.get(name, "shared trunk")] += internal + switching + leakage
@@ -247,8 +252,26 @@ def split(cells, rows, owners, tree_owner, tree_gate, scan_buffers, energy):
             other["top-level registers"] += internal + switching + leakage
         figures["total"] = internal + switching + leakage
         table[row].update(figures)
+        if row == "clock network" or kind.startswith("ICG"):
+            part = {"clock": internal + switching + leakage}
+        elif density is not None:
+            part = {"clock": clock_internal, "SLVT cells" if master.endswith("_SL") else "rest":
+                    internal - clock_internal + switching + leakage}
+        elif re.match(r"hold\d+$", name):
+            part = {"hold buffers": internal + switching + leakage}
+        elif master.endswith("_SL") and not kind.startswith(("FILLER", "DECAP", "TAPCELL")):
+            part = {"SLVT cells": internal + switching + leakage}
+        else:
+            part = {"rest": internal + switching + leakage}
+        for key, value in part.items():
+            parts[key]["power"] += value
+            register_pin = key == "clock" and density is not None and not kind.startswith("ICG")
+            parts[key]["cells"] += 0 if register_pin else 1
+        if master.endswith("_SL") and (row == "clock network" or kind.startswith("ICG")):
+            parts["clock"]["SLVT power"] += internal + switching + leakage
+            parts["clock"]["SLVT cells"] += 1
         groups[owners.get(name) or row] += internal + switching + leakage
-    return table, groups, (tree, below), other, macros, estimated
+    return table, groups, (tree, below), other, macros, estimated, parts
 
 
 def other_kind(name, kind):
@@ -296,7 +319,7 @@ def main():
 
     group_tables = {}
     for load, rows in figures.items():
-        table, groups, tree, other, macros, estimated = split(cells, rows, owners, tree_owner, tree_gate, scan_buffers, energy)
+        table, groups, tree, other, macros, estimated, parts = split(cells, rows, owners, tree_owner, tree_gate, scan_buffers, energy)
         group_tables[load] = groups
         total = sum(table[row]["total"] for row in table)
         print(f"\nPOWER BY UNIT {load} (mW)")
@@ -314,6 +337,16 @@ def main():
         print(f"{load} clock network by the gate above it (mW): "
               + ", ".join(f"{key} {1e3 * value:.3f}" for key, value in tree[1].most_common(12)))
         print(f"{load} other (mW): " + ", ".join(f"{key} {1e3 * value:.3f}" for key, value in other.most_common()))
+        print(f"\nPOWER BY PART {load} (mW; the clock counts tree buffers and clock gates whole and each"
+              " register's clock pin, a register's other power goes to SLVT cells or the rest by its cell)")
+        for key in PARTS:
+            extra = ""
+            if key == "clock":
+                extra = (f", of which {parts[key]['SLVT cells']} SLVT tree cells and gates"
+                         f" {1e3 * parts[key]['SLVT power']:.3f} mW")
+            print(f"part {load} {key:<13} {1e3 * parts[key]['power']:9.3f} mW, "
+                  f"{parts[key]['cells']} cells{extra}")
+        print(f"part {load} total         {1e3 * sum(parts[key]['power'] for key in PARTS):9.3f} mW")
 
     names = list(group_tables)
     print("\nPOWER BY REGISTER GROUP (mW, registers with the gates nearest upstream of them)")
