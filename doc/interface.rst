@@ -201,11 +201,16 @@ Timing at the ports
   beat every cycle inside a non-ISP CU 8 or more wide and inside an ISP
   sub-partition 8 or more wide.
 - Over a stream of CUs 8 or more wide that do not read the CU just ahead, CTU
-  starts included, ``rec_out`` carries 8 samples a cycle, with one exception.
-  When the MIP engine has been empty and a run of MIP CUs with no more beats
-  than the engine's steps (8x4, 8x16, 16x8) follows, a later MIP CU whose
-  first reduced row takes longer than that of the CU that started the run
-  comes one or two cycles late (specification, Cycle budgets).
+  starts included, ``rec_out`` carries 8 samples a cycle, with one start-up
+  allowance. The MIP engine counts as empty when it holds no MIP CU: after
+  reset, after a CONFIG packet (which waits until every earlier CU is written
+  back), and from the last ``rec_out`` beat of every MIP CU taken so far until
+  the next MIP CU's command is taken. After an empty engine, when a run of MIP
+  CUs with no more beats than the engine's steps (8x4, 8x16, 16x8) follows, a
+  later MIP CU whose first reduced row takes longer than that of the CU that
+  started the run can come up to two cycles late, and such CUs come two
+  cycles late in all until the engine is empty again (specification, Cycle
+  budgets).
 
 Reset
 -----

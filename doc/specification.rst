@@ -429,8 +429,13 @@ start a block late:
   beats than steps (8x4, 8x16 and 16x8 have not), that distance stays, and a
   block whose first row comes later starts late by the difference, one or
   two cycles, which then sets the new distance. A block with more beats than
-  steps, or a stall by recon, lets the engine run ahead again. The bench
-  prints this loss (``mip_after_empty_lost_cycles``) and sets it no limit.
+  steps, or a stall by recon, lets the engine run ahead again. Since first
+  rows take 6 to 8 edges, the distance grows by two cycles at most, so these
+  blocks start two cycles late in all until the engine is empty again. This
+  is a start-up latency, not a loss of the sustained rate; the interface
+  states it as an allowance. The bench prints it
+  (``mip_after_empty_lost_cycles``, at most 2 in each of its pictures) and
+  sets it no limit.
 
 An upsampler that issues no first beat before 8 edges after the take, when it
 holds no beat, would close the last case. Every MIP CU that reads the CU

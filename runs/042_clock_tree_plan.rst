@@ -6,7 +6,7 @@ tree's share in the unit trees and the trees below the fine gates. Before any
 routed run we built the tree again on release 1.1's placement (the rebuild of
 run 040, stage ``2_2_place``) with one setting changed at a time, each aimed
 at a cause that run 040 showed, and judged each after the tree stage. The
-routed attempt that followed (attempt 1 of issue 17) takes the one change
+routed attempt that followed (the first attempt at cutting the clock power by a third) takes the one change
 that paid, with no change of the RTL.
 
 Method

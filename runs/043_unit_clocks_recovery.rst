@@ -1,7 +1,7 @@
 Run 043: unit clocks, LVT tree cells and the recovery stage together
 ====================================================================
 
-Attempt 2 of issue 17 puts every change that runs 040 to 042 justified into
+The second attempt at cutting the clock power by a third puts every change that runs 040 to 042 justified into
 one build: the narrowed unit enables of cmd, isp_seq and recon (specification,
 Unit clocks of cmd, isp_seq and recon, commits a9573ba and 8db7ee2), the LVT
 step of the tree stage and the stage hold margins of run 041, and the new

@@ -1,7 +1,7 @@
 Run 044: release 1.2, commit f52a9b7
 ====================================
 
-Release 1.2 is attempt 3 of issue 17: run 043's changes with the LVT step
+Release 1.2 is the third attempt at cutting the clock power by a third: run 043's changes with the LVT step
 bounded at 330 ps and the recovery stage's slew bound. A first clean build of
 commit 56b1737 failed sign-off's electrical check on one pin, at 324.7 ps of
 slew against 320 ps (``rebuffer26881/A`` at SS, in both modes), whose driver
@@ -83,7 +83,7 @@ The saving and its limits
 -------------------------
 
 The clock fell by 0.420 mW in the partial load and 0.506 mW in the full one,
-a seventh, not the third that the issue aimed at. Of the partial load's
+a seventh, not the third that was aimed at. Of the partial load's
 saving, 0.253 mW came off the unit trees, most of it edges that loaded
 nothing below the unit gates of cmd, isp_seq and recon (0.403 mW of such
 edges in run 040). What limits the rest:

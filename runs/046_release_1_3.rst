@@ -1,8 +1,8 @@
 Run 046: release 1.3, commit 566711c
 ====================================
 
-Release 1.3 carries the mends of issue 23 and the restored checks of issue
-24. A clean clone of commit 566711c with ``build/`` on an empty folder ran
+Release 1.3 carries the eight mends of the cycle budgets at CTU starts, the
+ISP turnaround and the MIP loop, and the bench's restored checks. A clean clone of commit 566711c with ``build/`` on an empty folder ran
 ``make signoff`` in one piece: 75 minutes 14 seconds, of which the layout
 and views took 16 minutes with 8 threads, and sign-off (``-j 4 --record``)
 59 minutes with ``make checks`` beside it. The target exits with status 2,

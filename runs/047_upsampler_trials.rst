@@ -1,7 +1,7 @@
-Run 047: issue 28's upsampler, bench and trial layouts
-=====================================================
+Run 047: the mended MIP upsampler, bench and trial layouts
+==========================================================
 
-Issue 28 reports three kinds of lost ``rec_out`` cycles in MIP streams
+Release 1.3 lost ``rec_out`` cycles in three kinds of MIP stream, those
 that mix MIP CUs with EXTERNAL CUs or with other sizes. This run holds the
 mend's bench figures, a trial layout of the mended RTL on release 1.3's
 flow, a trial of a longer upsampler latency that was rejected, two flow
@@ -31,7 +31,7 @@ Scenario (lost cycles after the    Release 1.3 (566711c)            Mended RTL
 first CTU of each picture)
 =================================  ===============================  =============
 ``ctu_mixed`` (case 1, both        30, 7.98 samples a cycle, FAIL   0, PASS
-orders of the issue)
+orders of the case)
 ``mip_external_random`` (case 2)   4, 7.99 samples a cycle, FAIL    0, PASS
 ``mip64_after_small`` (case 3)     7, FAIL                          0, PASS
 ``mip_after_empty`` (row W1,       9, printed                       9, printed
@@ -39,7 +39,7 @@ no limit)
 =================================  ===============================  =============
 
 On the mended RTL the bench's twelve runs passed at seeds 1 to 3, and the
-``budgets`` run at seeds 1 to 16. The figures that the issue did not aim
+``budgets`` run at seeds 1 to 16. The figures that the mend did not aim
 at stayed as they were: the MIP loop at most 22 cycles at the ports, the
 workload's mixed picture 4.67 samples a nanosecond, z-order 16x16 CUs 47.87
 cycles a CU.

@@ -1,7 +1,7 @@
-Run 048: release 1.4, the layout of issue 28's upsampler
-========================================================
+Run 048: release 1.4, the layout of the mended MIP upsampler
+============================================================
 
-Release 1.4 carries issue 28's mends of the MIP upsampler (commit afc2145,
+Release 1.4 carries the mends of the MIP upsampler (commit afc2145,
 run 047) in a new layout. Five builds are in this run: a clean build of
 commit 8b3f055 that met timing but missed the specification's clock skew at
 SS; a rebuild of its last routed rounds with a routed skew bound (commit

@@ -478,7 +478,7 @@ at FF, functional mode unless noted).
      - none
      - 0
      - 18,938 um2 (cells without taps and fill)
-     - Release 1.3, the clean make signoff of commit 566711c: SIGNOFF PASS, 28 groups; the mends of issue 23 and the bench of issue 24; full 8.670 mW at 4.67 samples/ns, partial 5.609 (64.7%), idle 0.375 mW; seven mutants survive, four new
+     - Release 1.3, the clean make signoff of commit 566711c: SIGNOFF PASS, 28 groups; the mends of the cycle budgets at CTU starts and the bench's restored checks; full 8.670 mW at 4.67 samples/ns, partial 5.609 (64.7%), idle 0.375 mW; seven mutants survive, four new
    * - `047 <047_upsampler_trials.rst>`__
      - afc2145
      - final (trial), sign-off timing; 6_eco (a8af55d)
@@ -488,7 +488,7 @@ at FF, functional mode unless noted).
      - 0
      - 1 (a8af55d, 6_eco)
      - 21,212 um2 (synthesis)
-     - Issue 28's mended upsampler on release 1.3's flow: sign-off hold missed at two line-memory data pins and the port buffer of res_in_valid was gone; port nets are now held and later routed rounds keep 6 ps of hold; the clean build of a8af55d stopped on one M6 short over line memory 0. A longer first-row latency closed review row W1's case but slowed the mixed stream by 1.3%, and was dropped
+     - The mended MIP upsampler on release 1.3's flow: sign-off hold missed at two line-memory data pins and the port buffer of res_in_valid was gone; port nets are now held and later routed rounds keep 6 ps of hold; the clean build of a8af55d stopped on one M6 short over line memory 0. A longer first-row latency closed review row W1's case but slowed the mixed stream by 1.3%, and was dropped
    * - `048 <048_release_1_4.rst>`__
      - afc2145
      - final, sign-off, release run
@@ -498,4 +498,4 @@ at FF, functional mode unless noted).
      - 0
      - 0
      - 19,029 um2 (cells without taps and fill)
-     - Issue 28's layout: the first clean build missed the clock skew at SS (81.4 ps) and the next the clock-pin slew at TT (64.9 ps); the last two routed rounds now hold both on routed wires; 8c2392a's clean make signoff: SIGNOFF PASS, 28 groups, and the release run at c593310, 29 groups; full 8.735 mW, partial 5.720 (65.5%), idle 0.418 mW
+     - The mended upsampler's layout: the first clean build missed the clock skew at SS (81.4 ps) and the next the clock-pin slew at TT (64.9 ps); the last two routed rounds now hold both on routed wires; 8c2392a's clean make signoff: SIGNOFF PASS, 28 groups, and the release run at c593310, 29 groups; full 8.735 mW, partial 5.720 (65.5%), idle 0.418 mW
