@@ -218,11 +218,13 @@ proc recovery_load_slew {inst} {
 # kept 1,108 SLVT buffers and gates, and its 936 SLVT buffers alone cost 0.145 mW of the partial
 # load and 0.156 mW of the full load over their LVT twins, more than all 5,187 SLVT logic cells
 # (0.076 and 0.070 mW). On the routed wires a tree cell takes its LVT twin, the smallest subtrees
-# first, where every register below it still arrives a guard band before the latest register of
-# the whole tree, so that neither the insertion nor the skew grows; where its loads keep their slew
-# under the tree stage's bound; and where no pin of a register or gate below it falls under the
-# setup margin or the hold margin, or under its own slack before where that was lower already.
-# Arrivals, slews and slacks are the worst of all corners.
+# first, where every register below the cell that drives it still arrives a guard band before the
+# latest register of the whole tree and no earlier than the earliest, so that neither the insertion
+# nor the skew grows; where its loads keep their slew under a bound at SS; where no pin of a
+# register or gate below it falls under the setup margin or the hold margin, or under its own slack
+# before where that was lower already; and where the design's worst slacks do not fall. Arrivals,
+# slews and slacks are the worst of all corners. In run 049, with the latest register alone held,
+# the earliest register came 0.3 ps earlier through such loading and the skew grew by 0.1 ps.
 proc recovery_clock_walk {net} {
   set cells {}
   set sinks {}
@@ -288,20 +290,24 @@ while {[llength $frontier]} {
   set frontier $further
 }
 
-proc recovery_latest {pins} {
+# The earliest and the latest arrival among clock pins.
+proc recovery_arrivals {pins} {
+  set earliest 1e30
   set latest -1e30
   foreach pin $pins {
     set arrival [get_property $pin arrival_max_rise]
     if {![string is double -strict $arrival] || abs($arrival) > 1e6} {
       flow_fail "clock pin [get_full_name $pin] has no arrival"
     }
+    set earliest [expr {min($earliest, $arrival)}]
     set latest [expr {max($latest, $arrival)}]
   }
-  return $latest
+  return [list $earliest $latest]
 }
 
 set clock_ps [expr {[sta::time_ui_sta 1.0] / 1e-12}]
-set clock_bound [expr {[recovery_latest $clock_sinks_all] - $::env(RECOVERY_CLOCK_GUARD_PS) / $clock_ps}]
+lassign [recovery_arrivals $clock_sinks_all] clock_earliest clock_latest
+set clock_bound [expr {$clock_latest - $::env(RECOVERY_CLOCK_GUARD_PS) / $clock_ps}]
 set clock_candidates {}
 dict for {name below} $clock_tree {
   set inst [$block findInst $name]
@@ -319,13 +325,13 @@ set clock_swapped 0
 set clock_refused {}
 foreach entry [lsort -integer -index 0 $clock_candidates] {
   lassign $entry count inst twin below
-  set pins {}
   set watched [expr {[dict exists $clock_gates [$inst getName]] ? [dict get $clock_gates [$inst getName]] : {}}]
   foreach sink $below {
-    lassign $sink pin others
-    lappend pins $pin
-    lappend watched {*}$others
+    lappend watched {*}[lindex $sink 1]
   }
+  # The twin's input loads the cell above, so every register below that cell moves.
+  set above [dict get $parents [$inst getName]]
+  set pins [expr {$above eq "" ? $clock_sinks_all : [lmap sink [dict get $clock_tree $above] {lindex $sink 0}]}]
   set setup_before [recovery_worst $watched slack_max]
   set hold_before [recovery_worst $watched slack_min]
   set master [$inst getMaster]
@@ -342,8 +348,9 @@ foreach entry [lsort -integer -index 0 $clock_candidates] {
     }
   }
   set reason ""
-  if {[recovery_latest $pins] > $clock_bound} {
-    set reason latest
+  lassign [recovery_arrivals $pins] earliest latest
+  if {$latest > $clock_bound || $earliest < $clock_earliest} {
+    set reason arrival
   } elseif {$slowest > $::env(RECOVERY_CLOCK_SLEW_PS)} {
     set reason slew
   } elseif {[recovery_worst $watched slack_max] < min($setup_before, $setup_margin)
@@ -360,8 +367,9 @@ foreach entry [lsort -integer -index 0 $clock_candidates] {
   }
 }
 set refusals [join [lmap {reason count} $clock_refused {set reason "$count by $reason"}] ", "]
-set line "Clock: $clock_swapped of [llength $clock_candidates] SLVT tree cells to LVT, registers up to\
-  [format %.1f [expr {$clock_bound * $clock_ps}]] ps; taken back: [expr {$refusals eq "" ? "none" : $refusals}]"
+set line "Clock: $clock_swapped of [llength $clock_candidates] SLVT tree cells to LVT, registers from\
+  [format %.1f [expr {$clock_earliest * $clock_ps}]] to [format %.1f [expr {$clock_bound * $clock_ps}]] ps;\
+  taken back: [expr {$refusals eq "" ? "none" : $refusals}]"
 puts "Recovery: $line"
 puts $summary $line
 recovery_figures "after tree"
