@@ -13,11 +13,11 @@ column.
 
    * - Check
      - Script
-     - Run 048 (commit 8c2392a)
+     - Run 049 (commit 9fdffd6)
      - Bad input that it failed on
    * - SLVT at most 35% of standard cells
      - ``scripts/vt_mix.py``
-     - pass, 5.0%
+     - pass, 4.3%
      - run 009's layout with 30,000 RVT cells renamed to SLVT: 35.3%
    * - At least 90% of flops behind a clock gate
      - ``scripts/gating_share.tcl``
@@ -25,11 +25,11 @@ column.
      - run 009's layout with three angular gates bypassed: 86.4%
    * - Insertion at most 350 ps, skew at most 80 ps, each corner
      - ``scripts/clock_tree.tcl``
-     - pass, SS 320.5 / 65.7 ps, TT 245.8 / 51.7, FF 207.3 / 46.7
+     - pass, SS 320.5 / 61.2 ps, TT 245.8 / 49.2, FF 207.1 / 44.7
      - run 009's layout with 0.5 pF on one leaf net: 957.7 / 734.8 ps
    * - Idle at most 15%, partial at most 50% of full load
      - ``scripts/power_loads.sh``
-     - fail, partial 65.5%; idle 4.8%
+     - fail, partial 65.2%; idle 4.2%
      - the real placed netlist of run 010 (79.1%), a netlist whose cell
        models raced, and a window that kept the bench's real constants
        (run 048: the power reader stopped with ``stoll``)
@@ -62,6 +62,16 @@ column.
        enable nets of 26 to 32 pins; a copy with one wire on M8; run 029's
        final layout with one clock gate's scan enable on a net of its own:
        21,125 of 21,126 pins on the tree
+   * - Each Liberty file within 3 ps of the routed layout on every arc, and
+       the LEF on the die and the pin plan; the gap between the netlist with
+       each SPEF and the DEF is printed, not judged (last step of ``make
+       checks``)
+     - ``scripts/views_readback.tcl``
+     - pass, largest gap 1.1 ps (``rec_out_data`` clock-to-output at SS);
+       LEF on the die and the pin plan
+     - release 1.4's views (run 049, as in run 048): the setup arc of
+       ``cmd_in_valid`` 7.8 ps under the routed design's at SS; run 030's
+       views written with inputs switching together: 6.3 ps at ``rst_n``
 
 The gating share counts a flop behind any gate, and every lower gate sits
 under a unit gate, so bypassing a lower gate alone does not show. The netlist
@@ -71,8 +81,9 @@ buffers, and a placed netlist failed the bench with them. The gate rules bind
 checks to the macro and clock gate cells, which sign-off's bench may not do,
 so sign-off's mutation check still counts the two mutants as survivors.
 
-The hand-off views are read back by ``scripts/views_readback.tcl`` outside
-``make checks`` (run 020).
+``make checks`` ends with the read-back of the hand-off views
+(``scripts/views_readback.tcl``), once the simulations have finished and
+given back their memory.
 
 Stops in the flow
 -----------------
@@ -95,3 +106,9 @@ part. Each was seen to stop on a bad input.
    * - The power grid leaves out no via
      - ``flow/pdn.tcl``
      - run 029's M8 pitch of 20 um: 322 stacks from M5 to M8 failed (run 034)
+   * - Every cell with two outputs between a port and the registers has a
+       known split into gates of one output
+     - ``flow/port_cells.tcl``
+     - release 1.4's recovered layout with the full adder left out of the
+       known splits: stopped at ``_133278_`` on the path of ``cmd_in_valid``
+       (run 049)

@@ -258,7 +258,7 @@ specification alone. Rows P1 to P9 are its findings.
      - The specification states the arithmetic; ``power_loads`` stays listed
        with its figure.
      - ``make checks`` (``power_loads``), runs 025, 028 and 029
-     - miss: 68.8% on run 022 (run 025), 66.3% on run 029 after two more changes
+     - miss: 68.8% on run 022 (run 025), 66.3% on run 029 after two more changes; 65.2% on run 049
    * - P4
      - Snapshot extent undefined: a 16x8 CU split into columns at mode 66
        reads the CU's above entry 24 in its last sub-partition; a 4x16 CU

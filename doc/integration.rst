@@ -5,9 +5,9 @@ Huanuco-IPR is hardened once and placed twice in the decoder top, one copy for
 each pipe. Each copy writes and reads its own above line buffer, so a pipe must
 decode whole pictures or whole tiles. These notes give what the top owner
 needs to place, clock, supply and time the two copies. Layout figures are
-those of release 1.4 from run 048, a clean ``make signoff`` of commit 8c2392a
-(sign-off and ``make checks`` on one layout), whose views were read back
-beside it. Run 048 read no figure for the Liberty's clock tree paths or the
+those of release 1.5 from run 049, a clean ``make signoff`` of commit 9fdffd6
+(sign-off and ``make checks`` on one layout, whose last step reads the views
+back). Run 049 read no figure for the Liberty's clock tree paths or the
 macros' power beside the full load; the notes say so where they would stand.
 
 What the decoder top provides
@@ -44,19 +44,21 @@ Clock
 ``core_clk`` enters on M5 at the middle of the south edge (x = 124.57 um), and
 the constraints assume a ``BUFx4_ASAP7_75t_L`` driving it. Every register,
 clock gate and SRAM hangs on its tree, and there is no other clock. The tree's
-buffers and clock gates are SLVT, except 1,648 of the 2,762 buffers and
-gates on clock nets, which are LVT where their registers stay under 330 ps
-at SS and within 72 ps of the earliest register once routed, as the
-specification's Clock tree section gives (run 048). The port budgets below count from the mean clock
+buffers and clock gates are SLVT, except 2,361 of the 2,762 buffers and
+gates on clock nets, which are LVT: where their registers stay under 330 ps
+at SS on placement estimates and within 72 ps of the earliest register once
+routed, and, on the routed wires, where every register below the cell that
+drives them stays within the tree's earliest arrival and its latest less
+2 ps, as the specification's Clock tree section gives (run 049). The port budgets below count from the mean clock
 arrival at the block's registers, so the transform's and the filter's port
 registers should be balanced to that arrival.
 
 ================================  ==================  ==================  ==================  ==========================
 Figure                            SS                  TT                  FF                  Source
 ================================  ==================  ==================  ==================  ==========================
-Insertion, latest clock pin       320.5 ps            245.8 ps            207.3 ps            run 048, ``make checks``
-Insertion, earliest clock pin     254.8 ps            194.1 ps            160.5 ps            run 048, ``make checks``
-Skew, all 21,279 clock pins       65.7 ps             51.7 ps             46.7 ps             run 048, ``make checks``
+Insertion, latest clock pin       320.5 ps            245.8 ps            207.1 ps            run 049, ``make checks``
+Insertion, earliest clock pin     259.2 ps            196.6 ps            162.5 ps            run 049, ``make checks``
+Skew, all 21,279 clock pins       61.2 ps             49.2 ps             44.7 ps             run 049, ``make checks``
 Mean arrival at the registers     271.3 ps            207.2 ps            172.9 ps            run 048, sign-off
 Port register skew, worst corner  18.2 ps                                                     run 048, sign-off
 Clock tree path in the Liberty    not read            not read            not read            run 048, views
@@ -93,7 +95,7 @@ scan_in, scan_out   south  M5     x 6.0 to 243.1      450 / 3000  450 / 3000   B
 ==================  =====  =====  ==================  ==========  ===========  ======================
 
 Pin centres come from the floorplan's pin plan, as the LEF read back in run
-037 gave them. Run 048 read release 1.4's LEF back and found every pin on its
+037 gave them. Run 049 read release 1.5's LEF back and found every pin on its
 planned edge and layer. The scan budgets are
 given for func and shift. An input budget is the neighbour's share of the
 cycle after the mean clock arrival at the block's registers. The transform
@@ -206,11 +208,11 @@ Chain  scan_in x    scan_out x    Flops  Inverts
 =====  ===========  ============  =====  =======
 
 Pin positions are the centres on the south edge from the pin plan, and the
-lengths and inversions come from run 048's ``make checks``
+lengths and inversions come from run 049's ``make checks``
 (``scripts/scan_chains.py``). The chains hold 21,273 flops, so a full load
-takes 1,330 shift cycles. Run 048's shift simulation passed a pattern through
+takes 1,330 shift cycles. Run 049's shift simulation passed a pattern through
 every chain, 22,327 bits at the outputs over 2,724 cycles, none wrong. Shift
-setup had 6.47 ns of slack at SS and hold +7.8 ps at FF in sign-off (run 048).
+setup had 6.41 ns of slack at SS and hold +9.4 ps at FF in sign-off (run 049).
 
 Power and supplies
 ------------------
@@ -223,23 +225,23 @@ block's own straps under them and is no pin.
 =====================================  ==================  ======================================
 Figure                                 Value               Source
 =====================================  ==================  ======================================
-Full load, standard cells              8.73 mW             run 048, ``make checks``
-Idle, standard cells                   0.42 mW, 4.8%       run 048, ``make checks``
-Partial load, standard cells           5.72 mW, 65.5%      run 048, ``make checks``
+Full load, standard cells              8.59 mW             run 049, ``make checks``
+Idle, standard cells                   0.36 mW, 4.2%       run 049, ``make checks``
+Partial load, standard cells           5.60 mW, 65.2%      run 049, ``make checks``
 Whole workload run with macros, TT     49.93 mW            run 048, sign-off
-Static IR drop, VDD                    1.03% (7.2 mV)           run 048, sign-off
-Static IR drop, VSS                    1.09% (7.7 mV)           run 048, sign-off
+Static IR drop, VDD                    1.03% (7.2 mV)           run 049, sign-off
+Static IR drop, VSS                    1.09% (7.7 mV)           run 049, sign-off
 =====================================  ==================  ======================================
 
 The three figures are standard-cell power from routed activity (extracted
 wires, TT) over the bench's ``workload``, ``idle`` and ``partial`` runs, with
 the macros taken apart. The full load carries 4.67 samples a nanosecond and
 the partial load half that pace, as in release 1.3. The partial load misses
-the specification's 50% of full load after five design changes, and the README
+the specification's 50% of full load after six design changes, and the README
 lists it as open. Sign-off adds the specification's figures for IR analysis, 4
 mW for each 256x64 and 6 mW for each 256x128 macro, to what the SRAMs' typical
 Liberty gives over its whole workload run, which is mostly MIP streams; the macros'
-share of it was not read for release 1.4. The IR drop is static, at that workload
+share of it was not read for release 1.5. The IR drop is static, at that workload
 power, fed over the M9 pin shapes as ideal supplies. The chip's limit is 3%
 per rail from bump to cell, and the block's own drop adds to the top's, which
 leaves the top grid and bumps 1.97% on VDD and 1.91% on VSS
@@ -288,7 +290,7 @@ File                               Content
 The top reads one Liberty file for each of its scenes, the file of that
 scene's mode and corner. The two modes should give the same port arcs,
 because ``scan_en`` selects no timing check of a flop, but each file comes
-from its own mode's constraints, and run 048 did not compare them. The
+from its own mode's constraints, and run 049 did not compare them. The
 setup and hold arcs of the Liberty already hold the block's 5% derate. Its
 clock-to-output arcs do not, and take the top's derate like any cell's, so
 the top derates the block's cell as its own (0.95 early, 1.05 late). Read so, the model matches the routed
@@ -298,8 +300,8 @@ block (`Read back`_).
 its tree to the scan flops and clock gates is not timed by these views. The
 constraint files name the register whose clock pin lies nearest the mean
 arrival at SS as the reference of every port budget, and they read without any
-file of the sign-off's. Release 1.4's func file was not read flat on the
-netlist with its SPEF (run 048). In shift, OpenROAD leaves every
+file of the sign-off's. Release 1.5's func file was not read flat on the
+netlist with its SPEF (run 049). In shift, OpenROAD leaves every
 register behind a clock gate untimed, because ``scan_en`` holds the gates'
 test enable at 1 and it then passes no clock edge through an ICG cell. Flat
 shift timing in OpenROAD is therefore not a check of the block, while the
@@ -308,36 +310,40 @@ shift Liberty files time the gated registers.
 Read back
 ---------
 
-Run 048 read every view of release 1.4 back as a parent does, one corner a
-session (``scripts/views_readback.tcl``). The LEF matched the die and the pin
-plan. With the top's derate on the block's cell, each Liberty file's setup
-and hold at every input and clock-to-output at every output matched the
-routed layout's own timing at the same corner within 1.2 ps, but one: the
-setup arc of ``cmd_in_valid`` is 7.8 ps under the routed design's at SS,
-7.5 ps at TT and 6.9 ps at FF, against the read-back's tolerance of 3 ps,
-so the check fails. The worst routed path from that port runs through a
-full adder's carry output into its sum output, which the views time
-shorter. Until that is mended, the top adds 8 ps to that arc. The views are timed with each input of a gate taken alone, as sign-off
-times them, and not with the layout tool's default, which takes two inputs on
-one net as switching together. The netlist read
-with each SPEF gives the same timing as the DEF at every port.
+Run 049 read every view of release 1.5 back as a parent does, one corner a
+session (``scripts/views_readback.tcl``, now the last step of ``make
+checks``). The LEF matched the die and the pin plan. With the top's derate on
+the block's cell, each Liberty file's setup and hold at every input and
+clock-to-output at every output matched the routed layout's own timing at
+the same corner within 1.1 ps, against the read-back's tolerance of 3 ps.
+The view writer leaves out a cell's arcs from one output to another, which
+the layout's timer and sign-off count; the layout therefore keeps cells with
+two outputs (the full adder) off the paths between ports and registers, and
+release 1.4's gap of 7.8 ps at ``cmd_in_valid`` is gone. The views are timed
+with each input of a gate taken alone, as sign-off times them, and not with
+the layout tool's default, which takes two inputs on one net as switching
+together. The netlist read with each SPEF gives the same timing as the DEF
+at every port.
 
 ================  ==========================  ==========================  ==========================
 Arc (Liberty)     SS                          TT                          FF
 ================  ==========================  ==========================  ==========================
-cmd_in setup      111.2 ps (data -7.8 ps)     57.2 ps (data -33.2 ps)     30.1 ps (data -44.6 ps)
-cmd_in hold       155.3 ps                    134.6 ps                    124.0 ps
-res_in setup      226.0 ps (data 10.5 ps)     161.4 ps (data -20.7 ps)    121.1 ps (data -38.2 ps)
-res_in hold       166.3 ps                    141.5 ps                    129.6 ps
-rec_out late      695.9 ps                    525.1 ps                    434.3 ps
-rec_out early     374.8 ps                    282.5 ps                    230.4 ps
+cmd_in setup      191.6 ps (data -13.0 ps)    104.8 ps (data -36.0 ps)    60.3 ps (data -46.1 ps)
+cmd_in hold       162.0 ps                    138.3 ps                    126.0 ps
+res_in setup      280.2 ps (data 10.7 ps)     184.8 ps (data -20.5 ps)    135.0 ps (data -38.1 ps)
+res_in hold       168.5 ps                    143.2 ps                    129.6 ps
+rec_out late      696.7 ps                    531.6 ps                    437.6 ps
+rec_out early     383.1 ps                    287.2 ps                    233.6 ps
 ================  ==========================  ==========================  ==========================
 
 The figures are the worst over each port group, at 20 ps of transition, the
 func SDC's loads and the parent's derate, from the clock at the block's pin
-(run 048). The routed design needs 7.8, 7.5 and 6.9 ps more setup at
-``cmd_in_valid`` than its arc gives. The setup figure of ``cmd_in`` and ``res_in`` is that of the valid
-bit, and the data bits' is given beside it. Hold arcs of 124 to 166 ps mean
+(run 049). The setup figure of ``cmd_in`` and ``res_in`` is that of the valid
+bit, and the data bits' is given beside it. The valid bits' setup arcs are
+longer than release 1.4's (111.2 and 226.0 ps at SS), since the recovery
+stage gives paths that keep 10 ps of setup slack within their port budgets
+slower cells; the budgets of the constraints below are unchanged, and
+sign-off holds them. Hold arcs of 126 to 169 ps mean
 that a neighbour's data must not change until that long after the clock
 reaches this block's pin. A neighbour whose clock tree is balanced to the
 arrivals in `Clock`_ gives that by itself, since its registers are then
@@ -348,8 +354,8 @@ Estimates and what was not checked
 
 - The SRAMs have a typical view only. Their timing at SS and FF is the
   typical view with twice the usual derate, so every path through them and
-  the Liberty's minimum period are estimates. Release 1.4's minimum period
-  was not read (run 048). Their power in ``make checks`` rests on that view,
+  the Liberty's minimum period are estimates. Release 1.5's minimum period
+  was not read (run 049). Their power in ``make checks`` rests on that view,
   and sign-off's on that view and the specification's figures for IR
   analysis, so both powers and the IR drop are estimates.
 - The GDS holds the SRAMs as empty cells, and the top's merge must put the

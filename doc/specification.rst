@@ -915,7 +915,16 @@ The tree is planned as follows.
   after the earliest register. The last two routed rounds therefore read the
   routed arrivals at SS and give the latest register's LVT tree cells, nearest
   first, their SLVT twin until the skew is at most 72 ps, and the round's
-  repair then mends the paths that the earlier clock moved.
+  repair then mends the paths that the earlier clock moved. The recovery
+  stage then gives SLVT tree cells their LVT twin on the routed wires,
+  smallest subtree first, where every register below the cell that drives
+  the swapped one stays between the tree's earliest arrival and its latest
+  less 2 ps, the swapped cell's loads stay under 60 ps of slew at SS, no pin
+  of a register, SRAM or gate below it falls under the recovery's setup or
+  hold margin or under its own slack where that was lower, and the design's
+  worst slacks do not fall. On release 1.4's routed rounds it moved 713
+  of the 1,114 SLVT tree cells, which took the partial load from 5.720 to
+  5.605 mW together with the logic's RVT pass (run 049).
 - SRAMs. Each SRAM has its own buffer beside its clock pin, fed from the
   leaf that clocks it nearest to the registers' mean arrival (Timing
   budgets).
