@@ -499,3 +499,13 @@ at FF, functional mode unless noted).
      - 0
      - 19,029 um2 (cells without taps and fill)
      - The mended upsampler's layout: the first clean build missed the clock skew at SS (81.4 ps) and the next the clock-pin slew at TT (64.9 ps); the last two routed rounds now hold both on routed wires; 8c2392a's clean make signoff: SIGNOFF PASS, 28 groups, and the release run at c593310, 29 groups; full 8.735 mW, partial 5.720 (65.5%), idle 0.418 mW
+   * - `049 <049_release_1_5.rst>`__
+     - afc2145
+     - final, sign-off
+     - +4.1 ps
+     - 0
+     - +9.4 ps
+     - 0
+     - 0
+     - 19,030 um2 (cells without taps and fill)
+     - Release 1.5: releases 1.3 and 1.4 rebuilt and their power split by part; the recovery stage's routed LVT step for tree cells and RVT pass for logic, and a last round that splits the full adders on port paths; 9fdffd6's clean make signoff: SIGNOFF PASS, 28 groups; full 8.591 mW, partial 5.605 (65.2%), idle 0.362 mW; views read back within 1.1 ps; setup 0.2 ps, shift setup 0.06 ns and port skew 1.7 ps worse than release 1.4's

@@ -57,15 +57,15 @@ huanuco_ipr,bench_resets_after_isp_take_2,5
 huanuco_ipr,bench_resets_after_isp_take_3,5
 huanuco_ipr,bench_resets_after_isp_take_4,5
 huanuco_ipr,bench_resets_after_isp_take_5,5
-huanuco_ipr,cell_area_um2,19028.5
+huanuco_ipr,cell_area_um2,19029.8
 huanuco_ipr,core_area_um2,40051.2
 huanuco_ipr,die_area_um2,41834.2
 huanuco_ipr,excepted_endpoints,0
 huanuco_ipr,exceptions,2
-huanuco_ipr,hold_slack_ns,0.007848
+huanuco_ipr,hold_slack_ns,0.009354
 huanuco_ipr,period_ns,1
-huanuco_ipr,power_mw,49.9334
-huanuco_ipr,setup_slack_ns,0.004331
+huanuco_ipr,power_mw,49.7377
+huanuco_ipr,setup_slack_ns,0.00407
 huanuco_ipr,synth_cells,106512
 huanuco_ipr,timed_endpoints,87472
-huanuco_ipr,wire_length_um,1.50808e+06
+huanuco_ipr,wire_length_um,1.50811e+06
