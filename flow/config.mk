@@ -110,10 +110,11 @@ export CLOCK_LAYERS = M4-M7
 export ROUTE_LAYER_ADJUSTMENT = 0.25
 
 # RECOVERY
-# Cells swapped from SLVT to LVT keep 10 ps of setup slack at every corner, more than the largest
-# gap between the flow's and sign-off's extraction at any hold endpoint (6.7 ps, run 035), because the
-# swap brings thousands of paths down to this slack at once.
-export RECOVERY_SETUP_MARGIN_PS = 10
+# Swapped cells keep 14 ps of setup slack at every corner, because the swaps bring thousands of paths
+# down to this slack at once, and the flow's extraction gives some nets less capacitance than
+# sign-off's: after run 049's recovery at 10 ps, the flow timed the angular lanes' filtered_q paths
+# up to 7.1 ps later than sign-off did, which left 4.1 ps at sign-off.
+export RECOVERY_SETUP_MARGIN_PS = 14
 # A new extraction moves paths that no swap touched by a few tenths of a picosecond (run 043).
 export RECOVERY_SETTLING_PS = 0.5
 # Loads of a swapped cell stay a fifth under the slew limit of 320 ps at SS (run 044).
@@ -125,3 +126,7 @@ export RECOVERY_MAX_SLEW_PS = 256
 # (run 049).
 export RECOVERY_CLOCK_GUARD_PS = 2
 export RECOVERY_CLOCK_SLEW_PS = 60
+# The port registers' distance from the mean arrival, as the flow times it, comes within a guard
+# band under its value before the tree step, since the flow's arrivals differ from sign-off's by
+# 14 to 28 ps from register to register (run 049).
+export RECOVERY_PORT_GUARD_PS = 1

@@ -61,6 +61,40 @@ proc recovery_kept {inst} {
   return 0
 }
 
+# PORT PATHS
+# Cells on the paths from the inputs and to the outputs keep their threshold, since the hand-off
+# views' arcs and the shift mode's port paths time them. In run 049 the RVT twins on the path from
+# res_in_valid to a clock gate's enable took 61 ps off shift setup, and the valid inputs' setup
+# arcs in the Liberty grew by up to 80 ps. The clock and the scan enable are left out, since sign-off
+# holds scan_en constant in both modes. The registers on these paths are the port registers, whose
+# distance from the mean clock arrival the tree step holds.
+set port_inputs {}
+foreach port [all_inputs] {
+  if {[get_full_name $port] ni {core_clk scan_en}} {
+    lappend port_inputs $port
+  }
+}
+set port_cells {}
+set port_registers {}
+foreach inst [concat [get_fanout -from $port_inputs -only_cells -flat] [get_fanin -to [all_outputs] -only_cells -flat]] {
+  set name [get_full_name $inst]
+  if {$name eq ""} continue
+  set db_inst [$block findInst $name]
+  if {$db_inst eq "NULL"} {
+    flow_fail "cell $name on a port path is not in the database"
+  }
+  dict set port_cells [$db_inst getName] 1
+  if {[regexp {^(DFF|SDF|DHL|DLL)} [[$db_inst getMaster] getName]]} {
+    dict set port_registers [$db_inst getName] 1
+  }
+}
+if {[dict size $port_registers] == 0} {
+  flow_fail "no register on a port path"
+}
+set line "Port paths: [dict size $port_cells] cells keep their threshold, [dict size $port_registers] of them registers"
+puts "Recovery: $line"
+puts $summary $line
+
 # TIMING AT A CELL
 # A cell's delay moves the paths through it, and its input capacitance those through the drivers of
 # its inputs, so the output pins of both are watched. Its output slew also moves every path through
@@ -159,7 +193,8 @@ proc recovery_ranked {from to} {
   set ranked {}
   foreach inst [[ord::get_db_block] getInsts] {
     set name [[$inst getMaster] getName]
-    if {![string match *_ASAP7_75t_$from $name] || [recovery_kept $inst]} continue
+    if {![string match *_ASAP7_75t_$from $name] || [recovery_kept $inst]
+        || [dict exists $::port_cells [$inst getName]]} continue
     set twin [[ord::get_db] findMaster [regsub "_${from}\$" $name _$to]]
     if {$twin eq "NULL"} continue
     set outputs {}
@@ -222,7 +257,11 @@ proc recovery_load_slew {inst} {
 # latest register of the whole tree and no earlier than the earliest, so that neither the insertion
 # nor the skew grows; where its loads keep their slew under a bound at SS; where no pin of a
 # register or gate below it falls under the setup margin or the hold margin, or under its own slack
-# before where that was lower already; and where the design's worst slacks do not fall. Arrivals,
+# before where that was lower already; where the port registers arrive no further after or before
+# the mean arrival of all registers than a guard band under their furthest at the start, or than
+# before the swap, since the port budgets count from that mean (in run 049 the port registers of
+# rec_out_data came 1.7 ps further from it, to 19.9 ps at sign-off); where the design's worst
+# slacks do not fall. Cells refused go again in later rounds, until a round takes none. Arrivals,
 # slews and slacks are the worst of all corners. In run 049, with the latest register alone held,
 # the earliest register came 0.3 ps earlier through such loading and the skew grew by 0.1 ps.
 proc recovery_clock_walk {net} {
@@ -248,6 +287,8 @@ proc recovery_clock_walk {net} {
 set clock_tree {}
 set clock_gates {}
 set clock_sinks_all {}
+set register_arrival {}
+set port_register_pins {}
 set frontier [list [list "" [[$block findBTerm core_clk] getNet]]]
 set parents {}
 while {[llength $frontier]} {
@@ -275,6 +316,13 @@ while {[llength $frontier]} {
     foreach iterm $sinks {
       set pin [recovery_pin $iterm]
       lappend clock_sinks_all $pin
+      set sink_inst [$iterm getInst]
+      if {[regexp {^(DFF|SDF|DHL|DLL)} [[$sink_inst getMaster] getName]]} {
+        dict set register_arrival [get_full_name $pin] [get_property $pin arrival_max_rise]
+        if {[dict exists $port_registers [$sink_inst getName]]} {
+          lappend port_register_pins [get_full_name $pin]
+        }
+      }
       set watched {}
       foreach other [[$iterm getInst] getITerms] {
         if {$other eq $iterm || [$other getNet] eq "NULL" || [[$other getNet] getSigType] in {POWER GROUND CLOCK}} continue
@@ -290,8 +338,10 @@ while {[llength $frontier]} {
   set frontier $further
 }
 
-# The earliest and the latest arrival among clock pins.
+# The earliest and the latest arrival among clock pins. The registers' arrivals are kept up to date
+# for their mean, and the changes are noted so that a swap taken back can restore them.
 proc recovery_arrivals {pins} {
+  set ::arrival_changes {}
   set earliest 1e30
   set latest -1e30
   foreach pin $pins {
@@ -299,14 +349,58 @@ proc recovery_arrivals {pins} {
     if {![string is double -strict $arrival] || abs($arrival) > 1e6} {
       flow_fail "clock pin [get_full_name $pin] has no arrival"
     }
+    set name [get_full_name $pin]
+    if {[dict exists $::register_arrival $name]} {
+      set before [dict get $::register_arrival $name]
+      if {$arrival != $before} {
+        lappend ::arrival_changes $name $before
+        set ::register_sum [expr {$::register_sum + $arrival - $before}]
+        dict set ::register_arrival $name $arrival
+      }
+    }
     set earliest [expr {min($earliest, $arrival)}]
     set latest [expr {max($latest, $arrival)}]
   }
   return [list $earliest $latest]
 }
 
+proc recovery_arrivals_restore {} {
+  foreach {name before} $::arrival_changes {
+    set ::register_sum [expr {$::register_sum + $before - [dict get $::register_arrival $name]}]
+    dict set ::register_arrival $name $before
+  }
+  set ::arrival_changes {}
+}
+
+# How far the port registers arrive after and before the mean arrival of all registers, which the
+# port budgets count from.
+proc recovery_port_sides {} {
+  set mean [expr {$::register_sum / [dict size $::register_arrival]}]
+  set late -1e30
+  set early -1e30
+  foreach name $::port_register_pins {
+    set arrival [dict get $::register_arrival $name]
+    set late [expr {max($late, $arrival - $mean)}]
+    set early [expr {max($early, $mean - $arrival)}]
+  }
+  return [list $late $early]
+}
+
 set clock_ps [expr {[sta::time_ui_sta 1.0] / 1e-12}]
+set register_sum 0.0
+dict for {name arrival} $register_arrival {
+  if {![string is double -strict $arrival] || abs($arrival) > 1e6} {
+    flow_fail "register clock pin $name has no arrival"
+  }
+  set register_sum [expr {$register_sum + $arrival}]
+}
+if {[llength $port_register_pins] != [dict size $port_registers]} {
+  flow_fail "[dict size $port_registers] port registers, but [llength $port_register_pins] of them found below the clock tree"
+}
 lassign [recovery_arrivals $clock_sinks_all] clock_earliest clock_latest
+lassign [recovery_port_sides] port_late_start port_early_start
+set port_late_bound [expr {$port_late_start - $::env(RECOVERY_PORT_GUARD_PS) / $clock_ps}]
+set port_early_bound [expr {$port_early_start - $::env(RECOVERY_PORT_GUARD_PS) / $clock_ps}]
 set clock_bound [expr {$clock_latest - $::env(RECOVERY_CLOCK_GUARD_PS) / $clock_ps}]
 set clock_candidates {}
 dict for {name below} $clock_tree {
@@ -321,55 +415,79 @@ dict for {name below} $clock_tree {
 # tenths of a picosecond, so the design's worst slacks are held as well.
 set clock_setup_start [worst_slack -max]
 set clock_hold_start [worst_slack -min]
+# A swap refused for the arrivals or the port registers may pass once others have moved the mean, so
+# the refused cells are tried again, in rounds, until a round takes none.
 set clock_swapped 0
-set clock_refused {}
-foreach entry [lsort -integer -index 0 $clock_candidates] {
-  lassign $entry count inst twin below
-  set watched [expr {[dict exists $clock_gates [$inst getName]] ? [dict get $clock_gates [$inst getName]] : {}}]
-  foreach sink $below {
-    lappend watched {*}[lindex $sink 1]
-  }
-  # The twin's input loads the cell above, so every register below that cell moves.
-  set above [dict get $parents [$inst getName]]
-  set pins [expr {$above eq "" ? $clock_sinks_all : [lmap sink [dict get $clock_tree $above] {lindex $sink 0}]}]
-  set setup_before [recovery_worst $watched slack_max]
-  set hold_before [recovery_worst $watched slack_min]
-  set master [$inst getMaster]
-  $inst swapMaster $twin
-  set output [$inst findITerm [expr {[string match ICG* [$twin getName]] ? "GCLK" : "Y"}]]
-  set slowest 0
-  foreach load [[$output getNet] getITerms] {
-    if {![$load isInputSignal]} continue
-    foreach property {slew_max_rise slew_max_fall} {
-      set slew [get_property [recovery_pin $load] $property]
-      if {[string is double -strict $slew]} {
-        set slowest [expr {max($slowest, $slew * $clock_ps)}]
+set clock_rounds 0
+set remaining [lsort -integer -index 0 $clock_candidates]
+while {[llength $remaining]} {
+  incr clock_rounds
+  set clock_refused {}
+  set refused_entries {}
+  set round_swapped 0
+  foreach entry $remaining {
+    lassign $entry count inst twin below
+    set watched [expr {[dict exists $clock_gates [$inst getName]] ? [dict get $clock_gates [$inst getName]] : {}}]
+    foreach sink $below {
+      lappend watched {*}[lindex $sink 1]
+    }
+    # The twin's input loads the cell above, so every register below that cell moves.
+    set above [dict get $parents [$inst getName]]
+    set pins [expr {$above eq "" ? $clock_sinks_all : [lmap sink [dict get $clock_tree $above] {lindex $sink 0}]}]
+    set setup_before [recovery_worst $watched slack_max]
+    set hold_before [recovery_worst $watched slack_min]
+    lassign [recovery_port_sides] late_before early_before
+    set master [$inst getMaster]
+    $inst swapMaster $twin
+    set output [$inst findITerm [expr {[string match ICG* [$twin getName]] ? "GCLK" : "Y"}]]
+    set slowest 0
+    foreach load [[$output getNet] getITerms] {
+      if {![$load isInputSignal]} continue
+      foreach property {slew_max_rise slew_max_fall} {
+        set slew [get_property [recovery_pin $load] $property]
+        if {[string is double -strict $slew]} {
+          set slowest [expr {max($slowest, $slew * $clock_ps)}]
+        }
       }
     }
+    set reason ""
+    lassign [recovery_arrivals $pins] earliest latest
+    if {$latest > $clock_bound || $earliest < $clock_earliest} {
+      set reason arrival
+    } elseif {[lindex [set sides [recovery_port_sides]] 0] > max($port_late_bound, $late_before)
+        || [lindex $sides 1] > max($port_early_bound, $early_before)} {
+      set reason "port registers"
+    } elseif {$slowest > $::env(RECOVERY_CLOCK_SLEW_PS)} {
+      set reason slew
+    } elseif {[recovery_worst $watched slack_max] < min($setup_before, $setup_margin)
+        || [recovery_worst $watched slack_min] < min($hold_before, $hold_margin)} {
+      set reason "slack below"
+    } elseif {[worst_slack -max] < $clock_setup_start || [worst_slack -min] < min($clock_hold_start, $hold_margin)} {
+      set reason "worst slack"
+    }
+    if {$reason ne ""} {
+      $inst swapMaster $master
+      recovery_arrivals_restore
+      dict incr clock_refused $reason
+      lappend refused_entries $entry
+    } else {
+      incr round_swapped
+    }
   }
-  set reason ""
-  lassign [recovery_arrivals $pins] earliest latest
-  if {$latest > $clock_bound || $earliest < $clock_earliest} {
-    set reason arrival
-  } elseif {$slowest > $::env(RECOVERY_CLOCK_SLEW_PS)} {
-    set reason slew
-  } elseif {[recovery_worst $watched slack_max] < min($setup_before, $setup_margin)
-      || [recovery_worst $watched slack_min] < min($hold_before, $hold_margin)} {
-    set reason "slack below"
-  } elseif {[worst_slack -max] < $clock_setup_start || [worst_slack -min] < min($clock_hold_start, $hold_margin)} {
-    set reason "worst slack"
-  }
-  if {$reason ne ""} {
-    $inst swapMaster $master
-    dict incr clock_refused $reason
-  } else {
-    incr clock_swapped
-  }
+  incr clock_swapped $round_swapped
+  set remaining $refused_entries
+  if {$round_swapped == 0} break
 }
 set refusals [join [lmap {reason count} $clock_refused {set reason "$count by $reason"}] ", "]
-set line "Clock: $clock_swapped of [llength $clock_candidates] SLVT tree cells to LVT, registers from\
+set line "Clock: $clock_swapped of [llength $clock_candidates] SLVT tree cells to LVT in $clock_rounds rounds, registers from\
   [format %.1f [expr {$clock_earliest * $clock_ps}]] to [format %.1f [expr {$clock_bound * $clock_ps}]] ps;\
   taken back: [expr {$refusals eq "" ? "none" : $refusals}]"
+puts "Recovery: $line"
+puts $summary $line
+lassign [recovery_port_sides] port_late port_early
+set line [format "Port registers: %.1f ps after and %.1f ps before the mean arrival, %.1f and %.1f at the start" \
+  [expr {$port_late * $clock_ps}] [expr {$port_early * $clock_ps}] [expr {$port_late_start * $clock_ps}] \
+  [expr {$port_early_start * $clock_ps}]]
 puts "Recovery: $line"
 puts $summary $line
 recovery_figures "after tree"
