@@ -509,3 +509,13 @@ at FF, functional mode unless noted).
      - 0
      - 19,030 um2 (cells without taps and fill)
      - Release 1.5: releases 1.3 and 1.4 rebuilt and their power split by part; the recovery stage's routed LVT step for tree cells and RVT pass for logic, and a last round that splits the full adders on port paths; 9fdffd6's clean make signoff: SIGNOFF PASS, 28 groups; full 8.591 mW, partial 5.605 (65.2%), idle 0.362 mW; views read back within 1.1 ps; setup 0.2 ps, shift setup 0.06 ns and port skew 1.7 ps worse than release 1.4's
+   * - `050 <050_recovery_ports.rst>`__
+     - afc2145
+     - final, sign-off timing only
+     - +10.6 ps
+     - 0
+     - +9.3 ps
+     - 0
+     - not run
+     - not measured
+     - Recovery stage keeps port-path cells, holds port registers about the mean arrival, 14 ps setup margin; two trials on release 1.4's fifth routed round, timing group only: setup +9.0 / +10.6 ps, shift +6.484 / +6.489 ns, port skew 18.05 / 17.2 ps; trial B (commit 2f028a0) keeps 74 SLVT cells more than release 1.4; no make checks, no whole sign-off

@@ -32,6 +32,19 @@ engine has been empty, MIP CUs can come up to two cycles late in all until it
 is empty again, a start-up allowance that the interface states, not a miss of
 the sustained rate.
 
+**After release 1.5 (run 050, commit 2f028a0), not a release:** the recovery
+stage keeps the threshold of every cell on a port path, holds the port
+registers' distance from the mean clock arrival in its tree step, and keeps
+14 ps of setup slack, against the three figures in which release 1.5 fell
+short of release 1.4. On release 1.4's fifth routed round, sign-off's timing
+group alone gave setup +10.6 ps at func SS, shift setup +6.489 ns, port skew
+17.2 ps and hold +9.3 ps at FF, and the partial load is estimated at 65.2% of
+the full. The same layout keeps 6,372 SLVT cells, 74 more than release 1.4,
+so its SLVT share is worse; a trial without the stage's guard band kept
+5,909 and met every figure (port skew 18.05 ps). Neither has had a whole
+sign-off, `make checks` or the release run; release 1.5 stays the last
+release, and its figures below stand.
+
 Releases
 --------
 
@@ -189,6 +202,13 @@ Open:
   `cmd_in_valid` is 191.6 ps at SS against release 1.4's 111.2 ps (118.96 ps
   routed), and that of `res_in_valid` 280.2 ps against 226.0 ps. The port
   budgets of the constraints are unchanged and sign-off holds them.
+- Run 050's mend of the three figures above (commit 2f028a0) has had sign-off's
+  timing group only, on release 1.4's fifth routed round; `make checks`, the
+  views' read-back, a whole sign-off and the release run have not run on it,
+  and its layout keeps 74 SLVT cells more than release 1.4's. Setting
+  `RECOVERY_PORT_GUARD_PS` to 0 decides as run 050's trial A, which kept
+  5,909 and met every figure there, but that build was not made from the
+  committed script.
 - The bound of two cycles in all after an empty MIP engine rests on the
   first-row latencies in the specification's Cycle budgets; the bench
   measures it only in `mip_after_empty`'s six pictures.
